@@ -1,0 +1,484 @@
+Lechwe-BCT specification
+========================
+
+Lechwe-BCT is an uplink baseband compute cluster. Eight core complexes share
+sixteen word-interleaved SRAM banks through a crossbar, and two 128-bit
+valid/ready streams feed and drain the banks. One clock, ``clk_i``, runs the
+whole cluster at 800 MHz (1.25 ns) in ASAP7. The cluster is built as two
+levels: the partition ``bct_complex``, placed eight times, and the top
+``bct_cluster``, which holds the crossbar, the stream ports, the shared units
+and all 24 SRAM macros.
+
+This document is the specification. It states every rule that the RTL, the
+testbench and the reference model follow. The ports and registers of both
+levels are tabulated in the interface guide (doc/interface.rst), and the
+physical plan is in the floorplan guide (doc/floorplan.rst). The design follows
+the cluster organisation of the paper *A 410 GFLOP/s, 64 RISC-V Cores,
+204.8 GBps Shared-Memory Cluster ... with Systolic Execution Support for
+Efficient B5G/6G AI-Enhanced O-RAN* (section Architecture): cores that share word-interleaved banks through a
+crossbar with a fixed load latency, complex arithmetic in the core's pipeline,
+and queues between neighbouring cores.
+
+Sizes
+-----
+
+========================  ==========================================
+Item                      Value
+========================  ==========================================
+Cores                     8, in two quads (cores 0 to 3, 4 to 7)
+Shared L1                 ``NUM_BANKS`` = 16 banks of 256 x 32 bits (16 KiB)
+Accepted bank counts      8 or 16 (powers of two)
+Instruction memory        one 256 x 32 SRAM per core, at the top
+SRAM macros               24 ``fakeram7_256x32``, each behind ``bct_sram_256x32``
+Streams                   128-bit sample input, 128-bit result output
+Divide/square-root units  2, one per quad
+Queues                    4 inbound queues of 4 entries of 32 bits per core
+Clock                     ``clk_i``, 1.25 ns in mode ``func``, 10 ns in ``shift``
+========================  ==========================================
+
+Operation
+---------
+
+A host reaches the cluster only through the sample stream. Every transfer on
+the stream is a packet: one header beat, then the payload beats that the header
+announces. Program packets write instruction memories, topology packets set the
+queue chain, data packets write the shared L1, and start packets release cores.
+A core computes from L1, passes words to its neighbours through the queues, and
+writes its results to L1. A core then writes a drain descriptor to a cluster
+register, and the drain reads the described words from L1 onto the result
+stream, four words per beat.
+
+A typical session is: program packets for every core, one topology packet, data
+packets with weights and samples, one start packet, and then further data
+packets while the cores run. The host must never send a topology or program
+packet that waits for a core which itself waits for data behind that packet.
+
+Packets
+-------
+
+A beat has four 32-bit words: word 0 is bits 31:0, word 3 is bits 127:96.
+
+Header beat:
+
+=====  ========  ==========================================================
+Word   Bits      Field
+=====  ========  ==========================================================
+0      31:0      sync word, ``32'h4C42_4354``
+1      3:0       type
+1      7:4       zero
+1      15:8      core mask (bit *c* selects core *c*)
+1      31:16     payload length in beats
+2      15:0      address
+2      31:16     argument
+3      31:0      check: word 1 XOR word 2 XOR ``32'hA5A5_A5A5``
+=====  ========  ==========================================================
+
+=====  ==========  =======  ===================================================
+Type   Name        Payload  Meaning
+=====  ==========  =======  ===================================================
+1      DATA        length   beats for L1, starting at beat index *address*
+2      PROGRAM     length   instructions for the IMEMs of the masked cores
+3      TOPOLOGY    1        queue enables and forwarding for every core
+4      START       0        release the masked cores at word address *address*
+5      DRAIN       0        read *length* beats of L1 from beat index *address*
+6      STATUS      0        send one status beat on the result stream
+=====  ==========  =======  ===================================================
+
+A header is rejected when the sync word or the check does not match, when word
+1 bits 7:4 are not zero, when the type is not listed, or when the fields are out
+of range:
+
+* DATA and DRAIN: length 0, or address 1024 or above (bits 15:10 not zero).
+* PROGRAM: length 0, mask 0, or address + 4 x length above 256.
+* TOPOLOGY: length other than 1.
+* START: length other than 0, mask 0, or address 256 or above.
+* STATUS: length other than 0.
+
+L1 beat index *b* names the 16 bytes at byte address 16 *b*, that is the four
+words 4 *b* to 4 *b* + 3. DATA and DRAIN wrap from beat 1023 to beat 0, so a
+circular region may cross the end of L1. The argument field is ignored except
+for TOPOLOGY.
+
+A PROGRAM payload beat holds four instructions, word 0 at the lowest address.
+Beat *k* writes IMEM words *address* + 4 *k* to *address* + 4 *k* + 3 of every
+masked core. Program loading accepts one beat every four cycles, because each
+IMEM takes one word a cycle.
+
+The TOPOLOGY argument bit 0 selects the ring: 0 makes one ring of eight
+(0 to 7 and back to 0), 1 makes two rings of four (0 to 3 and back to 0, 4 to 7
+and back to 4). Its payload byte *c* configures core *c*: bits 3:0 enable
+queues 0 to 3, and bits 7:4 enable forwarding on queues 0 to 3.
+
+STATUS sends one result beat. Word 0 holds the running mask (bits 7:0) and the
+error mask (bits 15:8), word 1 the count of rejected headers, word 2 the count
+of accepted headers, and word 3 the constant ``32'h5354_4154``. Both counts
+saturate at ``32'hFFFF_FFFF`` and clear at reset. The beat is sent in order
+with the drain descriptors, after every beat described before it.
+
+Decoder
+~~~~~~~
+
+After a reset, and after a rejected header, the decoder hunts: it reads every
+beat as a header, discards it if it is not a valid header, and counts only the
+first rejected header of each hunt. A valid header ends the hunt. After the
+last payload beat of a packet the next beat must be a header. A reset of the
+cluster alone can therefore arrive while the host is in the middle of a packet,
+and the rest of that packet is discarded.
+
+Some packets are held. While a packet is held, ``smp_ready_o`` is low and the
+packet takes effect as soon as its condition holds:
+
+* TOPOLOGY waits until, for eight consecutive cycles, every core is halted
+  (``sts_running_o`` low) and every queue link slice at the top is empty. It
+  then writes every core's queue configuration and the ring selection in one
+  cycle, which clears every inbound queue, every slice and every credit count
+  at one rising edge.
+* PROGRAM waits until every masked core is halted.
+* START waits until every masked core is halted. It clears their error status
+  and starts them.
+* DRAIN and STATUS wait for a free slot in the drain's descriptor queue.
+
+DATA is never held, but its beats can wait for their bank writes like any
+other feeder beat.
+
+Feeder
+~~~~~~
+
+The feeder writes one payload beat to four adjacent banks (banks 4 *j* to
+4 *j* + 3 with *j* = *b* mod (``NUM_BANKS`` / 4), row *b* / (``NUM_BANKS`` / 4))
+and holds the beat until all four words are written. Its input register, its
+skid buffer and its registered ``smp_ready_o`` reserve room for every beat that
+can be in flight, so no beat that was accepted is lost. With ``NUM_BANKS`` = 16
+the feeder accepts one beat every cycle unless a held packet or the drain
+stops it.
+
+Result stream and drain
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain keeps a queue of four descriptors. A descriptor comes from a core's
+write to the DRAIN register, from a DRAIN packet, or from a STATUS packet, and
+the drain serves them in arrival order. For each beat it reads four adjacent
+banks as the feeder writes them, collects the four words, and sends them as one
+result beat. It issues a read only when its skid FIFO has room for every read
+in flight.
+
+``res_ready_i`` acts in the cycle in which it arrives. The result port is a
+two-entry buffer whose head drives ``res_data_o`` and ``res_valid_o``
+from registers. A beat moves on every rising edge at which both
+``res_valid_o`` and ``res_ready_i`` are high, and every beat is sent exactly
+once, in order. ``res_data_o`` is held while ``res_valid_o`` is high and the
+beat has not moved.
+
+Cores
+-----
+
+Each core is an in-order, single-issue RV32IM pipeline with six stages: IF1
+(the PC register drives the IMEM address), IF2 (IMEM data into the
+instruction register), ID (decode, register read, scoreboard), EX1, EX2 and
+WB. Branches and jumps resolve in EX1, and a taken branch or jump costs three
+cycles. There is no branch prediction.
+
+A halted core fetches nothing. A START releases it at the given IMEM word
+address (the PC is that address times four). The PC has 10 bits: jump targets
+use their bits 9:0, and a target whose bits 1:0 are not zero halts the core
+with an error. ``auipc``, ``jal`` and ``jalr`` use the 10-bit PC, zero-extended.
+
+Instruction set
+~~~~~~~~~~~~~~~
+
+The core executes RV32I and the M extension, the CSR instructions of Zicsr for
+the CSRs listed below, and the custom instructions below. ``fence`` and
+``fence.i`` execute as no-ops. ``ecall`` and ``ebreak`` halt the core without an
+error. Every other encoding is illegal and halts the core with an error.
+
+A halt takes effect in order: every older instruction completes, the halting
+instruction and every younger one have no effect, and the core then waits for
+its outstanding loads and divide or square-root results before
+``sts_running_o`` goes low. ``sts_error_o`` stays high until the next START of
+that core or the next reset.
+
+Custom instructions use the custom-0 opcode ``0001011`` in the R-type format:
+
+=======  ======  ==========  =======================================
+funct7   funct3  Mnemonic    Result
+=======  ======  ==========  =======================================
+000000p  000     ``cmul``    rs1 x rs2
+000000p  001     ``cmac``    rd + rs1 x rs2
+000000p  010     ``fdiv``    rs1 / rs2, binary32
+000000p  011     ``fsqrt``   square root of rs1, binary32; rs2 must be x0
+=======  ======  ==========  =======================================
+
+Bit *p* (instruction bit 25) applies when a source is an enabled queue register:
+0 reads the queue's head without removing it, 1 pops it. Any other funct7 is
+illegal.
+
+Complex arithmetic
+~~~~~~~~~~~~~~~~~~
+
+A complex word holds a Q1.15 real half in bits 15:0 and an imaginary half in
+bits 31:16, both two's complement. With *a* = rs1, *b* = rs2 and *c* = rd
+before the instruction (0 for ``cmul``), each half is computed exactly and then
+rounded once::
+
+    P_re = a_re * b_re - a_im * b_im          (exact, Q2.30)
+    P_im = a_re * b_im + a_im * b_re
+    S    = P + (c << 15)                      (cmac only)
+    R    = floor((S + 2^14) / 2^15)           (round half up at bit 15)
+    out  = min(max(R, -32768), 32767)         (saturate each half)
+
+``cmac`` reads rd as a third source. When rd is an enabled queue register the
+accumulator reads as zero and the result is pushed. A ``cmac`` can issue in the
+cycle after a ``cmac`` that writes its accumulator.
+
+MUL, MULH, MULHSU and MULHU use the same four multipliers on the 16-bit halves
+of their operands and give the RISC-V results. DIV, DIVU, REM and REMU use an
+iterative divider of the core and give the RISC-V results, including division
+by zero (quotient all ones, remainder the dividend) and overflow.
+
+Scoreboard
+~~~~~~~~~~
+
+Loads, DIV/DIVU/REM/REMU, ``fdiv`` and ``fsqrt`` return their result later than
+EX2. Issue does not wait for them. The scoreboard stalls an instruction in ID
+while any of its sources, or its destination, waits for such a result, so a
+late result never overwrites a younger write. Load results return in request
+order through a second register-file write port. ``x0`` is never written.
+
+Queues
+------
+
+Each core has four inbound queues of four entries. When queue *q* is enabled,
+register ``x(28+q)`` is the queue:
+
+* A read of the register pops the queue's head and stalls while the queue is
+  empty. For ``cmul``, ``cmac``, ``fdiv`` and ``fsqrt``, bit *p* chooses pop or
+  peek. An instruction that names one queue in several sources pops it once.
+* A write of the register pushes the result to queue *q* of the next core
+  instead of writing the register file. The instruction takes its credit at
+  issue and stalls in ID without one, so a load or divide result that returns
+  later always finds room.
+* With forwarding enabled on queue *q*, every pop also pushes the popped word
+  to queue *q* of the next core, and the popping instruction waits in ID for
+  that credit as well.
+
+Pushes from one core to queue *q* of the next core arrive in program order. A
+forwarded push is ordered at its popping instruction, ahead of that
+instruction's own push.
+
+When a queue is disabled, ``x(28+q)`` is an ordinary register.
+
+Links
+~~~~~
+
+Queue *q* of core *c* sends on ``qnext_valid_o[q]`` and ``qnext_data_o[32q+31:32q]``
+and receives ``qnext_credit_i[q]``. The receiving queue, or a top slice, issues
+one credit pulse for each entry that it has free and has not yet promised. A
+sender may send one word for each credit it has received. Neither end holds
+credits at reset. A queue whose stream reader has a nonzero count issues no new
+credits to its link, and its reader uses only entries that are free and not
+promised. Words arriving on ``qprev_*`` are written into the queue entries
+directly.
+
+A queue or slice issues its first credit on the fourth rising edge after its
+region leaves reset, so that its sender is out of reset when the credit
+arrives. A disabled queue issues no credits and ignores ``qprev_valid_i``.
+
+Links 0 to 1, 1 to 2, 2 to 3, 4 to 5, 5 to 6 and 6 to 7 are wires between
+partitions. Cores 3 and 7 send into two four-entry slices in ``bct_qlink``:
+the slice from core 3 delivers to core 4 in a ring of eight and to core 0 in
+two rings of four, and the slice from core 7 delivers to core 0 and to core 4
+respectively. Every hop carries one word per cycle.
+
+Stream readers
+~~~~~~~~~~~~~~
+
+Each queue has a stream reader, set by three CSRs:
+
+======  ==========  =====================================================
+CSR     Name        Meaning
+======  ==========  =====================================================
+0x7C0   SR0_BASE    byte address of the next word (bits 13:2 used)
+0x7C1   SR0_STRIDE  signed step in bytes (bits 13:2 used)
+0x7C2   SR0_COUNT   write: words to load, starting now; read: words left
+======  ==========  =====================================================
+
+Queues 1 to 3 use 0x7C4 to 0x7C6, 0x7C8 to 0x7CA and 0x7CC to 0x7CE. The
+reader issues word loads from L1 (addresses wrap within 16 KiB) on the core's
+own load port, only in cycles that the core's own load or store does not use,
+and pushes each response into its queue in order. BASE advances by STRIDE with
+every load issued. Writing COUNT while a reader runs restarts it.
+
+Other CSRs: ``mhartid`` (0xF14) reads ``core_id_i``; ``mcycle`` (0xB00) and
+``minstret`` (0xB02) count cycles and retired instructions since the core's
+last START. All are read-only apart from the stream reader CSRs.
+
+Memory map
+----------
+
+Addresses are byte addresses. A load or store whose address is not in this
+table, or is not aligned to its size, halts the core with an error before it
+is issued.
+
+================  ================  =========================================
+Range             Contents          Access
+================  ================  =========================================
+0x0000 - 0x3FFF   shared L1         byte, half-word and word
+0x4000 - 0x400F   cluster registers word only
+================  ================  =========================================
+
+Bank is address bits 5:2 and row is bits 13:6 (with 8 banks: bank bits 4:2,
+row bits 12:5, and L1 ends at 0x1FFF).
+
+Cluster registers:
+
+=======  ===========  ======  ================================================
+Address  Name         Access  Meaning
+=======  ===========  ======  ================================================
+0x4000   DRAIN        W       bits 9:0 first beat, bits 26:16 beat count
+                              (1 to 1024; 0 does nothing); queues a descriptor
+0x4000   DRAIN        R       free descriptor slots (0 to 4)
+0x4004   STATUS       R       running mask (7:0), error mask (15:8)
+0x4008   DRAIN_DONE   R       result beats sent since reset, modulo 2^32
+0x400C   REJECTS      R       rejected header count
+=======  ===========  ======  ================================================
+
+A write to DRAIN while the descriptor queue is full waits at the head of the
+core's request FIFO until a slot frees. Writes to read-only registers are
+ignored. Cluster register accesses travel the same request path as L1 accesses
+and answer with the same latency.
+
+Load path
+---------
+
+A request takes exactly six cycles from the core's request register to its
+load data register when no other requester wins its bank:
+
+=====  =======================================  ===================
+Edge   Register                                 Place
+=====  =======================================  ===================
+E0     core request register                    partition port
+E1     request slice                            top, by partition
+E2     per-core request FIFO (8 entries)        bank array
+E3     SRAM address and data                    bank
+E4     response register (after 16:1 mux)       bank array
+E5     response slice                           top, by partition
+E6     core load data register                  partition port
+=====  =======================================  ===================
+
+Requests flow on credits. A core holds eight credits after reset, spends one for
+every request, and gets one back on ``lsu_req_credit_i`` for every request that
+leaves its FIFO. Stores and cluster register writes return no response.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Every bank arbitrates and grants in one cycle among the heads of the eight core
+FIFOs, the feeder and the drain. A granted request leaves its FIFO in that
+cycle, and a load's data returns at E4 after every grant. The rules:
+
+1. A bank that is writing back a sub-word store is granted to nobody.
+2. A core request that has waited eight cycles or more at its FIFO head wins
+   over the streams. Several such requests are taken round-robin.
+3. Otherwise the feeder and the drain win over the cores. When both want one
+   bank they alternate, starting with the feeder after reset.
+4. Otherwise the cores are served round-robin, starting after the core served
+   last at that bank.
+
+The cluster registers form one more target with its own one-cycle arbiter over
+the eight cores.
+
+Access ordering
+~~~~~~~~~~~~~~~
+
+Each core's requests are granted in its program order. Requests of different
+cores to one bank take effect in grant order, and a core load granted after a
+write to its word returns the written data. A sub-word store reads its word at
+E3 and writes the merged word in the next cycle, and no other request reaches
+that bank in between. A feeder write and a core store to one word take effect
+in grant order, and the later one stays.
+
+Divide and square root
+----------------------
+
+Each quad shares one ``bct_divsqrt``. A core sends at most one request and
+waits in ID before a second one until the first result returns. The top holds
+one pending request per core and serves the quad round-robin. Results are
+binary32 with round to nearest even:
+
+* A subnormal input is read as zero of its sign. A result that would be
+  subnormal after rounding is zero of its sign.
+* x / 0 is an infinity with the XOR of the signs, for finite nonzero x.
+  0 / 0, inf / inf, and the square root of a number below zero are NaN.
+  sqrt(-0) is -0.
+* Every NaN result is ``32'h7FC0_0000``. An input NaN gives that NaN.
+* Overflow gives an infinity of the result's sign.
+
+No flags are kept.
+
+Clocks, reset and test
+----------------------
+
+There is one clock, ``clk_i``. Each core gates its pipeline with one
+``bct_clock_gate`` and each group of four banks (banks 4 *g* to 4 *g* + 3) has
+one. The queues, the fetch response and the load response stay on the free
+clock. Every gate is open while its region is in reset and while
+``scan_en_i`` is high.
+
+``rst_ni`` is active low and synchronous. It passes a two-stage pipeline in
+``bct_ctrl``, then one register for each partition and each top region, then
+one register inside each partition. Each region stays in reset for at least
+two rising edges, however short the pulse on ``rst_ni``. Reset latency, counted
+from the first rising edge at which ``rst_ni`` is sampled low:
+
+=========================  =======================================
+Region                     In reset from edge
+=========================  =======================================
+top regions                3
+partitions                 4
+=========================  =======================================
+
+and they leave reset in the same order, edges counted from the first edge at
+which ``rst_ni`` is sampled high. While a region is in reset, no port of it
+accepts a transfer: ``smp_ready_o`` and ``res_valid_o`` are low, no credit is
+issued, and no request is granted.
+
+A reset of the cluster clears every core (halted, no error), the queues, the
+queue configuration (all queues disabled, one ring of eight), the decoder
+(hunting), the feeder, the drain and its descriptors, and the counters. It
+does not clear L1 or the IMEMs. A beat in flight on either stream is lost.
+
+In mode ``shift`` (``scan_en_i`` high) the scan chains shift at 10 ns. The RTL
+ties ``scan_out_o`` low; the chains are stitched after placement.
+
+Top units
+---------
+
+The top's units connect as follows. Signals named here are internal to
+``bct_cluster``, and every one is active high.
+
+* ``bct_feeder`` registers the sample stream, checks headers and counts
+  accepted and rejected ones. It writes DATA payloads through the crossbar and
+  passes every other valid header, and the payload of PROGRAM and TOPOLOGY,
+  to ``bct_cfg_decoder`` on the ``cmd`` handshake (``cmd_first`` marks the
+  header).
+* A stream port presents ``valid``, a beat index and the lanes (bits 3:0 for
+  banks 4 *j* to 4 *j* + 3) that it still needs. The crossbar answers with a
+  grant for each lane in the same cycle. The granted lane's SRAM captures at
+  the next rising edge (E3), and for the drain the word returns with
+  ``drn_rsp_valid`` two cycles after the grant cycle (E4).
+* ``bct_cfg_decoder`` writes the IMEMs (``prog_we`` per core, one word per
+  cycle), drives each partition's ``cfg_*`` inputs, the ring selection of
+  ``bct_qlink``, and DRAIN and STATUS descriptors into ``bct_drain``.
+* A configuration write that a partition sees on ``cfg_valid_i`` in cycle *t*
+  is registered at edge *t* + 1 and takes effect at edge *t* + 2. Partition
+  configuration address 0 is QCFG (bits 3:0 queue enables, bits 7:4
+  forwarding enables; the write clears the inbound queues, the outbound
+  buffers and the credit counts), and address 1 is START (bits 7:0 the IMEM
+  word address). Other addresses are ignored. ``bct_qlink`` applies
+  ``topo_valid`` at edge *t* + 2 as well.
+* ``bct_drain`` takes descriptors from the cluster register DRAIN and from the
+  decoder. When both arrive in one cycle with one free slot, the core's is
+  taken and the decoder's waits.
+* ``bct_divsqrt`` takes a one-cycle request pulse from each of its four cores,
+  holds one pending request per core, serves them round-robin, and answers
+  with a one-cycle ``rsp_valid`` to the requesting core.
