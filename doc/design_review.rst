@@ -1,0 +1,133 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by engineers who had no
+part in it and who worked concrete cases through it. Each fault below has its
+failing case, its severity, the fix that the plan and this specification now
+carry, and the testbench run or flow run that covers it. Bench runs are named by
+their plusargs (``+test=NAME``) and are described in the verification guide
+(doc/verification.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At full rate the feeder writes four words a cycle. If kernels loaded
+       them back, half of the eight issue slots a cycle would go to loads, and
+       five complex MACs a cycle could not be reached.
+     - serious
+     - The feeder fills the next block of a circular region while the kernel
+       computes on the previous one. Each queue has a stream reader that loads
+       on the core's own port, so sample loads take no issue slots.
+     - Throughput estimate of the reference model (doc/model.rst); bench run
+       ``workload``, which checks that ``smp_ready_o`` stays high through the
+       window and prints ``FIGURE cmacs_per_cycle``.
+   * - R2
+     - ``lw x5,0(x10)``, then ``addi x5,x0,1``, then ``add x6,x5,x0``: the
+       load returns after the addi and overwrites x5, and the add reads the
+       memory word. A divide result fails the same way.
+     - serious
+     - The scoreboard also stalls an instruction whose destination waits for a
+       load or divide result.
+     - Bench run ``instructions`` (the sequence and its divide twin, with the
+       architectural result checked).
+   * - R3
+     - ``lw x28,0(x10)`` while the next core's queue 0 is full: the response
+       has no ready, so the word is dropped, and a later push overtakes it.
+     - serious
+     - An instruction whose destination is a queue register takes its credit
+       at issue.
+     - Bench run ``queues`` (the next core's queue full, a push issued behind
+       the load, order checked).
+   * - R4
+     - With registered ports at both ends a two-entry slice carries two words
+       in three cycles, so a hop cannot carry one word a cycle.
+     - serious
+     - Every inbound queue and every top slice holds four entries, and
+       ``qprev_*`` writes the queue entries directly.
+     - Bench run ``queues`` (one word a cycle through every top hop in both
+       topologies); the queue-chain protocol model (doc/protocol_models.rst).
+   * - R5
+     - A topology packet sent behind kernel A's data meets running cores, is
+       rejected, and kernel B starts on the old ring. A program packet for a
+       running core overwrites the word being fetched.
+     - serious
+     - The decoder holds topology packets until every core is halted and every
+       slice is empty, and program and start packets until their cores are
+       halted. The integration notes state the sender's rule.
+     - Bench run ``held``.
+   * - R6
+     - With eight banks the feeder and the drain can hold every bank in every
+       cycle, so a core load waits for the whole transfer.
+     - minor
+     - A core request that has waited eight cycles at its FIFO head wins over
+       the streams.
+     - The bank-pipeline protocol model at its smallest size; bench run
+       ``banks`` (both streams at full rate while cores load, at 16 banks).
+   * - R7
+     - A halted core's clock gate is closed through reset, so its gated
+       registers keep their power-up values.
+     - serious
+     - Every gate is open while its region is in reset, and each region stays
+       in reset for at least two edges.
+     - Bench run ``reset``; the gate-level runs of sign-off from random and
+       all-ones starts.
+   * - R8
+     - With ``res_ready_i`` registered at its pin, ready = 1,1,0,1,1 loses
+       beat 2 and sends beat 3 twice.
+     - serious
+     - ``res_ready_i`` acts in the cycle in which it arrives, on a two-entry
+       output buffer at the pins.
+     - Bench run ``streams`` (that pattern, then random ready; every beat
+       exactly once and in order).
+   * - R9
+     - The cluster alone is reset after 11 beats of a 33-beat packet, and the
+       decoder reads beat 12 as a header.
+     - serious
+     - Every header carries a sync word and a check field. After a reset or a
+       rejected header the decoder discards beats until a valid header
+       arrives.
+     - Bench runs ``reset`` (reset in mid-packet) and ``malformed``.
+   * - R10
+     - A partition of 31,600 cells fills 70% of the first 82 x 72 um outline.
+     - serious
+     - The outline is set from the first synthesis with scan at 58%
+       utilization, and the die follows from it.
+     - Cell count of the first synthesis in runs/; the floorplan check in CI.
+   * - R11
+     - With the partition clocked 100 ps late, an E5 slice into an E6 register
+       has about -72 ps of hold at FF, and an SRAM input driven through one
+       multiplexer has -110 ps.
+     - serious
+     - Launch and capture registers of every single-hop boundary path, and
+       each SRAM with its driving registers, lie within 25 ps at each corner,
+       and the SRAMs hang on the register tree.
+     - Flat timing across the hierarchy at FF, and the skew report per
+       boundary (first full pass, after the clock trees are built).
+   * - R12
+     - The reset's first register 90 ps ahead of the stream registers meets a
+       100 ps skew budget but fails the port-register window of sign-off.
+     - minor
+     - The top's port registers lie within 30 ps of their mean, and every scan
+       chain begins and ends in a top register beside the north pins.
+     - Sign-off's clocks check at the top, and the skew report (first full
+       pass).
+   * - R13
+     - A request from a FIFO at one end of the spine travels about 220 um, not
+       150 um, to the farthest SRAM.
+     - minor
+     - The FIFOs sit at the middle of the spine, and the plan states 220 um.
+     - The E2 to E3 paths in the placed timing report of the top.
+   * - R14
+     - The sample pins start under core 0, so their port registers have no
+       rows beside their pins.
+     - serious
+     - A band about 10 um high along the south edge, and one about 6 um high
+       along the north edge.
+     - The floorplan check in CI (pin order, bands, channel widths).
