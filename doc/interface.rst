@@ -98,7 +98,8 @@ Configuration registers of a partition (written by the top's decoder):
 =======  ======  ===========================================================
 Address  Name    Fields
 =======  ======  ===========================================================
-0        QCFG    bits 3:0 queue enables, bits 7:4 forwarding enables; the
+0        QCFG    bits 3:0 queue enables, bits 7:4 forwarding enables,
+                 bits 11:8 closed inbound links; the
                  write clears the inbound queues, outbound buffers and
                  credit counts
 1        START   bits 7:0 IMEM word address; clears the error status and

@@ -106,8 +106,12 @@ IMEM takes one word a cycle.
 
 The TOPOLOGY argument bit 0 selects the ring: 0 makes one ring of eight
 (0 to 7 and back to 0), 1 makes two rings of four (0 to 3 and back to 0, 4 to 7
-and back to 4). Its payload byte *c* configures core *c*: bits 3:0 enable
-queues 0 to 3, and bits 7:4 enable forwarding on queues 0 to 3.
+and back to 4). Its payload byte *c* (bits 8 *c* + 7 : 8 *c*) configures core
+*c*: bits 3:0 enable queues 0 to 3, and bits 7:4 enable forwarding on queues 0
+to 3. Payload byte 8 + *c*, bits 3:0, close the inbound links of core *c*'s
+queues 0 to 3: a closed queue issues no credits to its link, so its stream
+reader can use all four entries. A queue fed by its stream reader must be
+closed, because an open queue promises every free entry to its link.
 
 STATUS sends one result beat. Word 0 holds the running mask (bits 7:0) and the
 error mask (bits 15:8), word 1 the count of rejected headers, word 2 the count
@@ -189,12 +193,14 @@ Instruction set
 The core executes RV32I and the M extension, the CSR instructions of Zicsr for
 the CSRs listed below, and the custom instructions below. ``fence`` and
 ``fence.i`` execute as no-ops. ``ecall`` and ``ebreak`` halt the core without an
-error. Every other encoding is illegal and halts the core with an error.
+error. Every other encoding is illegal and halts the core with an error. ``jalr`` clears bit 0 of its target
+before the alignment check.
 
 A halt takes effect in order: every older instruction completes, the halting
-instruction and every younger one have no effect, and the core then waits for
-its outstanding loads and divide or square-root results before
-``sts_running_o`` goes low. ``sts_error_o`` stays high until the next START of
+instruction and every younger one have no effect (a faulting instruction pops
+no queue), and the core then waits for its outstanding loads and divide or
+square-root results, for its outbound queue words to leave, and for all eight
+request credits to return before ``sts_running_o`` goes low. ``sts_error_o`` stays high until the next START of
 that core or the next reset.
 
 Custom instructions use the custom-0 opcode ``0001011`` in the R-type format:
@@ -265,7 +271,9 @@ Pushes from one core to queue *q* of the next core arrive in program order. A
 forwarded push is ordered at its popping instruction, ahead of that
 instruction's own push.
 
-When a queue is disabled, ``x(28+q)`` is an ordinary register.
+When a queue is disabled, ``x(28+q)`` is an ordinary register. The
+scoreboard works on register numbers, so a read of a queue register also waits
+while a load or divide result for that register is pending.
 
 Links
 ~~~~~
@@ -304,13 +312,19 @@ CSR     Name        Meaning
 
 Queues 1 to 3 use 0x7C4 to 0x7C6, 0x7C8 to 0x7CA and 0x7CC to 0x7CE. The
 reader issues word loads from L1 (addresses wrap within 16 KiB) on the core's
-own load port, only in cycles that the core's own load or store does not use,
-and pushes each response into its queue in order. BASE advances by STRIDE with
-every load issued. Writing COUNT while a reader runs restarts it.
+own load port, only in cycles that the core's own load or store does not use
+and only while the core holds at least two credits, and pushes each response
+into its queue in order. A link word and a reader word that arrive in one cycle
+enter the queue in that order. BASE advances by STRIDE with
+every load issued. Writing COUNT while a reader runs restarts it. COUNT has 32
+bits. BASE and STRIDE reset to zero, and STRIDE reads back sign-extended. A
+halt clears every reader's count, and loads already issued still complete.
 
 Other CSRs: ``mhartid`` (0xF14) reads ``core_id_i``; ``mcycle`` (0xB00) and
 ``minstret`` (0xB02) count cycles and retired instructions since the core's
-last START. All are read-only apart from the stream reader CSRs.
+last START (``mcycle`` stops while the core is halted, and ``minstret``
+counts instructions that complete). All are read-only apart from the stream
+reader CSRs. A write to a read-only or unlisted CSR is illegal.
 
 Memory map
 ----------
@@ -326,8 +340,9 @@ Range             Contents          Access
 0x4000 - 0x400F   cluster registers word only
 ================  ================  =========================================
 
-Bank is address bits 5:2 and row is bits 13:6 (with 8 banks: bank bits 4:2,
-row bits 12:5, and L1 ends at 0x1FFF).
+Bank is address bits 5:2 and row is bits 13:6. With 8 banks, bank is bits 4:2
+and row bits 12:5, and bit 13 is ignored, so 0x2000 to 0x3FFF alias the lower
+half.
 
 Cluster registers:
 
@@ -472,8 +487,8 @@ The top's units connect as follows. Signals named here are internal to
 * A configuration write that a partition sees on ``cfg_valid_i`` in cycle *t*
   is registered at edge *t* + 1 and takes effect at edge *t* + 2. Partition
   configuration address 0 is QCFG (bits 3:0 queue enables, bits 7:4
-  forwarding enables; the write clears the inbound queues, the outbound
-  buffers and the credit counts), and address 1 is START (bits 7:0 the IMEM
+  forwarding enables, bits 11:8 closed links; the write clears the inbound
+  queues, the outbound buffers and the credit counts), and address 1 is START (bits 7:0 the IMEM
   word address). Other addresses are ignored. ``bct_qlink`` applies
   ``topo_valid`` at edge *t* + 2 as well.
 * ``bct_drain`` takes descriptors from the cluster register DRAIN and from the
