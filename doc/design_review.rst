@@ -131,3 +131,24 @@ their plusargs (``+test=NAME``) and are described in the verification guide
      - A band about 10 um high along the south edge, and one about 6 um high
        along the north edge.
      - The floorplan check in CI (pin order, bands, channel widths).
+   * - R15
+     - Found after the review, by the cycle model of the workload. With the
+       feeder and the drain alternating on a clash, the feeder lost 44 bank
+       cycles to the drain in the measured window. At full rate it cannot
+       win them back, its backlog reached 13 beats and ``smp_ready_o`` fell.
+     - serious
+     - The feeder wins over the drain. The drain falls one group behind and
+       does not clash again while both run. Starvation of the drain is not
+       possible, because the feeder moves to the next bank group every beat.
+     - Bench run ``workload`` (``smp_ready_o`` high through the window, drain
+       active); bench run ``banks``.
+   * - R16
+     - Found while writing the core. A queue fed by its own stream reader
+       promises all four entries to its inbound link after the topology
+       write. On the plan's ring no word ever arrives on that link, so the
+       reader never finds a free entry and the kernel stops.
+     - serious
+     - The topology packet can close a queue's inbound link. A closed queue
+       issues no credits, and its reader uses all four entries.
+     - Bench run ``workload`` (two reader-fed queues on core 0); bench run
+       ``queues``.

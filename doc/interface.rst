@@ -155,10 +155,11 @@ Where requests meet
      - Outcome
    * - Two cores, or a core and a stream port, request one bank in one cycle
      - One is granted by the arbitration rules (write-back lock, then aged
-       core requests, then the streams, then the cores round-robin). The
+       core requests, then the feeder, then the drain, then the cores
+       round-robin). The
        others stay at their FIFO heads and retry in the next cycle.
    * - The feeder and the drain request one bank in one cycle
-     - They alternate, the feeder first after reset.
+     - The feeder is granted, and the drain waits.
    * - A core store and a feeder write to one word
      - Both are written in grant order, and the later one stays. The order
        between them is free unless software orders them.

@@ -394,8 +394,11 @@ cycle, and a load's data returns at E4 after every grant. The rules:
 1. A bank that is writing back a sub-word store is granted to nobody.
 2. A core request that has waited eight cycles or more at its FIFO head wins
    over the streams. Several such requests are taken round-robin.
-3. Otherwise the feeder and the drain win over the cores. When both want one
-   bank they alternate, starting with the feeder after reset.
+3. Otherwise the feeder and the drain win over the cores, and the feeder wins
+   over the drain. The drain then falls one cycle behind the feeder's bank
+   group and does not meet it again while both run, because both advance one
+   group a beat. Alternating the two instead would cost the feeder a bank
+   cycle at every clash, and a feeder at full rate can never win it back.
 4. Otherwise the cores are served round-robin, starting after the core served
    last at that bank.
 
