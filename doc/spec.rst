@@ -145,6 +145,19 @@ packet takes effect as soon as its condition holds:
 DATA is never held, but its beats can wait for their bank writes like any
 other feeder beat.
 
+A PROGRAM or TOPOLOGY header stops the stream right behind it, so no payload
+beat is taken while the packet waits. START, DRAIN and STATUS wait inside the
+decoder, and the stream stops only once the feeder's four-entry buffer is
+full, so a START to halted cores costs the stream no cycles. For eight cycles
+after a START, and after a reset, every hold condition counts as not met,
+because a core's running flag rises a few cycles after its START. A DRAIN
+packet longer than 1024 beats is queued as several descriptors of at most 1024
+beats, each from the same first beat. The first rejected beat of the hunt that
+follows a reset is counted, so a reset in mid-packet adds one to the rejected
+count. The accepted count includes DATA headers, and a STATUS beat counts its
+own header. A STATUS beat samples its values when the drain reserves room for
+it.
+
 Feeder
 ~~~~~~
 
@@ -159,7 +172,8 @@ stops it.
 Result stream and drain
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain keeps a queue of four descriptors. A descriptor comes from a core's
+The drain keeps a queue of four descriptors. A slot frees when the last read
+of its descriptor is granted, not when the beat leaves the pins. A descriptor comes from a core's
 write to the DRAIN register, from a DRAIN packet, or from a STATUS packet, and
 the drain serves them in arrival order. For each beat it reads four adjacent
 banks as the feeder writes them, collects the four words, and sends them as one
@@ -382,7 +396,11 @@ E6     core load data register                  partition port
 
 Requests flow on credits. A core holds eight credits after reset, spends one for
 every request, and gets one back on ``lsu_req_credit_i`` for every request that
-leaves its FIFO. Stores and cluster register writes return no response.
+leaves its FIFO. The credit returns through a register at the bank array and
+the response slice, so the loop from a request to its credit is six cycles
+against eight credits, and a core can issue one request every cycle. Stores
+and cluster register writes return no response. A DRAIN write with count 0 is
+granted and queues nothing.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -445,8 +463,10 @@ clock. Every gate is open while its region is in reset and while
 ``rst_ni`` is active low and synchronous. It passes a two-stage pipeline in
 ``bct_ctrl``, then one register for each partition and each top region, then
 one register inside each partition. Each region stays in reset for at least
-two rising edges, however short the pulse on ``rst_ni``. Reset latency, counted
-from the first rising edge at which ``rst_ni`` is sampled low:
+two rising edges, however short the pulse on ``rst_ni``. The reset regions are
+the eight partitions, the feeder, the decoder, the drain, the queue links, each
+divide unit, the crossbar and each bank group. Reset latency, counted from the
+first rising edge at which ``rst_ni`` is sampled low:
 
 =========================  =======================================
 Region                     In reset from edge
