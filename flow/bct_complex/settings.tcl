@@ -1,0 +1,73 @@
+# Core complex settings
+
+set level bct_complex
+
+# Constraints
+# Layout runs at the functional period with scan_en_i left free, so that the
+# shift paths get hold repair too.
+set period 1250
+set scan_enable {}
+set sdc_files {constraints/bct_complex_common.sdc}
+set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Outline
+# Frozen from the first synthesis of the RTL: 3046.8 um2 of cells, 3330.7 um2
+# once every flop is a scan flop, so 5743 um2 of core at 58%. The aspect of
+# the first floorplan, 1.15, then gives 81.27 x 70.74 um (1505 sites by 262
+# rows). outline.txt beside the stage databases compares the current netlist.
+set target_utilization 0.58
+set aspect_ratio 1.15
+set core_width 81.27
+set core_height 70.74
+set core_margin 1.08
+
+# Routing layers
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# Pins by interface: the queue chain runs north to south, and every other
+# interface faces the centre strip on the east edge. East groups are listed
+# from north to south.
+set pins_north {qnext_valid_o* qnext_data_o* qnext_credit_i*}
+set pins_south {qprev_valid_i* qprev_data_i* qprev_credit_o*}
+set pins_east {
+    clock   {clk_i rst_ni scan_en_i scan_in_i* scan_out_o*}
+    control {core_id_i* cfg_valid_i cfg_addr_i* cfg_data_i* sts_running_o sts_error_o}
+    divide  {dsq_req_valid_o dsq_req_sqrt_o dsq_req_a_o* dsq_req_b_o* dsq_rsp_valid_i dsq_rsp_result_i*}
+    fetch   {imem_req_o imem_addr_o* imem_rdata_i*}
+    load    {lsu_req_valid_o lsu_req_addr_o* lsu_req_write_o lsu_req_be_o* lsu_req_wdata_o* lsu_req_credit_i lsu_rsp_valid_i lsu_rsp_rdata_i*}
+}
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# Power grid
+set supply_pin_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan
+set scan_chains 2
+set scan_enable_port scan_en_i
+set scan_in_port scan_in_i
+set scan_out_port scan_out_o
+set scan_flops {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_flop_pattern SDFH*
+set scan_inverter INVx2_ASAP7_75t_L
+
+# Placement
+set place_density 0.66
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_max_skew 30
+set hold_margin 5

@@ -1,0 +1,48 @@
+# Core complex partition: sign-off configuration
+include = "signoff/bct_complex.limits.toml"
+design = "designs/bct_complex.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bct_complex_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bct_complex_shift.sdc"]
+
+# Port budgets: half of the period less setup uncertainty and boundary skew
+# on each side of a register-to-register boundary path, as the constraints
+# derive them
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.96]
+output_ns = [0.0, 4.96]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+against = "mean"
+
+# The top's bench instantiates the SRAM macro around the partition
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en_i = 0 }
+ports = ["scan_in_i*", "scan_out_o*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves scan_in_i unread and ties scan_out_o low"
+
+[files]
+synth = "build/bct_complex/1_synth.v"
+def = "build/bct_complex/6_final.def"
+gds = "build/bct_complex/6_final.gds"
