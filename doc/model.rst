@@ -48,9 +48,11 @@ Function                                                 Packet
 ``pkt_program(mask, address, code)``                     PROGRAM; a short last beat is
                                                          padded with zero words, which
                                                          are illegal
-``pkt_topology(two_rings, core_config)``                 TOPOLOGY; byte *c* of
+``pkt_topology(two_rings, core_config, closed_links)``   TOPOLOGY; byte *c* of
                                                          ``core_config`` configures
-                                                         core *c*
+                                                         core *c*, and byte *c* of
+                                                         ``closed_links`` (zero by
+                                                         default) closes its links
 ``pkt_start(mask, address)``                             START
 ``pkt_drain(address, length)``                           DRAIN
 ``pkt_status()``                                         STATUS
@@ -127,21 +129,25 @@ Behaviour the specification leaves open
 
 The model takes these rules where the specification is silent:
 
-* A halt also stops the core's stream readers, and their COUNT reads zero.
 * A stream reader on a disabled queue issues no loads.
-* ``jalr`` clears bit 0 of its target before the alignment check, as in RV32I.
-* A write to a read-only CSR (``csrrw`` or ``csrrwi``, or ``csrrs`` and
-  ``csrrc`` with a source other than x0 or zero) is illegal. ``fsqrt`` with
-  rs2 other than x0 is illegal. Of the SYSTEM encodings with funct3 zero only
-  ``ecall`` and ``ebreak`` are legal.
+* A CSR instruction writes its CSR unless it is ``csrrs`` or ``csrrc`` with
+  x0 as source, or ``csrrsi`` or ``csrrci`` with zero, as in Zicsr. Reading an
+  unlisted CSR is illegal as well. ``fsqrt`` with rs2 other than x0 is
+  illegal. Of the SYSTEM encodings with funct3 zero only ``ecall`` and
+  ``ebreak`` are legal.
 * The address check uses all 32 bits of the address.
+* A closed-link bit of a disabled queue has no effect, and bits 7:4 of payload
+  bytes 8 to 15 are ignored.
+* A core that pushes into a closed queue waits for a credit that never comes.
+  The model reports it like a wait on an empty queue.
 * SR\ *q*\ _BASE and SR\ *q*\ _STRIDE keep and read back bits 13:2, and
   SR\ *q*\ _COUNT keeps 32 bits.
 * The first rejected header of every hunt is counted, including the first
   after a reset.
 * A word that a link delivers to a disabled queue is dropped.
 * A DRAIN count above 1024 drains that many beats, wrapping at beat 1023.
-* With 8 banks, beat indices wrap within L1, which ends at beat 511.
+* With 8 banks, DATA and DRAIN beat indices wrap within L1, which ends at
+  beat 511.
 
 Beamforming workload
 --------------------
@@ -202,12 +208,9 @@ the program never reads.
 
 Three points of the program depend on the specification's rules:
 
-* Queues 0 and 2 of core 0 promise their four credits to the link from core 7
-  as soon as the topology enables them, and a stream reader uses only
-  entries that are neither full nor promised. Core 7 therefore pushes four
-  words into each queue at the start, and every core pops them, before the
-  readers can run. The START must come at least a few cycles after the
-  TOPOLOGY, which the weight and sample packets between them guarantee.
+* The TOPOLOGY closes queues 0 and 2 of core 0 (``beam_closed_links`` gives
+  ``64'h05``). An open queue would promise its four entries to the link from
+  core 7, which never sends on them, and its reader could then load nothing.
 * Core 7 writes the descriptor for a loop pass at the end of the next pass.
   This relies on every core's stores landing within one pass (42 cycles),
   which bank arbitration gives by a wide margin.
@@ -223,11 +226,11 @@ The estimate is 5.86 complex MACs per cycle, for 128 subcarriers with the
 feeder streaming filler at one beat per cycle through the whole window. You
 can reproduce it with::
 
-    mkdir -p build/model/estimate
-    verilator --binary -j 2 --Mdir build/model/estimate/obj_dir \
+    mkdir -p build/model2/estimate
+    verilator --binary -j 2 --Mdir build/model2/estimate/obj_dir \
       --top-module bct_estimate model/bct_asm_pkg.sv model/bct_model_pkg.sv \
       model/bct_kernels_pkg.sv model/bct_estimate.sv
-    build/model/estimate/obj_dir/Vbct_estimate
+    build/model2/estimate/obj_dir/Vbct_estimate
 
 which prints ``FIGURE cmacs_per_cycle 5.86``. The window runs from the cycle
 in which the START header is accepted to the cycle of the last result beat.
@@ -238,12 +241,16 @@ Result                                     Value
 window                                     2796 cycles
 complex MACs                               16384
 loop pass in steady state                  42 cycles
-first ``cmac`` after the START header      cycle 65
-last core halted, last result beat         cycles 2780, 2795
-cycles stalled on an empty queue           139 (all cores)
-cycles stalled on a pending result         46
-feeder bank cycles lost to the drain       44
-cycles with ``smp_ready_o`` low            10
+first ``cmul`` after the START header      cycle 64
+last core halted                           cycle 2779
+last ``sts_running_o`` high                cycle 2784
+last result beat                           cycle 2795
+cycles stalled on an empty queue           189 (all cores)
+cycles stalled on a pending result         47
+cycles stalled on request credits          36
+drain bank cycles lost to the feeder       68
+feeder bank cycles lost to aged cores      1
+cycles with ``smp_ready_o`` low            0
 result beats checked against arithmetic    512, no mismatch
 =========================================  =====================
 
@@ -260,14 +267,16 @@ The cycle model makes these assumptions:
   data can be used by an instruction issued five cycles after the grant (nine
   after the load). A core holds eight request credits, and a credit returns
   three cycles after its grant. Stores change L1 at their grant.
+  ``sts_running_o`` of a halted core stays high until all eight are back.
 * A stream reader issues in cycles whose request register the core leaves
-  free, and its word reaches the queue five cycles after the grant.
+  free and in which its core holds two credits or more. Its word reaches the
+  queue five cycles after the grant.
 * A queue word can be read two cycles after its push, three through a top
   slice. A freed entry gives its sender a credit two cycles later. Every
   queue and slice issues at most one credit per cycle.
 * Every bank grants once per cycle to the heads of the FIFOs: a core that has
-  waited eight cycles, then the feeder or the drain (alternating on a clash),
-  then the cores round-robin.
+  waited eight cycles, then the feeder, then the drain, then the cores
+  round-robin.
 * The feeder has an input register, a buffer of four beats with a registered
   ready that is high while two or fewer are held, a parser that takes one beat
   per cycle, and one write stage that holds a payload beat until its four
@@ -278,20 +287,15 @@ The cycle model makes these assumptions:
   workload uses neither.
 
 The loop bounds the figure. Its 32 complex MACs in 42 cycles give 6.10 per
-cycle for the cluster, and the start-up (65 cycles, mainly the prologue's
-weight loads and the credit hand-over) and the end (about 50 cycles for the
-token chain and the last drain) bring the window down to 5.86. Bank conflicts
-cost the cores almost nothing, because stores do not stall issue and the
-readers run ahead of the queues. A loop pass of four subcarriers would take
-78 cycles instead of 84, but the workload is defined with two subcarriers per
-pass.
+cycle for the cluster, and the start-up (64 cycles) and the end (about 45
+cycles for the token chain and the last drain) bring the window down to 5.86.
+The start-up is set by the prologue's 16 weight loads, which share core 0's
+eight request credits with its two readers. Bank conflicts cost the cores
+almost nothing, because stores do not stall issue and the readers run ahead of
+the queues. A loop pass of four subcarriers would take 78 cycles instead of 84,
+but the workload is defined with two subcarriers per pass.
 
-The feeder does not keep full rate in this model. It loses 44 bank cycles to
-the drain under the alternation rule, and because its parser takes one beat
-per cycle and the stream delivers one per cycle, a lost cycle is recovered
-only when a header beat meets an empty write stage. With an unbounded buffer
-the backlog reaches 13 beats, so a four-beat buffer drops ``smp_ready_o``
-for 10 cycles of the window. To hold ``smp_ready_o`` high through the window
-the feeder needs either about 16 beats of buffering, priority over the drain,
-or a parser that takes a header and a payload beat in the same cycle. The
-figure does not depend on it.
+The feeder keeps full rate through the window. It loses one bank cycle to a
+core request that had waited eight cycles, and no more than three beats are
+held at once, so ``smp_ready_o`` stays high. The drain loses 68 bank cycles
+to the feeder over its 64 bursts of eight result beats.

@@ -199,11 +199,12 @@ package bct_asm_pkg;
     return packet;
   endfunction
 
-  // TOPOLOGY with byte c of core_config for core c
-  function automatic beat_q_t pkt_topology(int two_rings, logic [63:0] core_config);
+  // TOPOLOGY with byte c of core_config and of closed_links for core c
+  function automatic beat_q_t pkt_topology(int two_rings, logic [63:0] core_config,
+                                           logic [63:0] closed_links = '0);
     beat_q_t packet;
     packet.push_back(pkt_header(PKT_TOPOLOGY, 0, 1, 0, two_rings & 1));
-    packet.push_back({64'h0, core_config});
+    packet.push_back({closed_links, core_config});
     return packet;
   endfunction
 

@@ -59,13 +59,17 @@ module bct_estimate;
     figure = real'(model.cmacs) / real'(window);
     $display("window: %0d cycles from the start packet to the last result beat", window);
     $display("work: %0d complex MACs issued, %0d expected", model.cmacs, beam_cmacs(BEAM_SUBCARRIERS));
-    $display("issue: %0d instructions, %0d branch bubbles", model.issue_slots, model.bubbles);
+    $display("issue: %0d instructions, %0d branch bubbles, first complex MAC in cycle %0d",
+             model.issue_slots, model.bubbles, model.first_cmac);
     $display("stalls: queue empty %0d, queue credit %0d, result %0d, load-store credit %0d",
              model.stall[WAIT_QUEUE], model.stall[WAIT_CREDIT], model.stall[WAIT_RESULT], model.stall[WAIT_LSU]);
     $display("banks: %0d request-cycles waiting at a FIFO head", model.bank_waits);
     $display("feeder: %0d beats offered, %0d cycles with ready low, peak %0d beats held",
              offered, model.ready_low, model.feed_peak);
-    $display("feeder: %0d bank cycles lost, %0d of them to the drain", model.feeder_lost, model.feeder_lost_drain);
+    $display("feeder: %0d bank cycles lost to waiting cores; drain: %0d bank cycles lost to the feeder",
+             model.feeder_lost, model.drain_lost);
+    $display("end: last core halted in cycle %0d, last status bit low after cycle %0d, last result beat in cycle %0d",
+             model.last_halt, model.last_status_running, model.last_out);
     if (mismatches != 0 || model.errors != 0 || model.cmacs != longint'(beam_cmacs(BEAM_SUBCARRIERS)))
       $display("ESTIMATE FAIL");
     $display("FIGURE cmacs_per_cycle %0.2f", figure);

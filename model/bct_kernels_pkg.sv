@@ -156,18 +156,6 @@ package bct_kernels_pkg;
     code.push_back(rv_csrw(CSR_SR0_COUNT + 8, 25));
     code[branch_at] = rv_bne(27, 0, 4 * (code.size() - branch_at));
 
-    // Use up the credits that queues 0 and 2 of core 0 promised to core 7.
-    // Until those entries are popped the readers of core 0 cannot use them.
-    code.push_back(rv_bne(26, 0, 36));
-    for (int k = 0; k < 4; k++)
-      code.push_back(rv_add(28, 0, 0));
-    for (int k = 0; k < 4; k++)
-      code.push_back(rv_add(30, 0, 0));
-    for (int k = 0; k < 4; k++)
-      code.push_back(rv_add(0, 28, 0));
-    for (int k = 0; k < 4; k++)
-      code.push_back(rv_add(0, 30, 0));
-
     // Load the sixteen weights of beams 2c and 2c+1
     append(code, rv_li(25, 16 * weight_beat(num_subcarriers)));
     code.push_back(rv_slli(24, 27, 6));
@@ -221,6 +209,11 @@ package bct_kernels_pkg;
     return bytes;
   endfunction
 
+  // Close the reader-fed queues 0 and 2 of core 0 to the link from core 7
+  function automatic logic [63:0] beam_closed_links();
+    return 64'h05;
+  endfunction
+
   function automatic beat_q_t beam_weights(int num_subcarriers, int seed);
     word_q_t words;
     for (int c = 0; c < 8; c++)
@@ -243,7 +236,7 @@ package bct_kernels_pkg;
     beat_q_t beats;
     beat_q_t part;
     beats = pkt_program('hFF, 0, beam_program(num_subcarriers));
-    part = pkt_topology(0, beam_topology_bytes());
+    part = pkt_topology(0, beam_topology_bytes(), beam_closed_links());
     foreach (part[i])
       beats.push_back(part[i]);
     part = beam_weights(num_subcarriers, seed);

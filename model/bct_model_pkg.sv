@@ -193,6 +193,7 @@ package bct_model_pkg;
     bit     two_rings;
     bit     q_enable[32];
     bit     q_forward[32];
+    bit     q_closed[32];
     entry_t q_entries[32][$];
     int     q_promised[32];
     int     send_credits[32];
@@ -268,6 +269,7 @@ package bct_model_pkg;
       for (int i = 0; i < 32; i++) begin
         q_enable[i] = 0;
         q_forward[i] = 0;
+        q_closed[i] = 0;
       end
       clear_links();
       hunting = 1;
@@ -475,7 +477,7 @@ package bct_model_pkg;
         end
       end
       for (t = 0; t < 32; t++)
-        if (q_enable[t] && sr_count[t / 4][t % 4] == 0 &&
+        if (q_enable[t] && !q_closed[t] && sr_count[t / 4][t % 4] == 0 &&
             q_entries[t].size() + reader_pending[t] + q_promised[t] < 4 && sender_of(t) >= 0) begin
           q_promised[t]++;
           grant_credit(sender_of(t), credit_delay);
@@ -543,7 +545,7 @@ package bct_model_pkg;
       end else begin
         reader_pending[t]++;
       end
-      sr_base[c][q] = (sr_base[c][q] + sr_stride[c][q]) & (l1_words * 4 - 4);
+      sr_base[c][q] = (sr_base[c][q] + sr_stride[c][q]) & 'h3FFC;
       sr_count[c][q]--;
     endfunction
 
@@ -909,7 +911,7 @@ package bct_model_pkg;
           address = int'(v1 + (is_store ? imm_s : imm_i));
           size = 1 << f3[1:0];
           is_cluster = address >= 'h4000;
-          if ((address < 0 || address >= l1_words * 4) && (address < 'h4000 || address > 'h400F)) begin
+          if (address < 0 || address > 'h400F) begin
             halt_core(c, 1);
             return STEP_HALTED;
           end
@@ -1096,7 +1098,7 @@ package bct_model_pkg;
           progress = readers_fill();
       end while (progress);
       if (running_mask() != 0)
-        $display("MODEL NOTE cores %b wait for queue words that no running core sends", running_mask());
+        $display("MODEL NOTE cores %b wait for queue words or credits that no running core sends", running_mask());
     endfunction
 
     // Check a header
@@ -1233,6 +1235,7 @@ package bct_model_pkg;
         for (int q = 0; q < 4; q++) begin
           q_enable[c * 4 + q] = held_payload[8 * c + q];
           q_forward[c * 4 + q] = held_payload[8 * c + 4 + q];
+          q_closed[c * 4 + q] = held_payload[64 + 8 * c + q];
         end
       clear_links();
       settle();
@@ -1277,7 +1280,6 @@ package bct_model_pkg;
     longint head_since[8];
 
     int     last_core[];
-    bit     drain_turn[];
     longint locked_at[];
     int     last_cluster_core;
 
@@ -1314,9 +1316,12 @@ package bct_model_pkg;
     longint issue_slots;
     longint bank_waits;
     longint feeder_lost;
-    longint feeder_lost_drain;
+    longint drain_lost;
     longint ready_low;
     int     feed_peak;
+    longint first_cmac;
+    longint last_halt;
+    longint last_status_running;
 
     function new(int num_banks = 16);
       super.new(num_banks);
@@ -1327,7 +1332,6 @@ package bct_model_pkg;
       start_delay = 6;
       feeder_depth = 4;
       last_core = new[num_banks];
-      drain_turn = new[num_banks];
       locked_at = new[num_banks];
       clear_timing();
     endfunction
@@ -1348,7 +1352,6 @@ package bct_model_pkg;
       end
       foreach (last_core[b]) begin
         last_core[b] = 7;
-        drain_turn[b] = 0;
         locked_at[b] = -1;
       end
       last_cluster_core = 7;
@@ -1370,9 +1373,12 @@ package bct_model_pkg;
       issue_slots = 0;
       bank_waits = 0;
       feeder_lost = 0;
-      feeder_lost_drain = 0;
+      drain_lost = 0;
       ready_low = 0;
       feed_peak = 0;
+      first_cmac = -1;
+      last_halt = 0;
+      last_status_running = 0;
     endfunction
 
     virtual function bit source_ready(int c, int r);
@@ -1442,6 +1448,8 @@ package bct_model_pkg;
       request_t request;
       issue_slots++;
       next_issue[c] = now + (info.taken ? 3 : 1);
+      if (info.cmac && first_cmac < 0)
+        first_cmac = now;
       if (info.cmac)
         cmacs++;
       if (info.mul_result && info.mul_reg != 0)
@@ -1484,7 +1492,7 @@ package bct_model_pkg;
       request_t request;
       for (int c = 0; c < 8; c++)
         for (int q = 0; q < 4; q++)
-          if (reader_can_load(c * 4 + q) && e0_taken[c][int'(now % 8)] != now && lsu_credits[c] > 0) begin
+          if (reader_can_load(c * 4 + q) && e0_taken[c][int'(now % 8)] != now && lsu_credits[c] >= 2) begin
             request = '{default: 0};
             request.arrive = now + 2;
             request.address = sr_base[c][q];
@@ -1557,16 +1565,8 @@ package bct_model_pkg;
         drain_wants = drain_active && drain_lanes != 0 && b / 4 == group_drain && drain_lanes[b % 4];
         c = pick_core(b, 1);
         if (c < 0 && (feed_wants || drain_wants)) begin
-          if (feed_wants && drain_wants) begin
-            if (drain_turn[b]) begin
-              feed_wants = 0;
-              feeder_lost++;
-              feeder_lost_drain++;
-            end else begin
-              drain_wants = 0;
-            end
-            drain_turn[b] = !drain_turn[b];
-          end
+          if (feed_wants && drain_wants)
+            drain_lost++;
           if (feed_wants) begin
             write_lanes[b % 4] = 0;
             l1[(4 * (write_beat % 1024) + b % 4) % l1_words] = write_data[32 * (b % 4) +: 32];
@@ -1702,16 +1702,26 @@ package bct_model_pkg;
       feeder_step();
       drain_step();
       feed_ready = feed_beats.size() <= feeder_depth - 2;
+      for (int c = 0; c < 8; c++)
+        if (status_running(c))
+          last_status_running = now;
       now++;
     endfunction
 
+    virtual function void halted(int c);
+      last_halt = now;
+    endfunction
+
+    // Status bit of a core, which stays high until every request credit is back
+    function bit status_running(int c);
+      return running[c] || lsu_credits[c] != 8;
+    endfunction
+
     function bit idle();
-      if (running_mask() != 0 || drain_active || drain_first.size() != 0 || out_beats.size() != 0)
-        return 0;
       for (int c = 0; c < 8; c++)
-        if (fifo[c].size() != 0)
+        if (status_running(c))
           return 0;
-      return 1;
+      return !(drain_active || drain_first.size() != 0 || out_beats.size() != 0);
     endfunction
 
   endclass
