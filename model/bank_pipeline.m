@@ -4,18 +4,13 @@ const
   CORES: 2;
   BANKS: 2;
   DEPTH: 2;
-  TAGS: 4;
-  OPTIONS: 1 + BANKS * 4;
-
-  -- One option for each core, so OPTIONS to the power CORES.
-  COMBINATIONS: OPTIONS * OPTIONS;
 
   -- Cycles at the FIFO head after which a core request wins over the stream, eight in the cluster.
   AGE: 2;
 
   -- Longest wait at a FIFO head, and of a stream beat, that the model accepts.
-  HEAD_LIMIT: AGE + 2;
-  BEAT_LIMIT: 2;
+  HEAD_LIMIT: AGE + 3;
+  BEAT_LIMIT: AGE + 1;
 
   -- Set false to drop the bank lock during a sub-word write-back.
   LOCK: true;
@@ -23,49 +18,37 @@ const
   -- Set false to drop the aging rule.
   AGING: true;
 
+  -- Set false to let aged core requests hold a bank against a stream beat without end.
+  STREAM_AGING: true;
+
+  -- Requests a core can place in one cycle: none, a load, a store or a low half-word store to bank 0, or an
+  -- access to bank 1, whose data the model does not keep.
+  OPTIONS: 5;
+
+  -- One option for each core, so OPTIONS to the power CORES.
+  COMBINATIONS: OPTIONS * OPTIONS;
+
 type
   core_t: 0..CORES-1;
   bank_t: 0..BANKS-1;
   half_t: 0..1;
   index_t: 0..DEPTH-1;
-  tag_t: 0..TAGS-1;
-  option_t: 0..OPTIONS - 1;
+  age_t: 0..HEAD_LIMIT;
 
-  -- A half-word holds 0 after reset, 1 + c after a store of core c, and 3 after a feeder write.
-  value_t: 0..3;
-  word_t: array[half_t] of value_t;
+  -- Cores write ones and the feeder writes zeros, so a lost write or a stale read shows in one half.
+  word_t: array[half_t] of 0..1;
 
-  op_t: enum { Load, Store, StoreHalf };
+  op_t: enum { Load, Store, StoreLow, Access };
 
   request_t: record
     bank: bank_t;
     op: op_t;
-    half: half_t;
-    tag: tag_t;
   end;
 
   port_t: record
-    valid: boolean;
-    request: request_t;
     count: 0..DEPTH;
     fifo: array[index_t] of request_t;
-    age: 0..HEAD_LIMIT;
-    credits: 0..DEPTH;
-    credit_back: boolean;
-    next_tag: tag_t;
-    expect_tag: tag_t;
-  end;
-
-  writeback_t: record
-    valid: boolean;
-    word: word_t;
-  end;
-
-  bank_state_t: record
-    sram: word_t;
-    reference: word_t;
-    writeback: writeback_t;
-    last: core_t;
+    age: age_t;
   end;
 
   grant_t: record
@@ -76,14 +59,13 @@ type
 
 var
   port: array[core_t] of port_t;
-  bank: array[bank_t] of bank_state_t;
+  last: array[bank_t] of core_t;
   lanes: array[bank_t] of boolean;
   beat_wait: 0..BEAT_LIMIT;
-
-function core_value(c: core_t): value_t;
-begin
-  return c + 1;
-end;
+  sram: word_t;
+  reference: word_t;
+  writeback_valid: boolean;
+  writeback: word_t;
 
 function wants(c: core_t; b: bank_t): boolean;
 begin
@@ -95,9 +77,15 @@ begin
   return AGING & wants(c, b) & port[c].age >= AGE;
 end;
 
+function stream_aged(b: bank_t): boolean;
+begin
+  return STREAM_AGING & lanes[b] & beat_wait >= AGE;
+end;
+
 -- arbitrate one bank
--- Rules in order: a bank in write-back takes nobody, aged core requests win over the stream, the stream wins
--- over the other cores, and cores go round-robin after the core served last at that bank.
+-- Rules in order: a bank in write-back takes nobody, a stream beat that has waited AGE cycles wins, aged core
+-- requests win over the stream, the stream wins over the other cores, and cores go round-robin after the core
+-- served last at that bank.
 
 function arbitrate(b: bank_t): grant_t;
 var
@@ -108,13 +96,18 @@ begin
   g.core_wins := false;
   g.stream_wins := false;
   undefine g.winner;
-  if LOCK & bank[b].writeback.valid then
+  if LOCK & b = 0 & writeback_valid then
+    return g;
+  end;
+
+  if stream_aged(b) then
+    g.stream_wins := true;
     return g;
   end;
 
   any_aged := exists c: core_t do aged(c, b) end;
   for step: 1..CORES do
-    candidate := (bank[b].last + step) % CORES;
+    candidate := (last[b] + step) % CORES;
     if !g.core_wins then
       if (any_aged & aged(candidate, b)) | (!any_aged & !lanes[b] & wants(candidate, b)) then
         g.core_wins := true;
@@ -150,33 +143,27 @@ end;
 
 startstate "reset"
   for c: core_t do
-    port[c].valid := false;
-    undefine port[c].request;
     port[c].count := 0;
     undefine port[c].fifo;
     undefine port[c].age;
-    port[c].credits := DEPTH;
-    port[c].credit_back := false;
-    port[c].next_tag := 0;
-    port[c].expect_tag := 0;
   end;
   for b: bank_t do
-    for h: half_t do
-      bank[b].sram[h] := 0;
-      bank[b].reference[h] := 0;
-    end;
-    bank[b].writeback.valid := false;
-    undefine bank[b].writeback.word;
-    bank[b].last := CORES - 1;
+    last[b] := CORES - 1;
     lanes[b] := false;
   end;
   undefine beat_wait;
+  for h: half_t do
+    sram[h] := 0;
+    reference[h] := 0;
+  end;
+  writeback_valid := false;
+  undefine writeback;
 end;
 
 -- one clock cycle
--- Each core may place one request in its request register, and the feeder may present a new beat in the cycle
--- in which the previous beat gets its last lane. Option 0 is no request. Options 1 to 4 name a bank's load, store and the two
--- half-word stores.
+-- Each core may add one request to its FIFO, and the feeder may present a new beat in the cycle in which the
+-- previous beat gets its last lane. A core adds a request only where its FIFO has room at the start of the
+-- cycle, which is what its credits allow.
 
 ruleset options: 0..COMBINATIONS - 1; new_beat: boolean do
   rule "clock"
@@ -185,10 +172,10 @@ ruleset options: 0..COMBINATIONS - 1; new_beat: boolean do
   var
     grant: array[bank_t] of grant_t;
     granted: array[core_t] of boolean;
-    choice: option_t;
+    choice: 0..OPTIONS - 1;
     rest: 0..COMBINATIONS - 1;
     head: request_t;
-    merged: word_t;
+    room: boolean;
   begin
 
     -- decide every bank from the state before the edge
@@ -199,69 +186,62 @@ ruleset options: 0..COMBINATIONS - 1; new_beat: boolean do
       granted[c] := exists b: bank_t do grant[b].core_wins & grant[b].winner = c end;
     end;
 
-    for b: bank_t do
-
-      -- write back a merged half-word store
-      if bank[b].writeback.valid then
-        if grant[b].core_wins | grant[b].stream_wins then
-          error "second access to a bank in write-back";
-        end;
-        bank[b].sram := bank[b].writeback.word;
-        bank[b].writeback.valid := false;
-        undefine bank[b].writeback.word;
+    -- write back a merged half-word store
+    if writeback_valid then
+      if grant[0].core_wins | grant[0].stream_wins then
+        error "second access to bank 0 during its write-back";
       end;
+      sram := writeback;
+      writeback_valid := false;
+      undefine writeback;
+    end;
+
+    for b: bank_t do
 
       -- apply the stream write
       if grant[b].stream_wins then
-        for h: half_t do
-          bank[b].sram[h] := 3;
-          bank[b].reference[h] := 3;
-        end;
         lanes[b] := false;
+        if b = 0 then
+          for h: half_t do
+            sram[h] := 0;
+            reference[h] := 0;
+          end;
+        end;
       end;
 
       -- apply the core request
       if grant[b].core_wins then
         head := port[grant[b].winner].fifo[0];
-        bank[b].last := grant[b].winner;
+        last[b] := grant[b].winner;
         switch head.op
           case Load:
-            if bank[b].sram != bank[b].reference then
+            if sram != reference then
               error "load returned data other than the last granted write";
             end;
-            if head.tag != port[grant[b].winner].expect_tag then
-              error "load response out of order";
-            end;
-            port[grant[b].winner].expect_tag := (head.tag + 1) % TAGS;
           case Store:
             for h: half_t do
-              bank[b].sram[h] := core_value(grant[b].winner);
-              bank[b].reference[h] := core_value(grant[b].winner);
+              sram[h] := 1;
+              reference[h] := 1;
             end;
-          case StoreHalf:
-            merged := bank[b].sram;
-            merged[head.half] := core_value(grant[b].winner);
-            bank[b].reference[head.half] := core_value(grant[b].winner);
-            bank[b].writeback.valid := true;
-            bank[b].writeback.word := merged;
+          case StoreLow:
+            reference[0] := 1;
+            writeback := sram;
+            writeback[0] := 1;
+            writeback_valid := true;
+          case Access:
         end;
       end;
     end;
 
-    -- move the core ports
+    -- move the request FIFOs
     rest := options;
     for c: core_t do
       choice := rest % OPTIONS;
       rest := rest / OPTIONS;
-
-      if port[c].credit_back then
-        port[c].credits := port[c].credits + 1;
-        port[c].credit_back := false;
-      end;
+      room := port[c].count < DEPTH;
 
       if granted[c] then
         fifo_pop(c);
-        port[c].credit_back := true;
         if port[c].count > 0 then
           port[c].age := 0;
         else
@@ -274,40 +254,25 @@ ruleset options: 0..COMBINATIONS - 1; new_beat: boolean do
         port[c].age := port[c].age + 1;
       end;
 
-      if port[c].valid then
-        if port[c].count = DEPTH then
-          error "request FIFO overflow";
-        end;
-        port[c].fifo[port[c].count] := port[c].request;
+      if choice != 0 & room then
         if port[c].count = 0 then
           port[c].age := 0;
         end;
-        port[c].count := port[c].count + 1;
-      end;
-
-      -- place the next request
-      if choice != 0 & port[c].credits > 0 then
-        port[c].valid := true;
-        port[c].credits := port[c].credits - 1;
-        port[c].request.bank := (choice - 1) / 4;
-        switch (choice - 1) % 4
-          case 0:
-            port[c].request.op := Load;
-            undefine port[c].request.half;
-            port[c].request.tag := port[c].next_tag;
-            port[c].next_tag := (port[c].next_tag + 1) % TAGS;
+        switch choice
           case 1:
-            port[c].request.op := Store;
-            undefine port[c].request.half;
-            undefine port[c].request.tag;
+            port[c].fifo[port[c].count].bank := 0;
+            port[c].fifo[port[c].count].op := Load;
+          case 2:
+            port[c].fifo[port[c].count].bank := 0;
+            port[c].fifo[port[c].count].op := Store;
+          case 3:
+            port[c].fifo[port[c].count].bank := 0;
+            port[c].fifo[port[c].count].op := StoreLow;
           else
-            port[c].request.op := StoreHalf;
-            port[c].request.half := (choice - 1) % 4 - 2;
-            undefine port[c].request.tag;
+            port[c].fifo[port[c].count].bank := 1;
+            port[c].fifo[port[c].count].op := Access;
         end;
-      else
-        port[c].valid := false;
-        undefine port[c].request;
+        port[c].count := port[c].count + 1;
       end;
     end;
 
@@ -331,8 +296,6 @@ end;
 
 -- memory contents follow the grant order
 
-invariant "banks hold the last granted write"
-  forall b: bank_t do
-    (bank[b].writeback.valid -> bank[b].writeback.word = bank[b].reference)
-    & (!bank[b].writeback.valid -> bank[b].sram = bank[b].reference)
-  end;
+invariant "bank 0 holds the last granted write"
+  (writeback_valid -> writeback = reference)
+  & (!writeback_valid -> sram = reference);

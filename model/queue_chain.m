@@ -7,8 +7,8 @@ const
   READS: 2;
   MAXPOPS: CORES * (PUSHES + READS);
 
-  -- Set false to run a stream reader on a queue that its link also feeds, as the Links section allows.
-  READER_FED: true;
+  -- Set false to leave the link of a reader-fed queue open, which the specification forbids.
+  CLOSE_READER_QUEUES: true;
 
   -- Set false to let credits and words in flight on a link survive a topology change.
   CLEAR_LINKS: true;
@@ -45,6 +45,7 @@ type
     enabled: boolean;
     forward: boolean;
     reader: boolean;
+    closed: boolean;
     entries: fifo_t;
     promised: count_t;
     reader_left: 0..READS;
@@ -203,6 +204,7 @@ startstate "reset"
     queue[c].enabled := false;
     queue[c].forward := false;
     queue[c].reader := false;
+    queue[c].closed := false;
     clear_queue(c);
     clear_core(c);
     core[c].phase := Done;
@@ -219,7 +221,9 @@ end;
 -- topology change with its kernels
 -- The decoder applies a topology once every core is halted and the slice is empty, and clears every queue, the
 -- slice, every credit count and every outbound buffer at one edge. The masks choose which cores forward, which
--- run their reader and which push their own words. Each kernel then pops exactly the words sent to it.
+-- run their reader and which push their own words. A reader-fed queue is closed. Each kernel then pops exactly
+-- the words sent to it. Dropping the credits on the links stands for the decoder's quiet cycles, which must
+-- outlast a credit's way to its sender.
 
 ruleset forward_mask: mask_t; reader_mask: mask_t; push_mask: mask_t do
   rule "topology change"
@@ -227,9 +231,9 @@ ruleset forward_mask: mask_t; reader_mask: mask_t; push_mask: mask_t do
     & slice.entries.count = 0
     -- A ring in which every core forwards never drains, so one core at least must end the chain.
     & forward_mask != (1 << CORES) - 1
-    -- Nothing pushes or forwards into a queue that only its reader feeds.
+    -- Nothing pushes or forwards into a closed queue.
     & (forall c: core_t do
-         READER_FED & bit(reader_mask, next_core(c)) -> !bit(forward_mask, c) & !bit(push_mask, c)
+         CLOSE_READER_QUEUES & bit(reader_mask, next_core(c)) -> !bit(forward_mask, c) & !bit(push_mask, c)
        end)
   ==>
   var
@@ -239,6 +243,7 @@ ruleset forward_mask: mask_t; reader_mask: mask_t; push_mask: mask_t do
       queue[c].enabled := true;
       queue[c].forward := bit(forward_mask, c);
       queue[c].reader := bit(reader_mask, c);
+      queue[c].closed := CLOSE_READER_QUEUES & bit(reader_mask, c);
       clear_queue(c);
       clear_core(c);
       total[c] := 0;
@@ -372,9 +377,10 @@ ruleset c: core_t do
     end;
   end;
 
+  -- A core halts once its outbound words have left.
   rule "halt"
     core[c].phase = Running & core[c].pops_left = 0 & core[c].pushes_left = 0
-    & (forall i: index_t do i < core[c].outbound.count -> core[c].outbound.ready[i] end)
+    & core[c].outbound.count = 0
   ==>
   begin
     core[c].phase := Done;
@@ -407,8 +413,8 @@ ruleset c: core_t do
     wire[hop_into(c)].count > 0
   ==>
   begin
-    if !queue[c].enabled then
-      error "word for a disabled queue";
+    if !queue[c].enabled | queue[c].closed then
+      error "word for a disabled or closed queue";
     end;
     if queue[c].promised = 0 then
       error "word without a promised entry";
@@ -419,8 +425,7 @@ ruleset c: core_t do
   end;
 
   rule "issue credit"
-    queue[c].enabled
-    & (READER_FED -> !queue[c].reader)
+    queue[c].enabled & !queue[c].closed
     & queue[c].reader_left = 0
     & queue_free(c)
   ==>
