@@ -132,7 +132,8 @@ and the rest of that packet is discarded.
 Some packets are held. While a packet is held, ``smp_ready_o`` is low and the
 packet takes effect as soon as its condition holds:
 
-* TOPOLOGY waits until, for eight consecutive cycles, every core is halted
+* TOPOLOGY waits until, for eight consecutive cycles that follow the last
+  START or TOPOLOGY write, every core is halted
   (``sts_running_o`` low) and every queue link slice at the top is empty. It
   then writes every core's queue configuration and the ring selection in one
   cycle, which clears every inbound queue, every slice and every credit count
@@ -410,8 +411,11 @@ FIFOs, the feeder and the drain. A granted request leaves its FIFO in that
 cycle, and a load's data returns at E4 after every grant. The rules:
 
 1. A bank that is writing back a sub-word store is granted to nobody.
-2. A core request that has waited eight cycles or more at its FIFO head wins
-   over the streams. Several such requests are taken round-robin.
+2. A feeder or drain beat that has waited eight cycles or more for its lanes
+   wins over every core. Otherwise a core request that has waited eight
+   cycles or more at its FIFO head wins over the streams, and several such
+   requests are taken round-robin. Without the first part, cores with aged
+   requests could hold a bank against a stream for ever.
 3. Otherwise the feeder and the drain win over the cores, and the feeder wins
    over the drain. The drain then falls one cycle behind the feeder's bank
    group and does not meet it again while both run, because both advance one
@@ -476,7 +480,10 @@ partitions                 4
 =========================  =======================================
 
 and they leave reset in the same order, edges counted from the first edge at
-which ``rst_ni`` is sampled high. While a region is in reset, no port of it
+which ``rst_ni`` is sampled high. A region in reset from edge *n* takes and
+offers no transfer at edge *n* and later: the stream ports are masked by the
+region's reset in that cycle, and its registers hold their reset values after
+edge *n*. While a region is in reset, no port of it
 accepts a transfer: ``smp_ready_o`` and ``res_valid_o`` are low, no credit is
 issued, and no request is granted.
 

@@ -107,12 +107,14 @@ module bct_cfg_decoder (
       settle_q <= 4'd0;
       quiet_q  <= 4'd0;
     end else begin
-      if (start_go) begin
+      // Restart both counts after a topology write too, so that credits
+      // issued after the clear settle before another topology is applied.
+      if (start_go | topology_take) begin
         settle_q <= 4'd0;
       end else if (!settled) begin
         settle_q <= settle_q + 4'd1;
       end
-      if (start_go | !quiet_now) begin
+      if (start_go | topology_take | !quiet_now) begin
         quiet_q <= 4'd0;
       end else if (quiet_q != QuietCycles - 4'd1) begin
         quiet_q <= quiet_q + 4'd1;

@@ -51,7 +51,8 @@ module bct_drain_outbuf (
 
   assign room_o      = !spare_valid_q;
   assign res_data_o  = head_data_q;
-  assign res_valid_o = head_valid_q;
+  // Close the port in the first reset cycle
+  assign res_valid_o = head_valid_q & rst_ni;
   assign sent_o      = head_valid_q & res_ready_i;
 
 endmodule

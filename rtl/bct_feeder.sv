@@ -85,7 +85,10 @@ module bct_feeder (
     in_data_q <= smp_data_i;
   end
 
-  assign smp_ready_o = ready_q;
+  // Close the port in the first reset cycle
+  // The ready register clears one edge after the region's reset arrives, so
+  // the reset itself masks the port in that cycle.
+  assign smp_ready_o = ready_q & rst_ni;
 
   // Check the beat as a header
   bct_feeder_header u_header (

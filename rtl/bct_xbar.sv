@@ -73,6 +73,10 @@ module bct_xbar #(
   logic [NumCores-1:0][7:0]            push_row;
   logic [NumCores-1:0][NumTargets-1:0] head_target;
   logic [NumCores-1:0][EntryWidth-1:0] head_data;
+  logic [3:0]                          fdr_wait_q;
+  logic [3:0]                          drn_wait_q;
+  logic                                fdr_aged;
+  logic                                drn_aged;
   logic [NumCores-1:0]                 head_aged;
   logic [NumCores-1:0]                 head_write;
   logic [NumCores-1:0][3:0]            head_be;
@@ -180,6 +184,29 @@ module bct_xbar #(
     drn_group[drn_beat_i[GroupBits-1:0]] = 1'b1;
   end
 
+  // Age the stream beats
+  // A beat that has waited eight cycles for its lanes outranks aged cores.
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      fdr_wait_q <= '0;
+      drn_wait_q <= '0;
+    end else begin
+      if (!fdr_valid_i || (fdr_grant_o == fdr_lanes_i)) begin
+        fdr_wait_q <= '0;
+      end else if (!fdr_aged) begin
+        fdr_wait_q <= fdr_wait_q + 4'd1;
+      end
+      if (!drn_valid_i || (drn_grant_o == drn_lanes_i)) begin
+        drn_wait_q <= '0;
+      end else if (!drn_aged) begin
+        drn_wait_q <= drn_wait_q + 4'd1;
+      end
+    end
+  end
+
+  assign fdr_aged = fdr_wait_q[3];
+  assign drn_aged = drn_wait_q[3];
+
   // Gather the requests of each bank
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -202,7 +229,9 @@ module bct_xbar #(
       .core_aged_i    (head_aged),
       .core_partial_i (head_partial),
       .fdr_req_i      (bank_fdr_req[b]),
+      .fdr_aged_i     (fdr_aged),
       .drn_req_i      (bank_drn_req[b]),
+      .drn_aged_i     (drn_aged),
       .core_gnt_o     (bank_core_gnt[b]),
       .fdr_gnt_o      (bank_fdr_gnt[b]),
       .drn_gnt_o      (bank_drn_gnt[b]),

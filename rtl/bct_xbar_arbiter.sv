@@ -9,7 +9,9 @@ module bct_xbar_arbiter #(
   input  logic [NUM_CORES-1:0] core_aged_i,
   input  logic [NUM_CORES-1:0] core_partial_i,
   input  logic                 fdr_req_i,
+  input  logic                 fdr_aged_i,
   input  logic                 drn_req_i,
+  input  logic                 drn_aged_i,
 
   output logic [NUM_CORES-1:0] core_gnt_o,
   output logic                 fdr_gnt_o,
@@ -21,17 +23,21 @@ module bct_xbar_arbiter #(
   logic                 closed;
   logic                 any_aged;
   logic                 stream_req;
+  logic                 stream_aged;
   logic                 stream_open;
   logic [NUM_CORES-1:0] core_cand;
 
   // Rank the requests
   // An aged core request beats the streams, and the streams beat the other
-  // cores. Nothing is granted while a sub-word store writes back, nor in the
-  // first reset cycle, before the request registers have cleared.
+  // cores. A stream beat that has itself waited eight cycles beats every
+  // core, so that aged cores cannot hold a bank against a stream for ever.
+  // Nothing is granted while a sub-word store writes back, nor in the first
+  // reset cycle, before the request registers have cleared.
   assign closed = lock_q | ~rst_ni;
   assign any_aged = |(core_req_i & core_aged_i);
   assign stream_req = fdr_req_i | drn_req_i;
-  assign core_cand = core_req_i & {NUM_CORES{~closed}} & (core_aged_i | {NUM_CORES{~any_aged & ~stream_req}});
+  assign stream_aged = (fdr_req_i & fdr_aged_i) | (drn_req_i & drn_aged_i);
+  assign core_cand = core_req_i & {NUM_CORES{~closed & ~stream_aged}} & (core_aged_i | {NUM_CORES{~any_aged & ~stream_req}});
 
   // Pick a core
   bct_xbar_rr #(
@@ -46,7 +52,7 @@ module bct_xbar_arbiter #(
   // Prefer the feeder over the drain
   // The drain then falls one bank group behind the feeder and stays there,
   // so the feeder keeps its full rate.
-  assign stream_open = ~closed & ~any_aged;
+  assign stream_open = ~closed & (~any_aged | stream_aged);
   assign fdr_gnt_o = stream_open & fdr_req_i;
   assign drn_gnt_o = stream_open & drn_req_i & ~fdr_req_i;
 
