@@ -16,6 +16,12 @@ foreach vt {LVT SLVT RVT} {
         read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
     }
 }
+# Read the views of macros and hardened blocks of this level
+if {[info exists ::env(SYNTH_MACRO_LIBS)]} {
+    foreach lib $::env(SYNTH_MACRO_LIBS) {
+        read_liberty $lib
+    }
+}
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -32,6 +38,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_ni
 
+# Keep hardened blocks as boxes
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+    foreach box $::env(SYNTH_BLACKBOXES) {
+        read_rtl -blackbox $box
+    }
+}
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
 
