@@ -1,0 +1,275 @@
+Floorplan guide
+===============
+
+The cluster top is a die of 293.058 by 332.370 um. Its eight partitions stand
+in two columns of four along the west and east edges, and a centre strip
+between them holds the crossbar, the sixteen banks, the eight instruction
+memories and the shared units. The sample and result streams enter and leave
+on the south edge, and the clock, reset and scan pins sit on the north edge.
+The flow that builds this floorplan lives in ``flow/bct_cluster/`` and is run
+by the make targets listed at the end of this guide.
+
+.. image:: ../runs/bct_cluster_floorplan.png
+   :width: 60%
+
+Die outline
+-----------
+
+Every size follows from the partition outline, which the partition's first
+synthesis froze at 83.43 by 72.90 um (a core of 81.27 by 70.74 um at 58%
+utilization with scan flops, and a margin of 1.08 um). The flow reads the
+outline from the partition's abstract, so a new outline moves the whole
+floorplan without an edit.
+
+The width is two partitions and the centre strip. The strip holds six SRAM
+columns of 8.36 um and the channels between them:
+
+======================================  =========  =========
+Item                                    Count      Width, um
+======================================  =========  =========
+Partition column                        2          83.43
+Fetch channel (partition to IMEM)       2          10
+IMEM column                             2          8.36
+IMEM gap (IMEM to outer bank column)    2          6
+Bank column                             4          8.36
+Control channel (between facing banks)  2          12
+Spine (between the inner bank columns)  1          20
+Die width, on the 0.054 um site grid               293.058
+======================================  =========  =========
+
+The height is a column of four partitions with three channels and two bands:
+
+======================================  =========  =========
+Item                                    Count      Height, um
+======================================  =========  =========
+South band, rounded up to rows          1          10.26
+Partition                               4          72.90
+Column channel                          3          8.10
+North band                              1          6
+Die height, on the 0.27 um row grid                332.37
+======================================  =========  =========
+
+The column channel is the rest of a partition pitch of 81.00 um, which is
+the partition height plus 8 um, rounded up to whole rows. It stays below the
+limit of 12 um. The partitions meet pin to pin across it, so it carries only
+the queue links and their repeaters. Each partition is moved by up to 0.05 um
+so that its pins land on routing tracks, and the channels measure 8.08 to
+8.12 um.
+
+The core is the die less four rows (1.08 um) at the south and north edges, so
+that no rail via stack lies under a pin.
+
+Centre strip
+------------
+
+Each channel is sized for the logic that must sit beside its pins. The two
+halos of 2 um around every macro are kept free of rows, and row pieces
+narrower than 4 um are dropped, so the rows left in each channel are:
+
+* Fetch channel: 6 um by the partition height, about 440 um2 beside each
+  partition, for its request slice (E1), response slice (E5), fetch and
+  program-load multiplexer, and the hold buffers at its IMEM's inputs.
+* IMEM gap: no rows. No pins face it, and it keeps the bank array's wires
+  clear of the IMEM pin edge.
+* Control channel: 8 um by the height of the bank array, about 1,420 um2, for
+  the controllers of the eight banks whose pins face it, their sub-word merge
+  registers and the hold buffers at the SRAM inputs.
+* Spine: 15.9 um of rows by the bank array, about 2,830 um2, for the eight
+  request FIFOs (about 3,400 flops, 1,000 um2) and the response multiplexers.
+  The FIFOs sit at the middle of the spine, so the farthest bank pin is about
+  30 um across and 90 um along the array from any FIFO head, about 120 um in
+  all. The E2 to E3 path of the load path is that wire, the arbiter and its
+  grant.
+* South band: 9.2 um of rows under the whole width, for the 260 stream port
+  registers beside their pins, the result buffer and the feeder's input stage.
+* North band: the reset pipeline, the scan entry and exit registers and the
+  clock entry.
+
+Below and above the bank array the strip is open. The placer puts the feeder
+and the drain south of the array, near the stream pins, and each divide unit
+beside the partitions of its own quad.
+
+Width is set by wires, not by cells. About 7,200 um2 of top cells fill a
+quarter of the 29,700 um2 of rows that the macros and their halos leave. The spine and the two control
+channels carry the request and response buses of eight cores and both
+streams, about 1,000 vertical wires, and offer some 1,300 tracks on M3, M5 and
+M7 in the spine alone, and 300 more over each bank column on M5 and M7.
+
+Macro placement
+---------------
+
+The flow finds every macro by its master and sorts it by the number in its
+instance name: ``u_core`` followed by the core, ``imem`` or ``bank`` followed
+by the index. It stops if a macro fits none of these or an index is missing.
+
+Partitions
+~~~~~~~~~~
+
+========  ===========  =================  ============
+Core      Column       Orientation        South edge y
+========  ===========  =================  ============
+0 to 3    west         R0                 10.27 + 81.00 c
+4 to 7    east         R180               10.26 + 81.00 (7 - c)
+========  ===========  =================  ============
+
+Quad 0 therefore runs up the west column and quad 1 down the east column. At
+R0 a partition has its ``qnext_*`` pins on the north edge and its ``qprev_*``
+pins straight below them on the south edge, so core *c* feeds core *c* + 1
+across a column channel. At R180 both edges swap, and quad 1 chains from
+north to south in the same way. The east edge, with the fetch, load and
+store, divide, control, clock and scan pins, faces the centre strip in both
+columns.
+
+Instruction memories
+~~~~~~~~~~~~~~~~~~~~
+
+Each IMEM stands beside its own partition, centred on it in height and
+rounded to 2.16 um, which is a multiple of both the row height and the M4
+track pitch, so that its pins lie on tracks. Every SRAM pin is on the left
+edge on M4, so the west IMEMs are placed at R0 and the east ones at MY, with
+the pins toward the partition across the fetch channel. The west column
+stands at x = 93.474 um and the east one at x = 191.268 um.
+
+Banks
+~~~~~
+
+Bank *b* stands in column *b* mod 4 and in row *b* / 4 from the south. The
+rows are 45.36 um apart (42 um of SRAM and a gap of 3.36 um) and the array is
+centred in height, from y = 77.76 to 255.84 um.
+
+======  ==========  ===========  ================================
+Column  x, um       Orientation  Pins face
+======  ==========  ===========  ================================
+A       107.838     MY           east, control channel A-B
+B       128.250     R0           west, control channel A-B
+C       156.492     MY           east, control channel C-D
+D       176.904     R0           west, control channel C-D
+======  ==========  ===========  ================================
+
+Word lane *k* of a stream beat always goes to banks 4 *j* + *k*, that is to
+column *k*. The lanes therefore run up the columns in the same west-to-east
+order as their pins on the south edge, and each bank group, which shares one
+clock gate, is one row of the array.
+
+Pins
+----
+
+The pin order is frozen with the RTL and placed by ``scripts/pin_order.tcl``
+on M5 tracks, 0.48 um deep from the die edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Edge
+     - Order
+     - Spacing
+   * - South
+     - From the southwest corner eastwards: ``smp_data_i[0]`` to ``[127]``,
+       ``smp_valid_i``, ``smp_ready_o``, ``res_data_o[0]`` to ``[127]``,
+       ``res_valid_o``, ``res_ready_i``
+     - 1.104 um, the first pin 1.98 um from the corner
+   * - North
+     - From west to east: ``clk_i``, ``rst_ni``, ``scan_en_i``,
+       ``scan_in_i[0]`` to ``[15]``, ``scan_out_o[0]`` to ``[15]``
+     - 1.104 um, centred on the die
+
+The south spacing is the widest multiple of the M5 track pitch (0.048 um)
+that spreads the 260 pins over the edge less 2 um at each corner. The sample
+pins therefore lie below core 0 and the west half of the strip, and the result
+pins below the east half and core 7.
+
+Power grid
+----------
+
+The top routes signals on M1 to M7 and keeps M8 and M9 for supply. The grid
+has three parts:
+
+=================  ======  ==========  ===========  ===============================
+Part               Layer   Width, um   Pitch, um    Joins
+=================  ======  ==========  ===========  ===============================
+Rails              M1, M2  0.018       0.27 (rows)  cell supply pins
+Vertical straps    M9      0.8         3.24 a pair  rails, SRAM M4 pins, M8
+Horizontal straps  M8      0.36        1.62 a pair  M9, partition M5 straps
+=================  ======  ==========  ===========  ===============================
+
+Each rail joins every M9 strap of its net that crosses it through a stack of
+single cuts, which blocks only a track or two on each of M3 to M7. Each M8
+strap is centred on a rail of its own net (VSS on even rows, VDD three rows
+higher), so a rail's stack never passes through a strap of the other net. M8
+crosses the partitions' M5 straps, and stacks through M6 and M7 join them.
+M9 crosses the SRAMs' M4 pins, and stacks through M5 to M8 join them: a window
+of 8.36 um always holds a whole M9 strap of each net, because 3.24 + 0.8 um is
+less than the SRAM width. Of the 3,740 VDD stacks on SRAM pins, 220 would
+pass through an M8 strap of the other net and are left out.
+
+Each net covers 25% of M9 and 22% of M8.
+
+Bumps
+~~~~~
+
+The grid is fed from a bump array with a pitch of 35 um in both directions,
+centred on the die: 8 columns by 9 rows, the first bump at (24.03, 26.19) um.
+VDD and VSS alternate in a checkerboard, so bumps of one net stand 49.5 um
+apart on the diagonals. Each bump is a 16 um pad on M9, and it feeds every M9
+strap of its net whose centre lies under the pad, about five straps a bump.
+``make cluster-bumps`` derives these feed points from the grid and prints
+them for the sign-off configuration, where they stand under
+``[power] sources``.
+
+Clock plan
+----------
+
+``clk_i`` enters at the north edge, 19 um west of the die centre, and the root
+buffer stands in the north band. The trunk runs south down the spine to the
+middle of the bank array, and from there the tree branches east and west
+along the bank rows to the control channels, the fetch channels and the
+partition clock pins, and south to the feeder, the drain and the stream port
+registers in the south band.
+
+The tree balances three kinds of sink against one target:
+
+* the top's registers and clock gates;
+* the eight partition clock pins, each early by the partition's own
+  insertion delay as its timing view gives it, so that the partition's
+  registers land on the target;
+* the 24 SRAM clock pins, which hang on the register tree and not on a
+  macro tree of their own. Their clock pins are taken off the clock net
+  before the tree is built and put back on a leaf of the register tree
+  beside them.
+
+The placement stages time the design on an ideal clock, and the clock tree
+stage that follows them builds the tree. The limits are 100 ps over every
+sequential sink of the flat design, 25 ps
+between the two ends of every single-hop boundary path and between each SRAM
+clock pin and the registers that drive its inputs, and 30 ps about the mean
+for the top's port registers. The port registers of the south band and the
+reset and scan registers of the north band are 320 um apart, so they take one
+branch each from the trunk, of equal length. The four bank-group clock gates
+stand at the spine end of their bank rows, and each drives its own row.
+
+Building the floorplan
+----------------------
+
+============================  =====================================================
+Target                        Result under ``build/bct_cluster/``
+============================  =====================================================
+``make cluster-synth``        ``1_synth.v``, the top with the partition as a black
+                              box and the SRAM by its Liberty
+``make cluster-floorplan``    ``2_1_floorplan``, ``2_2_pins`` and ``2_3_grid``, each
+                              as ``.odb`` and ``.def``
+``make cluster-place``        ``3_1_global_place`` and ``3_2_detail_place``, with
+                              timing reports in ``reports/``
+``make cluster-pictures``     ``runs/bct_cluster_floorplan.png`` and
+                              ``runs/bct_cluster_placement.png``
+``make cluster-bumps``        the bump feed points for the sign-off configuration
+``make ci-early-cluster``     sign-off's early check on the globally placed top
+============================  =====================================================
+
+The flow takes the partition's abstract (``bct_complex.lef``) and SS timing
+view (``bct_complex_SS.lib``) from ``build/bct_complex/`` once the partition
+flow has written them. Until then it draws an outline abstract of the frozen
+partition size with the ports on their edges and no timing view, and paths
+into and out of the partitions are not timed. Give another view with
+``CL_PARTITION_LEF`` and ``CL_PARTITION_LIBS``, and another outline size with
+``CL_PARTITION_OUTLINE``.

@@ -1,0 +1,44 @@
+# Open a stage of the cluster top
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set stage_in $::env(STAGE_IN)
+set stage_out $::env(STAGE_OUT)
+set report_dir [file dirname $stage_out]/reports
+file mkdir $report_dir
+puts "flow: [file tail $stage_out] from [file tail $stage_in]"
+
+# Read the kit and the macros
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/$sram_master.lef
+read_lef $partition_lef
+foreach vt {LVT SLVT RVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+}
+read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
+read_liberty $platform_dir/lib/NLDM/$sram_master.lib
+foreach lib $partition_libs {
+    read_liberty $lib
+}
+set_dont_use $dont_use_cells
+
+# Read the design
+if {[file extension $stage_in] eq ".v"} {
+    read_verilog $stage_in
+    link_design $level
+} else {
+    read_db $stage_in
+}
+foreach sdc $sdc_files {
+    read_sdc $sdc
+}
+
+# Wire values for estimates
+source $platform_dir/setRC.tcl
+if {[file extension $stage_in] ne ".v"} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
