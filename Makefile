@@ -65,6 +65,68 @@ complex-global-place: $(CX)/3_1_global_place.def
 complex-place: $(CX)/3_2_detail_place.def
 complex-cts: $(CX)/4_1_cts.def
 
+# Routing stages, on the settings of the stages after the tree
+CX_ROUTE := flow/bct_complex/route_settings.tcl flow/common/route_report.tcl
+$(eval $(call complex_stage,5_1_global_route,$(CX)/4_1_cts.def,flow/bct_complex/global_route.tcl,$(CX_ROUTE),$(CX)/4_1_cts.odb))
+$(eval $(call complex_stage,5_2_detail_route,$(CX)/5_1_global_route.def,flow/bct_complex/detail_route.tcl,$(CX_ROUTE),$(CX)/5_1_global_route.odb))
+$(eval $(call complex_stage,5_3_fill,$(CX)/5_2_detail_route.def,flow/bct_complex/fill.tcl,$(CX_ROUTE),$(CX)/5_2_detail_route.odb))
+$(eval $(call complex_stage,5_4_eco,$(CX)/5_3_fill.def,flow/bct_complex/eco.tcl,$(CX_ROUTE) flow/common/eco_round.tcl,$(CX)/5_3_fill.odb))
+$(eval $(call complex_stage,6_final,$(CX)/5_4_eco.def,flow/bct_complex/final.tcl,$(CX_ROUTE),$(CX)/5_4_eco.odb))
+
+.PHONY: complex-global-route complex-detail-route complex-route complex-eco complex-final
+complex-global-route: $(CX)/5_1_global_route.def
+complex-detail-route: $(CX)/5_2_detail_route.def
+complex-route: $(CX)/5_3_fill.def
+complex-eco: $(CX)/5_4_eco.def
+complex-final: $(CX)/6_final.def
+
+# GDS: the routed DEF merged with the cells' layouts
+CX_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CX_LEFS = $(CX_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(CX_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CX_GDS_CELLS = $(foreach vt,L R SL,$(CX_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(CX)/6_final.gds: $(CX)/6_final.def flow/common/gds_merge.py
+	@echo "make: bct_complex GDS"
+	@klayout -zz -rd def_file=$< -rd tech_file=$(CX_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CX_LEFS)" \
+	    -rd gds_files="$(CX_GDS_CELLS)" -rd top=bct_complex -rd out_file=$@ -r flow/common/gds_merge.py \
+	    > $(CX)/6_final_gds.log 2>&1 || { tail -20 $(CX)/6_final_gds.log; exit 1; }
+	@grep -h "^gds:" $(CX)/6_final_gds.log
+
+# Hand-off views: abstract, a timing view for each corner, each written in a
+# session of its own from constraints without the input drivers, whose delay
+# the view would otherwise count into every arc; the final stage writes the
+# netlist and the parasitics
+$(CX)/views/bct_complex_view.sdc: constraints/bct_complex_common.sdc
+	@mkdir -p $(@D)
+	@grep -q "^set_driving_cell" $< || { echo "views: no set_driving_cell line found in $<"; exit 1; }
+	@grep -v "^set_driving_cell" $< > $@
+$(CX)/bct_complex.lef: $(CX)/6_final.def flow/common/abstract.tcl
+	@echo "make: bct_complex abstract"
+	@$(call pnr_stage,$(CX)/6_final.odb,$@,flow/common/abstract.tcl,$(CX_SETTINGS))
+$(CX)/bct_complex_%.lib: $(CX)/6_final.def $(CX)/views/bct_complex_view.sdc flow/common/timing_view.tcl
+	@echo "make: bct_complex timing view $*"
+	@VIEW_CORNER=$* VIEW_SDC=$(CX)/views/bct_complex_view.sdc VIEW_SPEF=$(CX)/bct_complex.spef \
+	    $(call pnr_stage,$(CX)/6_final.odb,$@,flow/common/timing_view.tcl,$(CX_SETTINGS))
+	@grep -h "^flow: $*" $(CX)/bct_complex_$*.log
+
+CX_VIEWS := $(CX)/6_final.gds $(CX)/bct_complex.lef $(CX)/bct_complex_SS.lib $(CX)/bct_complex_FF.lib
+.PHONY: complex-gds complex-views
+complex-gds: $(CX)/6_final.gds
+complex-views: $(CX_VIEWS)
+	@ls -s --block-size=K $(CX_VIEWS) $(CX)/bct_complex.v $(CX)/bct_complex.spef
+
+# Whole sign-off of the routed partition, one run at a time
+SIGNOFF_THREADS ?= 8
+.PHONY: complex-signoff
+complex-signoff: $(CX_VIEWS)
+	@signoff run -j $(SIGNOFF_THREADS) signoff/bct_complex.toml --out build/signoff/bct_complex \
+	    > $(CX)/signoff.log 2>&1; status=$$?; tail -3 $(CX)/signoff.log; exit $$status
+
+# Routed layout picture
+runs/bct_complex_route.png: $(CX)/6_final.def flow/common/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=460 \
+	    openroad -exit -no_splash flow/common/picture.tcl > $(CX)/picture_route.log 2>&1
+	@ls -s --block-size=K $@
+
 # Checks of a stage against each mode's constraints. A constraint that
 # matches nothing only warns while it is read, so its lines in the log fail.
 CX_CHECK_STAGE ?= 3_1_global_place
@@ -111,7 +173,7 @@ complex-floorplan-check-bad: $(CX)/2_5_grid.def $(CX)/$(CX_CHECK_STAGE).def scri
 
 # Pictures
 .PHONY: complex-pictures
-complex-pictures: runs/bct_complex_floorplan.png runs/bct_complex_placement.png
+complex-pictures: runs/bct_complex_floorplan.png runs/bct_complex_placement.png runs/bct_complex_route.png
 runs/bct_complex_floorplan.png: $(CX)/2_5_grid.def flow/common/picture.tcl
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=400 \
 	    openroad -exit -no_splash flow/common/picture.tcl > $(CX)/picture_floorplan.log 2>&1
@@ -128,3 +190,11 @@ ci-flow-complex:
 	$(MAKE) --no-print-directory -j1 complex-global-place complex-checks complex-equivalence \
 	    complex-early complex-floorplan-check complex-floorplan-check-bad \
 	&& echo "ci-flow-complex: passed in $$(( $$(date +%s) - start )) s"
+
+# Tests that CI runs
+.PHONY: test
+test: tools-check
+	@scripts/run_tests.sh
+
+# Protocol models, run outside CI
+-include model/model.mk

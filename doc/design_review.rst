@@ -140,6 +140,8 @@ their plusargs (``+test=NAME``) and are described in the verification guide
      - The feeder wins over the drain. The drain falls one group behind and
        does not clash again while both run. Starvation of the drain is not
        possible, because the feeder moves to the next bank group every beat.
+       The feeder's buffer holds eight beats, so that a cycle lost to an aged
+       core request is absorbed and won back at the next header.
      - Bench run ``workload`` (``smp_ready_o`` high through the window, drain
        active); bench run ``banks``.
    * - R16

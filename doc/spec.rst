@@ -148,7 +148,7 @@ other feeder beat.
 
 A PROGRAM or TOPOLOGY header stops the stream right behind it, so no payload
 beat is taken while the packet waits. START, DRAIN and STATUS wait inside the
-decoder, and the stream stops only once the feeder's four-entry buffer is
+decoder, and the stream stops only once the feeder's eight-entry buffer is
 full, so a START to halted cores costs the stream no cycles. For eight cycles
 after a START, and after a reset, every hold condition counts as not met,
 because a core's running flag rises a few cycles after its START. A DRAIN
@@ -164,7 +164,9 @@ Feeder
 
 The feeder writes one payload beat to four adjacent banks (banks 4 *j* to
 4 *j* + 3 with *j* = *b* mod (``NUM_BANKS`` / 4), row *b* / (``NUM_BANKS`` / 4))
-and holds the beat until all four words are written. Its input register, its
+and holds the beat until all four words are written. Its buffer holds eight
+beats, so a bank cycle lost to an aged core request is absorbed and won back
+at the next header beat, which needs no bank. Its input register, its
 skid buffer and its registered ``smp_ready_o`` reserve room for every beat that
 can be in flight, so no beat that was accepted is lost. With ``NUM_BANKS`` = 16
 the feeder accepts one beat every cycle unless a held packet or the drain

@@ -22,7 +22,7 @@ module bct_feeder (
   output logic [31:0]  accepts_o
 );
 
-  localparam int Depth = 4;
+  localparam int Depth = 8;
 
   localparam logic [31:0] SyncWord = 32'h4C42_4354;
 
@@ -45,9 +45,9 @@ module bct_feeder (
   logic         entry_banks_q [Depth];
   logic         entry_first_q [Depth];
   logic [9:0]   entry_beat_q  [Depth];
-  logic [1:0]   write_ptr_q;
-  logic [1:0]   read_ptr_q;
-  logic [2:0]   count_q;
+  logic [2:0]   write_ptr_q;
+  logic [2:0]   read_ptr_q;
+  logic [3:0]   count_q;
   logic [3:0]   lanes_q;
 
   logic         header_valid;
@@ -64,7 +64,7 @@ module bct_feeder (
   logic         bank_done;
   logic         cmd_done;
   logic         pop;
-  logic [3:0]   reserved;
+  logic [4:0]   reserved;
   logic [3:0]   pin_type;
   logic         pin_held_type;
   logic         next_is_header;
@@ -159,7 +159,7 @@ module bct_feeder (
   end
 
   // Present the head
-  assign head_valid = (count_q != 3'd0);
+  assign head_valid = (count_q != 4'd0);
   assign head_banks = entry_banks_q[read_ptr_q];
 
   assign fdr_valid_o = head_valid & head_banks;
@@ -190,17 +190,17 @@ module bct_feeder (
   // Advance the pointers
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
-      write_ptr_q <= 2'd0;
-      read_ptr_q  <= 2'd0;
-      count_q     <= 3'd0;
+      write_ptr_q <= 3'd0;
+      read_ptr_q  <= 3'd0;
+      count_q     <= 4'd0;
     end else begin
       if (push) begin
-        write_ptr_q <= write_ptr_q + 2'd1;
+        write_ptr_q <= write_ptr_q + 3'd1;
       end
       if (pop) begin
-        read_ptr_q <= read_ptr_q + 2'd1;
+        read_ptr_q <= read_ptr_q + 3'd1;
       end
-      count_q <= count_q + {2'd0, push} - {2'd0, pop};
+      count_q <= count_q + {3'd0, push} - {3'd0, pop};
     end
   end
 
@@ -208,7 +208,7 @@ module bct_feeder (
   // Entries held, the beat in the pin register, the beat that may arrive in
   // this cycle and the one that may arrive in the next all need an entry.
   // The pop of this cycle is left out to keep the grant off this path.
-  assign reserved = {1'b0, count_q} + {3'd0, in_valid_q} + {3'd0, ready_q};
+  assign reserved = {1'b0, count_q} + {4'd0, in_valid_q} + {4'd0, ready_q};
 
   // Predict whether the beat at the pins is a header
   assign next_is_header = in_valid_q ? (in_payload ? (payload_left_q == 16'd1) : (!header_valid | (header_payload == 16'd0))) : !in_payload;
@@ -221,7 +221,7 @@ module bct_feeder (
   assign pin_type      = smp_data_i[35:32];
   assign pin_held_type = (smp_data_i[31:0] == SyncWord) & ((pin_type == 4'd2) | (pin_type == 4'd3));
   assign hold          = smp_valid_i & ready_q & next_is_header & pin_held_type;
-  assign release_hold  = (in_valid_q & !in_payload & !header_valid) | (cmd_done & cmd_first_o & (count_q == 3'd1) & !in_valid_q);
+  assign release_hold  = (in_valid_q & !in_payload & !header_valid) | (cmd_done & cmd_first_o & (count_q == 4'd1) & !in_valid_q);
   assign keep_hold     = hold | (held_q & !release_hold);
 
   always_ff @(posedge clk_i) begin
@@ -230,7 +230,7 @@ module bct_feeder (
       ready_q <= 1'b0;
     end else begin
       held_q  <= keep_hold;
-      ready_q <= !keep_hold & (reserved < 4'(Depth));
+      ready_q <= !keep_hold & (reserved < 5'(Depth));
     end
   end
 
