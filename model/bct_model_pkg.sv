@@ -1176,7 +1176,10 @@ package bct_model_pkg;
         PKT_PROGRAM: try_program();
         PKT_START: try_start();
         PKT_DRAIN: drain(packet_address, payload_left);
-        PKT_STATUS: results.push_back(status_beat());
+        PKT_STATUS: begin
+          results.push_back(status_beat());
+          beats_done++;
+        end
         default: ;
       endcase
       if (packet_type == PKT_DRAIN)
