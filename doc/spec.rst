@@ -277,9 +277,9 @@ register ``x(28+q)`` is the queue:
   empty. For ``cmul``, ``cmac``, ``fdiv`` and ``fsqrt``, bit *p* chooses pop or
   peek. An instruction that names one queue in several sources pops it once.
 * A write of the register pushes the result to queue *q* of the next core
-  instead of writing the register file. The instruction takes its credit at
-  issue and stalls in ID without one, so a load or divide result that returns
-  later always finds room.
+  instead of writing the register file. The instruction takes a slot of the
+  outbound buffer at issue and stalls in ID without one, so a load or divide
+  result that returns later always finds room.
 * With forwarding enabled on queue *q*, every pop also pushes the popped word
   to queue *q* of the next core, and the popping instruction waits in ID for
   that credit as well.
@@ -303,6 +303,15 @@ credits at reset. A queue whose stream reader has a nonzero count issues no new
 credits to its link, and its reader uses only entries that are free and not
 promised. Words arriving on ``qprev_*`` are written into the queue entries
 directly.
+
+A hop's credit loop is four cycles. A queue that pops an entry in cycle *t*
+may issue the credit for it in cycle *t* (its credit register is set at edge
+*t* + 1), the sender's port register holds it in the next cycle, the sender
+may send in that same cycle, and the word is in the receiving entry at edge
+*t* + 4. Four entries therefore carry one word per cycle. Each core's outbound
+buffer holds the link credits of its queue, and an instruction that pushes
+takes a slot of that buffer at issue, so a late result always finds room and
+the instruction pipeline stays outside the hop's loop.
 
 A queue or slice issues its first credit on the fourth rising edge after its
 region leaves reset, so that its sender is out of reset when the credit
