@@ -41,8 +41,9 @@ their plusargs (``+test=NAME``) and are described in the verification guide
      - ``lw x28,0(x10)`` while the next core's queue 0 is full: the response
        has no ready, so the word is dropped, and a later push overtakes it.
      - serious
-     - An instruction whose destination is a queue register takes its credit
-       at issue.
+     - An instruction whose destination is a queue register takes a slot of
+       its core's outbound buffer at issue, and the buffer holds the link's
+       credits.
      - Bench run ``queues`` (the next core's queue full, a push issued behind
        the load, order checked).
    * - R4

@@ -282,7 +282,7 @@ register ``x(28+q)`` is the queue:
   result that returns later always finds room.
 * With forwarding enabled on queue *q*, every pop also pushes the popped word
   to queue *q* of the next core, and the popping instruction waits in ID for
-  that credit as well.
+  an outbound slot for it as well.
 
 Pushes from one core to queue *q* of the next core arrive in program order. A
 forwarded push is ordered at its popping instruction, ahead of that
