@@ -309,9 +309,18 @@ may issue the credit for it in cycle *t* (its credit register is set at edge
 *t* + 1), the sender's port register holds it in the next cycle, the sender
 may send in that same cycle, and the word is in the receiving entry at edge
 *t* + 4. Four entries therefore carry one word per cycle. Each core's outbound
-buffer holds the link credits of its queue, and an instruction that pushes
-takes a slot of that buffer at issue, so a late result always finds room and
-the instruction pipeline stays outside the hop's loop.
+buffer holds four slots per queue and the link credits of that queue. An
+instruction that pushes takes a slot at issue, so a late result always finds
+room and the instruction pipeline stays outside the hop's loop. A slot is
+sent as soon as it is filled and a credit is there, a result in WB in that
+same cycle. A sender can therefore run ahead of a stopped receiver by the
+receiver's four entries, a slice's four where a slice lies between, and its
+own four slots, before an instruction that pushes stalls.
+
+Instructions pop as they leave ID. Loads, stores, branches and ``jalr``, which
+can still fault in EX1, pop one cycle later, so a queue read by them reaches at
+most four words in five cycles. A pop in ID waits one cycle behind such a late
+pop of the same queue.
 
 A queue or slice issues its first credit on the fourth rising edge after its
 region leaves reset, so that its sender is out of reset when the credit

@@ -81,7 +81,7 @@ module bct_complex (
   logic [11:0]  reader_addr [4];
   logic         readers_enabled;
 
-  logic [2:0]   outq_credits [4];
+  logic [2:0]   outq_free [4];
   logic [1:0]   outq_alloc_ptr [4];
   logic [3:0]   outq_alloc_forward;
   logic [31:0]  outq_forward_data [4];
@@ -218,7 +218,7 @@ module bct_complex (
     .inq_head_i           (inq_head),
     .inq_ex1_pop_o        (inq_ex1_pop),
     .inq_pop_o            (inq_pop),
-    .outq_credits_i       (outq_credits),
+    .outq_free_i          (outq_free),
     .outq_alloc_ptr_i     (outq_alloc_ptr),
     .outq_alloc_forward_o (outq_alloc_forward),
     .outq_forward_data_o  (outq_forward_data),
@@ -335,7 +335,7 @@ module bct_complex (
       .link_valid_o    (qnext_valid_o[q]),
       .link_data_o     (qnext_data_o[32*q +: 32]),
       .link_credit_i   (qnext_credit_i[q]),
-      .credits_o       (outq_credits[q]),
+      .free_o          (outq_free[q]),
       .alloc_ptr_o     (outq_alloc_ptr[q]),
       .alloc_forward_i (outq_alloc_forward[q]),
       .forward_data_i  (outq_forward_data[q]),

@@ -50,9 +50,11 @@ module bct_core_inqueue (
   assign reader_enable     = !reader_valid_i ? 4'd0 : link_write ? next_onehot : write_onehot_q;
 
   // Count entries that are full, promised to the link or held for the reader
+  // An entry popped in this cycle is credited at once, so that the hop's
+  // credit loop stays at four cycles. The reader sees only registered room.
   assign committed    = count_q + promised_q + reserved_q;
   assign free         = committed < 3'd4;
-  assign issue_credit = free & enable_i & credit_allowed_i & !reader_active_i;
+  assign issue_credit = (free | pop_i) & enable_i & credit_allowed_i & !reader_active_i;
 
   assign reader_room_o = free;
 

@@ -22,7 +22,7 @@ module bct_core_pipeline (
   output logic [3:0]  inq_ex1_pop_o,
   output logic [3:0]  inq_pop_o,
 
-  input  logic [2:0]  outq_credits_i [4],
+  input  logic [2:0]  outq_free_i [4],
   input  logic [1:0]  outq_alloc_ptr_i [4],
   output logic [3:0]  outq_alloc_forward_o,
   output logic [31:0] outq_forward_data_o [4],
@@ -118,6 +118,8 @@ module bct_core_pipeline (
   logic        id_mem;
   logic [3:0]  id_source_queue;
   logic [3:0]  id_pop;
+  logic        id_pop_late;
+  logic [3:0]  id_pop_now;
   logic [3:0]  id_forward;
   logic [3:0]  id_forward_from_rs1;
   logic [3:0]  id_own;
@@ -140,11 +142,12 @@ module bct_core_pipeline (
   logic        stall_pending;
   logic        stall_product;
   logic        stall_queue;
-  logic        stall_credit;
+  logic        stall_slot;
   logic        stall_memory;
   logic        stall_unit;
   logic        stall;
   logic        issue;
+  logic        issue_kept;
 
   // Scoreboard
   logic [31:0] pending_q;
@@ -337,6 +340,14 @@ module bct_core_pipeline (
   assign id_pop     = dec_peek ? 4'd0 : id_source_queue;
   assign id_forward = id_pop & forward_enable_i;
 
+  // Pop in ID unless the instruction can still fault in EX1
+  // Loads, stores, branches and jalr check their address or target in EX1
+  // and pop no queue when they fault, so they pop at commit. Every other
+  // instruction pops as it leaves ID, which lets the queue credit the entry
+  // in time for one word per cycle.
+  assign id_pop_late = dec_load | dec_store | dec_branch | dec_jalr;
+  assign id_pop_now  = id_pop_late ? 4'd0 : id_pop;
+
   // Read the register file
   bct_core_regfile u_regfile (
     .clk_i       (clk_i),
@@ -400,18 +411,23 @@ module bct_core_pipeline (
   // Wait one cycle for a product in EX2
   assign stall_product = ex1_ex2_result_q & (id_rs1_rf & ex1_hits_rs1 | id_rs2_rf & ex1_hits_rs2);
 
-  // Wait for queue words and link credits
+  // Wait for queue words and outbound slots
+  // A pop in ID also waits while EX1 holds a pop of the same queue that is
+  // not yet committed, so that a queue pops at most once a cycle.
   always_comb begin
-    stall_queue  = 1'b0;
-    stall_credit = 1'b0;
+    stall_queue = 1'b0;
+    stall_slot  = 1'b0;
     for (int q = 0; q < 4; q++) begin
       ex1_alloc[q] = ex1_valid_q ? {2'b00, ex1_forward_q[q]}
                                    + {2'b00, ex1_push_q && ex1_push_queue_q == 2'(q)} : 3'd0;
       if (id_source_queue[q] && !inq_available_i[q]) begin
         stall_queue = 1'b1;
       end
-      if ({1'b0, id_forward[q]} + {1'b0, id_own[q]} + ex1_alloc[q] > outq_credits_i[q]) begin
-        stall_credit = 1'b1;
+      if (id_pop_now[q] && ex1_valid_q && ex1_pop_q[q]) begin
+        stall_queue = 1'b1;
+      end
+      if ({1'b0, id_forward[q]} + {1'b0, id_own[q]} + ex1_alloc[q] > outq_free_i[q]) begin
+        stall_slot = 1'b1;
       end
     end
   end
@@ -421,9 +437,12 @@ module bct_core_pipeline (
   assign stall_unit   = id_ok & dec_div & (div_busy | ex1_valid_q & ex1_div_q)
                       | id_ok & dec_dsq & (dsq_pending_q | ex1_valid_q & ex1_dsq_q);
 
-  assign stall = stall_pending | stall_product | stall_queue | stall_credit
+  assign stall = stall_pending | stall_product | stall_queue | stall_slot
                | stall_memory | stall_unit;
   assign issue = fetch_valid_i & !halted_q & !stall;
+
+  // Keep only an issue that the older instruction in EX1 does not cancel
+  assign issue_kept = issue & !ex1_stop & !redirect_o & !start_i;
 
   assign fetch_pop_o = issue;
 
@@ -433,7 +452,7 @@ module bct_core_pipeline (
     if (rst_i) begin
       ex1_valid_q <= 1'b0;
     end else begin
-      ex1_valid_q <= issue & !ex1_stop & !redirect_o & !start_i;
+      ex1_valid_q <= issue_kept;
     end
   end
 
@@ -468,7 +487,7 @@ module bct_core_pipeline (
     ex1_ex2_result_q       <= id_ok & id_ex2_result;
     ex1_push_q             <= id_rd_queue;
     ex1_push_queue_q       <= id_rd[1:0];
-    ex1_pop_q              <= id_pop;
+    ex1_pop_q              <= id_pop_late ? id_pop : 4'd0;
     ex1_forward_q          <= id_forward;
     ex1_forward_from_rs1_q <= id_forward_from_rs1;
     ex1_rs1_from_ex2_q     <= id_rs1_rf & ex1_hits_rs1;
@@ -597,7 +616,7 @@ module bct_core_pipeline (
   always_comb begin
     for (int q = 0; q < 4; q++) begin
       inq_ex1_pop_o[q]        = ex1_valid_q & ex1_pop_q[q];
-      inq_pop_o[q]            = commit & ex1_pop_q[q];
+      inq_pop_o[q]            = commit & ex1_pop_q[q] | issue_kept & id_pop_now[q];
       outq_alloc_forward_o[q] = commit & ex1_forward_q[q];
       outq_forward_data_o[q]  = ex1_forward_from_rs1_q[q] ? ex1_a_q : ex1_b_q;
       outq_alloc_own_o[q]     = commit & ex1_push_q & ex1_push_queue_q == 2'(q);
