@@ -1,0 +1,186 @@
+Verification guide
+==================
+
+The top-level testbench ``bct_cluster_tb`` drives the cluster only through its
+ports. Every program, topology and data word goes in on the sample stream, and
+every result comes back on the result stream, so the bench sees the cluster as
+a host and a result neighbour would. It never reaches inside the design.
+
+How the bench works
+-------------------
+
+The bench is written in SystemVerilog and builds with Verilator
+``--binary --timing``. Its files are:
+
+====================  ===========================================================
+File                  Contents
+====================  ===========================================================
+tb/bct_cluster_tb.sv  clock from ``+period_ns``, the cluster, the test selection
+tb/bct_tb_pkg.sv      drivers, monitors, the program builder, reference
+                      arithmetic and the test programs
+model/*.sv            assembler, reference model and beamforming workload
+====================  ===========================================================
+
+The sample driver changes its inputs at the falling edge and offers one beat
+at a time from a queue, with a per-test chance that ``smp_valid_i`` is high.
+The result driver sets ``res_ready_i`` at the falling edge from a fixed pattern
+or at random. The monitor samples both handshakes at the rising edge.
+
+Every accepted sample beat goes to two places: the reference model
+(``bct_ref_model``) and the bench's own view of the host, which mirrors L1,
+follows the decoder's hunt and counts accepted and rejected headers. Every
+result beat is compared with both. The bench's own expectation carries a care
+mask, so that words which depend on timing (``mcycle`` values and L1 words
+written within a few cycles of a reset) are judged against a range or not at
+all, and the same mask applies to the model comparison.
+
+A core program is built with labels and checks. A check stores a register to
+the program's result region and records the value that it must hold, which the
+bench computes with its own reference functions for integer, multiply,
+complex and binary32 arithmetic. The program ends by writing a DRAIN
+descriptor, so its results come back on the result stream. When several cores
+run at once, they drain in core order: each core waits for a token on queue 3,
+and passes it on only after a load from the cluster registers shows that its
+own DRAIN write has been granted.
+
+Besides the results, the monitor checks on every cycle:
+
+* ``res_data_o`` is held and ``res_valid_o`` stays high until the beat moves;
+* no beat arrives that was not expected, and none is missing at the end;
+* ``smp_ready_o`` and ``res_valid_o`` are known once out of reset;
+* from edge 3 of a reset, counting the first edge that samples ``rst_ni`` low
+  as edge 0, to edge 2 after ``rst_ni`` is sampled high again, and for at
+  least edges 3 and 4 of a short pulse, ``smp_ready_o`` and ``res_valid_o``
+  are low.
+
+Each run prints its phases with their cycle, and ends with ``BENCH PASS`` or
+``BENCH FAIL`` and the first error. A watchdog ends a run after 200,000
+cycles, and every wait has its own limit.
+
+Running it
+----------
+
+Sign-off builds and runs the bench once for each entry of ``bench.plusargs``
+in design.json, from the project root, with ``+period_ns=1.25`` last::
+
+    signoff run signoff/bct_cluster.toml --only design,bench
+
+To run one test by hand, build as sign-off does and start the binary with
+``+test=NAME`` and, optionally, ``+seed=N`` (default 1). The seed changes the
+random operands, data and handshake patterns.
+
+Runs
+----
+
+All twelve runs together take a few seconds of simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 58 28
+
+   * - Run
+     - What it checks
+     - Covers
+   * - ``workload``
+     - The beamforming kernel (128 subcarriers, 8 antennas, 16 beams) with
+       filler DATA at full rate from the START to the last result beat.
+       ``smp_ready_o`` must stay high through that window, and every beam is
+       compared with the model and with the expected beams of the workload
+       package. Prints ``FIGURE cmacs_per_cycle`` and ``FIGURE cycles`` for
+       the window.
+     - R1
+   * - ``instructions``
+     - Every RV32I and M operation on corner operands, immediates, upper
+       immediates, ``x0``, branches taken and not taken with their shadows,
+       jumps and the 10-bit PC, loads and stores of every width with sign
+       extension and merges, CSRs (``mhartid``, ``minstret``, ``mcycle``, the
+       stream reader registers), the late-result sequences of a load and a
+       divide (load, overwrite of its destination, use, and the divide,
+       ``fdiv`` and ``fsqrt`` twins), results that complete at a halt, a held
+       START, and twenty halts: ``ecall``, ``ebreak`` and every error of the
+       specification, each with its STATUS and its stores before and after.
+     - R2
+   * - ``complex``
+     - ``cmul`` and ``cmac`` at rounding ties of both signs, saturation of each
+       half in both directions, exact limits, the pop bit on plain registers,
+       chains of 24 dependent ``cmac`` issued back to back, and MUL between
+       them on the shared multipliers.
+     -
+   * - ``divsqrt``
+     - Every core of both quads at once: the specials of the specification
+       (zeros, infinities, NaNs, subnormal inputs and results, overflow) and
+       random operands, 96 operations against the bench's own binary32
+       reference and the model.
+     -
+   * - ``queues``
+     - One word a cycle from an injector through every hop back to a receiver,
+       timed with ``mcycle``, in one ring of eight and in both rings of four,
+       through every top slice on all four queues, by instruction relays and
+       by forwarding. Then a load, a divide and an ``fdiv`` into a queue
+       register while the next queue, any slice between and the sender's own
+       outbound slots are full, with pushes behind them; the
+       order of a forwarded push and its instruction's own push; one pop for a
+       queue named twice; peek and pop; ``cmac`` into a queue register;
+       stream readers on closed queues with positive and negative strides and
+       wrap, one beside link words on an open queue, and one whose pops are
+       forwarded; two TOPOLOGY packets back to back, after which a sender
+       must stall after twelve pushes through a slice (four entries each in
+       the queue, the slice and its own outbound slots). A hop passes when 24
+       back-to-back pops take at most 30 cycles.
+     - R3, R4, Q1, Q2
+   * - ``streams``
+     - Result ready in the pattern 1,1,0,1,1, then random valid and ready over
+       random DATA and DRAIN packets (including ones that wrap past beat
+       1023), STATUS behind a long drain, a full descriptor queue that stops
+       the sample stream, core DRAIN writes (one of count 0) behind DRAIN
+       packets, a DRAIN of 1030 beats, and the cluster registers read by a
+       core.
+     - R8
+   * - ``banks``
+     - Eight cores load bank 0 and merge bytes into shared words of bank 0
+       while the feeder writes and the drain reads at full rate; each core's
+       own store, byte store and half-word store followed at once by a load of
+       the same word; every word that the feeder wrote meanwhile. Then five
+       cores store half-words to one word while a DATA packet arrives, which
+       must take no more than 40 cycles.
+     - R6 (at 16 banks), B1, B3
+   * - ``held``
+     - A ring counter on every core; behind its START, a PROGRAM for a running
+       core and a TOPOLOGY change. No payload beat of either may be taken
+       before its condition holds, the counter must finish on the old ring,
+       and a kernel on the new two rings must work.
+     - R5
+   * - ``reset``
+     - Resets of one and six cycles in mid-traffic (running cores, the feeder
+       at full rate, a drain with random ready) with the port latencies
+       checked, a header offered through the reset and taken in the first open
+       cycle, then STATUS, queues disabled, a core error cleared, and L1 and
+       IMEM kept.
+     - R7, R9
+   * - ``malformed``
+     - A bad sync word, a bad check, a nonzero zero field, unlisted types and
+       every out-of-range field, each followed by its payload and a STATUS
+       that checks the counts; a run of rejected headers counted once; valid
+       packets at the range limits; no effect from a rejected PROGRAM or
+       TOPOLOGY; the rejected count read by a core; a reset after 11 beats of
+       a 33-beat DATA packet, with the rest of that packet discarded.
+     - R9
+   * - ``random``
+     - Three rounds of random straight-line programs with short forward
+       branches on all eight cores at once: integer, multiply, divide,
+       complex, binary32, loads of every width from a shared table and from
+       the core's own scratch words, and stores into them. Every register and
+       scratch word is drained and compared with the reference model. Two
+       seeds run.
+     -
+
+The counterexamples of the protocol models (doc/protocol_models.rst) are
+replayed as named above. B2 needs ``NUM_BANKS`` = 8, and the bench builds the
+cluster only with its default of 16 banks, so it is not replayed.
+
+Open items
+----------
+
+A run that fails on a fault of the design, or of the reference model, is listed
+with its cause in the project's list of open items, and stays in the bench
+until the fault is fixed.
