@@ -36,6 +36,12 @@ against = "mean"
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# Unused configuration bits
+[[allow]]
+what = "unread_input"
+names = ["cfg_data_i[12]", "cfg_data_i[13]", "cfg_data_i[14]", "cfg_data_i[15]", "cfg_data_i[16]", "cfg_data_i[17]", "cfg_data_i[18]", "cfg_data_i[19]", "cfg_data_i[20]", "cfg_data_i[21]", "cfg_data_i[22]", "cfg_data_i[23]", "cfg_data_i[24]", "cfg_data_i[25]", "cfg_data_i[26]", "cfg_data_i[27]", "cfg_data_i[28]", "cfg_data_i[29]", "cfg_data_i[30]", "cfg_data_i[31]"]
+reason = "the partition's configuration registers QCFG and START hold only bits 11:0 of the write data, and the port keeps the 32-bit width of the top's configuration bus"
+
 [[inserted]]
 hold = { scan_en_i = 0 }
 ports = ["scan_in_i*", "scan_out_o*"]

@@ -1,0 +1,26 @@
+# Core complex global route
+
+source flow/bct_complex/settings.tcl
+source flow/bct_complex/route_settings.tcl
+source flow/common/open.tcl
+set_propagated_clock [all_clocks]
+
+# Route globally, with part of each layer kept for detailed routing
+foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_report_file $report_dir/5_1_global_route_congestion.rpt -verbose
+
+# Repair on the global routes, then route again what changed
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $routed_hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_final.rpt
+
+set parasitics_source global_routing
+source flow/common/route_report.tcl
+source flow/common/save.tcl
