@@ -3,42 +3,51 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
 mkdir -p build/tests
+checks=${SIGNOFF_CHECKS:-lock,design,bench,mutants}
+jobs=${SIGNOFF_JOBS:-5}
 
-# Run one step and count it
+# Run one step, with its output in its own log
 step() {
   local name=$1
   shift
-  local log=build/tests/$name.log
   local start=$(date +%s)
   echo "test: $name started"
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+  if "$@" > build/tests/$name.log 2>&1; then
     echo "test: $name passed in $(( $(date +%s) - start )) s"
+    echo passed > build/tests/$name.status
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "test: $name FAILED in $(( $(date +%s) - start )) s, last lines of $log:"
-    tail -15 "$log" | sed 's/^/  /'
+    echo "test: $name FAILED in $(( $(date +%s) - start )) s"
+    echo failed > build/tests/$name.status
   fi
 }
 
-# Sign-off's function checks of both levels
-checks=${SIGNOFF_CHECKS:-lock,design,bench}
-step signoff-cluster signoff run signoff/bct_cluster.toml --only "$checks" --out build/signoff/ci.bct_cluster
-step signoff-complex signoff run signoff/bct_complex.toml --only "$checks" --out build/signoff/ci.bct_complex
+# Run the flows in order, beside the two function checks
+flows() {
+  step flow-complex make --no-print-directory ci-flow-complex
+  step floorplan-cluster make --no-print-directory ci-floorplan-cluster
+  step early-cluster make --no-print-directory ci-early-cluster
+}
 
-# Partition flow to global placement, its checks, equivalence and early sign-off
-step flow-complex make --no-print-directory ci-flow-complex
+rm -f build/tests/*.status
+step signoff-cluster signoff run -j "$jobs" signoff/bct_cluster.toml --only "$checks" --out build/signoff/ci.bct_cluster &
+step signoff-complex signoff run -j "$jobs" signoff/bct_complex.toml --only "$checks" --out build/signoff/ci.bct_complex &
+flows &
+wait
 
-# Top placement, floorplan check and early sign-off
-step floorplan-cluster make --no-print-directory ci-floorplan-cluster
-step early-cluster make --no-print-directory ci-early-cluster
-
-# Summary
-[ ${#failures[@]} -eq 0 ] || echo "test: failed: ${failures[*]}"
+# Show the verdicts and the failures
+passed=0
+failed=0
+for name in signoff-cluster signoff-complex flow-complex floorplan-cluster early-cluster; do
+  status=$(cat build/tests/$name.status 2>/dev/null || echo failed)
+  if [ "$status" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "test: $name FAILED, last lines of build/tests/$name.log:"
+    tail -15 build/tests/$name.log | sed 's/^/  /'
+  fi
+  grep -h "^SIGNOFF \|passed in" build/tests/$name.log 2>/dev/null | sed "s/^/test: $name: /"
+done
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
