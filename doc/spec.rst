@@ -368,12 +368,12 @@ Addresses are byte addresses. A load or store whose address is not in this
 table, or is not aligned to its size, halts the core with an error before it
 is issued.
 
-================  ================  =========================================
-Range             Contents          Access
-================  ================  =========================================
-0x0000 - 0x3FFF   shared L1         byte, half-word and word
-0x4000 - 0x400F   cluster registers word only
-================  ================  =========================================
+================  =================  ========================================
+Range             Contents           Access
+================  =================  ========================================
+0x0000 - 0x3FFF   shared L1          byte, half-word and word
+0x4000 - 0x400F   cluster registers  word only
+================  =================  ========================================
 
 Bank is address bits 5:2 and row is bits 13:6. With 8 banks, bank is bits 4:2
 and row bits 12:5, and bit 13 is ignored, so 0x2000 to 0x3FFF alias the lower
