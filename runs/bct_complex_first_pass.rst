@@ -70,8 +70,8 @@ The bench file list of the partition's design description lacks the
 assembler, model and kernel packages that ``tb/bct_tb_pkg.sv`` imports. That
 list is outside the layout flow, so the items stand in ``signoff/pending``.
 With the three packages added to a scratch copy of the configuration, the
-bench passed 4 of 4 on ``0b1c5c9`` (5.69 complex MACs per cycle), power read
-7.67 mW and the static drop 0.13% (0.92 mV) against the 1.0% limit.
+bench passed 4 of 4 on ``1488941`` (5.70 complex MACs per cycle), power read
+7.67 mW and the static drop 0.16% (1.15 mV) against the 1.0% limit.
 
 The hold margin of 6.7 ps meets sign-off, but flat timing at the top reads
 hold inside a block 4 to 6 ps worse than the block alone. Repair at global
@@ -82,7 +82,8 @@ Run 3 failed ``rtl`` (216 of 3,894 registers' next states differ, in the
 queues), because the queue RTL changed while it ran. Make rebuilt every
 stage, and run 4 passed ``rtl``. Its only failure beyond the open bench items
 was ``record``: setup slack 0.071792 ns, recorded as 0.034005. Run 5 was made
-with ``--record`` to renew the row in ``runs/signoff.csv``.
+with ``--record`` to renew the row in ``runs/signoff.csv``, and ended
+``SIGNOFF OPEN`` with 20 checks passed and the six bench items open.
 
 =======================  ===============  ===============  ===============
 Figure                   Run 1 (a29edc1)  Run 2 (0b1c5c9)  Run 4 (1488941)
@@ -100,9 +101,8 @@ Not checked
 -----------
 
 The bench, coverage, mutants, gate-level simulation, power and IR drop are
-not judged while the bench does not build. The power and drop figures above
-come from a partial run on a scratch configuration on ``0b1c5c9``, before
-the queue change. The final stage's own estimate (0.20% at SS, a toggle
+not judged while the bench does not build. The bench, power and drop
+figures above come from a partial run on a scratch configuration. The final stage's own estimate (0.20% at SS, a toggle
 rate of 0.1) is only a figure between runs. The KLayout deck ran on 36 of
 the die's 72 windows, LVS traces metal and vias to the cells' pins with no
 device extraction, and part of the RTL check rests on random cycles. The
