@@ -18,7 +18,7 @@ File                  Contents
 tb/bct_cluster_tb.sv  clock from ``+period_ns``, the cluster, the test selection
 tb/bct_tb_pkg.sv      drivers, monitors, the program builder, reference
                       arithmetic and the test programs
-model/*.sv            assembler, reference model and beamforming workload
+``model/*.sv``        assembler, reference model and beamforming workload
 ====================  ===========================================================
 
 The sample driver changes its inputs at the falling edge and offers one beat
@@ -54,7 +54,7 @@ Besides the results, the monitor checks on every cycle:
   are low.
 
 Each run prints its phases with their cycle, and ends with ``BENCH PASS`` or
-``BENCH FAIL`` and the first error. A watchdog ends a run after 200,000
+``BENCH FAIL`` and the first error. A watchdog ends a run after 60,000
 cycles, and every wait has its own limit.
 
 Running it
@@ -97,13 +97,17 @@ All twelve runs together take a few seconds of simulation.
        stream reader registers), the late-result sequences of a load and a
        divide (load, overwrite of its destination, use, and the divide,
        ``fdiv`` and ``fsqrt`` twins), results that complete at a halt, a held
-       START, and twenty halts: ``ecall``, ``ebreak`` and every error of the
-       specification, each with its STATUS and its stores before and after.
+       START, and twenty-five halts: ``ecall``, ``ebreak`` and every error of
+       the specification, each with its STATUS and its stores before and
+       after.
+       Then an illegal instruction on every core (error mask 0xFF), and the
+       running mask read by core 0 while the other cores wait for its token.
      - R2
    * - ``complex``
      - ``cmul`` and ``cmac`` at rounding ties of both signs, saturation of each
        half in both directions, exact limits, the pop bit on plain registers,
-       chains of 24 dependent ``cmac`` issued back to back, and MUL between
+       chains of 24 dependent ``cmac`` issued back to back, 16 more that must
+       take 17 to 19 cycles between two ``mcycle`` reads, and MUL between
        them on the shared multipliers.
      -
    * - ``divsqrt``
@@ -116,17 +120,21 @@ All twelve runs together take a few seconds of simulation.
      - One word a cycle from an injector through every hop back to a receiver,
        timed with ``mcycle``, in one ring of eight and in both rings of four,
        through every top slice on all four queues, by instruction relays and
-       by forwarding. Then a load, a divide and an ``fdiv`` into a queue
+       by forwarding, with words that toggle every data bit. A hop passes when
+       24 back-to-back pops take at most 30 cycles. Every core then pushes on
+       all four queues from write-back and from late load, divide and
+       ``fdiv`` results, and pops what its neighbour pushed; every core runs
+       all four stream readers on closed queues, and each reader's count must
+       read back as zero. Then a load, a divide and an ``fdiv`` into a queue
        register while the next queue, any slice between and the sender's own
-       outbound slots are full, with pushes behind them; the
-       order of a forwarded push and its instruction's own push; one pop for a
-       queue named twice; peek and pop; ``cmac`` into a queue register;
-       stream readers on closed queues with positive and negative strides and
-       wrap, one beside link words on an open queue, and one whose pops are
-       forwarded; two TOPOLOGY packets back to back, after which a sender
-       must stall after twelve pushes through a slice (four entries each in
-       the queue, the slice and its own outbound slots). A hop passes when 24
-       back-to-back pops take at most 30 cycles.
+       outbound slots are full, with pushes behind them; pops in ID right
+       behind the late pops of a store and a branch; the order of a forwarded
+       push and its instruction's own push; one pop for a queue named twice;
+       peek and pop; ``cmac`` into a queue register; readers with positive and
+       negative strides and wrap, one beside link words on an open queue, and
+       one whose pops are forwarded; two TOPOLOGY packets back to back, after
+       which a sender must stall after twelve pushes through a slice (four
+       entries each in the queue, the slice and its own outbound slots).
      - R3, R4, Q1, Q2
    * - ``streams``
      - Result ready in the pattern 1,1,0,1,1, then random valid and ready over
@@ -137,25 +145,31 @@ All twelve runs together take a few seconds of simulation.
        core.
      - R8
    * - ``banks``
-     - Eight cores load bank 0 and merge bytes into shared words of bank 0
-       while the feeder writes and the drain reads at full rate; each core's
-       own store, byte store and half-word store followed at once by a load of
-       the same word; every word that the feeder wrote meanwhile. Then five
-       cores store half-words to one word while a DATA packet arrives, which
-       must take no more than 40 cycles.
+     - Eight cores walk the sixteen banks in the same order, loading and
+       merging bytes into shared words, while the feeder writes and the drain
+       reads at full rate; each core's own store, byte store and half-word
+       store followed at once by a load of the same word; every word that the
+       feeder wrote meanwhile. Two pointer chases, one through bank 0 and one
+       through every bank, must take the same time within two cycles. A
+       store, a token released by the store's own load, and a load of the
+       same word on the next core, around the ring. Then five cores store
+       half-words to one word while a DATA packet arrives, which must take no
+       more than 40 cycles.
      - R6 (at 16 banks), B1, B3
    * - ``held``
      - A ring counter on every core; behind its START, a PROGRAM for a running
        core and a TOPOLOGY change. No payload beat of either may be taken
        before its condition holds, the counter must finish on the old ring,
-       and a kernel on the new two rings must work.
+       and a kernel on the new two rings must work. Then a ring counter on
+       four cores, behind which a PROGRAM, a START and a DATA packet for a
+       halted core must all be taken before the counter is half done.
      - R5
    * - ``reset``
-     - Resets of one and six cycles in mid-traffic (running cores, the feeder
-       at full rate, a drain with random ready) with the port latencies
-       checked, a header offered through the reset and taken in the first open
-       cycle, then STATUS, queues disabled, a core error cleared, and L1 and
-       IMEM kept.
+     - A reset of one cycle and one of two to eight cycles, at times that the
+       seed picks, in mid-traffic (running cores, the feeder at full rate, a
+       drain with random ready), with the port latencies checked, a header
+       offered through the reset and taken in the first open cycle, then
+       STATUS, queues disabled, a core error cleared, and L1 and IMEM kept.
      - R7, R9
    * - ``malformed``
      - A bad sync word, a bad check, a nonzero zero field, unlisted types and
@@ -169,12 +183,14 @@ All twelve runs together take a few seconds of simulation.
      - Three rounds of random straight-line programs with short forward
        branches on all eight cores at once: integer, multiply, divide,
        complex, binary32, loads of every width from a shared table and from
-       the core's own scratch words, and stores into them. Every register and
-       scratch word is drained and compared with the reference model. Two
-       seeds run.
+       the core's own scratch words, and stores into them, on 21 registers.
+       Every register and scratch word is drained and compared with the
+       reference model. Each program starts with the same timed block of
+       core-local work, and every core must take the same number of cycles
+       for it as the core before, within two. Two seeds run.
      -
 
-The counterexamples of the protocol models (doc/protocol_models.rst) are
+The counterexamples of the Protocol models guide (section Counterexamples) are
 replayed as named above. B2 needs ``NUM_BANKS`` = 8, and the bench builds the
 cluster only with its default of 16 banks, so it is not replayed.
 

@@ -372,6 +372,7 @@ package bct_tb_pkg;
     expect_t expect_q[$];
     longint beats_received;
     longint last_result_cycle;
+    beat_t  last_result;
     int     ready_percent;
     bit     ready_pattern[$];
     bit     hold_pending;
@@ -389,6 +390,7 @@ package bct_tb_pkg;
     longint header_rejects;
     logic [7:0] expect_running;
     logic [7:0] expect_errors;
+    bit     status_poll;
     int     data_word_log[$];
     longint data_cycle_log[$];
     bct_start_group pending;
@@ -410,12 +412,13 @@ package bct_tb_pkg;
       random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
       model = new(16);
       cycle = 0;
-      watchdog = 200000;
+      watchdog = 60000;
       errors = 0;
       first_error = "";
       armed = 0;
       valid_percent = 100;
       smp_fired = 0;
+      status_poll = 0;
       watch_ready = 0;
       ready_low_cycles = 0;
       beats_accepted = 0;
@@ -622,7 +625,7 @@ package bct_tb_pkg;
         PKT_STATUS:
           expect_beat({STATUS_TAG, 32'(header_accepts), 32'(header_rejects),
                        16'h0, expect_errors, expect_running},
-                      '1, "STATUS packet");
+                      status_poll ? ~beat_t'(8'hFF) : '1, "STATUS packet");
         default: ;
       endcase
     endfunction
@@ -655,6 +658,7 @@ package bct_tb_pkg;
       expect_t entry;
       beats_received++;
       last_result_cycle = cycle;
+      last_result = beat;
       if (expect_q.size() == 0) begin
         error($sformatf("result beat %0d arrived with none expected: %h", beats_received, beat));
         if (model.result_count() > 0)
@@ -891,6 +895,27 @@ package bct_tb_pkg;
       send(pkt_status());
       wait_sent(what);
       wait_results(what);
+    endtask
+
+    // Poll STATUS until no core runs. The running bits of a poll are not
+    // compared, because the reference model has no notion of time.
+    task automatic wait_halted(logic [7:0] failed, string what, int limit = 20000);
+      longint start;
+      start = cycle;
+      forever begin
+        wait_results(what);
+        expect_running = 0;
+        expect_errors = failed;
+        status_poll = 1;
+        send(pkt_status());
+        wait_results(what);
+        status_poll = 0;
+        if (last_result[7:0] == 8'h00)
+          break;
+        if (cycle - start > limit)
+          fatal($sformatf("%s: cores %b still run after %0d cycles", what, last_result[7:0], limit));
+        cycles(50);
+      end
     endtask
 
     task automatic load(int mask, bct_program code, int address = 0);
@@ -1525,7 +1550,7 @@ package bct_tb_pkg;
     test_halts(bench);
   endtask
 
-  // Halts: ecall and ebreak, and every error of the specification
+  // Halts: ecall, ebreak and every error
   task automatic test_halts(bct_bench bench);
     bct_program code;
     int entries[$];
@@ -1792,7 +1817,7 @@ package bct_tb_pkg;
     word_t b_list[$];
     bit    sqrt_list[$];
 
-    // Specials of the specification, then random operands
+    // Specials, then random operands
     a_list = '{F_ONE, 32'hBF80_0000, F_ONE, 32'h0, 32'h8000_0000, F_INF, 32'hFF80_0000, F_NAN,
                F_ONE, 32'h7F80_0001, 32'hFFC0_0000, F_INF, 32'hFF80_0000, F_TWO, F_TWO,
                32'h8000_0000, 32'h0, F_SUBNORMAL, 32'h8000_0400, F_ONE, F_ONE, F_MAX,
@@ -2122,8 +2147,7 @@ package bct_tb_pkg;
       programs[c] = code;
     end
     bench.start(8'hFF);
-    bench.cycles(600);
-    bench.status(8'h00, 8'h00, "STATUS after the stream readers");
+    bench.wait_halted(8'h00, "stream readers");
     for (int c = 0; c < NUM_CORES; c++)
       bench.drain(programs[c].first_beat(), programs[c].result_beats());
     bench.wait_results("stream reader sums");
@@ -2466,12 +2490,13 @@ package bct_tb_pkg;
     bench.data_words(0, bank_words);
     bench.topology(0, TOKEN_RING);
 
-    // Every core loads bank 0 and merges bytes into shared words of bank 0
+    // Every core walks the banks in the same order, loading and merging bytes
+    // into shared words, so that all eight meet on each bank
     for (int c = 0; c < NUM_CORES; c++) begin
       bct_program code;
       word_t sum;
       word_t own;
-      code = new($sformatf("bank 0 traffic from core %0d", c), RESULTS_AT + 'h80 * c);
+      code = new($sformatf("bank traffic from core %0d", c), RESULTS_AT + 'h80 * c);
       code.begin_results();
       code.li(10, 0);
       code.li(11, 'h2000);
@@ -2479,12 +2504,12 @@ package bct_tb_pkg;
       code.op(rv_addi(5, 0, 0));
       sum = 0;
       for (int i = 0; i < 16; i++) begin
-        code.op(rv_lw(6, 10, 64 * i));
+        code.op(rv_lw(6, 10, 68 * i));
         code.op(rv_add(5, 5, 6));
-        sum += bank_words[16 * i];
+        sum += bank_words[17 * i];
         if (i < 8) begin
           code.op(rv_addi(7, 0, (c << 4) | i));
-          code.op(rv_sb(7, 11, 64 * (8 * (c / 4) + i) + c % 4));
+          code.op(rv_sb(7, 11, 68 * (8 * (c / 4) + i) + c % 4));
         end
       end
       code.check(5, sum);
@@ -2509,7 +2534,7 @@ package bct_tb_pkg;
     end
 
     // Both streams at full rate while the cores run
-    bench.phase("cores on bank 0 with the feeder and the drain at full rate");
+    bench.phase("cores on every bank with the feeder and the drain at full rate");
     bench.drain(0, 64);
     bench.drain(0, 64);
     for (int c = 0; c < NUM_CORES; c++)
@@ -2525,14 +2550,50 @@ package bct_tb_pkg;
         word_t merged;
         for (int b = 0; b < 4; b++)
           merged[8*b +: 8] = 8'(((4 * set + b) << 4) | j);
-        bench.l1_write('h2000 / 4 + 16 * (8 * set + j), merged);
+        bench.l1_write('h2000 / 4 + 17 * (8 * set + j), merged);
       end
     for (int c = 0; c < NUM_CORES; c++)
       bench.l1_write('h2800 / 4 + 16 * c, {16'h80AB, 8'hAB, 8'(c)});
-    bench.drain('h2000 / 16, 61);
+    bench.drain('h2000 / 16, 64);
     bench.drain('h2800 / 16, 29);
     bench.drain(256, 96);
     bench.wait_results("merged words and the feeder's words");
+
+    // Dependent loads take as long on every bank as on bank 0
+    bench.phase("pointer chases through bank 0 and through every bank");
+    begin
+      word_t chase[$];
+      bct_program code;
+      for (int w = 0; w < 512; w++)
+        chase.push_back(bench.random32());
+      for (int i = 0; i < 16; i++) begin
+        chase[16 * i] = 'h1800 + 64 * (i < 15 ? i + 1 : i);
+        chase[16 * (16 + i) + i] = 'h1800 + 64 * (16 + (i < 15 ? i + 1 : i)) + 4 * (i < 15 ? i + 1 : i);
+      end
+      bench.data_words('h1800 / 16, chase);
+      code = new("pointer chases", RESULTS_AT);
+      code.begin_results();
+      code.li(5, 'h1800);
+      code.op(rv_csrr(9, CSR_MCYCLE));
+      for (int i = 0; i < 16; i++)
+        code.op(rv_lw(5, 5, 0));
+      code.op(rv_csrr(10, CSR_MCYCLE));
+      code.check(5, 'h1800 + 64 * 15);
+      code.li(5, 'h1800 + 64 * 16);
+      code.op(rv_csrr(11, CSR_MCYCLE));
+      for (int i = 0; i < 16; i++)
+        code.op(rv_lw(5, 5, 0));
+      code.op(rv_csrr(12, CSR_MCYCLE));
+      code.check(5, 'h1800 + 64 * 31 + 4 * 15);
+      code.op(rv_sub(10, 10, 9));
+      code.op(rv_sub(12, 12, 11));
+      code.op(rv_sub(13, 12, 10));
+      code.op(rv_addi(13, 13, 8));
+      code.check_range(13, 6, 10);
+      code.check_range(10, 16, 16 * 12);
+      code.finish_and_drain();
+      bench.run_program(0, code);
+    end
 
     // A load on the next core, after a token that the store's own load
     // released, returns the stored word
@@ -2685,6 +2746,41 @@ package bct_tb_pkg;
       bench.error("a payload beat of the program packet for running core 2 was taken before core 2 halted");
     if (next_cycle < result_cycle - 24)
       bench.error("the topology payload was taken before every core halted");
+
+    // Packets for a halted core wait for nobody
+    bench.phase("program and start for halted core 5 while cores 0 to 3 run");
+    lead = ring_counter(16, 1, 4, "ring counter on four cores, core 0");
+    follower = ring_counter(16, 0, 4, "ring counter on four cores");
+    bench.load(8'h01, lead);
+    bench.load(8'h0E, follower);
+    replacement = new("store from halted core 5", RESULTS_AT + 'h200);
+    replacement.begin_results();
+    replacement.check_value(555, 555);
+    replacement.op(rv_ecall());
+    bench.mirror_program(replacement);
+    bench.wait_sent("ring counter programs");
+    first_index = bench.beats_accepted;
+    received = bench.beats_received;
+    bench.expect_program(lead);
+    bench.start(8'h0F);
+    bench.load(1 << 5, replacement);
+    bench.start(1 << 5);
+    bench.data_random(600, 16);
+    while (bench.beats_received == received)
+      bench.cycles(1);
+    result_cycle = bench.last_result_cycle;
+    next_cycle = bench.accept_cycle[bench.accept_cycle.size() - 1];
+    if (bench.send_q.size() != 0)
+      bench.error("packets for halted core 5 were still waiting when the running cores finished");
+    bench.wait_results("ring counter on four cores");
+    start_cycle = bench.accept_cycle[first_index];
+    bench.note($sformatf("ring counter from cycle %0d to its result at cycle %0d, packets for core 5 and DATA done at cycle %0d",
+                         start_cycle, result_cycle, next_cycle));
+    if (next_cycle > start_cycle + (result_cycle - start_cycle) / 2)
+      bench.error("a program or start packet for halted core 5 waited for the running cores");
+    bench.wait_halted(8'h00, "core 5");
+    bench.drain(replacement.first_beat(), 1);
+    bench.wait_results("store from core 5");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2753,7 +2849,8 @@ package bct_tb_pkg;
     bench.data_random(512, 64);
     started = bench.cycle;
     received = bench.beats_received;
-    while (bench.beats_received == received || bench.cycle < started + 60)
+    started += bench.random_range(30, 200);
+    while (bench.beats_received == received || bench.cycle < started)
       bench.cycles(1);
     reset_then_offer(bench, 1, pkt_drain(0, 4));
     bench.ready_percent = 100;
@@ -2793,9 +2890,10 @@ package bct_tb_pkg;
     bench.start(1 << 1);
     bench.data_random(600, 40);
     received = bench.beats_received;
-    while (bench.beats_received < received + 20)
+    received += bench.random_range(1, 40);
+    while (bench.beats_received < received)
       bench.cycles(1);
-    reset_then_offer(bench, 6, pkt_status());
+    reset_then_offer(bench, bench.random_range(2, 8), pkt_status());
     bench.ready_percent = 100;
     bench.wait_results("STATUS after the second reset");
     bench.drain(0, 8);
