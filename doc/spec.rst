@@ -111,7 +111,8 @@ and back to 4). Its payload byte *c* (bits 8 *c* + 7 : 8 *c*) configures core
 to 3. Payload byte 8 + *c*, bits 3:0, close the inbound links of core *c*'s
 queues 0 to 3: a closed queue issues no credits to its link, so its stream
 reader can use all four entries. A queue fed by its stream reader must be
-closed, because an open queue promises every free entry to its link.
+closed, because an open queue promises every free entry to its link, and its
+reader then waits until link words have used up those promises.
 
 STATUS sends one result beat. Word 0 holds the running mask (bits 7:0) and the
 error mask (bits 15:8), word 1 the count of rejected headers, word 2 the count
@@ -152,7 +153,9 @@ decoder, and the stream stops only once the feeder's eight-entry buffer is
 full, so a START to halted cores costs the stream no cycles. For eight cycles
 after a START, and after a reset, every hold condition counts as not met,
 because a core's running flag rises a few cycles after its START. A DRAIN
-packet longer than 1024 beats is queued as several descriptors of at most 1024
+packet reads L1 after every DATA packet sent before it on the stream has been
+written, and the order of a DRAIN and a later DATA packet to the same beats is
+free. A DRAIN packet longer than 1024 beats is queued as several descriptors of at most 1024
 beats, each from the same first beat. The first rejected beat of the hunt that
 follows a reset is counted, so a reset in mid-packet adds one to the rejected
 count. The accepted count includes DATA headers, and a STATUS beat counts its
@@ -375,6 +378,11 @@ Range             Contents           Access
 0x4000 - 0x400F   cluster registers  word only
 ================  =================  ========================================
 
+A byte or half-word access to a cluster register halts the core with an error.
+A branch whose target has bit 1 set halts the core with an error, as a jump
+does. Registers keep their values across a START, and ``minstret`` read by the
+first instruction after a START is 0.
+
 Bank is address bits 5:2 and row is bits 13:6. With 8 banks, bank is bits 4:2
 and row bits 12:5, and bit 13 is ignored, so 0x2000 to 0x3FFF alias the lower
 half.
@@ -490,7 +498,7 @@ one register inside each partition. Each region stays in reset for at least
 two rising edges, however short the pulse on ``rst_ni``. The reset regions are
 the eight partitions, the feeder, the decoder, the drain, the queue links, each
 divide unit, the crossbar and each bank group. Reset latency, counted from the
-first rising edge at which ``rst_ni`` is sampled low:
+first rising edge at which ``rst_ni`` is sampled low, which is edge 0:
 
 =========================  =======================================
 Region                     In reset from edge
