@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/bct_cluster.mk
+include scripts/checks.mk
 
 SHELL := /bin/bash
 .DEFAULT_GOAL ?= complex-place

@@ -1,0 +1,244 @@
+Own checks
+==========
+
+Sign-off judges each level on its own. Six short scripts of the project's own
+judge what it does not: timing and clock skew of the flat design across both
+levels, the threshold voltage mix, unknown control outputs after reset, the
+scan chains and the static drop of both levels together. Each script prints
+its progress, ends with one line that holds ``PASS`` or ``FAIL`` and its
+figures, and exits with a non-zero status when it fails. A missing input, a
+line that it cannot parse, a tool that stops or a report section that is not
+found is a failure, never a pass.
+
+The checks run from the top-level Makefile through ``scripts/checks.mk``. Each
+check has a second target, ``check-NAME-bad``, which runs it on a damaged copy
+of one input and passes only when the check fails on it for the expected
+reason. Results and logs go to ``build/checks/``.
+
+==================  ===========================================  ==========================
+Target              Limit                                        Tool
+==================  ===========================================  ==========================
+check-flat-timing   setup and hold slack at least 0 in ``func``  timer of the router
+                    and ``shift``, at SS and FF
+check-skew          100 ps over all sinks, 25 ps on single-hop   timer of the router
+                    boundary paths and SRAM inputs, 30 ps about
+                    the mean at the top's port registers
+check-vt            SLVT at most 25% of the cells of each level  Tcl
+check-x-reset       no control output unknown after reset        simulator, four states
+check-scan-shift    every chain shifts a pattern through         simulator, four states
+                    unchanged
+check-ir            1.0% in the partition, 2.0% at the top,      OpenROAD
+                    3% together, for each rail
+==================  ===========================================  ==========================
+
+``make checks`` runs all six and ``make checks-bad`` runs their damaged twins.
+The tools named in the last column are called through ``tools/`` where they
+are the team's own (see ``tools/README.rst``).
+
+Inputs
+------
+
+Every check reads the final files that the layout flows write:
+
+===========================  ===========================================  =====================
+Variable                     Default                                      Used by
+===========================  ===========================================  =====================
+``CHECK_PARTITION_NETLIST``  ``build/bct_complex/bct_complex.v``          flat timing, skew,
+                                                                          vt, scan shift
+``CHECK_PARTITION_SPEF``     ``build/bct_complex/bct_complex.spef``       flat timing, skew, ir
+``CHECK_PARTITION_DEF``      ``build/bct_complex/6_final.def``            ir
+``CHECK_PARTITION_CHAINS``   ``build/bct_complex/scan_chains.txt``        scan shift
+``CHECK_TOP_NETLIST``        ``build/bct_cluster/bct_cluster.v``          flat timing, skew,
+                                                                          vt, scan shift
+``CHECK_TOP_SPEF``           ``build/bct_cluster/bct_cluster.spef``       flat timing, skew, ir
+``CHECK_TOP_DEF``            ``build/bct_cluster/6_final.def``            ir
+``CHECK_TOP_CHAINS``         ``build/bct_cluster/scan_chains.txt``        scan shift
+===========================  ===========================================  =====================
+
+Before a flow reaches its final stage, you can try a check on interim files by
+giving them on the make command line. ``make check-interim-netlist`` writes
+``build/checks/interim/bct_cluster.v`` from the latest layout stage of the top,
+and ``none`` in place of a SPEF times the top without parasitics. Every result
+line then says so, and such a result is never a sign-off figure. For example::
+
+    make check-interim-netlist
+    make check-flat-timing CHECK_TOP_NETLIST=build/checks/interim/bct_cluster.v CHECK_TOP_SPEF=none
+
+Flat timing
+-----------
+
+``scripts/check_flat_timing.tcl`` links the top's netlist with the partition's
+netlist in each of the eight copies, reads the top's SPEF and the partition's
+SPEF into each copy (``read_spef -path u_coreN``), reads the top's constraints
+of the mode and propagates the clock through both levels' trees. It runs one
+session for each mode and corner, with only that corner's Liberty loaded,
+because several corners in one session mix their clock latencies. The four
+sessions run two at a time. The partition's own constraints are not read:
+flat, its ports are internal pins. The worst five paths of each session are
+written to ``build/checks/flat_timing/MODE_CORNER.rpt``.
+
+The sessions run in the router's timer through ``tools/timing_session.sh``.
+OpenSTA gives the same slack within 5 ps on this design, but took 25 minutes
+a session against half a minute.
+
+The result fails on a negative setup or hold slack in any mode and corner, on
+nets without parasitics when a top SPEF is given, and on a partition copy
+that is not linked to the partition's netlist.
+
+Clock skew
+----------
+
+``scripts/check_skew.tcl`` loads the flat design as the flat timing does, in
+mode ``func`` at SS and at FF, and takes each clock pin's arrival as the mean
+of its early and late rising edge. It measures:
+
+==========  ===========================================================  ======
+Kind        Pairs                                                        Limit
+==========  ===========================================================  ======
+sinks       earliest against latest of every register and SRAM clock     100 ps
+            pin of the flat design; clock gates are nodes of the tree
+boundary    launching and capturing register of every path through a     25 ps
+            partition port with only wire, buffers and inverters before
+            the port and at most one gate after it
+sram        each SRAM clock pin against every register that reaches      25 ps
+            its inputs, through any logic
+ports       each register at a top port, other than ``clk_i`` and        30 ps
+            ``scan_en_i``, against the mean of those registers
+==========  ===========================================================  ======
+
+The one gate allowed after a boundary port is the capturing register's own
+enable multiplexer or reset gate, which the synthesis puts in front of most
+registers. Every pair and its skew goes to ``build/checks/skew/CORNER.tsv``.
+A kind that finds no pair fails.
+
+Threshold voltage mix
+---------------------
+
+``scripts/check_vt.tcl`` counts the standard cells of each level's final
+netlist by their name's flavour suffix (``_L``, ``_R``, ``_SL``). SRAM macros
+and partition instances are not cells of the level, and tap, filler and decap
+cells are left out because the final netlists drop them. A cell name that
+fits none of these fails the check.
+
+Reset from an unknown start
+---------------------------
+
+``scripts/check_x_reset.tcl`` simulates the top's RTL, with the SRAM and clock
+gate models of ``tb/models/``, in four states, so that every register and
+memory starts unknown. ``rst_ni`` is low for ten cycles and the cluster then
+idles for a hundred, with ``smp_valid_i`` low, ``res_ready_i`` high,
+``scan_en_i`` low and ``smp_data_i`` unknown throughout. Edges are counted
+from the first one that samples ``rst_ni`` low, as edge 0. The signals below
+must be known after edge 4, the last edge at which a region enters reset:
+
+* ``smp_ready_o``, ``res_valid_o`` and ``scan_out_o``;
+* at every partition's ports, ``sts_running_o``, ``sts_error_o``,
+  ``imem_req_o``, ``lsu_req_valid_o``, ``dsq_req_valid_o``, ``qnext_valid_o``
+  and ``qprev_credit_o``, and the inputs ``cfg_valid_i``, ``lsu_req_credit_i``,
+  ``lsu_rsp_valid_i``, ``dsq_rsp_valid_i``, ``qprev_valid_i`` and
+  ``qnext_credit_i``.
+
+The check also fails if none of these is unknown after edge 0, because the
+run would then not have started from an unknown state.
+
+Scan shift
+----------
+
+``scripts/check_scan_shift.tcl`` reads a level's chain description (chain,
+position, instance, stored polarity) and simulates the level's final netlist
+in four states with ``scan_en_i`` high, so that every flop starts unknown.
+The cell models are made from the kit's Liberty by Yosys, and each clock gate
+gets a latch model. A random bit goes into every chain in every cycle, and
+each scan output must repeat its input exactly the chain's length later, for
+twice the longest chain plus 256 cycles. Verilator needed over 15 minutes to
+build the top and was stopped, while the simulator runs both levels in ten
+seconds. Because every
+link inverts through the SDFH flop's QN and an odd chain ends in an inverter,
+every chain passes its input through unchanged. The partition runs first, then
+the top with the partition's netlist below it.
+
+Static IR drop
+--------------
+
+``scripts/check_ir.tcl`` runs OpenROAD's ``analyze_power_grid`` on each
+level's routed layout at SS (0.63 V), for VDD and VSS. The partition is fed
+over its M5 supply pins, where the top's grid joins it. The top is fed at the
+bump feed points of ``[power] sources`` in ``signoff/bct_cluster.toml``, each
+a square of one M9 strap width. Cell power comes from the parasitics and an
+activity of 0.1 on every net and input (``IR_ACTIVITY`` sets another), every
+SRAM counts 1.2 mW and every partition counts the power of the partition's
+own analysis. M8 and M9 have no resistance in the kit's technology file and
+get 0.01, the value that sign-off takes. Each level's drop is given as a
+share of the supply, and the two levels' shares are added for each rail.
+The check fails if the analysis counts a total power other than the level's.
+
+Results
+-------
+
+The last runs were made while both flows were still running. The partition
+had reached its final stage, so its netlist, SPEF, routed layout and chain
+description are final. The top had reached detailed routing
+(``5_2_detail_route``) and had no final netlist or SPEF yet, so every check
+that needs the top ran on a netlist written from that stage by
+``make check-interim-netlist``, on the chain description of its scan stage,
+and without top parasitics. The default targets fail on the missing top
+files, as they must.
+
+==================  ===============================================  =================================
+Check               Result                                           Inputs
+==================  ===============================================  =================================
+check-vt            pass: partition 3.1% SLVT (750 of 24,580),       partition final, top interim
+                    top 4.7% (2,733 of 58,268)
+check-x-reset       pass: 0 of 107 signals unknown after edge 4      RTL
+                    (98 unknown at edge 0)
+check-scan-shift    pass: partition 2 chains (1,957 and 1,958        partition final, top interim
+                    flops), top 16 chains (2,624 to 2,626 flops),
+                    no bit wrong
+check-flat-timing   fail: ``func`` SS setup +61.0 ps, hold -7.5 ps   partition final, top interim
+                    (22 endpoints); ``func`` FF setup +440.2 ps,     without parasitics
+                    hold -24.0 ps (204 endpoints); ``shift`` hold
+                    the same
+check-skew          fail: SS sinks 106.4 ps, boundary 89.4 ps,       partition final, top interim
+                    SRAM 68.9 ps, ports 22.2 ps; FF 62.2, 54.1,      without parasitics
+                    41.2 and 11.9 ps
+check-ir            fail: partition 0.16% VDD and 0.14% VSS          partition final, top interim
+                    (1.02 and 0.88 mV at 6.76 mW); the top's         without parasitics
+                    analysis left out the partitions' current
+==================  ===============================================  =================================
+
+The hold misses of the flat timing are the decoder's program-load registers
+into the IMEM data inputs at FF (``u_cfg_decoder.prog_data_q[13]`` to
+``g_imem[5]``, -24.0 ps), which the top's own hold repair, timed against the
+partition's abstract, does not see. The worst boundary skew is a response
+slice into a partition's load data register
+(``u_xbar.rsp_slice_data_q[50]`` to ``u_core1/u_lsu.rsp_data_q[18]``), and the
+worst SRAM skew is a partition's PC register against its IMEM
+(``u_core4/u_fetch.pc_q[5]`` to ``g_imem[4]``). Without the top's parasitics
+the top's clock wires have no delay, so the top's registers are timed early
+against the partitions', and these figures will move once the top's SPEF
+exists.
+
+Each damaged twin was seen to fail for its expected reason:
+
+=======================  =====================================================
+Target                   Damage and result
+=======================  =====================================================
+check-vt-bad             every RVT cell of the partition named SLVT: 75.1%
+check-x-reset-bad        the feeder's held flag never reset: ``smp_ready_o``
+                         unknown from edge 13
+check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,044 of
+                         2,215 bits wrong
+check-flat-timing-bad    the partition's SPEF at ten times its capacitance:
+                         ``func`` SS setup -2,369.4 ps
+check-skew-bad           the same SPEF: FF sinks 290.3 ps
+=======================  =====================================================
+
+The IR check could not judge the top yet. At the top, the analysis counted
+102 mW, the top's cells and the 24 SRAMs, against the 157 mW that the level
+draws with its eight partitions at 6.76 mW each, so the check stopped as it
+must. The top's drop on that incomplete load was 15.3 mV (2.43%) on VDD and
+12.2 mV (1.94%) on VSS. In trial sessions the analysis counted each
+partition's power when it was set to 50 mW, but not at 6.76 mW, and the cause
+is not yet known. Until it is, the top's drop is not judged, and neither is
+``check-ir-bad``.
+

@@ -1,0 +1,142 @@
+# Own checks beside sign-off
+
+CHECKS := build/checks
+
+# Inputs: each level's final netlist, parasitics, routed layout and chain
+# description. The checks fail on any that is missing; give interim files on
+# the command line to try a check before the flows reach the end.
+CHECK_PARTITION_NETLIST ?= build/bct_complex/bct_complex.v
+CHECK_PARTITION_SPEF ?= build/bct_complex/bct_complex.spef
+CHECK_PARTITION_DEF ?= build/bct_complex/6_final.def
+CHECK_PARTITION_LEF ?= build/bct_complex/bct_complex.lef
+CHECK_PARTITION_LIB ?= build/bct_complex/bct_complex_SS.lib
+CHECK_PARTITION_CHAINS ?= build/bct_complex/scan_chains.txt
+CHECK_TOP_NETLIST ?= build/bct_cluster/bct_cluster.v
+CHECK_TOP_SPEF ?= build/bct_cluster/bct_cluster.spef
+CHECK_TOP_DEF ?= build/bct_cluster/6_final.def
+CHECK_TOP_CHAINS ?= build/bct_cluster/scan_chains.txt
+
+# Interim top netlist, written from the last layout stage of the top
+CHECK_INTERIM_DEF ?= $(lastword $(sort $(wildcard build/bct_cluster/[3-6]_*.def)))
+.PHONY: check-interim-netlist
+check-interim-netlist:
+	@[ -n "$(CHECK_INTERIM_DEF)" ] || { echo "netlist: no placed top layout"; exit 1; }
+	@mkdir -p $(CHECKS)/interim
+	@NETLIST_DEF=$(CHECK_INTERIM_DEF) NETLIST_OUT=$(CHECKS)/interim/bct_cluster.v NETLIST_PARTITION_LEF=$(CHECK_PARTITION_LEF) \
+	    openroad -exit -no_splash -threads 1 scripts/check_write_netlist.tcl > $(CHECKS)/interim.log 2>&1; \
+	    status=$$?; grep "^netlist:" $(CHECKS)/interim.log; exit $$status
+
+# Flat timing of both modes at SS and FF
+FLAT_INPUTS = $(CHECK_TOP_NETLIST) $(CHECK_TOP_SPEF) $(CHECK_PARTITION_NETLIST)
+.PHONY: check-flat-timing check-flat-timing-bad
+check-flat-timing:
+	@tclsh scripts/check_flat_timing.tcl $(FLAT_INPUTS) $(CHECK_PARTITION_SPEF) $(CHECKS)/flat_timing
+
+# The damaged copy gives the partition's parasitics ten times their
+# capacitance, so its paths miss setup by far
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS)/damaged
+	@[ -f $(CHECK_PARTITION_SPEF) ] || { echo "flat_timing: FAIL missing input $(CHECK_PARTITION_SPEF)"; exit 1; }
+	@sed 's/^\*C_UNIT 1 \([PF]F\)$$/*C_UNIT 10 \1/' $(CHECK_PARTITION_SPEF) > $(CHECKS)/damaged/bct_complex.spef
+	@grep -q "^\*C_UNIT 10 [PF]F$$" $(CHECKS)/damaged/bct_complex.spef || { echo "flat_timing: the damaged copy is not damaged"; exit 1; }
+	@tclsh scripts/check_flat_timing.tcl $(FLAT_INPUTS) $(CHECKS)/damaged/bct_complex.spef $(CHECKS)/damaged/flat_timing \
+	    > $(CHECKS)/damaged/flat_timing.log 2>&1; status=$$?; tail -1 $(CHECKS)/damaged/flat_timing.log; \
+	    if [ $$status -eq 0 ]; then echo "flat_timing: the damaged copy passed"; exit 1; fi; \
+	    grep -q "^flat_timing: FAIL, worst slack" $(CHECKS)/damaged/flat_timing.log \
+	    && grep -q "^flat_timing: func SS setup -" $(CHECKS)/damaged/flat_timing.log \
+	    && echo "flat_timing: the damaged copy failed on its setup slack, as it must"
+
+# Clock skew against the clock budgets at SS and FF
+.PHONY: check-skew check-skew-bad
+check-skew:
+	@tclsh scripts/check_skew.tcl $(FLAT_INPUTS) $(CHECK_PARTITION_SPEF) $(CHECKS)/skew
+
+# The same damage delays every partition's tree against the top's
+check-skew-bad:
+	@mkdir -p $(CHECKS)/damaged
+	@[ -f $(CHECK_PARTITION_SPEF) ] || { echo "skew: FAIL missing input $(CHECK_PARTITION_SPEF)"; exit 1; }
+	@sed 's/^\*C_UNIT 1 \([PF]F\)$$/*C_UNIT 10 \1/' $(CHECK_PARTITION_SPEF) > $(CHECKS)/damaged/bct_complex.spef
+	@grep -q "^\*C_UNIT 10 [PF]F$$" $(CHECKS)/damaged/bct_complex.spef || { echo "skew: the damaged copy is not damaged"; exit 1; }
+	@tclsh scripts/check_skew.tcl $(FLAT_INPUTS) $(CHECKS)/damaged/bct_complex.spef $(CHECKS)/damaged/skew \
+	    > $(CHECKS)/damaged/skew.log 2>&1; status=$$?; tail -1 $(CHECKS)/damaged/skew.log; \
+	    if [ $$status -eq 0 ]; then echo "skew: the damaged copy passed"; exit 1; fi; \
+	    grep -q "^skew: FF sinks FAIL" $(CHECKS)/damaged/skew.log && grep -q "^skew: FAIL, worst" $(CHECKS)/damaged/skew.log \
+	    && echo "skew: the damaged copy failed on its sink range, as it must"
+
+# SLVT share of each level
+.PHONY: check-vt check-vt-bad
+check-vt:
+	@tclsh scripts/check_vt.tcl bct_complex $(CHECK_PARTITION_NETLIST) bct_cluster $(CHECK_TOP_NETLIST)
+
+# The damaged copy of the partition has every RVT cell renamed to SLVT
+check-vt-bad:
+	@mkdir -p $(CHECKS)/damaged
+	@[ -f $(CHECK_PARTITION_NETLIST) ] || { echo "vt: FAIL missing input $(CHECK_PARTITION_NETLIST)"; exit 1; }
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CHECK_PARTITION_NETLIST) > $(CHECKS)/damaged/bct_complex.v
+	@tclsh scripts/check_vt.tcl bct_complex $(CHECKS)/damaged/bct_complex.v > $(CHECKS)/damaged/vt.log 2>&1; \
+	    status=$$?; grep "FAIL" $(CHECKS)/damaged/vt.log; \
+	    if [ $$status -eq 0 ]; then echo "vt: the damaged copy passed"; exit 1; fi; \
+	    grep -q "^vt: bct_complex FAIL [0-9]* cells" $(CHECKS)/damaged/vt.log \
+	    && echo "vt: the damaged copy failed on its SLVT share, as it must"
+
+# Control outputs after reset from an unknown start, in the simulator
+.PHONY: check-x-reset check-x-reset-bad
+check-x-reset:
+	@tclsh scripts/check_x_reset.tcl design.json $(CHECKS)/x_reset
+
+# The damaged copy of the feeder never resets its held flag
+check-x-reset-bad:
+	@mkdir -p $(CHECKS)/damaged/x_reset
+	@sed 's/^      held_q  <= 1.b0;$$/      held_q  <= held_q;/' rtl/bct_feeder.sv > $(CHECKS)/damaged/x_reset/bct_feeder.sv
+	@! cmp -s rtl/bct_feeder.sv $(CHECKS)/damaged/x_reset/bct_feeder.sv || { echo "x_reset: the damaged copy is not damaged"; exit 1; }
+	@sed 's|"rtl/bct_feeder.sv"|"$(CHECKS)/damaged/x_reset/bct_feeder.sv"|' design.json > $(CHECKS)/damaged/x_reset/design.json
+	@tclsh scripts/check_x_reset.tcl $(CHECKS)/damaged/x_reset/design.json $(CHECKS)/damaged/x_reset \
+	    > $(CHECKS)/damaged/x_reset.log 2>&1; status=$$?; grep "FAIL\|unknown at edge [0-9]*$$" $(CHECKS)/damaged/x_reset.log; \
+	    if [ $$status -eq 0 ]; then echo "x_reset: the damaged copy passed"; exit 1; fi; \
+	    grep -q "^x_reset: smp_ready_o unknown at edge" $(CHECKS)/damaged/x_reset.log \
+	    && echo "x_reset: the damaged copy failed on smp_ready_o, as it must"
+
+# Scan shift through every chain, the partition first
+.PHONY: check-scan-shift check-scan-shift-bad
+check-scan-shift:
+	@tclsh scripts/check_scan_shift.tcl bct_complex $(CHECK_PARTITION_CHAINS) $(CHECKS)/scan_shift $(CHECK_PARTITION_NETLIST)
+	@tclsh scripts/check_scan_shift.tcl bct_cluster $(CHECK_TOP_CHAINS) $(CHECKS)/scan_shift $(CHECK_TOP_NETLIST) \
+	    $(CHECK_PARTITION_NETLIST) tb/models/fakeram7_256x32.sv
+
+# The damaged copy of the partition ties the scan input of one flop low
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS)/damaged/scan_shift
+	@[ -f $(CHECK_PARTITION_NETLIST) ] || { echo "scan_shift: FAIL missing input $(CHECK_PARTITION_NETLIST)"; exit 1; }
+	@sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(CHECK_PARTITION_NETLIST) > $(CHECKS)/damaged/scan_shift/bct_complex.v
+	@! cmp -s $(CHECK_PARTITION_NETLIST) $(CHECKS)/damaged/scan_shift/bct_complex.v || { echo "scan_shift: the damaged copy is not damaged"; exit 1; }
+	@tclsh scripts/check_scan_shift.tcl bct_complex $(CHECK_PARTITION_CHAINS) $(CHECKS)/damaged/scan_shift \
+	    $(CHECKS)/damaged/scan_shift/bct_complex.v > $(CHECKS)/damaged/scan_shift.log 2>&1; status=$$?; grep "FAIL" $(CHECKS)/damaged/scan_shift.log; \
+	    if [ $$status -eq 0 ]; then echo "scan_shift: the damaged copy passed"; exit 1; fi; \
+	    grep -q "^scan_shift: bct_complex chain [0-9] FAIL, [0-9]* flops, [0-9]* bits checked, [1-9]" $(CHECKS)/damaged/scan_shift.log \
+	    && echo "scan_shift: the damaged copy failed on a chain, as it must"
+
+# Static IR drop of both levels
+IR_INPUTS = $(CHECK_PARTITION_DEF) $(CHECK_PARTITION_SPEF) $(CHECK_TOP_DEF) $(CHECK_TOP_SPEF)
+.PHONY: check-ir check-ir-bad
+check-ir:
+	@IR_PARTITION_LEF=$(CHECK_PARTITION_LEF) IR_PARTITION_LIB=$(CHECK_PARTITION_LIB) tclsh scripts/check_ir.tcl $(IR_INPUTS) signoff/bct_cluster.toml $(CHECKS)/ir
+
+# The damaged configuration keeps one bump of each net
+check-ir-bad:
+	@mkdir -p $(CHECKS)/damaged/ir
+	@awk '/^sources\.V(DD|SS) = \[$$/ { print; getline; sub(/\], \[.*/, "],"); print; skip = 1; next } \
+	    skip && /^\]$$/ { skip = 0 } !skip { print }' signoff/bct_cluster.toml > $(CHECKS)/damaged/ir/bct_cluster.toml
+	@IR_PARTITION_LEF=$(CHECK_PARTITION_LEF) IR_PARTITION_LIB=$(CHECK_PARTITION_LIB) tclsh scripts/check_ir.tcl $(IR_INPUTS) $(CHECKS)/damaged/ir/bct_cluster.toml \
+	    $(CHECKS)/damaged/ir > $(CHECKS)/damaged/ir.log 2>&1; status=$$?; grep "FAIL\|bump feed" $(CHECKS)/damaged/ir.log; \
+	    if [ $$status -eq 0 ]; then echo "ir: the damaged configuration passed"; exit 1; fi; \
+	    grep -q "^ir: 1 VDD bump feed points" $(CHECKS)/damaged/ir.log && grep -q "^ir: FAIL, VDD" $(CHECKS)/damaged/ir.log \
+	    && echo "ir: the damaged configuration failed on its drop, as it must"
+
+# Every check, and every check seen to fail on its damaged input
+.PHONY: checks checks-bad
+checks:
+	@status=0; for check in vt x-reset scan-shift flat-timing skew ir; do \
+	    $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
+checks-bad:
+	@status=0; for check in vt x-reset scan-shift flat-timing skew ir; do \
+	    $(MAKE) --no-print-directory check-$$check-bad || status=1; done; exit $$status
