@@ -199,3 +199,12 @@ test: tools-check
 
 # Protocol models, run outside CI
 -include model/model.mk
+
+# Every level to GDS from a clean checkout, the sign-off command on each, and
+# the own checks. A level's sign-off exits 0 only at PASS or OPEN.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for target in complex-signoff cluster-signoff checks checks-bad; do \
+	    echo "signoff: $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
+	done; exit $$status

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 mkdir -p build/tests
-checks=${SIGNOFF_CHECKS:-lock,design,bench,mutants}
+checks=${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 jobs=${SIGNOFF_JOBS:-5}
 
 # Run one step, with its output in its own log
