@@ -109,7 +109,7 @@ $(CX)/bct_complex_%.lib: $(CX)/6_final.def $(CX)/views/bct_complex_view.sdc flow
 	    $(call pnr_stage,$(CX)/6_final.odb,$@,flow/common/timing_view.tcl,$(CX_SETTINGS))
 	@grep -h "^flow: $*" $(CX)/bct_complex_$*.log
 
-CX_VIEWS := $(CX)/6_final.gds $(CX)/bct_complex.lef $(CX)/bct_complex_SS.lib $(CX)/bct_complex_FF.lib
+CX_VIEWS := $(CX)/6_final.gds $(CX)/bct_complex.lef $(CX)/bct_complex_SS.lib $(CX)/bct_complex_TT.lib $(CX)/bct_complex_FF.lib
 .PHONY: complex-gds complex-views
 complex-gds: $(CX)/6_final.gds
 complex-views: $(CX_VIEWS)

@@ -198,10 +198,14 @@ single cuts, which blocks only a track or two on each of M3 to M7. Each M8
 strap is centred on a rail of its own net (VSS on even rows, VDD three rows
 higher), so a rail's stack never passes through a strap of the other net. M8
 crosses the partitions' M5 straps, and stacks through M6 and M7 join them.
-M9 crosses the SRAMs' M4 pins, and stacks through M5 to M8 join them: a window
-of 8.36 um always holds a whole M9 strap of each net, because 3.24 + 0.8 um is
-less than the SRAM width. Of the 3,740 VDD stacks on SRAM pins, 220 would
-pass through an M8 strap of the other net and are left out.
+M9 crosses the SRAMs' M4 pins, and stacks of single cuts through M5 to M8
+join them: a window of 8.36 um always holds a whole M9 strap of each net,
+because 3.24 + 0.8 um is less than the SRAM width. Of the 3,740 VDD stacks on
+SRAM pins, 220 would pass through an M8 strap of the other net and are left
+out. Full via arrays under the 0.8 um M9 straps would draw M7 landings wider
+than M7's 0.64 um limit. The stacks onto the partitions' straps keep their
+arrays, at a cut pitch of 80 nm, because the deck wants 45 nm between V6
+cuts.
 
 Each net covers 25% of M9 and 22% of M8.
 
@@ -248,8 +252,142 @@ reset and scan registers of the north band are 320 um apart, so they take one
 branch each from the trunk, of equal length. The four bank-group clock gates
 stand at the spine end of their bank rows, and each drives its own row.
 
-Building the floorplan
-----------------------
+Scan chains
+-----------
+
+Every top flop is a scan flop. The scan stage swaps each flop for its scan
+twin of the same size in place, under its own name, after detailed
+placement, and then stitches sixteen chains by location. Chain *k* runs from
+``scan_in_i[k]`` to ``scan_out_o[k]`` and passes through chain *k* mod 2 of
+partition ``u_core`` *k* / 2, whose own two chains the partition flow
+stitched.
+
+Each chain begins and ends in a top register beside the north pins. The
+stage pairs every scan pin with the nearest free flop, nearest pairs first,
+and leaves out the reset pipeline. The other top flops are shared out by
+place. The west half goes to the chains of the west partitions, cut into
+eight bands of equal count from south to north, and the east half to those
+of the east partitions from north to south, so that each band lies beside its
+partition. A chain walks its band in columns of 3 um and enters the partition
+where the band passes closest to the partition's scan pins.
+
+SDFH has only an inverted output, so every top link inverts. Each partition
+chain passes its input through unchanged, and a chain that would end
+inverted gets an inverter before its output buffer.
+
+=====================  ==============================================
+Item                   Value
+=====================  ==============================================
+Top scan flops         10,685
+Top flops per chain    667 or 668
+Partition flops        1,957 (chain 0) or 1,958 (chain 1)
+Chain length           2,624 to 2,626
+Output inverters       chains 0, 4 and 8
+Chain ends             at most 31.1 um from their pins
+=====================  ==============================================
+
+The stage writes ``scan_chains.txt`` beside the stage databases for the
+shift simulation. It lists every member of every chain in shift order, with
+the partition's flops under their instance (``u_core3/...``), and whether
+each holds the chain input as it is or inverted. The partition's part of the
+list is read from the partition's own ``scan_chains.txt``, so you must build
+the top again after the partition's chains change.
+
+``make cluster-scan-check`` follows every chain in the final layout from its
+input port through buffers, inverters and its partition chain to its output
+port, and holds it to the record: the top flops in the recorded order, one
+partition chain, and the output not inverted.
+
+The layout is timed and repaired in the functional mode alone, with
+``scan_en_i`` held at 0, so the shift paths get no hold repair of their own.
+Sign-off times the shift mode at 10 ns, and its hold passed at SS and FF on
+the routed layout. The scan enable gets a buffer tree from the slew and load
+repair of the scan stage.
+
+Clock tree
+----------
+
+The tree stage takes the 24 SRAM clock pins off the clock, builds one tree
+for ``core_clk`` with its skew bounded at 25 ps, and then hangs each SRAM on
+the register tree. A clock buffer of its own stands at the SRAM's clock pin
+and takes the parent net of the nearest leaf buffer among the registers that
+shared the SRAM's clock before the tree (the bank-group gate for a bank, the
+free clock for an IMEM). Clock wires are priced on M5 while the tree is
+built. The partitions' clock pins are balanced against the insertion delay
+of their timing views, about 200 ps at SS and 110 ps at FF.
+
+The constraints are then read again with ``clock_tree_built`` set, so that
+the port budgets count from the tree's mean arrival, and setup is repaired at
+SS and hold at FF. Setup repair leaves the tree as it is, so that the
+registers beside the partitions keep to the partitions' clock.
+
+The final stage reports the arrivals of the extracted tree, midway between
+early and late, in ``reports/6_final_clock.txt``:
+
+=========================================  ==========  ==========  ======
+Figure                                     SS          FF          Limit
+=========================================  ==========  ==========  ======
+Top registers                              408-447 ps  238-264 ps
+Every sink of the flat design (spread)     55.0 ps     29.8 ps     100 ps
+Port registers, off their mean             11.2 ps     7.4 ps      30 ps
+Partition registers to those beside them   22.2 ps     17.2 ps     25 ps
+SRAMs to the registers that drive them     42.6 ps     28.5 ps     25 ps
+=========================================  ==========  ==========  ======
+
+A partition's registers are taken at its pin arrival plus the minimum and
+maximum clock tree path of its timing view. The bank SRAMs miss their limit.
+The 1,085 registers that drive each of them (every request FIFO head and the
+arbitration state) spread over up to 37 ps by themselves, and every bank
+SRAM is clocked after all of them, by 6 to 43 ps at SS. The IMEMs lie within
+22 ps of theirs.
+
+Routing
+-------
+
+Signals and clocks are routed on M2 to M7, with M1 for pin access only. The
+partitions' abstracts block M1 to M5 over their outlines, so only M6 and M7
+cross them. M8 and M9 carry the supply grid alone. Global routing keeps 25%
+of M2 and M3, 20% of M4 and M5 and 15% of M6 and M7 for detailed routing,
+and then repairs setup at SS and hold at FF on the global routes. The slew
+and load repair is not run again there, because it buffered 30,000 nets over
+the partitions for sharper edges, which no limit asks for, and the die
+overflowed.
+
+Detailed routing runs on the global routes' guides. Plain fillers of all
+three threshold flavours fill the rows afterwards. The ECO stage moves the
+grid patches described below, then extracts the routed layout and repairs
+only what misses. ASAP7 has no antenna rules,
+so the final stage only checks that ``check_antennas`` finds nothing.
+
+=====================  ==========  ==========  ==========  ========  =======
+Stage                  Setup SS    Hold FF     Overflow    Markers   Cells
+=====================  ==========  ==========  ==========  ========  =======
+Scan                   +96.9 ps    --          --          --        54,335
+Clock tree             +56.2 ps    +6.2 ps     --          --        55,547
+Global route           +108.1 ps   +10.0 ps    0           --        58,534
+Detailed route         --          --          --          20        58,534
+Final, extracted       +136.7 ps   +8.4 ps     --          0         58,534
+=====================  ==========  ==========  ==========  ========  =======
+
+Setup and hold are flow figures with both corners loaded, and the scan stage
+is timed on an ideal clock. Cells exclude taps and fillers. The global route
+left 653 gcell edges above their adjusted capacity, all with free tracks.
+The 20 markers of the detailed route lie in the supply grid, on M8 beside the
+east edge of bank column B. There the grid lengthens the M8 landing of an
+SRAM via stack to its minimum area, into the end of an M8 strap whose edge
+it misses by less than one width. The ECO stage moves those 16 patches to
+the other side of their landings, one spacing short of the strap, and the
+router's checker then finds nothing there.
+
+The GDS merges the routed DEF with the cells' layouts and the partition's
+GDS in KLayout (``flow/bct_cluster/gds_merge.py``). The SRAMs have no layout
+and keep their LEF pins. The partition's own via cells get the partition's
+name as a prefix, so that they cannot merge with the top's, and its pin
+shapes are copied into the top cell as drawn metal, so that the top's wires
+and the partition's meet on one layer.
+
+Building the layout
+-------------------
 
 ============================  =====================================================
 Target                        Result under ``build/bct_cluster/``
@@ -264,6 +402,15 @@ Target                        Result under ``build/bct_cluster/``
                               ``runs/bct_cluster_placement.png``
 ``make cluster-bumps``        the bump feed points for the sign-off configuration
 ``make ci-early-cluster``     sign-off's early check on the globally placed top
+``make cluster-scan``         ``3_3_scan`` and ``scan_chains.txt``
+``make cluster-cts``          ``4_1_cts``, with ``reports/4_1_cts_clock.txt``
+``make cluster-route``        ``5_1_global_route``, ``5_2_detail_route`` and
+                              ``5_3_fill``
+``make cluster-final``        ``5_4_eco`` and ``6_final``, with ``bct_cluster.v``
+                              and ``bct_cluster.spef``
+``make cluster-gds``          ``6_final.gds``
+``make cluster-scan-check``   the trace of every chain against ``scan_chains.txt``
+``make cluster-signoff``      the whole sign-off in ``build/signoff/bct_cluster``
 ============================  =====================================================
 
 The flow takes the partition's abstract (``bct_complex.lef``) and SS timing

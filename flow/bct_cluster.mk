@@ -19,8 +19,11 @@ CL_PARTITION_LIBS ?= $(wildcard $(CL_PARTITION_DIR)/bct_complex_SS.lib)
 CL_PARTITION_TYPICAL ?= $(wildcard $(CL_PARTITION_DIR)/bct_complex_TT.lib)
 CL_PARTITION_FAST ?= $(wildcard $(CL_PARTITION_DIR)/bct_complex_FF.lib)
 CL_PARTITION_GDS ?= $(wildcard $(CL_PARTITION_DIR)/6_final.gds)
+CL_PARTITION_CHAINS ?= $(wildcard $(CL_PARTITION_DIR)/scan_chains.txt)
 export PARTITION_LEF = $(abspath $(CL_PARTITION_LEF))
 export PARTITION_LIBS = $(abspath $(CL_PARTITION_LIBS))
+export PARTITION_FAST_LIBS = $(abspath $(CL_PARTITION_FAST))
+export PARTITION_CHAINS = $(abspath $(CL_PARTITION_CHAINS))
 CL_OUTLINE := $(filter $(CL)/bct_complex_outline.lef,$(CL_PARTITION_LEF))
 
 $(CL)/bct_complex_outline.lef: flow/bct_cluster/partition_outline.tcl rtl/bct_complex.sv
@@ -48,15 +51,15 @@ $(CL)/1_synth.v: $(CL)/1_synth.inputs
 	@cp $(CL)/synth/synth.v $@
 	@grep -h "^synthesis:" $(CL)/synth/synth.log
 
-# Layout stages: $(call cluster_stage,STAGE,HASHED_INPUT,SCRIPT,MORE_INPUTS,READ_INPUT)
+# Layout stages: $(call cluster_stage,STAGE,HASHED_INPUT,SCRIPT,MORE_INPUTS,READ_INPUT,MORE_VIEWS)
 define cluster_stage
 $(CL)/$(1).inputs: $(2) $(3) $(4) $(CL_OPEN) $(CL_OUTLINE) FORCE
-	$$(call cluster_stamp,$(CL_PARTITION_LEF) $(CL_PARTITION_LIBS))
+	$$(call cluster_stamp,$(CL_PARTITION_LEF) $(CL_PARTITION_LIBS) $(6))
 
 $(CL)/$(1).odb $(CL)/$(1).def &: $(CL)/$(1).inputs
 	@echo "make: bct_cluster $(1)"
 	@$$(call pnr_stage,$(5),$(CL)/$(1).odb,$(3),$(CL_SETTINGS))
-	@grep -h "^flow:\|^floorplan:\|^pin_order:" $(CL)/$(1).log | grep -v "flow: saved\|flow: [^ ]* from " || true
+	@grep -h "^flow:\|^floorplan:\|^pin_order:\|^scan:" $(CL)/$(1).log | grep -v "flow: saved\|flow: [^ ]* from " || true
 endef
 
 $(eval $(call cluster_stage,2_1_floorplan,$(CL)/1_synth.v,flow/bct_cluster/floorplan.tcl,,$(CL)/1_synth.v))
@@ -71,15 +74,78 @@ cluster-floorplan: $(CL)/2_3_grid.def
 cluster-global-place: $(CL)/3_1_global_place.def
 cluster-place: $(CL)/3_2_detail_place.def
 
+# Scan and clock tree. The stages after the tree also time the FF corner,
+# from the partition's FF view.
+CL_SCAN := flow/common/scan_swap.tcl flow/bct_cluster/scan_stitch.tcl flow/common/timing_report.tcl
+CL_AFTER_TREE := $(CL_PARTITION_FAST)
+$(eval $(call cluster_stage,3_3_scan,$(CL)/3_2_detail_place.def,flow/bct_cluster/scan.tcl,$(CL_SCAN),$(CL)/3_2_detail_place.odb,$(CL_PARTITION_CHAINS)))
+$(eval $(call cluster_stage,4_1_cts,$(CL)/3_3_scan.def,flow/bct_cluster/cts.tcl,flow/bct_cluster/clock_report.tcl flow/common/route_report.tcl,$(CL)/3_3_scan.odb,$(CL_AFTER_TREE)))
+
+.PHONY: cluster-scan cluster-cts
+cluster-scan: $(CL)/3_3_scan.def
+cluster-cts: $(CL)/4_1_cts.def
+
+# Routing stages, on the settings of the stages after the tree
+CL_ROUTE := flow/bct_cluster/route_settings.tcl flow/common/route_report.tcl flow/bct_cluster/clock_report.tcl
+$(eval $(call cluster_stage,5_1_global_route,$(CL)/4_1_cts.def,flow/bct_cluster/global_route.tcl,$(CL_ROUTE),$(CL)/4_1_cts.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_2_detail_route,$(CL)/5_1_global_route.def,flow/bct_cluster/detail_route.tcl,$(CL_ROUTE),$(CL)/5_1_global_route.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_3_fill,$(CL)/5_2_detail_route.def,flow/bct_cluster/fill.tcl,$(CL_ROUTE),$(CL)/5_2_detail_route.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_4_eco,$(CL)/5_3_fill.def,flow/bct_cluster/eco.tcl,$(CL_ROUTE) flow/common/eco_round.tcl,$(CL)/5_3_fill.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,6_final,$(CL)/5_4_eco.def,flow/bct_cluster/final.tcl,$(CL_ROUTE),$(CL)/5_4_eco.odb,$(CL_AFTER_TREE)))
+
+.PHONY: cluster-global-route cluster-detail-route cluster-route cluster-eco cluster-final
+cluster-global-route: $(CL)/5_1_global_route.def
+cluster-detail-route: $(CL)/5_2_detail_route.def
+cluster-route: $(CL)/5_3_fill.def
+cluster-eco: $(CL)/5_4_eco.def
+cluster-final: $(CL)/6_final.def
+
+# GDS: the routed DEF merged with the cells' layouts and the partition's GDS.
+# The SRAMs have no layout and keep their LEF pins.
+CL_PLATFORM = $(FLOW_HOME)/platforms/asap7
+CL_LEFS = $(CL_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(CL_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(CL_PLATFORM)/lef/fakeram7_256x32.lef $(abspath $(CL_PARTITION_LEF))
+CL_GDS_CELLS = $(foreach vt,L R SL,$(CL_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(CL)/6_final_gds.inputs: $(CL)/6_final.def flow/bct_cluster/gds_merge.py FORCE
+	$(call cluster_stamp,$(CL_PARTITION_GDS) $(CL_PARTITION_LEF))
+$(CL)/6_final.gds: $(CL)/6_final_gds.inputs
+	@echo "make: bct_cluster GDS"
+	@[ -n "$(CL_PARTITION_GDS)" ] || { echo "gds: no partition GDS in $(CL_PARTITION_DIR)"; exit 1; }
+	@klayout -zz -rd def_file=$(CL)/6_final.def -rd tech_file=$(CL_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CL_LEFS)" \
+	    -rd gds_files="$(CL_GDS_CELLS)" -rd partition_gds=$(abspath $(CL_PARTITION_GDS)) -rd partition=bct_complex \
+	    -rd sram_cells=fakeram7_256x32 -rd top=bct_cluster -rd out_file=$@ -r flow/bct_cluster/gds_merge.py \
+	    > $(CL)/6_final_gds.log 2>&1 || { tail -20 $(CL)/6_final_gds.log; exit 1; }
+	@grep -h "^gds:" $(CL)/6_final_gds.log
+
+.PHONY: cluster-gds
+cluster-gds: $(CL)/6_final.gds
+
+# Trace of every scan chain in the final layout against its record
+.PHONY: cluster-scan-check
+cluster-scan-check: $(CL)/6_final.def flow/bct_cluster/scan_check.tcl
+	@mkdir -p $(CL)/checks
+	@$(call pnr_stage,$(CL)/6_final.odb,$(CL)/checks/scan_check.odb,flow/bct_cluster/scan_check.tcl,$(CL_SETTINGS)); \
+	    status=$$?; grep -h "^scan:" $(CL)/checks/scan_check.log; exit $$status
+
+# Whole sign-off of the routed top, one run at a time, once the partition has
+# passed its own
+.PHONY: cluster-signoff
+cluster-signoff: $(CL)/6_final.gds
+	@signoff run -j $(SIGNOFF_THREADS) signoff/bct_cluster.toml --out build/signoff/bct_cluster \
+	    > $(CL)/signoff.log 2>&1; status=$$?; tail -3 $(CL)/signoff.log; exit $$status
+
 # Pictures
 CL_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/bct_cluster/image.tcl
 .PHONY: cluster-pictures
-cluster-pictures: runs/bct_cluster_floorplan.png runs/bct_cluster_placement.png
+cluster-pictures: runs/bct_cluster_floorplan.png runs/bct_cluster_placement.png runs/bct_cluster_route.png
 runs/bct_cluster_floorplan.png: $(CL)/2_3_grid.def flow/bct_cluster/image.tcl
 	@PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=0 $(CL_PICTURE) > $(CL)/picture_floorplan.log 2>&1
 	@ls -s --block-size=K $@
 runs/bct_cluster_placement.png: $(CL)/3_2_detail_place.def flow/bct_cluster/image.tcl
 	@PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=1 $(CL_PICTURE) > $(CL)/picture_placement.log 2>&1
+	@ls -s --block-size=K $@
+runs/bct_cluster_route.png: $(CL)/6_final.def flow/bct_cluster/image.tcl
+	@PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_DENSITY=0 PICTURE_WIDTH=520 $(CL_PICTURE) > $(CL)/picture_route.log 2>&1
 	@ls -s --block-size=K $@
 
 # Bump feed points of the power grid, as lines for the sign-off configuration

@@ -1,6 +1,9 @@
 include = "signoff/bct_cluster.limits.toml"
 design = "design.json"
 
+# Flat extraction and timing of 60,000 cells and 32 macros take their time
+patience = 3
+
 # The partition's views, as the partition flow writes them. Before they
 # exist, an early check gives the outline abstract that the top flow draws
 # and empty timing and layout views (-D partition_lef=... -D partition_slow=
@@ -37,7 +40,8 @@ reason = "the chains are stitched after placement; the RTL leaves scan_in_i unre
 
 [files]
 synth = "build/bct_cluster/1_synth.v"
-def = "build/bct_cluster/3_2_detail_place.def"
+def = "build/bct_cluster/6_final.def"
+gds = "build/bct_cluster/6_final.gds"
 
 # Bump array of the power grid: 8 x 9 bumps at 35 um, VDD and VSS in a
 # checkerboard, each a 16 um pad on the M9 straps of its net beneath it

@@ -28,13 +28,16 @@ add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch [expr {6 * $row_heig
     -spacing [expr {3 * $row_height - $m8_width}] -offset [expr {8 * $row_height}] -extend_to_boundary
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
-# Join the partitions' M5 straps from M8
+# Join the partitions' M5 straps from M8. The default cut pitch of the via
+# arrays sets V6 cuts 34 nm apart, and the deck wants 45.
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE
-add_pdn_connect -grid partition -layers {M5 M8}
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.08 0.08}
 
-# Join the SRAMs' M4 pins from M9
+# Join the SRAMs' M4 pins from M9 through stacks of single cuts. Full arrays
+# under the 0.8 um M9 straps drew M7 landings wider than M7's 0.64 um limit
+# and V6 cuts closer than 45 nm.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 1
 
 pdngen
 

@@ -20,7 +20,7 @@ proc draw {} {
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::set_display_controls "Heat Maps/Placement Density" visible $::env(PICTURE_DENSITY)
-    save_image -width 900 $::env(PICTURE_PNG)
+    save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 900}] $::env(PICTURE_PNG)
 }
 gui::show draw false
 puts "picture: [file tail $::env(PICTURE_PNG)]"

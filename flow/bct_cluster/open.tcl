@@ -14,15 +14,25 @@ foreach vt {L R SL} {
 }
 read_lef $platform_dir/lef/$sram_master.lef
 read_lef $partition_lef
-foreach vt {LVT SLVT RVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
-    }
+# Read the timing views of each corner, SS alone unless the stage names more
+if {![info exists timing_corners]} {
+    set timing_corners {SS}
 }
-read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
-read_liberty $platform_dir/lib/NLDM/$sram_master.lib
-foreach lib $partition_libs {
-    read_liberty $lib
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+    set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT SLVT RVT} {
+        foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
+        }
+    }
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$sram_master.lib
+    foreach lib [expr {$corner eq "FF" ? $partition_fast_libs : $partition_libs}] {
+        read_liberty {*}$corner_option $lib
+    }
 }
 set_dont_use $dont_use_cells
 

@@ -3,8 +3,9 @@
 set level bct_cluster
 
 # Constraints
+# Sizing may pick any scan flop size.
 set sdc_files {constraints/bct_cluster_func.sdc}
-set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Macros
 # The partition's abstract and timing views come from make, which falls back
@@ -12,6 +13,7 @@ set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *x
 set partition_master bct_complex
 set partition_lef $::env(PARTITION_LEF)
 set partition_libs [expr {[info exists ::env(PARTITION_LIBS)] ? $::env(PARTITION_LIBS) : ""}]
+set partition_fast_libs [expr {[info exists ::env(PARTITION_FAST_LIBS)] ? $::env(PARTITION_FAST_LIBS) : ""}]
 set sram_master fakeram7_256x32
 
 # Instance names: the number after the word gives the index
@@ -51,3 +53,35 @@ set bump_pad 16.0
 
 # Placement
 set place_density 0.60
+
+# Scan
+# Chain k enters at scan_in_i[k], passes through chain k mod 2 of partition
+# u_core(k / 2) and leaves at scan_out_o[k].
+set scan_chains 16
+set partition_chains 2
+set scan_enable_port scan_en_i
+set scan_in_port scan_in_i
+set scan_out_port scan_out_o
+set scan_flops {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_flop_pattern SDFH*
+set scan_inverter INVx2_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_SL
+set partition_chain_file [expr {[info exists ::env(PARTITION_CHAINS)] ? $::env(PARTITION_CHAINS) : ""}]
+
+# Each chain begins and ends in a top register within this many um of its
+# scan pins. The reset pipeline is left out, since its registers already
+# time the reset pin.
+set scan_end_reach 80.0
+set scan_end_exclude u_ctrl.u_reset.*
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set sram_clock_pin clk
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 5

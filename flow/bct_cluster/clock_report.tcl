@@ -1,0 +1,162 @@
+# Cluster top clock report
+
+# Expect: timing_corners, partition_libs, partition_fast_libs, sram_master,
+# partition_master, report_dir, stage_name
+set clock_report [open $report_dir/${stage_name}_clock.txt w]
+
+# Read the partition's insertion delay from its timing view: the min and max
+# clock tree path of clk_i, rise, against the slew at the pin
+proc insertion_tables {lib_file} {
+    set source [open $lib_file]
+    set text [read $source]
+    close $source
+    regexp {lu_table_template\(template_3\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index
+    set tables {}
+    foreach kind {min max} {
+        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]*)"\)}]
+        if {![regexp $pattern $text -> values]} {
+            error "clock report: no ${kind}_clock_tree_path in $lib_file"
+        }
+        dict set tables $kind [split $values ,]
+    }
+    dict set tables index [split $index ,]
+    return $tables
+}
+proc interpolate {index values at} {
+    for {set i 1} {$i < [llength $index] - 1 && $at > [lindex $index $i]} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}
+}
+
+# Arrival of the rising clock at a pin, midway between early and late
+proc arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "clock report: no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+proc clock_pin_of {pin} {
+    get_pins -of_objects [$pin instance] -filter "is_register_clock == 1"
+}
+proc spread {values} {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set off [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value - $mean)} }]]
+    list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $off
+}
+
+# Sort the clock sinks: top registers, SRAM clock pins, partition clock pins
+set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == $sram_clock_pin"]
+set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master"] -filter "name == clk_i"]
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] ref_name] ni [list $sram_master $partition_master]} {
+        lappend registers $pin
+    }
+}
+
+# Find the registers on port paths, and those on each side of the
+# partitions' and SRAMs' data pins
+set inputs [lmap port [all_inputs] { expr {[get_name $port] in {clk_i scan_en_i} ? [continue] : $port} }]
+set port_registers {}
+foreach pin [get_fanout -from $inputs -endpoints_only] {
+    if {[$pin instance] ne "" && ![$pin is_top_level_port]} {
+        lappend port_registers {*}[clock_pin_of $pin]
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {![$pin is_top_level_port] && [get_property $pin is_register_clock]} {
+        lappend port_registers $pin
+    }
+}
+set port_registers [lsort -unique $port_registers]
+
+proc neighbours {inst} {
+    set found {}
+    set data_in {}
+    set data_out {}
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} continue
+        if {[get_property $pin name] eq "scan_en_i"} continue
+        if {[get_property $pin direction] eq "input"} {
+            lappend data_in $pin
+        } else {
+            lappend data_out $pin
+        }
+    }
+    if {[llength $data_in]} {
+        foreach pin [get_fanin -to $data_in -startpoints_only] {
+            if {![$pin is_top_level_port] && [get_property $pin is_register_clock] && [$pin instance] ne $inst} {
+                lappend found $pin
+            }
+        }
+    }
+    if {[llength $data_out]} {
+        foreach pin [get_fanout -from $data_out -endpoints_only] {
+            if {![$pin is_top_level_port] && [$pin instance] ne $inst} {
+                lappend found {*}[clock_pin_of $pin]
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+foreach corner $timing_corners {
+    set lib [lindex [expr {$corner eq "FF" ? $partition_fast_libs : $partition_libs}] 0]
+    set tables [insertion_tables $lib]
+
+    # Take each clock pin's arrival, a partition's as that of its registers
+    set at {}
+    set earliest {}
+    set latest {}
+    foreach pin [concat $registers $sram_pins] {
+        dict set at $pin [arrival $pin $corner]
+        lappend earliest [dict get $at $pin]
+        lappend latest [dict get $at $pin]
+    }
+    set partition_lines {}
+    foreach pin $partition_pins {
+        set pin_at [arrival $pin $corner]
+        set slew [get_property $pin slew_max]
+        set low [interpolate [dict get $tables index] [dict get $tables min] $slew]
+        set high [interpolate [dict get $tables index] [dict get $tables max] $slew]
+        dict set at $pin [expr {$pin_at + ($low + $high) / 2}]
+        lappend earliest [expr {$pin_at + $low}]
+        lappend latest [expr {$pin_at + $high}]
+        lappend partition_lines [format "  %-12s pin %6.1f ps, registers %6.1f to %6.1f ps" \
+            [get_name [$pin instance]] $pin_at [expr {$pin_at + $low}] [expr {$pin_at + $high}]]
+    }
+    set flat [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
+
+    # Spread of the top registers and of the port registers about their mean
+    lassign [spread [lmap pin $registers { dict get $at $pin }]] mean low high off
+    puts $clock_report [format "%s top registers: %d, %.1f to %.1f ps, mean %.1f ps" $corner [llength $registers] $low $high $mean]
+    lassign [spread [lmap pin $port_registers { dict get $at $pin }]] port_mean port_low port_high port_off
+    puts $clock_report [format "%s port registers: %d, %.1f to %.1f ps, at most %.1f ps off their mean" \
+        $corner [llength $port_registers] $port_low $port_high $port_off]
+    puts $clock_report "$corner partitions:\n[join $partition_lines \n]"
+
+    # Each SRAM and each partition against the registers beside it
+    set worst_sram 0.0
+    set worst_boundary 0.0
+    foreach pin [concat $sram_pins $partition_pins] {
+        set inst [$pin instance]
+        set gaps [lmap other [neighbours $inst] { expr {[dict get $at $other] - [dict get $at $pin]} }]
+        if {![llength $gaps]} continue
+        set gap [tcl::mathfunc::max {*}[lmap value $gaps { expr {abs($value)} }]]
+        puts $clock_report [format "%s %-40s %4d registers beside it, %+.1f to %+.1f ps from it" $corner [get_name $inst] \
+            [llength $gaps] [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
+        if {$pin in $sram_pins} {
+            set worst_sram [expr {max($worst_sram, $gap)}]
+        } else {
+            set worst_boundary [expr {max($worst_boundary, $gap)}]
+        }
+    }
+    puts [format "flow: %s %s clock: flat spread %.1f ps, top registers %.1f to %.1f ps, port registers %.1f ps off their mean, SRAMs %.1f ps and partitions %.1f ps from the registers beside them" \
+        $stage_name $corner $flat $low $high $port_off $worst_sram $worst_boundary]
+}
+close $clock_report
+report_clock_skew > $report_dir/${stage_name}_skew.txt

@@ -1,0 +1,31 @@
+# Cluster top routing settings
+
+# Timing after the tree: SS for setup, FF for hold, port budgets against the
+# tree's mean arrival
+set timing_corners {SS FF}
+set ::clock_tree_built 1
+
+# Hold margin from global routing on. Flat timing reads hold inside a block
+# a few ps worse than the block alone, so the boundary keeps some in hand.
+set routed_hold_margin 10
+
+# Routing layers: M1 only for pin access, signals and clocks on M2 to M7.
+# The partitions' abstracts block M1 to M5 over them, so only M6 and M7
+# cross them.
+set route_bottom_layer M2
+set route_top_layer M7
+
+# Global routing capacity kept back on each layer for detailed routing
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+
+# Fill: plain fillers only, so that nothing added after routing carries
+# metal beyond the rails. Each gap takes the flavour of its neighbours'
+# threshold implant, so all three are given.
+set filler_cells {}
+foreach vt {L R SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set fill_prefix FILLER_
+
+# Extraction
+set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
