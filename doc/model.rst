@@ -124,6 +124,18 @@ The model has no notion of time, so your tests must keep to these rules:
 * A packet that is held because a core waits for ever stays held until
   ``reset()``, because nothing in the model can release it.
 
+Queue flow control
+~~~~~~~~~~~~~~~~~~
+
+The model keeps the credits of the specification's Links section. Every
+receiving queue and every slice promises each of its four entries once to its
+sender, and every core holds four outbound slots per queue. An instruction
+that pushes, or pops a forwarded queue, takes its slots when it executes and
+waits only while they are taken. A filled slot is sent as soon as its sender
+holds a credit. A sender can therefore run ahead of a receiver that does not
+pop by eight words, or by twelve where a slice lies between, which is what
+the RTL allows.
+
 Behaviour the specification leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -138,8 +150,9 @@ The model takes these rules where the specification is silent:
 * The address check uses all 32 bits of the address.
 * A closed-link bit of a disabled queue has no effect, and bits 7:4 of payload
   bytes 8 to 15 are ignored.
-* A core that pushes into a closed queue waits for a credit that never comes.
-  The model reports it like a wait on an empty queue.
+* A core that pushes into a closed queue fills its four outbound slots and
+  then waits for a slot that is never freed. The model reports it like a wait
+  on an empty queue.
 * SR\ *q*\ _BASE and SR\ *q*\ _STRIDE keep and read back bits 13:2, and
   SR\ *q*\ _COUNT keeps 32 bits.
 * The first rejected header of every hunt is counted, including the first
@@ -271,7 +284,8 @@ The cycle model makes these assumptions:
 * A stream reader issues in cycles whose request register the core leaves
   free and in which its core holds two credits or more. Its word reaches the
   queue five cycles after the grant.
-* A queue word can be read two cycles after its push, three through a top
+* A pushed word waits in its outbound slot until the sender holds a credit.
+  A queue word can be read two cycles after it is sent, three through a top
   slice. A freed entry gives its sender a credit two cycles later. Every
   queue and slice issues at most one credit per cycle.
 * Every bank grants once per cycle to the heads of the FIFOs: a core that has

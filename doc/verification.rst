@@ -102,6 +102,9 @@ All twelve runs together take a few seconds of simulation.
        after.
        Then an illegal instruction on every core (error mask 0xFF), and the
        running mask read by core 0 while the other cores wait for its token.
+       On core 5, a divide behind an ``addi`` must take no more issue cycles
+       than an ``add`` in its place (five cycles between the ``mcycle``
+       reads).
      - R2
    * - ``complex``
      - ``cmul`` and ``cmac`` at rounding ties of both signs, saturation of each
@@ -121,9 +124,11 @@ All twelve runs together take a few seconds of simulation.
        timed with ``mcycle``, in one ring of eight and in both rings of four,
        through every top slice on all four queues, by instruction relays and
        by forwarding, with words that toggle every data bit. A hop passes when
-       24 back-to-back pops take at most 30 cycles. Every core then pushes on
-       all four queues from write-back and from late load, divide and
-       ``fdiv`` results, and pops what its neighbour pushed; every core runs
+       24 back-to-back pops take at most 30 cycles. Every core then pushes six
+       words on each of its four queues from write-back and from late load,
+       divide and ``fdiv`` results, and only then pops what its neighbour
+       pushed, which needs the sender's outbound slots as well as the
+       receiver's entries; every core runs
        all four stream readers on closed queues, and each reader's count must
        read back as zero. Then a load, a divide and an ``fdiv`` into a queue
        register while the next queue, any slice between and the sender's own
@@ -150,11 +155,14 @@ All twelve runs together take a few seconds of simulation.
        reads at full rate; each core's own store, byte store and half-word
        store followed at once by a load of the same word; every word that the
        feeder wrote meanwhile. Two pointer chases, one through bank 0 and one
-       through every bank, must take the same time within two cycles. A
+       through every bank, must take the same time within two cycles, timed
+       up to the use of the last load. A
        store, a token released by the store's own load, and a load of the
        same word on the next core, around the ring. Then five cores store
        half-words to one word while a DATA packet arrives, which must take no
-       more than 40 cycles.
+       more than 40 cycles. Last, eight cores load their own one-hot rows of
+       bank 9 eight times each in the same cycles, and every load must
+       return its own word.
      - R6 (at 16 banks), B1, B3
    * - ``held``
      - A ring counter on every core; behind its START, a PROGRAM for a running
@@ -193,6 +201,44 @@ All twelve runs together take a few seconds of simulation.
 The counterexamples of the Protocol models guide (section Counterexamples) are
 replayed as named above. B2 needs ``NUM_BANKS`` = 8, and the bench builds the
 cluster only with its default of 16 banks, so it is not replayed.
+
+Mutants
+-------
+
+The mutant check of sign-off runs all twelve runs against each mutant. These
+tests were written for mutants that had survived:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 22 40
+
+   * - Mutant
+     - Run
+     - Test
+   * - Stream request of bank 15's arbiter stuck at 1, so a core is granted
+       only once its request has aged
+     - ``banks``
+     - The pointer chase through every bank is timed up to an instruction
+       that uses the last load, which reads bank 15. The phantom stream
+       request adds about eight cycles.
+   * - Round-robin blocking of core 3 at bank 9 lost, so core 3 can be
+       granted in the same cycle as another core
+     - ``banks``
+     - Eight cores load their own one-hot rows of bank 9 at once. A double
+       grant merges the two rows, and both loads return the wrong word.
+   * - Divide flag of EX1 stuck at 1 in core 5's stall logic, so a divide
+       waits behind any instruction
+     - ``instructions``
+     - ``mcycle`` deltas on core 5 over the same sequence with a divide and
+       with an ``add``.
+
+The lost reset of ``credit_q`` in the slice from core 7 (queue 0) has no test,
+because no test can see it. The register differs from the reset design only
+in the cycle after the slice's first reset edge, and only when the slice had
+an entry to promise. Core 7 samples the credit at the next edge, at which its
+own partition reset is already asserted and clears the credit register. The
+reset pipeline always puts the partitions one edge behind the top regions, so
+the extra credit never reaches a core that is out of reset.
 
 Open items
 ----------

@@ -4,6 +4,7 @@ package bct_model_pkg;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam word_t  QNAN  = 32'h7FC0_0000;
+  localparam int     OUT_SLOTS = 4;
 
   typedef enum int {STEP_DONE, STEP_BLOCKED, STEP_HALTED} step_e;
 
@@ -197,6 +198,7 @@ package bct_model_pkg;
     entry_t q_entries[32][$];
     int     q_promised[32];
     int     send_credits[32];
+    entry_t out_slots[32][$];
     entry_t slice_entries[8][$];
     int     slice_promised[8];
     int     slice_credits[8];
@@ -290,6 +292,7 @@ package bct_model_pkg;
         q_entries[i].delete();
         q_promised[i] = 0;
         send_credits[i] = 0;
+        out_slots[i].delete();
         reader_pending[i] = 0;
       end
       for (int s = 0; s < 8; s++) begin
@@ -415,28 +418,51 @@ package bct_model_pkg;
       return q_entries[t].size() != 0 && q_entries[t][0].ready <= now;
     endfunction
 
-    // Push a word from core c on queue q with a credit it holds
+    // Put a word from core c on queue q into an outbound slot it holds
     function int link_push(int c, int q, word_t data);
       entry_t entry;
-      int s;
-      int t;
       entry.data = data;
       entry.ticket = next_ticket++;
-      send_credits[c * 4 + q]--;
-      s = slice_of(c);
-      if (s >= 0) begin
-        entry.ready = now + push_latency;
-        slice_entries[s * 4 + q].push_back(entry);
-        slice_promised[s * 4 + q]--;
-      end else begin
-        t = next_core(c) * 4 + q;
-        entry.ready = now + push_latency;
-        if (q_enable[t]) begin
-          q_entries[t].push_back(entry);
-          q_promised[t]--;
-        end
-      end
+      entry.ready = now + push_latency;
+      out_slots[c * 4 + q].push_back(entry);
+      void'(send_slots(c * 4 + q));
       return entry.ticket;
+    endfunction
+
+    function int free_slots(int c, int q);
+      return OUT_SLOTS - out_slots[c * 4 + q].size();
+    endfunction
+
+    // Send filled slots of sender i (core * 4 + queue) while it holds credits
+    function bit send_slots(int i);
+      entry_t entry;
+      int c;
+      int q;
+      int s;
+      int t;
+      bit sent;
+      c = i / 4;
+      q = i % 4;
+      sent = 0;
+      while (out_slots[i].size() != 0 && send_credits[i] > 0) begin
+        entry = out_slots[i].pop_front();
+        send_credits[i]--;
+        if (entry.ready < now + push_latency)
+          entry.ready = now + push_latency;
+        s = slice_of(c);
+        if (s >= 0) begin
+          slice_entries[s * 4 + q].push_back(entry);
+          slice_promised[s * 4 + q]--;
+        end else begin
+          t = next_core(c) * 4 + q;
+          if (q_enable[t]) begin
+            q_entries[t].push_back(entry);
+            q_promised[t]--;
+          end
+        end
+        sent = 1;
+      end
+      return sent;
     endfunction
 
     function void grant_credit(int target, longint delay);
@@ -483,6 +509,9 @@ package bct_model_pkg;
           grant_credit(sender_of(t), credit_delay);
           changed = 1;
         end
+      for (i = 0; i < 32; i++)
+        if (send_slots(i))
+          changed = 1;
       for (s = 0; s < 8; s++) begin
         if (slice_entries[s].size() + slice_promised[s] < 4) begin
           slice_promised[s]++;
@@ -861,14 +890,14 @@ package bct_model_pkg;
         return STEP_BLOCKED;
       end
 
-      // Check credits for forwarded and own pushes
+      // Take outbound slots for forwarded and own pushes
       for (int q = 0; q < 4; q++)
         if (pop[q] && q_forward[c * 4 + q])
           need[q]++;
       if (qd >= 0)
         need[qd]++;
       for (int q = 0; q < 4; q++)
-        if (send_credits[c * 4 + q] < need[q]) begin
+        if (free_slots(c, q) < need[q]) begin
           wait_reason = WAIT_CREDIT;
           return STEP_BLOCKED;
         end
@@ -1098,7 +1127,7 @@ package bct_model_pkg;
           progress = readers_fill();
       end while (progress);
       if (running_mask() != 0)
-        $display("MODEL NOTE cores %b wait for queue words or credits that no running core sends", running_mask());
+        $display("MODEL NOTE cores %b wait for queue words or outbound slots that no running core frees", running_mask());
     endfunction
 
     // Check a header
@@ -1426,6 +1455,9 @@ package bct_model_pkg;
       for (int i = 0; i < q_entries[t].size(); i++)
         if (q_entries[t][i].ticket == ticket)
           q_entries[t][i].ready = ready;
+      for (int i = 0; i < out_slots[core * 4 + q].size(); i++)
+        if (out_slots[core * 4 + q][i].ticket == ticket)
+          out_slots[core * 4 + q][i].ready = ready;
       if (slice_of(core) < 0)
         return;
       s = slice_of(core) * 4 + q;

@@ -1547,6 +1547,28 @@ package bct_tb_pkg;
     bench.start(1 << 7, 32);
     bench.wait_results("results complete at a halt");
 
+    // A divide behind a non-divide issues at once while its divider is idle
+    code = new("divide issue timing", RESULTS_AT);
+    code.begin_results();
+    code.li(20, 100);
+    code.li(21, 7);
+    for (int pass = 0; pass < 2; pass++) begin
+      code.op(rv_csrr(9 + 2 * pass, CSR_MCYCLE));
+      code.op(rv_addi(5, 0, 1));
+      code.op(pass == 0 ? rv_div(6, 20, 21) : rv_add(6, 20, 21));
+      code.op(rv_addi(7, 0, 2));
+      code.op(rv_lui(8, 1));
+      code.op(rv_csrr(10 + 2 * pass, CSR_MCYCLE));
+      code.check(6, pass == 0 ? 14 : 107);
+    end
+    code.op(rv_sub(10, 10, 9));
+    code.op(rv_sub(12, 12, 11));
+    code.op(rv_sub(13, 10, 12));
+    code.check(13, 0);
+    code.check_range(10, 5, 5);
+    code.finish_and_drain();
+    bench.run_program(5, code);
+
     test_halts(bench);
   endtask
 
@@ -2084,7 +2106,7 @@ package bct_tb_pkg;
       code.li(2, push_value(c, 2));
       code.li(3, push_value(c, 3));
       code.li(4, push_value(c, 4));
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 6; k++)
         for (int q = 0; q < 4; q++)
           case ((k + q) % 6)
             0: code.op(rv_addi(28 + q, 1, q));
@@ -2095,7 +2117,7 @@ package bct_tb_pkg;
             default: code.op(rv_mul(28 + q, 4, 4));
           endcase
       for (int q = 0; q < 4; q++)
-        for (int k = 0; k < 4; k++)
+        for (int k = 0; k < 6; k++)
           case ((k + q) % 6)
             0: code.check(28 + q, push_value(from, 1) + q);
             1: code.check(28 + q, reader_words[q]);
@@ -2577,12 +2599,14 @@ package bct_tb_pkg;
       code.op(rv_csrr(9, CSR_MCYCLE));
       for (int i = 0; i < 16; i++)
         code.op(rv_lw(5, 5, 0));
+      code.op(rv_addi(6, 5, 0));
       code.op(rv_csrr(10, CSR_MCYCLE));
       code.check(5, 'h1800 + 64 * 15);
       code.li(5, 'h1800 + 64 * 16);
       code.op(rv_csrr(11, CSR_MCYCLE));
       for (int i = 0; i < 16; i++)
         code.op(rv_lw(5, 5, 0));
+      code.op(rv_addi(6, 5, 0));
       code.op(rv_csrr(12, CSR_MCYCLE));
       code.check(5, 'h1800 + 64 * 31 + 4 * 15);
       code.op(rv_sub(10, 10, 9));
@@ -2649,6 +2673,35 @@ package bct_tb_pkg;
     bench.l1_write(0, 0, 0);
     bench.drain(0, 16);
     bench.wait_results("DATA written beside the half-word stores");
+
+    // Eight cores contend for bank 9 in the same cycles, each on its own row.
+    // The rows are one-hot, so a second grant in one cycle would merge two
+    // rows and return neither word.
+    bench.phase("eight cores load their own rows of bank 9 in the same cycles");
+    begin
+      word_t row_words[NUM_CORES];
+      for (int c = 0; c < NUM_CORES; c++) begin
+        word_t beat_words[$];
+        for (int k = 0; k < 4; k++)
+          beat_words.push_back(bench.random32());
+        row_words[c] = beat_words[1];
+        bench.data_words(4 * (1 << c) + 2, beat_words);
+      end
+      for (int c = 0; c < NUM_CORES; c++) begin
+        bct_program code;
+        code = new($sformatf("bank 9 contention, core %0d", c), RESULTS_AT + 'h80 * c);
+        code.begin_results();
+        code.li(10, 4 * (16 * (1 << c) + 9));
+        for (int r = 0; r < 8; r++)
+          code.op(rv_lw(11 + r, 10, 0));
+        for (int r = 0; r < 8; r++)
+          code.check(11 + r, row_words[c]);
+        code.drain_in_turn(c == 0, c == NUM_CORES - 1);
+        code.op(rv_ecall());
+        programs[c] = code;
+      end
+      run_in_turn(bench, programs, "bank 9 contention");
+    end
   endtask
 
   // ---------------------------------------------------------------------
