@@ -56,15 +56,18 @@ Hold ``scan_en_i`` low in functional operation. In test, ``scan_en_i`` high
 shifts sixteen chains at 10 ns from ``scan_in_i`` to ``scan_out_o``; every
 chain begins and ends in a top register beside the north pins. The chains pass
 through SDFH scan flops, whose output is inverted, so the shifted data arrives
-inverted an odd or even number of times depending on the chain; the scan
-description delivered with the netlists gives each chain's length and
-inversion.
+inverted an odd or even number of times depending on the chain. The flow
+writes each level's chain description beside its netlist
+(``scan_chains.txt``: every member in shift order with its inversion).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views that chip integration reads: the merged GDS,
-the LEF abstract, SS and FF Liberty timing views written one corner to a
-session, the netlists of both levels, the SPEF of each level, and the SDC of
-each mode. The figures that these views carry, and the state of sign-off, are
-listed in the README.
+The Makefile builds the views that chip integration reads. ``make
+complex-views`` writes the partition's GDS, LEF abstract, SS, TT and FF
+Liberty views (each written in a session of its own with one corner loaded),
+netlist and SPEF. ``make cluster-final`` and ``make cluster-gds`` write the
+top's netlist, SPEF and merged GDS. The SDC of each level and mode stands in
+``constraints/``. A single target that gathers these into one hand-off folder
+is not written yet. The figures and the state of sign-off are listed in the
+README.

@@ -1,0 +1,89 @@
+Runs
+====
+
+One row for each run that reached a stage and decided something. Setup is
+the worst slack at SS with 5% OCV and 40 ps of uncertainty, hold at FF. Cell
+area leaves out taps and fill. The record named in the last column gives the
+reports and the causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit)
+     - Level, stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - ``557fb97``
+     - partition, detailed placement
+     - +59.3 ps
+     - 0
+     - --
+     - --
+     - --
+     - 3,047 um2 at synthesis
+     - ``bct_complex_outline.rst``
+   * - ``0b1c5c9``
+     - top, detailed placement (ideal clock)
+     - +131.9 ps
+     - 0
+     - +3.6 ps
+     - --
+     - --
+     - --
+     - ``bct_cluster_first_place.rst``
+   * - ``a29edc1``
+     - partition, GDS and whole sign-off
+     - +34.4 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0 router markers
+     - 3,670 um2
+     - ``bct_complex_first_pass.rst``
+   * - ``1488941``
+     - partition, GDS and whole sign-off (run 5, OPEN)
+     - +71.8 ps
+     - 0
+     - +10.6 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,638 um2
+     - ``bct_complex_first_pass.rst``
+   * - ``f72076a`` with the top's routing stages uncommitted
+     - top, GDS and whole sign-off (FAIL)
+     - +56.3 ps
+     - 0
+     - +8.3 ps
+     - 0
+     - 30,955 deck markers (grid vias)
+     - 8,965 um2
+     - ``bct_cluster_first_pass.rst``
+   * - ``7e55b03``'s stages, second layout
+     - top, GDS and partial sign-off
+     - +142.1 ps
+     - 0
+     - +8.5 ps
+     - 0
+     - 0 router markers; deck unfinished
+     - --
+     - ``bct_cluster_first_pass.rst``
+
+Outline
+-------
+
+================  =====================  ==============  =============
+Level             Die (width x height)   Die area        Core area
+================  =====================  ==============  =============
+``bct_complex``   83.43 x 72.90 um       6,082.0 um2     5,749.0 um2
+``bct_cluster``   293.058 x 332.370 um   97,403.7 um2    96,770.7 um2
+================  =====================  ==============  =============
+
+Other records: ``queue_hop_rate.rst`` (the four-cycle hop loop) and
+``feeder_rate.rst`` (feeder priority and its eight-beat buffer). The
+figures that sign-off compares with the next run stand in ``signoff.csv``,
+which the command writes with ``--record``.
