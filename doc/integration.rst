@@ -55,8 +55,9 @@ Scan
 Hold ``scan_en_i`` low in functional operation. In test, ``scan_en_i`` high
 shifts sixteen chains at 10 ns from ``scan_in_i`` to ``scan_out_o``; every
 chain begins and ends in a top register beside the north pins. The chains pass
-through SDFH scan flops, whose output is inverted, so the shifted data arrives
-inverted an odd or even number of times depending on the chain. The flow
+through SDFH scan flops, whose output is inverted, and the flow ends each
+chain that inverts with an inverter, so every chain shifts its input through
+unchanged, with the flops themselves holding alternate polarities. The flow
 writes each level's chain description beside its netlist
 (``scan_chains.txt``: every member in shift order with its inversion).
 
