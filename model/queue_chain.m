@@ -76,7 +76,7 @@ var
   wire: array[hop_t] of fifo_t;
   credit_wire: array[hop_t] of 0..3 * DEPTH;
 
--- ring helpers
+-- ring order
 -- Hop c leaves core c. Hop CORES-1 enters the slice, and hop CORES leaves it for core 0.
 
 function next_core(c: core_t): core_t;
