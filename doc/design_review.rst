@@ -155,3 +155,24 @@ their plusargs (``+test=NAME``) and are described in the verification guide
        issues no credits, and its reader uses all four entries.
      - Bench run ``workload`` (two reader-fed queues on core 0); bench run
        ``queues``.
+   * - R17
+     - Found by the bank-pipeline protocol model (counterexample B3). Cores
+       whose requests have waited eight cycles beat the streams, so five
+       cores doing back-to-back half-word stores to one bank can hold it
+       against a stream beat for ever.
+     - serious
+     - A stream beat that has waited eight cycles for its lanes wins over
+       every core.
+     - Bench run ``banks`` (the B3 replay); the bank-pipeline model.
+   * - R18
+     - Found by the bench run ``queues``. The sender's link credits were
+       taken at instruction issue and each end registered the credit twice,
+       so the loop from a pop to the refilled entry was six to nine cycles
+       and four entries carried at most 0.67 words per cycle.
+     - serious
+     - The receiver credits an entry in the cycle it is popped, the sender
+       sends on a credit in the cycle it arrives, and a four-slot outbound
+       buffer holds the link credits, so the hop loop is four cycles.
+     - Bench run ``queues`` (24 back-to-back pops in 24 cycles through every
+       hop); ``runs/queue_hop_rate.rst``.
+
