@@ -53,6 +53,29 @@ packets with weights and samples, one start packet, and then further data
 packets while the cores run. The host must never send a topology or program
 packet that waits for a core which itself waits for data behind that packet.
 
+Sample buffers
+~~~~~~~~~~~~~~
+
+At full rate the feeder writes four words a cycle, about ten times as fast as
+a kernel reads samples, and ``smp_ready_o`` gives no flow control for data
+that a kernel has not read yet. A program that reads streamed samples must
+therefore keep two sample buffers in L1, each with a flag word, and the host
+and the program hand them over as follows:
+
+* The host writes a block of samples only into a buffer that no core reads,
+  and then sets that buffer's flag with a DATA packet of its own. DATA beats
+  are written in stream order, so the samples are in L1 before the flag.
+* Before its stream readers start on a block, the program loads the flag of
+  that block's buffer until it shows the block's number.
+* The host writes a buffer again only after the last result beat of the block
+  that was read from it has arrived on the result stream, because a core has
+  read every sample of a block before that block's last result can be
+  drained.
+
+While the host waits, it may keep the feeder busy with DATA packets to beats
+that no core reads. The beamforming workload of the reference model
+(``bct_kernels_pkg``) uses two buffers of 16 subcarriers in this way.
+
 Packets
 -------
 
@@ -134,11 +157,12 @@ Some packets are held. While a packet is held, ``smp_ready_o`` is low and the
 packet takes effect as soon as its condition holds:
 
 * TOPOLOGY waits until, for eight consecutive cycles that follow the last
-  START or TOPOLOGY write, every core is halted
-  (``sts_running_o`` low) and every queue link slice at the top is empty. It
+  START or TOPOLOGY write, every core is halted (``sts_running_o`` low). It
   then writes every core's queue configuration and the ring selection in one
-  cycle, which clears every inbound queue, every slice and every credit count
-  at one rising edge.
+  cycle, which clears every inbound queue, every outbound buffer, every slice
+  and every credit count at one rising edge, whatever they hold. Words left
+  over from the last kernel, or stranded by an error, are discarded, and
+  every queue and slice then issues its credits afresh.
 * PROGRAM waits until every masked core is halted.
 * START waits until every masked core is halted. It clears their error status
   and starts them.
@@ -211,17 +235,30 @@ Instruction set
 ~~~~~~~~~~~~~~~
 
 The core executes RV32I and the M extension, the CSR instructions of Zicsr for
-the CSRs listed below, and the custom instructions below. ``fence`` and
-``fence.i`` execute as no-ops. ``ecall`` and ``ebreak`` halt the core without an
+the CSRs listed below, and the custom instructions below. ``fence.i``
+executes as a no-op, and ``fence`` waits as described under Memory ordering. ``ecall`` and ``ebreak`` halt the core without an
 error. Every other encoding is illegal and halts the core with an error. ``jalr`` clears bit 0 of its target
 before the alignment check.
 
 A halt takes effect in order: every older instruction completes, the halting
 instruction and every younger one have no effect (a faulting instruction pops
 no queue), and the core then waits for its outstanding loads and divide or
-square-root results, for its outbound queue words to leave, and for all eight
-request credits to return before ``sts_running_o`` goes low. ``sts_error_o`` stays high until the next START of
-that core or the next reset.
+square-root results and for all eight request credits to return before
+``sts_running_o`` goes low. Words in its outbound buffer do not hold
+``sts_running_o`` high. They leave as credits arrive, or the next TOPOLOGY
+discards them. ``sts_error_o`` stays high until the next START of that core or
+the next reset.
+
+An error halts every core. When a core halts with an error, the decoder sends
+HALT to every core, and it reaches them about five cycles after the failing
+instruction. A core that receives HALT stops as if its instruction in ID were
+an ``ebreak``: the instruction in EX1 completes, the instruction in ID and
+every younger one have no effect, and an instruction that waits in ID for a
+queue word or an outbound slot is cancelled. Its stream readers' counts clear.
+Only the failing core's error bit is set. A halted core ignores HALT, and a
+core that the decoder starts in the cycle before a HALT is halted again. The
+neighbours of a failed core would otherwise wait for ever on its queues, and a
+held TOPOLOGY could never act.
 
 Custom instructions use the custom-0 opcode ``0001011`` in the R-type format:
 
@@ -405,6 +442,27 @@ core's request FIFO until a slot frees. Writes to read-only registers are
 ignored. Cluster register accesses travel the same request path as L1 accesses
 and answer with the same latency.
 
+Memory ordering
+~~~~~~~~~~~~~~~
+
+One core's loads and stores reach L1 in program order, because its request
+FIFO is served in order. Between cores there is no order: a store can wait
+tens of cycles at the head of its FIFO while other cores hold its bank, and a
+queue word reaches the next core in a few cycles. A store therefore does not
+give its core a completion, and a program must not announce results with a
+queue word or a DRAIN write alone.
+
+``fence`` waits in ID until every store that its core issued before it,
+writes to cluster registers included, has left its request FIFO, that is
+until the request credits of those stores are back. A word of L1 read by any
+requester granted after that sees the store. A sub-word store is merged in
+the cycle after its grant while its bank stays locked, so it needs no more.
+The stream readers' loads are not waited for, and the readers keep issuing.
+Put a ``fence`` between the stores of a result and the queue push, token or
+DRAIN write of another core that announces it. A core that writes DRAIN for
+its own stores needs no fence, because the write follows the stores through
+the same FIFO.
+
 Load path
 ---------
 
@@ -546,9 +604,10 @@ The top's units connect as follows. Signals named here are internal to
   is registered at edge *t* + 1 and takes effect at edge *t* + 2. Partition
   configuration address 0 is QCFG (bits 3:0 queue enables, bits 7:4
   forwarding enables, bits 11:8 closed links; the write clears the inbound
-  queues, the outbound buffers and the credit counts), and address 1 is START (bits 7:0 the IMEM
-  word address). Other addresses are ignored. ``bct_qlink`` applies
-  ``topo_valid`` at edge *t* + 2 as well.
+  queues, the outbound buffers and the credit counts), address 1 is START
+  (bits 7:0 the IMEM word address), and address 2 is HALT. Other addresses
+  are ignored. ``bct_qlink`` applies ``topo_valid`` at edge *t* + 2 as well,
+  so every end of every link is cleared at the same edge.
 * ``bct_drain`` takes descriptors from the cluster register DRAIN and from the
   decoder. When both arrive in one cycle with one free slot, the core's is
   taken and the decoder's waits.

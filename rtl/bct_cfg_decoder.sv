@@ -16,10 +16,10 @@ module bct_cfg_decoder (
   output logic [3:0]    cfg_addr_o,
   output logic [255:0]  cfg_data_o,
   input  logic [7:0]    running_i,
+  input  logic [7:0]    error_i,
 
   output logic          topo_valid_o,
   output logic          topo_two_rings_o,
-  input  logic          qlink_empty_i,
 
   output logic          dsc_valid_o,
   output logic          dsc_status_o,
@@ -33,6 +33,10 @@ module bct_cfg_decoder (
   localparam logic [3:0] TypeStart    = 4'd4;
   localparam logic [3:0] TypeDrain    = 4'd5;
   localparam logic [3:0] TypeStatus   = 4'd6;
+
+  localparam logic [1:0] CmdQueues = 2'd0;
+  localparam logic [1:0] CmdStart  = 2'd1;
+  localparam logic [1:0] CmdHalt   = 2'd2;
 
   localparam logic [1:0] StateIdle        = 2'd0;
   localparam logic [1:0] StateProgramLoad = 2'd1;
@@ -56,7 +60,9 @@ module bct_cfg_decoder (
   logic [7:0]   prog_addr_q;
   logic [31:0]  prog_data_q;
   logic [7:0]   cfg_valid_q;
-  logic         cfg_start_q;
+  logic [1:0]   cfg_cmd_q;
+  logic [7:0]   error_seen_q;
+  logic         halt_pending_q;
   logic [7:0]   cfg_byte_q [8];
   logic [3:0]   cfg_closed_q [8];
   logic         topo_valid_q;
@@ -79,6 +85,7 @@ module bct_cfg_decoder (
   logic         quiet;
   logic         topology_take;
   logic         start_go;
+  logic         halt_go;
   logic         program_beat;
   logic         program_last;
   logic         dsc_take;
@@ -99,7 +106,7 @@ module bct_cfg_decoder (
   // hold condition is ignored for QuietCycles cycles after a start.
   assign settled       = (settle_q == QuietCycles);
   assign masked_halted = ((running_i & header_mask) == 8'd0);
-  assign quiet_now     = (running_i == 8'd0) & qlink_empty_i;
+  assign quiet_now     = (running_i == 8'd0);
   assign quiet         = settled & (quiet_q == QuietCycles - 4'd1) & quiet_now;
 
   always_ff @(posedge clk_i) begin
@@ -250,11 +257,31 @@ module bct_cfg_decoder (
   assign prog_addr_o = prog_addr_q;
   assign prog_data_o = prog_data_q;
 
+  // Halt every core after a core's error
+  // A core that stops with an error leaves its neighbours waiting on its
+  // queues, and a held topology packet could then never act. The halt goes
+  // out in the first cycle that carries no other configuration write.
+  assign halt_go = halt_pending_q & !topology_take & !start_go;
+
+  always_ff @(posedge clk_i) begin
+    if (!rst_ni) begin
+      error_seen_q   <= 8'd0;
+      halt_pending_q <= 1'b0;
+    end else begin
+      error_seen_q <= error_i;
+      if ((error_i & ~error_seen_q) != 8'd0) begin
+        halt_pending_q <= 1'b1;
+      end else if (halt_go) begin
+        halt_pending_q <= 1'b0;
+      end
+    end
+  end
+
   // Write the core configuration
   always_ff @(posedge clk_i) begin
     if (!rst_ni) begin
       cfg_valid_q  <= 8'd0;
-      cfg_start_q  <= 1'b0;
+      cfg_cmd_q    <= CmdQueues;
       topo_valid_q <= 1'b0;
       two_rings_q  <= 1'b0;
     end else begin
@@ -262,12 +289,15 @@ module bct_cfg_decoder (
       topo_valid_q <= 1'b0;
       if (topology_take) begin
         cfg_valid_q  <= 8'hFF;
-        cfg_start_q  <= 1'b0;
+        cfg_cmd_q    <= CmdQueues;
         topo_valid_q <= 1'b1;
         two_rings_q  <= argument_q;
       end else if (start_go) begin
         cfg_valid_q <= header_mask;
-        cfg_start_q <= 1'b1;
+        cfg_cmd_q   <= CmdStart;
+      end else if (halt_go) begin
+        cfg_valid_q <= 8'hFF;
+        cfg_cmd_q   <= CmdHalt;
       end
     end
   end
@@ -287,7 +317,7 @@ module bct_cfg_decoder (
   end
 
   assign cfg_valid_o      = cfg_valid_q;
-  assign cfg_addr_o       = {3'd0, cfg_start_q};
+  assign cfg_addr_o       = {2'd0, cfg_cmd_q};
   assign topo_valid_o     = topo_valid_q;
   assign topo_two_rings_o = two_rings_q;
 

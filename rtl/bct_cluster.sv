@@ -71,7 +71,6 @@ module bct_cluster #(
   logic [7:0][3:0]      qprev_credit;
   logic                 topo_valid;
   logic                 topo_two_rings;
-  logic                 qlink_empty;
 
   // Scan outputs of the partitions
   // The chains are stitched after placement, so these stay open here.
@@ -471,7 +470,6 @@ module bct_cluster #(
     .rst_ni           (qlink_rst_n),
     .topo_valid_i     (topo_valid),
     .topo_two_rings_i (topo_two_rings),
-    .empty_o          (qlink_empty),
     .c3_valid_i       (qnext_valid[3]),
     .c3_data_i        (qnext_data[3]),
     .c3_credit_o      (qnext_credit[3]),
@@ -546,7 +544,7 @@ module bct_cluster #(
     .running_i        (running),
     .topo_valid_o     (topo_valid),
     .topo_two_rings_o (topo_two_rings),
-    .qlink_empty_i    (qlink_empty),
+    .error_i          (error),
     .dsc_valid_o      (pkt_dsc_valid),
     .dsc_status_o     (pkt_dsc_status),
     .dsc_first_o      (pkt_dsc_first),

@@ -53,6 +53,7 @@ module bct_complex (
   logic [11:0]  cfg_data_q;
   logic         qcfg_write;
   logic         start;
+  logic         halt;
   logic [3:0]   queue_enable_q;
   logic [3:0]   forward_enable_q;
   logic [3:0]   reader_only_q;
@@ -92,7 +93,6 @@ module bct_complex (
   logic [3:0]   outq_late_fill;
   logic [1:0]   outq_late_slot;
   logic [31:0]  outq_late_data;
-  logic [3:0]   outq_empty;
 
   logic         mem_req;
   logic         mem_write;
@@ -109,6 +109,7 @@ module bct_complex (
   logic         mem_credit_ge1;
   logic         mem_credit_ge2;
   logic         mem_busy;
+  logic         stores_pending;
   logic         load_valid;
   logic [4:0]   load_rd;
   logic         load_to_queue;
@@ -138,11 +139,12 @@ module bct_complex (
     end
   end
 
-  // Apply QCFG and START one edge after they are registered
+  // Apply QCFG, START and HALT one edge after they are registered
   // QCFG bits 11:8 mark queues that only their stream reader feeds. Such a
   // queue promises no entry to its link, so that its reader can use all four.
   assign qcfg_write = cfg_valid_q && cfg_addr_q == 4'd0;
   assign start      = cfg_valid_q && cfg_addr_q == 4'd1;
+  assign halt       = cfg_valid_q && cfg_addr_q == 4'd2;
 
   always_ff @(posedge clk_i) begin
     if (rst) begin
@@ -205,6 +207,7 @@ module bct_complex (
     .rst_i                (rst),
     .core_id_i            (core_id_q),
     .start_i              (start),
+    .halt_i               (halt),
     .queue_enable_i       (queue_enable_q),
     .forward_enable_i     (forward_enable_q),
     .fetch_valid_i        (fetch_valid),
@@ -244,6 +247,7 @@ module bct_complex (
     .mem_credit_ge1_i     (mem_credit_ge1),
     .mem_credit_ge2_i     (mem_credit_ge2),
     .mem_busy_i           (mem_busy),
+    .stores_pending_i     (stores_pending),
     .load_valid_i         (load_valid),
     .load_rd_i            (load_rd),
     .load_to_queue_i      (load_to_queue),
@@ -303,6 +307,7 @@ module bct_complex (
     .load_data_o       (load_data),
     .reader_valid_o    (reader_valid),
     .reader_data_o     (reader_data),
+    .stores_pending_o  (stores_pending),
     .busy_o            (mem_busy)
   );
 
@@ -345,18 +350,20 @@ module bct_complex (
       .wb_data_i       (outq_wb_data),
       .late_fill_i     (outq_late_fill[q]),
       .late_slot_i     (outq_late_slot),
-      .late_data_i     (outq_late_data),
-      .empty_o         (outq_empty[q])
+      .late_data_i     (outq_late_data)
     );
   end
 
   // Register the status ports
+  // Outbound words do not hold the running flag: they leave as credits
+  // arrive, or the next topology write clears them, so that a core whose
+  // receiver has stopped can still be seen as halted.
   always_ff @(posedge clk_i) begin
     if (rst) begin
       running_q <= 1'b0;
       error_q   <= 1'b0;
     end else begin
-      running_q <= !(core_idle && outq_empty == 4'hF);
+      running_q <= !core_idle;
       error_q   <= core_error;
     end
   end

@@ -15,6 +15,7 @@ module bct_core_decoder (
   output logic        is_jalr_o,
   output logic        is_load_o,
   output logic        is_store_o,
+  output logic        is_fence_o,
   output logic        is_csr_o,
   output logic        is_mul_o,
   output logic        is_div_o,
@@ -103,6 +104,7 @@ module bct_core_decoder (
     is_jalr_o   = 1'b0;
     is_load_o   = 1'b0;
     is_store_o  = 1'b0;
+    is_fence_o  = 1'b0;
     is_csr_o    = 1'b0;
     is_mul_o    = 1'b0;
     is_div_o    = 1'b0;
@@ -206,7 +208,8 @@ module bct_core_decoder (
         end
 
         OpFence: begin
-          legal_o = funct3 == 3'b000 || funct3 == 3'b001;
+          legal_o    = funct3 == 3'b000 || funct3 == 3'b001;
+          is_fence_o = funct3 == 3'b000;
         end
 
         OpSystem: begin

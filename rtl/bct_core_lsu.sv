@@ -43,6 +43,7 @@ module bct_core_lsu (
   output logic [3:0]       reader_valid_o,
   output logic [31:0]      reader_data_o,
 
+  output logic             stores_pending_o,
   output logic             busy_o
 );
 
@@ -55,7 +56,9 @@ module bct_core_lsu (
   logic [3:0]            req_be_q;
   logic [31:0]           req_wdata_q;
   logic [3:0]            credits_q;
+  logic [3:0]            credits_next;
   logic                  credit_in_q;
+  logic [3:0]            store_distance_q;
   logic                  rsp_valid_q;
   logic [31:0]           rsp_data_q;
   logic [1:0]            reader_turn_q;
@@ -141,15 +144,32 @@ module bct_core_lsu (
   assign lsu_req_wdata_o = req_wdata_q;
 
   // Count request credits
+  assign credits_next = credits_q + {3'd0, credit_in_q} - {3'd0, request};
+
   always_ff @(posedge clk_i) begin
     if (rst_i) begin
       credits_q   <= 4'd8;
       credit_in_q <= 1'b0;
     end else begin
-      credits_q   <= credits_q + {3'd0, credit_in_q} - {3'd0, request};
+      credits_q   <= credits_next;
       credit_in_q <= lsu_req_credit_i;
     end
   end
+
+  // Count the credits still due up to the youngest store
+  // The request FIFO returns credits in request order, so a fence can wait
+  // for the core's own stores without waiting for the stream readers.
+  always_ff @(posedge clk_i) begin
+    if (rst_i) begin
+      store_distance_q <= 4'd0;
+    end else if (core_req_i && core_write_i) begin
+      store_distance_q <= 4'd8 - credits_next;
+    end else if (credit_in_q && store_distance_q != 4'd0) begin
+      store_distance_q <= store_distance_q - 4'd1;
+    end
+  end
+
+  assign stores_pending_o = store_distance_q != 4'd0;
 
   assign credit_ge1_o = credits_q != 4'd0;
   assign credit_ge2_o = credits_q >= 4'd2;

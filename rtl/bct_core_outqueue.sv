@@ -19,9 +19,7 @@ module bct_core_outqueue (
   input  logic [31:0] wb_data_i,
   input  logic        late_fill_i,
   input  logic [1:0]  late_slot_i,
-  input  logic [31:0] late_data_i,
-
-  output logic        empty_o
+  input  logic [31:0] late_data_i
 );
 
   logic [31:0] slot_data_q [4];
@@ -109,6 +107,5 @@ module bct_core_outqueue (
   assign link_data_o  = data_q;
   assign free_o       = free_q;
   assign alloc_ptr_o  = alloc_ptr_q;
-  assign empty_o      = free_q == 3'd4 && !valid_q;
 
 endmodule

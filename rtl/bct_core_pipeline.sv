@@ -6,6 +6,7 @@ module bct_core_pipeline (
   input  logic [2:0]  core_id_i,
 
   input  logic        start_i,
+  input  logic        halt_i,
   input  logic [3:0]  queue_enable_i,
   input  logic [3:0]  forward_enable_i,
 
@@ -49,6 +50,7 @@ module bct_core_pipeline (
   input  logic        mem_credit_ge1_i,
   input  logic        mem_credit_ge2_i,
   input  logic        mem_busy_i,
+  input  logic        stores_pending_i,
 
   input  logic        load_valid_i,
   input  logic [4:0]  load_rd_i,
@@ -86,6 +88,7 @@ module bct_core_pipeline (
   logic        dec_jalr;
   logic        dec_load;
   logic        dec_store;
+  logic        dec_fence;
   logic        dec_csr;
   logic        dec_mul;
   logic        dec_div;
@@ -145,6 +148,7 @@ module bct_core_pipeline (
   logic        stall_slot;
   logic        stall_memory;
   logic        stall_unit;
+  logic        stall_fence;
   logic        stall;
   logic        issue;
   logic        issue_kept;
@@ -292,6 +296,7 @@ module bct_core_pipeline (
     .is_jalr_o   (dec_jalr),
     .is_load_o   (dec_load),
     .is_store_o  (dec_store),
+    .is_fence_o  (dec_fence),
     .is_csr_o    (dec_csr),
     .is_mul_o    (dec_mul),
     .is_div_o    (dec_div),
@@ -437,12 +442,15 @@ module bct_core_pipeline (
   assign stall_unit   = id_ok & dec_div & (div_busy | ex1_valid_q & ex1_div_q)
                       | id_ok & dec_dsq & (dsq_pending_q | ex1_valid_q & ex1_dsq_q);
 
+  // Hold a fence until the older stores have left their request FIFO
+  assign stall_fence = id_ok & dec_fence & (stores_pending_i | ex1_valid_q & ex1_store_q);
+
   assign stall = stall_pending | stall_product | stall_queue | stall_slot
-               | stall_memory | stall_unit;
+               | stall_memory | stall_unit | stall_fence;
   assign issue = fetch_valid_i & !halted_q & !stall;
 
-  // Keep only an issue that the older instruction in EX1 does not cancel
-  assign issue_kept = issue & !ex1_stop & !redirect_o & !start_i;
+  // Keep only an issue that the older instruction in EX1 or a halt does not cancel
+  assign issue_kept = issue & !ex1_stop & !halt_i & !redirect_o & !start_i;
 
   assign fetch_pop_o = issue;
 
@@ -551,7 +559,7 @@ module bct_core_pipeline (
 
   assign redirect_o    = commit & jumps;
   assign redirect_pc_o = jump_target;
-  assign stop_o        = ex1_stop;
+  assign stop_o        = ex1_stop | halt_i;
 
   // Access the CSRs
   bct_core_csr u_csr (
@@ -561,7 +569,7 @@ module bct_core_pipeline (
     .start_i         (start_i),
     .running_i       (!halted_q),
     .retire_i        (commit),
-    .stop_i          (ex1_stop),
+    .stop_i          (ex1_stop | halt_i),
     .addr_i          (ex1_csr_addr_q),
     .read_data_o     (csr_read),
     .write_i         (commit & ex1_csr_write_q),
@@ -814,6 +822,8 @@ module bct_core_pipeline (
     end else if (ex1_stop) begin
       halted_q <= 1'b1;
       error_q  <= ex1_error;
+    end else if (halt_i) begin
+      halted_q <= 1'b1;
     end
   end
 

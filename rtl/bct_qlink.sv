@@ -5,7 +5,6 @@ module bct_qlink (
 
   input  logic         topo_valid_i,
   input  logic         topo_two_rings_i,
-  output logic         empty_o,
 
   input  logic [3:0]   c3_valid_i,
   input  logic [127:0] c3_data_i,
@@ -36,7 +35,6 @@ module bct_qlink (
   logic [3:0]   c4_valid_q;
   logic [127:0] c0_data_q;
   logic [127:0] c4_data_q;
-  logic         empty_q;
 
   logic [3:0]   s3_filled;
   logic [3:0]   s7_filled;
@@ -156,16 +154,5 @@ module bct_qlink (
   assign c0_data_o  = c0_data_q;
   assign c4_valid_o = c4_valid_q;
   assign c4_data_o  = c4_data_q;
-
-  // Report empty slices
-  always_ff @(posedge clk_i) begin
-    if (!rst_ni) begin
-      empty_q <= 1'b0;
-    end else begin
-      empty_q <= (s3_filled == 4'd0) & (s7_filled == 4'd0) & (c0_valid_q == 4'd0) & (c4_valid_q == 4'd0);
-    end
-  end
-
-  assign empty_o = empty_q;
 
 endmodule
