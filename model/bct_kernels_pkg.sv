@@ -2,33 +2,61 @@
 package bct_kernels_pkg;
   import bct_asm_pkg::*;
 
-  localparam int BEAM_SUBCARRIERS = 128;
-  localparam int BEAM_MAX_SUBCARRIERS = 142;
+  localparam int BEAM_BLOCK_SUBCARRIERS = 16;
+  localparam int BEAM_BLOCKS = 8;
+  localparam int BEAM_SUBCARRIERS = BEAM_BLOCK_SUBCARRIERS * BEAM_BLOCKS;
 
-  // L1 layout in beats
-  localparam int SAMPLE_BEAT = 0;
+  // L1 layout in beats. The program toggles between the two sample buffers
+  // and wraps the result region with single xori and andi instructions, so
+  // the result region starts at beat 0 and the buffers differ in one bit.
+  localparam int RESULT_BEAT = 0;
+  localparam int SAMPLE_BEAT = 128;
+  localparam int BUFFER_STRIDE = 64;
+  localparam int BLOCK_BEATS = 2 * BEAM_BLOCK_SUBCARRIERS;
+  localparam int WEIGHT_BEAT = 256;
+  localparam int SCRATCH_BEAT = 288;
   localparam int FILLER_BEAT = 896;
   localparam int FILLER_LENGTH = 32;
   localparam int FILLER_SLOTS = 4;
 
-  function automatic int weight_beat(int num_subcarriers);
-    return SAMPLE_BEAT + 2 * num_subcarriers;
+  // Block k uses buffer k % 2, whose flag beat follows its samples
+  function automatic int sample_beat(int block);
+    return SAMPLE_BEAT + (block % 2) * BUFFER_STRIDE;
   endfunction
 
-  function automatic int scratch_beat(int num_subcarriers);
-    return weight_beat(num_subcarriers) + 32;
+  function automatic int flag_beat(int block);
+    return sample_beat(block) + BLOCK_BEATS;
   endfunction
 
-  function automatic int result_beat(int num_subcarriers);
-    return scratch_beat(num_subcarriers) + 8;
+  function automatic int weight_beat();
+    return WEIGHT_BEAT;
   endfunction
 
-  function automatic int beam_cmacs(int num_subcarriers);
-    return 16 * 8 * num_subcarriers;
+  function automatic int scratch_beat();
+    return SCRATCH_BEAT;
   endfunction
 
-  function automatic int beam_result_beats(int num_subcarriers);
-    return 4 * num_subcarriers;
+  // One beat per core and loop pass, two loop passes per pair of subcarriers
+  function automatic int beam_block_result_beats();
+    return 8 * BEAM_BLOCK_SUBCARRIERS / 2;
+  endfunction
+
+  function automatic int beam_result_beats();
+    return BEAM_BLOCKS * beam_block_result_beats();
+  endfunction
+
+  // The result region holds two blocks and is reused circularly
+  function automatic int result_region_beats();
+    return 2 * beam_block_result_beats();
+  endfunction
+
+  // L1 beat of result beat index, counted in drain order from the START
+  function automatic int result_beat(int index);
+    return RESULT_BEAT + index % result_region_beats();
+  endfunction
+
+  function automatic int beam_cmacs();
+    return 16 * 8 * BEAM_SUBCARRIERS;
   endfunction
 
   // Stateless hash for test data
@@ -97,14 +125,31 @@ package bct_kernels_pkg;
     return antenna % 2 == 0 ? 28 : 30;
   endfunction
 
+  // Loop passes
+  localparam int PASS_OPENING = 0;
+  localparam int PASS_PLAIN = 1;
+  localparam int PASS_BLOCK_FIRST = 2;
+  localparam int PASS_BLOCK_LAST = 3;
+
   // Two subcarriers for beams 2c and 2c+1. Registers x1 to x4 hold the
-  // sums, x5 and x6 the result pointer and its end, x7 the descriptor,
-  // x8 to x23 the weights and x24 the descriptor target.
-  function automatic void beam_body(ref word_q_t code, input bit descriptor);
+  // sums, x5 and x6 the result pointer and the pointer of the block's last
+  // pass, x7 the descriptor, x8 to x23 the weights, x24 the descriptor
+  // target, x25 the flag, x26 the next sample buffer and x31 the next flag
+  // value. Core 0 switches its readers in the last pass of a block, and the
+  // caller patches the flag check at poll_at once the retry loop is placed.
+  function automatic void beam_pass(ref word_q_t code, input int kind, ref int poll_at);
+    int skip_at;
+    int last_at;
     for (int a = 0; a < 8; a++) begin
       code.push_back(a == 0 ? rv_cmul(1, 28, 8, 0) : rv_cmac(1, sample_reg(a), 8 + a, 0));
       code.push_back(a == 0 ? rv_cmul(2, 28, 16, 1) : rv_cmac(2, sample_reg(a), 16 + a, 1));
     end
+
+    // Hold the second subcarrier's samples until the previous pass's stores
+    // are granted, so that core 7 drains that pass only after they landed
+    code.push_back(rv_fence());
+    if (kind == PASS_BLOCK_LAST)
+      code.push_back(rv_lw(25, 26, 16 * BLOCK_BEATS));
 
     // Store the first subcarrier between the second one's products
     for (int a = 0; a < 8; a++) begin
@@ -115,14 +160,32 @@ package bct_kernels_pkg;
       if (a == 1)
         code.push_back(rv_sw(2, 5, 4));
     end
+
+    // Point core 0's readers at the next block once its flag is set, unless
+    // this block is the last. Both readers have issued their last load,
+    // because core 0 has popped it.
+    if (kind == PASS_BLOCK_LAST) begin
+      skip_at = code.size();
+      code.push_back(rv_nop());
+      code.push_back(rv_addi(1, 31, -(BEAM_BLOCKS + 1)));
+      last_at = code.size();
+      code.push_back(rv_nop());
+      poll_at = code.size();
+      code.push_back(rv_nop());
+      start_readers(code, 1);
+      code[skip_at] = rv_bne(27, 0, 4 * (code.size() - skip_at));
+      code[last_at] = rv_beq(1, 0, 4 * (code.size() - last_at));
+    end
     code.push_back(rv_sw(3, 5, 8));
     code.push_back(rv_addi(5, 5, 128));
     code.push_back(rv_sw(4, 5, 12 - 128));
 
-    // Drain the previous iteration, whose stores have had a whole loop to land
-    if (descriptor) begin
+    // Drain the previous pass, wrapping at the end of the result region
+    if (kind != PASS_OPENING) begin
       code.push_back(rv_sw(7, 24, 0));
       code.push_back(rv_addi(7, 7, 8));
+      if (kind == PASS_BLOCK_FIRST)
+        code.push_back(rv_andi(7, 7, ~result_region_beats()));
     end
   endfunction
 
@@ -131,33 +194,47 @@ package bct_kernels_pkg;
       code.push_back(more[i]);
   endfunction
 
-  // Program of every core, whose number selects its beams
-  function automatic word_q_t beam_program(int num_subcarriers);
-    word_q_t code;
-    int iterations;
-    int branch_at;
-    int loop_at;
-    iterations = num_subcarriers / 2;
-    code.push_back(rv_csrr(27, CSR_MHARTID));
-    code.push_back(rv_addi(26, 27, -7));
+  // Start the readers of queues 0 and 2 on the buffer in x26, then point x26
+  // at the other buffer
+  function automatic void start_readers(ref word_q_t code, input int scratch);
+    code.push_back(rv_csrw(CSR_SR0_BASE, 26));
+    code.push_back(rv_addi(scratch, 26, 4));
+    code.push_back(rv_csrw(CSR_SR0_BASE + 8, scratch));
+    code.push_back(rv_addi(scratch, 0, 4 * BEAM_BLOCK_SUBCARRIERS));
+    code.push_back(rv_csrw(CSR_SR0_COUNT, scratch));
+    code.push_back(rv_csrw(CSR_SR0_COUNT + 8, scratch));
+    code.push_back(rv_xori(26, 26, 16 * BUFFER_STRIDE));
+  endfunction
 
-    // Start the stream readers of core 0 on queues 0 and 2
-    branch_at = code.size();
+  // Program of every core, whose number selects its beams
+  function automatic word_q_t beam_program();
+    word_q_t code;
+    int skip_at;
+    int first_at;
+    int inner_at;
+    int poll_at;
+    int core0_at;
+    int core7_at;
+    int repoll_at;
+    code.push_back(rv_csrr(27, CSR_MHARTID));
+    append(code, rv_li(26, 16 * sample_beat(0)));
+    code.push_back(rv_addi(31, 0, 1));
+
+    // Start the readers of core 0 on block 0, even antennas on queue 0 and
+    // odd ones on queue 2, once the block's flag is set
+    skip_at = code.size();
     code.push_back(rv_nop());
-    append(code, rv_li(25, 16 * SAMPLE_BEAT));
-    code.push_back(rv_csrw(CSR_SR0_BASE, 25));
-    code.push_back(rv_addi(25, 25, 4));
-    code.push_back(rv_csrw(CSR_SR0_BASE + 8, 25));
     code.push_back(rv_addi(25, 0, 8));
     code.push_back(rv_csrw(CSR_SR0_STRIDE, 25));
     code.push_back(rv_csrw(CSR_SR0_STRIDE + 8, 25));
-    append(code, rv_li(25, 4 * num_subcarriers));
-    code.push_back(rv_csrw(CSR_SR0_COUNT, 25));
-    code.push_back(rv_csrw(CSR_SR0_COUNT + 8, 25));
-    code[branch_at] = rv_bne(27, 0, 4 * (code.size() - branch_at));
+    code.push_back(rv_lw(25, 26, 16 * BLOCK_BEATS));
+    code.push_back(rv_bne(25, 31, -4));
+    start_readers(code, 25);
+    code[skip_at] = rv_bne(27, 0, 4 * (code.size() - skip_at));
+    code.push_back(rv_addi(31, 31, 1));
 
     // Load the sixteen weights of beams 2c and 2c+1
-    append(code, rv_li(25, 16 * weight_beat(num_subcarriers)));
+    append(code, rv_li(25, 16 * weight_beat()));
     code.push_back(rv_slli(24, 27, 6));
     code.push_back(rv_add(25, 25, 24));
     for (int a = 0; a < 8; a++)
@@ -165,39 +242,60 @@ package bct_kernels_pkg;
     for (int a = 0; a < 8; a++)
       code.push_back(rv_lw(16 + a, 25, 32 + 4 * a));
 
-    // Set the result pointer, its end and the first descriptor
-    append(code, rv_li(5, 16 * result_beat(num_subcarriers)));
-    code.push_back(rv_slli(24, 27, 4));
-    code.push_back(rv_add(5, 5, 24));
-    append(code, rv_li(6, 128 * iterations));
-    code.push_back(rv_add(6, 5, 6));
-    append(code, rv_li(7, result_beat(num_subcarriers) | (8 << 16)));
+    // Set the result pointer, the pointer of the last pass and the first descriptor
+    code.push_back(rv_slli(5, 27, 4));
+    code.push_back(rv_addi(6, 5, 128 * (BEAM_BLOCK_SUBCARRIERS / 2 - 1)));
+    append(code, rv_li(7, RESULT_BEAT | (8 << 16)));
 
     // Point the descriptor store at DRAIN on core 7 and at scratch elsewhere
-    append(code, rv_li(24, 16 * scratch_beat(num_subcarriers)));
+    append(code, rv_li(24, 16 * scratch_beat()));
     code.push_back(rv_slli(25, 27, 2));
     code.push_back(rv_add(24, 24, 25));
-    code.push_back(rv_bne(26, 0, 8));
+    code.push_back(rv_addi(25, 27, -7));
+    code.push_back(rv_bne(25, 0, 8));
     code.push_back(rv_lui(24, REG_DRAIN >> 12));
 
-    // Run the first iteration without a descriptor, then loop
-    beam_body(code, 0);
-    loop_at = code.size();
-    beam_body(code, 1);
-    code.push_back(rv_bne(5, 6, 4 * (loop_at - code.size())));
+    // Run the first pass without a descriptor
+    beam_pass(code, PASS_OPENING, poll_at);
+    code.push_back(rv_nop());
+    first_at = code.size();
+    beam_pass(code, PASS_BLOCK_FIRST, poll_at);
+    inner_at = code.size();
+    code[first_at - 1] = rv_j(4 * (inner_at - (first_at - 1)));
+    beam_pass(code, PASS_PLAIN, poll_at);
+    code.push_back(rv_bne(5, 6, 4 * (inner_at - code.size())));
+    beam_pass(code, PASS_BLOCK_LAST, poll_at);
 
-    // Pass a token down the ring on queue 1 once the own stores have
-    // landed, so that core 7 drains the last iteration after every store
-    code.push_back(rv_lw(25, 5, 12 - 128));
-    code.push_back(rv_beq(27, 0, 16));
-    code.push_back(rv_beq(26, 0, 20));
-    code.push_back(rv_add(29, 25, 29));
+    // Move to the other result half and loop over the blocks
+    code.push_back(rv_andi(5, 5, 16 * result_region_beats() - 1));
+    code.push_back(rv_addi(6, 5, 128 * (BEAM_BLOCK_SUBCARRIERS / 2 - 1)));
+    code.push_back(rv_addi(31, 31, 1));
+    code.push_back(rv_addi(1, 31, -(BEAM_BLOCKS + 2)));
+    code.push_back(rv_bne(1, 0, 4 * (first_at - code.size())));
+
+    // Pass a token down the ring on queue 1 once the own stores are
+    // granted, so that core 7 drains the last pass after every store
+    code.push_back(rv_fence());
+    code.push_back(rv_addi(25, 27, -7));
+    core0_at = code.size();
+    code.push_back(rv_nop());
+    core7_at = code.size();
+    code.push_back(rv_nop());
+    code.push_back(rv_add(29, 29, 0));
     code.push_back(rv_ebreak());
-    code.push_back(rv_add(29, 25, 0));
+    code[core0_at] = rv_beq(27, 0, 4 * (code.size() - core0_at));
+    code.push_back(rv_add(29, 0, 0));
     code.push_back(rv_ebreak());
-    code.push_back(rv_add(0, 25, 29));
+    code[core7_at] = rv_beq(25, 0, 4 * (code.size() - core7_at));
+    code.push_back(rv_add(0, 29, 0));
     code.push_back(rv_sw(7, 24, 0));
     code.push_back(rv_ebreak());
+
+    // Load the flag again while it is not yet set
+    repoll_at = code.size();
+    code[poll_at] = rv_bne(25, 31, 4 * (repoll_at - poll_at));
+    code.push_back(rv_lw(25, 26, 16 * BLOCK_BEATS));
+    code.push_back(rv_j(4 * (poll_at - code.size())));
     return code;
   endfunction
 
@@ -214,38 +312,47 @@ package bct_kernels_pkg;
     return 64'h05;
   endfunction
 
-  function automatic beat_q_t beam_weights(int num_subcarriers, int seed);
+  function automatic beat_q_t beam_weights(int seed);
     word_q_t words;
     for (int c = 0; c < 8; c++)
       for (int k = 0; k < 2; k++)
         for (int a = 0; a < 8; a++)
           words.push_back(beam_weight(seed, 2 * c + k, a));
-    return pkt_data_words(weight_beat(num_subcarriers), words);
+    return pkt_data_words(weight_beat(), words);
   endfunction
 
-  function automatic beat_q_t beam_samples(int num_subcarriers, int seed);
-    word_q_t words;
-    for (int s = 0; s < num_subcarriers; s++)
-      for (int a = 0; a < 8; a++)
-        words.push_back(beam_sample(seed, s, a));
-    return pkt_data_words(SAMPLE_BEAT, words);
+  function automatic void add_packet(ref beat_q_t beats, input beat_q_t packet);
+    foreach (packet[i])
+      beats.push_back(packet[i]);
   endfunction
 
-  // Program, topology, weights and samples, in the order they are sent
-  function automatic beat_q_t beam_setup(int num_subcarriers, int seed);
+  // Program, topology, weights and cleared flags, in the order they are sent
+  function automatic beat_q_t beam_setup(int seed);
     beat_q_t beats;
-    beat_q_t part;
-    beats = pkt_program('hFF, 0, beam_program(num_subcarriers));
-    part = pkt_topology(0, beam_topology_bytes(), beam_closed_links());
-    foreach (part[i])
-      beats.push_back(part[i]);
-    part = beam_weights(num_subcarriers, seed);
-    foreach (part[i])
-      beats.push_back(part[i]);
-    part = beam_samples(num_subcarriers, seed);
-    foreach (part[i])
-      beats.push_back(part[i]);
+    word_q_t zero;
+    zero.push_back('0);
+    beats = pkt_program('hFF, 0, beam_program());
+    add_packet(beats, pkt_topology(0, beam_topology_bytes(), beam_closed_links()));
+    add_packet(beats, beam_weights(seed));
+    add_packet(beats, pkt_data_words(flag_beat(0), zero));
+    add_packet(beats, pkt_data_words(flag_beat(1), zero));
     return beats;
+  endfunction
+
+  // Samples of one block, x[s][a] at word 8s + a of its buffer
+  function automatic beat_q_t beam_block(int block, int seed);
+    word_q_t words;
+    for (int s = 0; s < BEAM_BLOCK_SUBCARRIERS; s++)
+      for (int a = 0; a < 8; a++)
+        words.push_back(beam_sample(seed, block * BEAM_BLOCK_SUBCARRIERS + s, a));
+    return pkt_data_words(sample_beat(block), words);
+  endfunction
+
+  // Hand a block over to core 0 by setting its buffer's flag to block + 1
+  function automatic beat_q_t beam_flag(int block);
+    word_q_t words;
+    words.push_back(word_t'(block + 1));
+    return pkt_data_words(flag_beat(block), words);
   endfunction
 
   function automatic beat_q_t beam_start();
@@ -266,10 +373,10 @@ package bct_kernels_pkg;
 
   // Result beats in drain order, one per core and loop pass, with beams 2c
   // and 2c+1 of subcarrier 2i and then of subcarrier 2i+1
-  function automatic beat_q_t beam_expected(int num_subcarriers, int seed);
+  function automatic beat_q_t beam_expected(int seed);
     beat_q_t beats;
     beat_t beat;
-    for (int i = 0; i < num_subcarriers / 2; i++)
+    for (int i = 0; i < BEAM_SUBCARRIERS / 2; i++)
       for (int c = 0; c < 8; c++) begin
         beat[31:0] = beam_output(seed, 2 * c, 2 * i);
         beat[63:32] = beam_output(seed, 2 * c + 1, 2 * i);

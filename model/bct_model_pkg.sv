@@ -8,7 +8,9 @@ package bct_model_pkg;
 
   typedef enum int {STEP_DONE, STEP_BLOCKED, STEP_HALTED} step_e;
 
-  typedef enum int {WAIT_QUEUE, WAIT_CREDIT, WAIT_RESULT, WAIT_LSU, WAIT_DIVSQRT} wait_e;
+  typedef enum int {WAIT_QUEUE, WAIT_CREDIT, WAIT_RESULT, WAIT_LSU, WAIT_DIVSQRT, WAIT_FENCE,
+                    WAIT_POLL} wait_e;
+  localparam int WAIT_KINDS = 7;
 
   // Queue or slice entry, readable from cycle ready
   typedef struct {
@@ -209,6 +211,16 @@ package bct_model_pkg;
     int     reader_pending[32];
     wait_e  wait_reason;
 
+    // Error halt and polling
+    longint error_delay;
+    int     halt_rounds;
+    longint changes;
+    longint poll_changes[8];
+    int     poll_pc[8];
+    word_t  poll_regs[8][32];
+    int     poll_steps[8];
+    int     poll_span[8];
+
     // Decoder
     bit     hunting;
     bit     hunt_counted;
@@ -245,7 +257,9 @@ package bct_model_pkg;
       push_latency = 0;
       slice_latency = 0;
       credit_delay = 0;
+      error_delay = 4;
       next_ticket = 1;
+      changes = 0;
       reset();
     endfunction
 
@@ -256,11 +270,14 @@ package bct_model_pkg;
 
     // Reset the cluster but keep L1, the IMEMs and the register files
     function void reset();
+      halt_rounds = -1;
+      changes++;
       for (int c = 0; c < 8; c++) begin
         running[c] = 0;
         failed[c] = 0;
         instret[c] = 0;
         pc[c] = 0;
+        poll_changes[c] = -1;
         for (int q = 0; q < 4; q++) begin
           sr_base[c][q] = 0;
           sr_stride[c][q] = 0;
@@ -425,6 +442,7 @@ package bct_model_pkg;
       entry.ticket = next_ticket++;
       entry.ready = now + push_latency;
       out_slots[c * 4 + q].push_back(entry);
+      changes++;
       void'(send_slots(c * 4 + q));
       return entry.ticket;
     endfunction
@@ -531,6 +549,8 @@ package bct_model_pkg;
           changed = 1;
         end
       end
+      if (changed)
+        changes++;
       return changed;
     endfunction
 
@@ -576,6 +596,7 @@ package bct_model_pkg;
       end
       sr_base[c][q] = (sr_base[c][q] + sr_stride[c][q]) & 'h3FFC;
       sr_count[c][q]--;
+      changes++;
     endfunction
 
     function void insert_arrival(int t, entry_t entry);
@@ -607,6 +628,18 @@ package bct_model_pkg;
       return 1;
     endfunction
 
+    // Stores take effect at once, so a fence never waits here
+    virtual function bit stores_done(int c);
+      return 1;
+    endfunction
+
+    // Let the other cores finish this round and run error_delay more rounds,
+    // as they run about that many cycles before the halt reaches them
+    virtual function void error_raised(int c);
+      if (halt_rounds < 0)
+        halt_rounds = int'(error_delay);
+    endfunction
+
     virtual function void issued(int c, issue_t info);
     endfunction
 
@@ -632,6 +665,7 @@ package bct_model_pkg;
 
     function void write_l1(int address, int size, word_t data);
       int w;
+      changes++;
       w = (address / 4) % l1_words;
       case (size)
         1: l1[w][8 * (address % 4) +: 8] = data[7:0];
@@ -648,6 +682,7 @@ package bct_model_pkg;
     endfunction
 
     function void drain(int first, int count);
+      changes++;
       for (int k = 0; k < count; k++) begin
         results.push_back(l1_beat(first + k));
         beats_done++;
@@ -660,16 +695,27 @@ package bct_model_pkg;
 
     function void halt_core(int c, bit with_error);
       running[c] = 0;
-      if (with_error)
-        failed[c] = 1;
+      changes++;
       for (int q = 0; q < 4; q++)
         sr_count[c][q] = 0;
       halted(c);
+      if (with_error) begin
+        failed[c] = 1;
+        error_raised(c);
+      end
+    endfunction
+
+    function void halt_all();
+      for (int c = 0; c < 8; c++)
+        if (running[c])
+          halt_core(c, 0);
     endfunction
 
     function void start_core(int c, int word_address);
       running[c] = 1;
       failed[c] = 0;
+      changes++;
+      poll_changes[c] = -1;
       pc[c] = (word_address * 4) & 'h3FF;
       instret[c] = 0;
       start_cycle[c] = now;
@@ -699,6 +745,7 @@ package bct_model_pkg;
 
     function void csr_write(int c, int number, word_t value);
       int q;
+      changes++;
       q = (number - 'h7C0) / 4;
       case ((number - 'h7C0) % 4)
         0: sr_base[c][q] = value & 'h3FFC;
@@ -838,6 +885,10 @@ package bct_model_pkg;
         halt_core(c, 1);
         return STEP_HALTED;
       end
+      if (opcode == 7'b0001111 && f3 == 0 && !stores_done(c)) begin
+        wait_reason = WAIT_FENCE;
+        return STEP_BLOCKED;
+      end
 
       // Read sources, waiting for queue heads
       for (int q = 0; q < 4; q++) begin
@@ -952,6 +1003,10 @@ package bct_model_pkg;
             wait_reason = WAIT_LSU;
             return STEP_BLOCKED;
           end
+          if (is_load && !timed && polling(c)) begin
+            wait_reason = WAIT_POLL;
+            return STEP_BLOCKED;
+          end
           if (is_load) begin
             load_value = is_cluster ? cluster_read(address) : l1[(address / 4) % l1_words];
             load_value = load_value >> (8 * (address % 4));
@@ -1053,6 +1108,7 @@ package bct_model_pkg;
         if (pop[q]) begin
           entry_t entry;
           entry = q_entries[c * 4 + q].pop_front();
+          changes++;
           if (q_forward[c * 4 + q])
             void'(link_push(c, q, entry.data));
         end
@@ -1099,8 +1155,41 @@ package bct_model_pkg;
       return STEP_DONE;
     endfunction
 
+    // A load that finds its core exactly as at an earlier load, with nothing
+    // changed anywhere in between, would repeat for ever. The core polls, and
+    // waits until a beat or another core changes something.
+    function bit polling(int c);
+      bit same;
+      if (poll_changes[c] != changes) begin
+        poll_span[c] = 1;
+        poll_mark(c);
+        return 0;
+      end
+      same = pc[c] == poll_pc[c];
+      for (int r = 0; r < 32 && same; r++)
+        same = regs[c][r] == poll_regs[c][r];
+      if (same)
+        return 1;
+
+      // Move the mark at doubling distances to find loops of any length
+      poll_steps[c]++;
+      if (poll_steps[c] >= poll_span[c]) begin
+        poll_span[c] *= 2;
+        poll_mark(c);
+      end
+      return 0;
+    endfunction
+
+    function void poll_mark(int c);
+      poll_changes[c] = changes;
+      poll_pc[c] = pc[c];
+      poll_steps[c] = 0;
+      for (int r = 0; r < 32; r++)
+        poll_regs[c][r] = regs[c][r];
+    endfunction
+
     // Run started cores until each has halted or waits for ever
-    function void run_cores();
+    function void run_cores(bit report = 1);
       bit progress;
       int left;
       step_e step;
@@ -1117,6 +1206,14 @@ package bct_model_pkg;
             if (step == STEP_DONE)
               left--;
           end
+        if (halt_rounds == 0 || (halt_rounds > 0 && !progress)) begin
+          halt_rounds = -1;
+          halt_all();
+          settle();
+          progress = 1;
+        end else if (halt_rounds > 0) begin
+          halt_rounds--;
+        end
         if (left <= 0) begin
           $display("MODEL ERROR instruction budget of %0d ran out with cores %b running",
                    budget, running_mask());
@@ -1126,8 +1223,16 @@ package bct_model_pkg;
         if (!progress)
           progress = readers_fill();
       end while (progress);
-      if (running_mask() != 0)
-        $display("MODEL NOTE cores %b wait for queue words or outbound slots that no running core frees", running_mask());
+      if (report && running_mask() != 0)
+        $display("MODEL NOTE cores %b wait for queue words, outbound slots or L1 words that no running core provides",
+                 running_mask());
+    endfunction
+
+    // Let waiting cores see what a beat changed
+    function void wake_cores();
+      changes++;
+      if (!timed && running_mask() != 0)
+        run_cores(0);
     endfunction
 
     // Check a header
@@ -1161,13 +1266,6 @@ package bct_model_pkg;
       return 0;
     endfunction
 
-    function bit slices_empty();
-      for (int s = 0; s < 8; s++)
-        if (slice_entries[s].size() != 0)
-          return 0;
-      return 1;
-    endfunction
-
     // The next beat accepted on the sample stream
     function void put_beat(beat_t beat);
       if (holding) begin
@@ -1175,8 +1273,11 @@ package bct_model_pkg;
         return;
       end
       take_beat(beat);
-      while (!holding && backlog.size() != 0)
+      wake_cores();
+      while (!holding && backlog.size() != 0) begin
         take_beat(backlog.pop_front());
+        wake_cores();
+      end
     endfunction
 
     function void take_beat(beat_t beat);
@@ -1257,9 +1358,9 @@ package bct_model_pkg;
     endfunction
 
     function void try_topology();
-      holding = running_mask() != 0 || !slices_empty();
+      holding = running_mask() != 0;
       if (holding) begin
-        $display("MODEL NOTE topology packet held by running cores %b or a full slice", running_mask());
+        $display("MODEL NOTE topology packet held by running cores %b", running_mask());
         return;
       end
       two_rings = packet_argument[0];
@@ -1307,6 +1408,10 @@ package bct_model_pkg;
     longint divsqrt_free[8];
     int     lsu_credits[8];
     longint lsu_credit_due[8][$];
+    bit     lsu_credit_store[8][$];
+    int     stores_out[8];
+    longint result_due[8];
+    longint halt_due;
     longint e0_taken[8][8];
     request_t fifo[8][$];
     longint head_since[8];
@@ -1343,7 +1448,7 @@ package bct_model_pkg;
     longint beats_out;
     longint last_out;
     beat_t  timed_results[$];
-    longint stall[5];
+    longint stall[WAIT_KINDS];
     longint bubbles;
     longint issue_slots;
     longint bank_waits;
@@ -1374,6 +1479,9 @@ package bct_model_pkg;
         divsqrt_free[c] = 0;
         lsu_credits[c] = 8;
         lsu_credit_due[c].delete();
+        lsu_credit_store[c].delete();
+        stores_out[c] = 0;
+        result_due[c] = 0;
         fifo[c].delete();
         for (int r = 0; r < 32; r++) begin
           late_ready[c][r] = 0;
@@ -1387,6 +1495,7 @@ package bct_model_pkg;
         locked_at[b] = -1;
       end
       last_cluster_core = 7;
+      halt_due = NEVER;
       feed_beats.delete();
       feed_times.delete();
       feed_ready = 1;
@@ -1431,6 +1540,16 @@ package bct_model_pkg;
 
     virtual function bit divsqrt_ready(int c);
       return divsqrt_free[c] <= now;
+    endfunction
+
+    // A fence waits until the credit of every older store is back
+    virtual function bit stores_done(int c);
+      return stores_out[c] == 0;
+    endfunction
+
+    virtual function void error_raised(int c);
+      if (halt_due == NEVER)
+        halt_due = now + error_delay;
     endfunction
 
     virtual function longint cycle_count(int c);
@@ -1495,8 +1614,12 @@ package bct_model_pkg;
         set_entry_ready(c, info.load_queue, info.load_queue_ticket, now + info.late_cycles + push_latency);
       if (info.divsqrt)
         divsqrt_free[c] = now + info.late_cycles;
+      if (info.late_result && now + info.late_cycles > result_due[c])
+        result_due[c] = now + info.late_cycles;
       if (!info.mem)
         return;
+      if (info.write)
+        stores_out[c]++;
       request = '{default: 0};
       request.arrive = now + 4;
       request.bank = info.cluster ? -1 : (info.address / 4) % num_banks;
@@ -1548,6 +1671,9 @@ package bct_model_pkg;
       if (fifo[c].size() != 0)
         head_since[c] = fifo[c][0].arrive > now + 1 ? fifo[c][0].arrive : now + 1;
       lsu_credit_due[c].push_back(now + 3);
+      lsu_credit_store[c].push_back(request.kind == REQ_STORE);
+      if (request.kind != REQ_STORE && now + 5 > result_due[c])
+        result_due[c] = now + 5;
       case (request.kind)
         REQ_LOAD: late_ready[c][request.target] = now + 5;
         REQ_QUEUE_LOAD: set_entry_ready(c, request.target, request.ticket, now + 4 + push_latency);
@@ -1718,8 +1844,16 @@ package bct_model_pkg;
       for (int c = 0; c < 8; c++)
         while (lsu_credit_due[c].size() != 0 && lsu_credit_due[c][0] <= now) begin
           void'(lsu_credit_due[c].pop_front());
+          if (lsu_credit_store[c].pop_front())
+            stores_out[c]--;
           lsu_credits[c]++;
         end
+
+      // The decoder halts every core a few cycles after an error
+      if (halt_due <= now) begin
+        halt_due = NEVER;
+        halt_all();
+      end
       void'(link_step());
       arbitrate();
       for (int c = 0; c < 8; c++)
@@ -1747,9 +1881,10 @@ package bct_model_pkg;
       last_halt = now;
     endfunction
 
-    // Status bit of a core, which stays high until every request credit is back
+    // Status bit of a core, which stays high until its loads, its divide or
+    // square-root result and every request credit are back
     function bit status_running(int c);
-      return running[c] || lsu_credits[c] != 8;
+      return running[c] || lsu_credits[c] != 8 || result_due[c] > now;
     endfunction
 
     function bit idle();
