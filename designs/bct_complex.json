@@ -75,7 +75,10 @@
       "+test=reset",
       "+test=malformed",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reader_link",
+      "+test=fence",
+      "+test=abort"
     ]
   },
   "spec": "doc/spec.rst",

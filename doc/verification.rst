@@ -4,7 +4,11 @@ Verification guide
 The top-level testbench ``bct_cluster_tb`` drives the cluster only through its
 ports. Every program, topology and data word goes in on the sample stream, and
 every result comes back on the result stream, so the bench sees the cluster as
-a host and a result neighbour would. It never reaches inside the design.
+a host and a result neighbour would. The one exception is the link monitor,
+which watches the queue link ports of the eight partitions (``dut.u_core0`` to
+``dut.u_core7``). Only partition ports are used, because they are the only
+inner names that the synthesised and routed netlists keep, and the same bench
+runs on them.
 
 How the bench works
 -------------------
@@ -15,7 +19,8 @@ The bench is written in SystemVerilog and builds with Verilator
 ====================  ===========================================================
 File                  Contents
 ====================  ===========================================================
-tb/bct_cluster_tb.sv  clock from ``+period_ns``, the cluster, the test selection
+tb/bct_cluster_tb.sv  clock from ``+period_ns``, the cluster, the taps on the
+                      partition ports, the test selection
 tb/bct_tb_pkg.sv      drivers, monitors, the program builder, reference
                       arithmetic and the test programs
 ``model/*.sv``        assembler, reference model and beamforming workload
@@ -51,7 +56,22 @@ Besides the results, the monitor checks on every cycle:
 * from edge 3 of a reset, counting the first edge that samples ``rst_ni`` low
   as edge 0, to edge 2 after ``rst_ni`` is sampled high again, and for at
   least edges 3 and 4 of a short pulse, ``smp_ready_o`` and ``res_valid_o``
-  are low.
+  are low;
+* on every queue link, seen from both of its partition ends, a sender never
+  sends a word without a credit that it holds, and no link has more than four
+  credits outstanding.
+
+The link monitor counts credits minus words for each queue of each partition,
+once at the sender's ports (``qnext_credit_i`` and ``qnext_valid_o``) and once
+at the receiver's (``qprev_credit_o`` and ``qprev_valid_i``), so a link through
+a top slice is checked at both of its ends. A word is checked against the count
+before the credit of the same edge is added. The counts restart while the
+partition's ``rst_ni`` is low, and at the edge after the partition samples a
+QCFG write (``cfg_valid_i`` high with ``cfg_addr_i`` = 0), which is the edge at
+which the specification clears every link. Events sampled at that edge are
+dropped with the counts. A violation is a bench error that names the cycle,
+the core, the queue and the count, and a passing run prints how many words
+and credits the monitor saw.
 
 Each run prints its phases with their cycle, and ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and the first error. A watchdog ends a run after 60,000
@@ -69,10 +89,25 @@ To run one test by hand, build as sign-off does and start the binary with
 ``+test=NAME`` and, optionally, ``+seed=N`` (default 1). The seed changes the
 random operands, data and handshake patterns.
 
+Two plusargs give a check a bad input on purpose, so that you can see it fail.
+Neither is in the sign-off list:
+
+=======================  ==================================================
+Plusarg                  Effect
+=======================  ==================================================
+``+spurious_credit=N``   forces one extra credit pulse from queue 0 of
+                         core 2 to core 1 in cycle *N*, which the link
+                         monitor must report as more than four credits
+                         outstanding
+``+no_fence``            leaves the ``fence`` out of core 0's program in
+                         the ``fence`` run, which must then report stale
+                         reads
+=======================  ==================================================
+
 Runs
 ----
 
-All twelve runs together take a few seconds of simulation.
+All fifteen runs together take a few seconds of simulation.
 
 .. list-table::
    :header-rows: 1
@@ -82,12 +117,17 @@ All twelve runs together take a few seconds of simulation.
      - What it checks
      - Covers
    * - ``workload``
-     - The beamforming kernel (128 subcarriers, 8 antennas, 16 beams) with
-       filler DATA at full rate from the START to the last result beat.
-       ``smp_ready_o`` must stay high through that window, and every beam is
-       compared with the model and with the expected beams of the workload
-       package. Prints ``FIGURE cmacs_per_cycle`` and ``FIGURE cycles`` for
-       the window.
+     - The beamforming kernel (8 blocks of 16 subcarriers, 8 antennas,
+       16 beams) with two sample buffers. The host sends the set-up, blocks 0
+       and 1 with their flags, the START, and then filler DATA at full rate.
+       Once the last result beat of block *k* has arrived, block *k* + 2 and
+       its flag go next, ahead of further filler. At most one filler packet
+       waits in the bench's queue, so a block never waits behind more than
+       one. The result region is reused, so every drained beat is compared,
+       as it arrives, with the expected beams of the workload package and
+       with the model. ``smp_ready_o`` must stay high from the START to the
+       last result beat, and the run prints ``FIGURE cmacs_per_cycle`` and
+       ``FIGURE cycles`` for that window.
      - R1
    * - ``instructions``
      - Every RV32I and M operation on corner operands, immediates, upper
@@ -197,6 +237,42 @@ All twelve runs together take a few seconds of simulation.
        core-local work, and every core must take the same number of cycles
        for it as the core before, within two. Two seeds run.
      -
+   * - ``reader_link``
+     - In one ring of eight, core 0's reader fills its queue 0 while that
+       queue is closed, and core 0 pops and checks 16 words. A TOPOLOGY then
+       opens the queue, and core 7 sends 16 words through the slice to
+       core 0, which pops them after a delay. Then the open queue takes
+       words from its reader and its link at once: core 0 starts a reader of
+       12 words at once, core 7 sends 12 after a delay, and core 0 sorts the
+       24 words by source. The first word must come from the link, because
+       every entry was promised to it, and each source must arrive exactly
+       once and in order. Last, 12 more link words must pass.
+     -
+   * - ``fence``
+     - Core 0 stores six results to bank 0 at a stride of 16 words while
+       cores 2 to 7 load and store to bank 0 back to back, then executes
+       ``fence`` and pushes a token to core 1. Three variants run three
+       rounds each, with new values in every round. In the first, core 1
+       loads the last and the first result after the token. In the second,
+       core 1 writes a DRAIN of the last result's beat after the token. The
+       third is the first with half-word and byte stores. Every load and the
+       drained beat must show the new values.
+     -
+   * - ``abort``
+     - Core 1 blocks pushing into core 2's full queue, core 3 blocks on an
+       empty queue, the other cores count, and core 2 loads from 0x8000.
+       STATUS polls must see every core running, then only core 2's error,
+       and every core halted within 40 cycles of the first poll that shows
+       the error. A TOPOLOGY must then be taken within 300 cycles, no core
+       may store after the halt, and core 2 keeps its error through a START
+       of cores 4 to 7 until a START of core 2 alone, which runs. Rings
+       through every hop of two rings of four and of one ring of eight must
+       then carry fresh words. Last, every core pushes more than its
+       receiver pops and halts by ``ebreak``, leaving words in queues,
+       slices and outbound slots. A TOPOLOGY sent right behind that START
+       must be taken, and the next ring of eight must see none of the old
+       words.
+     -
 
 The counterexamples of the Protocol models guide (section Counterexamples) are
 replayed as named above. B2 needs ``NUM_BANKS`` = 8, and the bench builds the
@@ -205,7 +281,7 @@ cluster only with its default of 16 banks, so it is not replayed.
 Mutants
 -------
 
-The mutant check of sign-off runs all twelve runs against each mutant. These
+The mutant check of sign-off runs all fifteen runs against each mutant. These
 tests were written for mutants that had survived:
 
 .. list-table::

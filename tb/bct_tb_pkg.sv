@@ -8,6 +8,15 @@ interface bct_port_if (input logic clk_i);
   logic [127:0] res_data;
   logic         res_valid;
   logic         res_ready;
+
+  // Partition ports that the link monitor watches
+  logic         core_rst_n [8];
+  logic         cfg_valid [8];
+  logic [3:0]   cfg_addr [8];
+  logic [3:0]   qnext_valid [8];
+  logic [3:0]   qnext_credit [8];
+  logic [3:0]   qprev_valid [8];
+  logic [3:0]   qprev_credit [8];
 endinterface
 
 package bct_tb_pkg;
@@ -390,7 +399,7 @@ package bct_tb_pkg;
     longint header_rejects;
     logic [7:0] expect_running;
     logic [7:0] expect_errors;
-    bit     status_poll;
+    beat_t  status_care;
     int     data_word_log[$];
     longint data_cycle_log[$];
     bct_start_group pending;
@@ -405,6 +414,13 @@ package bct_tb_pkg;
     bit     reset_flushed;
     longint ready_back_cycle;
 
+    // Link credit counts at both ends of every link
+    int     held_credits[NUM_CORES][4];
+    int     open_credits[NUM_CORES][4];
+    longint link_clear_edge[NUM_CORES];
+    longint link_words;
+    longint link_credits;
+
     function new(virtual bct_port_if vif, string test_name, int seed);
       this.vif = vif;
       this.test_name = test_name;
@@ -418,7 +434,7 @@ package bct_tb_pkg;
       armed = 0;
       valid_percent = 100;
       smp_fired = 0;
-      status_poll = 0;
+      status_care = '1;
       watch_ready = 0;
       ready_low_cycles = 0;
       beats_accepted = 0;
@@ -433,6 +449,14 @@ package bct_tb_pkg;
       closed_to = -1;
       reset_flushed = 1;
       ready_back_cycle = 0;
+      link_words = 0;
+      link_credits = 0;
+      foreach (link_clear_edge[c])
+        link_clear_edge[c] = -1;
+      foreach (held_credits[c, q]) begin
+        held_credits[c][q] = 0;
+        open_credits[c][q] = 0;
+      end
       for (int i = 0; i < L1_WORDS; i++) begin
         l1_value[i] = 0;
         l1_care[i] = 0;
@@ -490,6 +514,8 @@ package bct_tb_pkg;
       if (errors == 0) begin
         $display("[cycle %0d] %0d sample beats accepted, %0d result beats checked", cycle,
                  beats_accepted, beats_received);
+        $display("[cycle %0d] link monitor: %0d queue words and %0d credits, no violation", cycle,
+                 link_words, link_credits);
         $display("[cycle %0d] test %s, seed %0d: no errors", cycle, test_name, seed);
         $display("BENCH PASS");
       end else begin
@@ -625,7 +651,7 @@ package bct_tb_pkg;
         PKT_STATUS:
           expect_beat({STATUS_TAG, 32'(header_accepts), 32'(header_rejects),
                        16'h0, expect_errors, expect_running},
-                      status_poll ? ~beat_t'(8'hFF) : '1, "STATUS packet");
+                      status_care, "STATUS packet");
         default: ;
       endcase
     endfunction
@@ -718,6 +744,7 @@ package bct_tb_pkg;
         res_valid = vif.res_valid;
         res_ready = vif.res_ready;
         res_data = vif.res_data;
+        check_links();
 
         // Edges count from the first one that samples rst_ni low, as edge 0.
         // The top regions take no transfer from edge 3 until two edges after
@@ -792,6 +819,57 @@ package bct_tb_pkg;
           fatal($sformatf("watchdog: the test did not end within %0d cycles", watchdog));
       end
     endtask
+
+    // Count credits minus words on every link
+    // A QCFG write seen on cfg_valid_i clears the partition's link ends at the
+    // next edge, so the events sampled at that edge are dropped with the counts.
+    function void check_links();
+      for (int c = 0; c < NUM_CORES; c++) begin
+        bit clearing;
+        clearing = vif.core_rst_n[c] !== 1'b1 || cycle == link_clear_edge[c];
+        if (vif.cfg_valid[c] === 1'b1 && vif.cfg_addr[c] === 4'd0)
+          link_clear_edge[c] = cycle + 1;
+        for (int q = 0; q < 4; q++) begin
+          if (clearing) begin
+            held_credits[c][q] = 0;
+            open_credits[c][q] = 0;
+            continue;
+          end
+
+          // Check the sender end
+          if (vif.qnext_valid[c][q] === 1'b1) begin
+            link_words++;
+            if (held_credits[c][q] <= 0)
+              error($sformatf("link monitor: core %0d queue %0d sends a word without a credit (credits held %0d)",
+                              c, q, held_credits[c][q]));
+            else
+              held_credits[c][q]--;
+          end
+          if (vif.qnext_credit[c][q] === 1'b1) begin
+            link_credits++;
+            held_credits[c][q]++;
+            if (held_credits[c][q] > 4)
+              error($sformatf("link monitor: core %0d queue %0d holds %0d credits toward the next core, more than four",
+                              c, q, held_credits[c][q]));
+          end
+
+          // Check the receiver end
+          if (vif.qprev_valid[c][q] === 1'b1) begin
+            if (open_credits[c][q] <= 0)
+              error($sformatf("link monitor: core %0d queue %0d receives a word with no credit outstanding (outstanding %0d)",
+                              c, q, open_credits[c][q]));
+            else
+              open_credits[c][q]--;
+          end
+          if (vif.qprev_credit[c][q] === 1'b1) begin
+            open_credits[c][q]++;
+            if (open_credits[c][q] > 4)
+              error($sformatf("link monitor: core %0d queue %0d has %0d credits outstanding toward its sender, more than four",
+                              c, q, open_credits[c][q]));
+          end
+        end
+      end
+    endfunction
 
     // -- drivers, which change inputs at the falling edge
 
@@ -906,10 +984,10 @@ package bct_tb_pkg;
         wait_results(what);
         expect_running = 0;
         expect_errors = failed;
-        status_poll = 1;
+        status_care = ~beat_t'(8'hFF);
         send(pkt_status());
         wait_results(what);
-        status_poll = 0;
+        status_care = '1;
         if (last_result[7:0] == 8'h00)
           break;
         if (cycle - start > limit)
@@ -2735,7 +2813,7 @@ package bct_tb_pkg;
   // Run: topology and program packets sent while cores run
 
   task automatic test_held(bct_bench bench);
-    bct_program lead;
+    bct_program origin;
     bct_program follower;
     bct_program replacement;
     bct_program relay;
@@ -2751,9 +2829,9 @@ package bct_tb_pkg;
 
     bench.phase("ring counter on every core");
     bench.topology(0, same_config(8'h01));
-    lead = ring_counter(12, 1, 8, "ring counter, core 0");
+    origin = ring_counter(12, 1, 8, "ring counter, core 0");
     follower = ring_counter(12, 0, 8, "ring counter, cores 1 to 7");
-    bench.load(8'h01, lead);
+    bench.load(8'h01, origin);
     bench.load(8'hFE, follower);
     bench.wait_sent("ring counter programs");
 
@@ -2771,7 +2849,7 @@ package bct_tb_pkg;
 
     first_index = bench.beats_accepted;
     received = bench.beats_received;
-    bench.expect_program(lead);
+    bench.expect_program(origin);
     bench.start(8'hFF);
     bench.phase("program packet for running core 2, then topology of two rings");
     program_index = first_index + 1;
@@ -2802,9 +2880,9 @@ package bct_tb_pkg;
 
     // Packets for a halted core wait for nobody
     bench.phase("program and start for halted core 5 while cores 0 to 3 run");
-    lead = ring_counter(16, 1, 4, "ring counter on four cores, core 0");
+    origin = ring_counter(16, 1, 4, "ring counter on four cores, core 0");
     follower = ring_counter(16, 0, 4, "ring counter on four cores");
-    bench.load(8'h01, lead);
+    bench.load(8'h01, origin);
     bench.load(8'h0E, follower);
     replacement = new("store from halted core 5", RESULTS_AT + 'h200);
     replacement.begin_results();
@@ -2814,7 +2892,7 @@ package bct_tb_pkg;
     bench.wait_sent("ring counter programs");
     first_index = bench.beats_accepted;
     received = bench.beats_received;
-    bench.expect_program(lead);
+    bench.expect_program(origin);
     bench.start(8'h0F);
     bench.load(1 << 5, replacement);
     bench.start(1 << 5);
@@ -3097,50 +3175,66 @@ package bct_tb_pkg;
   // Run: beamforming workload with the feeder at full rate
 
   task automatic test_workload(bct_bench bench);
-    int subcarriers;
-    int first_result;
     longint started;
     longint finished;
     longint window;
     longint low_cycles;
     longint start_index;
     beat_q_t expected;
+    int block_beats;
+    int next_block;
     int filler;
     real rate;
 
-    subcarriers = BEAM_SUBCARRIERS;
-    bench.phase($sformatf("beamforming set-up: %0d subcarriers, 8 antennas, 16 beams", subcarriers));
-    bench.send(beam_setup(subcarriers, bench.seed));
+    bench.phase($sformatf("beamforming set-up: %0d blocks of %0d subcarriers, 8 antennas, 16 beams",
+                          BEAM_BLOCKS, BEAM_BLOCK_SUBCARRIERS));
+    bench.send(beam_setup(bench.seed));
     bench.settle("workload set-up");
 
-    // Expected beams land in the result region, which core 7 drains in order
-    first_result = result_beat(subcarriers);
-    expected = beam_expected(subcarriers, bench.seed);
+    // The result region is reused, so every drained beat is checked as it comes
+    expected = beam_expected(bench.seed);
+    block_beats = beam_block_result_beats();
     foreach (expected[b])
-      for (int k = 0; k < 4; k++)
-        bench.expect_store(4 * (first_result + b) + k, expected[b][32*k +: 32]);
-    bench.expect_core_drain(first_result, expected.size());
+      bench.expect_beat(expected[b], '1, $sformatf("beam result beat %0d (block %0d)", b,
+                                                   b / block_beats));
 
-    bench.phase("start, with filler DATA at full rate");
-    start_index = bench.beats_accepted;
-    bench.start(8'hFF);
+    // Fill and flag both buffers before the START
+    bench.phase("blocks 0 and 1, then start, with filler DATA at full rate");
+    for (int k = 0; k < 2; k++) begin
+      bench.send(beam_block(k, bench.seed));
+      bench.send(beam_flag(k));
+    end
+    start_index = bench.beats_accepted + bench.send_q.size();
+    bench.send(beam_start());
+    next_block = 2;
     filler = 0;
-    low_cycles = 0;
-    while (bench.beats_accepted == start_index)
-      bench.cycles(1);
-    started = bench.accept_cycle[start_index];
-    bench.watch_ready = 1;
-    while (bench.expect_q.size() > 0) begin
-      if (bench.send_q.size() < 40) begin
+    while (bench.beats_accepted <= start_index) begin
+      if (bench.send_q.size() <= 1) begin
         bench.send(beam_filler(filler, bench.seed));
         filler++;
       end
       bench.cycles(1);
-      if (bench.cycle - started > 60000)
-        bench.fatal($sformatf("workload: %0d result beats still missing", bench.expect_q.size()));
-      if (bench.beats_received > 0 && (bench.beats_received % 128) == 0 &&
-          bench.last_result_cycle == bench.cycle)
-        bench.note($sformatf("%0d result beats", bench.beats_received));
+    end
+    started = bench.accept_cycle[start_index];
+    bench.watch_ready = 1;
+
+    // A buffer is refilled once the last result beat of its block has arrived.
+    // At most one filler packet waits in the queue, so the block goes next.
+    while (bench.expect_q.size() > 0) begin
+      if (next_block < BEAM_BLOCKS && bench.beats_received >= (next_block - 1) * block_beats) begin
+        bench.note($sformatf("block %0d done: block %0d and its flag go next", next_block - 2,
+                             next_block));
+        bench.send(beam_block(next_block, bench.seed));
+        bench.send(beam_flag(next_block));
+        next_block++;
+      end else if (bench.send_q.size() <= 1) begin
+        bench.send(beam_filler(filler, bench.seed));
+        filler++;
+      end
+      bench.cycles(1);
+      if (bench.cycle - started > 40000)
+        bench.fatal($sformatf("workload: %0d result beats still missing, next block %0d",
+                              bench.expect_q.size(), next_block));
     end
     bench.watch_ready = 0;
     low_cycles = bench.ready_low_cycles;
@@ -3152,7 +3246,7 @@ package bct_tb_pkg;
                          filler, low_cycles));
     if (low_cycles != 0)
       bench.error($sformatf("smp_ready_o was low in %0d cycles of the measured window", low_cycles));
-    rate = real'(beam_cmacs(subcarriers)) / real'(window);
+    rate = real'(beam_cmacs()) / real'(window);
     $display("FIGURE cmacs_per_cycle %0.2f", rate);
     $display("FIGURE cycles %0d", window);
   endtask
@@ -3336,6 +3430,471 @@ package bct_tb_pkg;
   endtask
 
   // ---------------------------------------------------------------------
+  // Run: a queue fed by its stream reader, then by its link
+
+  localparam word_t LINK_TAG = 32'hA000_0000;
+  localparam word_t READER_TAG = 32'hB000_0000;
+
+  task automatic test_reader_link(bct_bench bench);
+    bct_program reader;
+    bct_program sender;
+    bct_program receiver;
+    word_t reader_words[$];
+    word_t tagged_words[$];
+    word_t link_base;
+
+    for (int i = 0; i < 16; i++)
+      reader_words.push_back(bench.random32());
+    for (int i = 0; i < 16; i++)
+      tagged_words.push_back(READER_TAG + i);
+    bench.data_words('h2000 / 16, reader_words);
+    bench.data_words('h2100 / 16, tagged_words);
+
+    // Close queue 0 of core 0 so that its reader may use all four entries
+    bench.phase("reader on closed queue 0 of core 0, core 7 silent");
+    bench.topology(0, same_config(8'h01), 64'h01);
+    reader = new("reader on a closed queue, core 0", RESULTS_AT);
+    reader.begin_results();
+    reader.li(5, 'h2000);
+    reader.op(rv_csrw(CSR_SR0_BASE, 5));
+    reader.op(rv_addi(5, 0, 4));
+    reader.op(rv_csrw(CSR_SR0_STRIDE, 5));
+    reader.op(rv_addi(5, 0, 16));
+    reader.op(rv_csrw(CSR_SR0_COUNT, 5));
+    for (int k = 0; k < 16; k++)
+      reader.check(28, reader_words[k]);
+    reader.op(rv_csrr(6, CSR_SR0_COUNT));
+    reader.check(6, 0);
+    reader.finish_and_drain();
+    bench.run_program(0, reader);
+
+    // Open it to the slice from core 7, which sends more than the hop holds
+    bench.phase("topology opens queue 0 of core 0 to its link");
+    bench.topology(0, same_config(8'h01));
+    link_base = bench.random32() & 32'h0FFF_F000;
+    sender = new("sixteen words to core 0, core 7");
+    sender.li(5, link_base);
+    for (int k = 0; k < 16; k++)
+      sender.op(rv_addi(28, 5, k));
+    sender.op(rv_ecall());
+    receiver = new("sixteen link words after a delay, core 0", RESULTS_AT + 'h100);
+    receiver.begin_results();
+    receiver.li(5, 48);
+    receiver.label("delay");
+    receiver.op(rv_addi(5, 5, -1));
+    receiver.bne(5, 0, "delay");
+    for (int k = 0; k < 16; k++)
+      receiver.check(28, link_base + k);
+    receiver.finish_and_drain();
+    bench.phase("core 7 sends sixteen words through the slice to core 0");
+    bench.load(1 << 7, sender);
+    bench.load(1 << 0, receiver);
+    bench.expect_program(receiver);
+    bench.start(8'h81);
+    bench.wait_results("link words after the reader");
+
+    // Share the open queue between its reader and its link
+    // Every entry is promised to the link when the reader starts, so the
+    // first word must come from the link. Each source must stay in order.
+    bench.phase("reader and link words on open queue 0 of core 0");
+    sender = new("twelve tagged words after a delay, core 7");
+    sender.li(5, 40);
+    sender.label("delay");
+    sender.op(rv_addi(5, 5, -1));
+    sender.bne(5, 0, "delay");
+    sender.li(5, LINK_TAG);
+    for (int k = 0; k < 12; k++)
+      sender.op(rv_addi(28, 5, k));
+    sender.op(rv_ecall());
+    receiver = new("reader beside the link, core 0", RESULTS_AT + 'h200);
+    receiver.begin_results();
+    receiver.li(5, 'h2100);
+    receiver.op(rv_csrw(CSR_SR0_BASE, 5));
+    receiver.op(rv_addi(5, 0, 4));
+    receiver.op(rv_csrw(CSR_SR0_STRIDE, 5));
+    receiver.op(rv_addi(5, 0, 12));
+    receiver.op(rv_csrw(CSR_SR0_COUNT, 5));
+    receiver.li(10, LINK_TAG);
+    receiver.li(11, READER_TAG);
+    receiver.op(rv_addi(12, 0, 0));
+    receiver.op(rv_addi(13, 0, LINK_TAG >> 28));
+    receiver.op(rv_addi(14, 0, 24));
+    receiver.op(rv_add(5, 28, 0));
+    receiver.check(5, LINK_TAG);
+    receiver.jal(0, "classify");
+    receiver.label("next_word");
+    receiver.op(rv_add(5, 28, 0));
+    receiver.label("classify");
+    receiver.op(rv_srli(6, 5, 28));
+    receiver.bne(6, 13, "reader_word");
+    receiver.op(rv_xor(7, 5, 10));
+    receiver.op(rv_or(12, 12, 7));
+    receiver.op(rv_addi(10, 10, 1));
+    receiver.jal(0, "counted");
+    receiver.label("reader_word");
+    receiver.op(rv_xor(7, 5, 11));
+    receiver.op(rv_or(12, 12, 7));
+    receiver.op(rv_addi(11, 11, 1));
+    receiver.label("counted");
+    receiver.op(rv_addi(14, 14, -1));
+    receiver.bne(14, 0, "next_word");
+    receiver.check(12, 0);
+    receiver.check(10, LINK_TAG + 12);
+    receiver.check(11, READER_TAG + 12);
+    receiver.op(rv_csrr(6, CSR_SR0_COUNT));
+    receiver.check(6, 0);
+    receiver.finish_and_drain();
+    bench.load(1 << 7, sender);
+    bench.load(1 << 0, receiver);
+    bench.expect_program(receiver);
+    bench.start(8'h81);
+    bench.wait_results("reader and link on one queue");
+
+    // Send link words again once the reader is done
+    bench.phase("link words after the shared queue");
+    sender = new("twelve words to core 0 again, core 7");
+    sender.li(5, link_base);
+    for (int k = 0; k < 12; k++)
+      sender.op(rv_addi(28, 5, 100 + k));
+    sender.op(rv_ecall());
+    receiver = new("twelve link words, core 0", RESULTS_AT + 'h300);
+    receiver.begin_results();
+    for (int k = 0; k < 12; k++)
+      receiver.check(28, link_base + 100 + k);
+    receiver.finish_and_drain();
+    bench.load(1 << 7, sender);
+    bench.load(1 << 0, receiver);
+    bench.expect_program(receiver);
+    bench.start(8'h81);
+    bench.wait_results("link words after the shared queue");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: fence before a token or a DRAIN write of another core
+
+  localparam int FENCE_BASE = 'h1400;
+  localparam int FENCE_RESULTS = 6;
+  localparam int FENCE_ROUNDS = 3;
+
+  // Cores 2 to 7 load and store to bank 0 back to back, two rows each
+  function automatic bct_program bank_hammer();
+    bct_program code;
+    code = new("bank 0 traffic, cores 2 to 7");
+    code.op(rv_csrr(5, CSR_MHARTID));
+    code.op(rv_slli(5, 5, 7));
+    code.li(6, FENCE_BASE + 256);
+    code.op(rv_add(6, 6, 5));
+    code.op(rv_addi(7, 0, 12));
+    code.label("loop");
+    code.op(rv_lw(8, 6, 0));
+    code.op(rv_sw(7, 6, 64));
+    code.op(rv_lw(9, 6, 64));
+    code.op(rv_sb(7, 6, 1));
+    code.op(rv_addi(7, 7, -1));
+    code.bne(7, 0, "loop");
+    code.op(rv_ecall());
+    return code;
+  endfunction
+
+  task automatic test_fence(bct_bench bench);
+    bit omit;
+    word_t fill[$];
+
+    omit = $test$plusargs("no_fence");
+    if (omit)
+      bench.note("the fence is left out of core 0's program: stale reads must be reported");
+    for (int i = 0; i < 4 * 24 * 4; i++)
+      fill.push_back(bench.random32());
+    bench.phase("old words in the result rows of bank 0");
+    bench.data_words(FENCE_BASE / 16, fill);
+    bench.topology(0, same_config(8'h01));
+    bench.load(8'hFC, bank_hammer());
+
+    for (int variant = 0; variant < 3; variant++)
+      for (int round = 0; round < FENCE_ROUNDS; round++) begin
+        bct_program writer;
+        bct_program reader;
+        word_t values[FENCE_RESULTS];
+        string what;
+
+        case (variant)
+          0: what = "word stores, token, load";
+          1: what = "word stores, token, DRAIN write";
+          default: what = "byte and half-word stores, token, load";
+        endcase
+        foreach (values[k])
+          values[k] = bench.random32();
+
+        // Store six results in bank 0, then fence and pass the token
+        writer = new($sformatf("fenced results, core 0 (%s, round %0d)", what, round));
+        writer.li(10, FENCE_BASE);
+        foreach (values[k])
+          writer.li(11 + k, values[k]);
+        writer.li(5, 6);
+        writer.label("delay");
+        writer.op(rv_addi(5, 5, -1));
+        writer.bne(5, 0, "delay");
+        foreach (values[k]) begin
+          if (variant == 2) begin
+            writer.op(rv_sh(11 + k, 10, 64 * k));
+            writer.op(rv_srli(6, 11 + k, 16));
+            writer.op(rv_sb(6, 10, 64 * k + 2));
+            writer.op(rv_srli(6, 6, 8));
+            writer.op(rv_sb(6, 10, 64 * k + 3));
+          end else begin
+            writer.op(rv_sw(11 + k, 10, 64 * k));
+          end
+          bench.expect_store(FENCE_BASE / 4 + 16 * k, values[k]);
+        end
+        if (!omit)
+          writer.op(rv_fence());
+        writer.op(rv_addi(28, 0, round + 1));
+        writer.op(rv_ecall());
+
+        // Read or drain the results after the token
+        reader = new($sformatf("reads after the token, core 1 (%s, round %0d)", what, round),
+                     RESULTS_AT + 'h20);
+        if (variant == 1) begin
+          reader.op(rv_add(0, 28, 0));
+          reader.li(X_SCRATCH0, REG_BASE);
+          reader.li(X_SCRATCH1, {5'h0, 11'd1, 6'h0, 10'(FENCE_BASE / 16 + 4 * (FENCE_RESULTS - 1))});
+          reader.op(rv_sw(X_SCRATCH1, X_SCRATCH0, 0));
+          reader.op(rv_ecall());
+          bench.expect_core_drain(FENCE_BASE / 16 + 4 * (FENCE_RESULTS - 1), 1);
+        end else begin
+          reader.begin_results();
+          reader.li(10, FENCE_BASE);
+          reader.op(rv_add(5, 28, 0));
+          reader.op(rv_lw(6, 10, 64 * (FENCE_RESULTS - 1)));
+          reader.op(rv_lw(7, 10, 0));
+          reader.check(5, round + 1);
+          reader.check(6, values[FENCE_RESULTS - 1]);
+          reader.check(7, values[0]);
+          reader.finish_and_drain();
+          bench.expect_program(reader);
+        end
+
+        bench.phase($sformatf("%s, round %0d", what, round));
+        bench.load(1 << 0, writer);
+        bench.load(1 << 1, reader);
+        bench.start(8'hFF);
+        bench.wait_results(what);
+        bench.wait_halted(8'h00, what);
+      end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: an error halts every core, and TOPOLOGY clears what is left
+
+  localparam int MARKERS = 'h2600;
+
+  // Every hop of a ring: the origin pushes words on each queue, every other
+  // core adds one and passes them on, and the origin checks what comes back
+  function automatic void ring_relay(bct_bench bench, int origin, int size, int words,
+                                     int result_base, ref bct_program programs[NUM_CORES]);
+    bct_program code;
+    word_t base;
+    base = bench.random32() & 32'h7FFF_F000;
+    code = new($sformatf("ring of %0d from core %0d, origin", size, origin), result_base);
+    code.begin_results();
+    code.li(5, base);
+    for (int q = 0; q < 4; q++)
+      for (int k = 0; k < words; k++)
+        code.op(rv_addi(28 + q, 5, 64 * q + k));
+    for (int q = 0; q < 4; q++)
+      for (int k = 0; k < words; k++)
+        code.check(28 + q, base + 64 * q + k + size - 1);
+    code.op(rv_ecall());
+    programs[origin] = code;
+    for (int c = origin + 1; c < origin + size; c++) begin
+      code = new($sformatf("ring of %0d from core %0d, relay core %0d", size, origin, c));
+      for (int q = 0; q < 4; q++)
+        for (int k = 0; k < words; k++)
+          code.op(rv_addi(28 + q, 28 + q, 1));
+      code.op(rv_ecall());
+      programs[c] = code;
+    end
+  endfunction
+
+  // Load and start rings, then drain what their origins stored
+  task automatic run_rings(bct_bench bench, bit two_rings, int mask, string what,
+                           logic [7:0] failed = 8'h00);
+    bct_program programs[NUM_CORES];
+    int origins[$];
+    origins = two_rings ? '{0, 4} : '{0};
+    foreach (origins[i])
+      if (mask & (1 << origins[i]))
+        ring_relay(bench, origins[i], two_rings ? 4 : 8, 6, RESULTS_AT + 'h100 * origins[i], programs);
+    bench.phase(what);
+    for (int c = 0; c < NUM_CORES; c++)
+      if (mask & (1 << c)) begin
+        bench.load(1 << c, programs[c]);
+        if (programs[c].result_value.size() > 0)
+          bench.mirror_program(programs[c]);
+      end
+    bench.start(mask);
+    bench.wait_halted(failed, what, 3000);
+    foreach (origins[i])
+      if (mask & (1 << origins[i]))
+        bench.drain(programs[origins[i]].first_beat(), programs[origins[i]].result_beats());
+    bench.wait_results(what, 3000);
+  endtask
+
+  // Send a TOPOLOGY and require it to be taken within a limit
+  task automatic topology_taken(bct_bench bench, bit two_rings, logic [63:0] config_bytes,
+                                string what, int limit = 300);
+    longint offered;
+    offered = bench.cycle;
+    bench.topology(two_rings, config_bytes);
+    bench.wait_sent(what, limit);
+    bench.note($sformatf("%s taken %0d cycles after it was offered", what, bench.cycle - offered));
+  endtask
+
+  task automatic test_abort(bct_bench bench);
+    bct_program code;
+    word_t markers[$];
+    longint started;
+    longint error_cycle;
+    longint halted_cycle;
+    longint last_running;
+    int polls;
+    bit seen_all;
+
+    for (int c = 0; c < NUM_CORES; c++)
+      markers.push_back(32'h0BAD_0000 + c);
+    bench.data_words(MARKERS / 16, markers);
+    bench.phase("abort: core 1 blocked on a full queue, core 3 on an empty one, core 2 fails");
+    bench.topology(0, same_config(8'h0F));
+
+    // Core 1 pushes more than the hop holds, core 3 pops what never comes,
+    // core 2 fails, and the other cores count far past the test
+    for (int c = 0; c < NUM_CORES; c++) begin
+      code = new($sformatf("abort, core %0d", c));
+      case (c)
+        1: for (int k = 0; k < 20; k++)
+             code.op(rv_addi(28, 0, 100 + k));
+        2: begin
+          code.li(5, 60);
+          code.label("delay");
+          code.op(rv_addi(5, 5, -1));
+          code.bne(5, 0, "delay");
+          code.li(6, 'h8000);
+          code.op(rv_lw(7, 6, 0));
+        end
+        3: code.op(rv_add(7, 28, 0));
+        default: begin
+          code.li(5, 3000);
+          code.label("count");
+          code.op(rv_addi(5, 5, -1));
+          code.bne(5, 0, "count");
+        end
+      endcase
+      code.li(6, MARKERS);
+      code.li(7, 32'h600D_0000 + c);
+      code.op(rv_sw(7, 6, 4 * c));
+      code.op(rv_ecall());
+      bench.load(1 << c, code);
+    end
+    bench.wait_sent("abort programs");
+    bench.start(8'hFF);
+    bench.wait_sent("abort start");
+    started = bench.cycle;
+
+    // Poll STATUS until every core is halted, judging the masks here
+    error_cycle = -1;
+    halted_cycle = -1;
+    seen_all = 0;
+    polls = 0;
+    last_running = 0;
+    bench.status_care = ~beat_t'(16'hFFFF);
+    while (halted_cycle < 0) begin
+      logic [7:0] running;
+      logic [7:0] failed;
+      bench.send(pkt_status());
+      bench.wait_results("STATUS polls during the abort", 400);
+      polls++;
+      running = bench.last_result[7:0];
+      failed = bench.last_result[15:8];
+      if (running == 8'hFF && failed == 8'h00)
+        seen_all = 1;
+      if (failed != 8'h00 && error_cycle < 0)
+        error_cycle = bench.last_result_cycle;
+      if (failed != 8'h00 && failed != 8'h04)
+        bench.error($sformatf("error mask %b during the abort, expected only core 2", failed));
+      if (seen_all && failed == 8'h00 && running != 8'hFF)
+        bench.error($sformatf("running mask %b before the error, expected every core", running));
+      if (seen_all && running == 8'h00)
+        halted_cycle = bench.last_result_cycle;
+      else
+        last_running = bench.last_result_cycle;
+      if (bench.cycle - started > 3000)
+        bench.fatal($sformatf("abort: cores %b still run %0d cycles after the START", running,
+                              bench.cycle - started));
+    end
+    bench.status_care = '1;
+    bench.note($sformatf("%0d STATUS polls: error seen at cycle %0d, last running core at cycle %0d, all halted at cycle %0d",
+                         polls, error_cycle, last_running, halted_cycle));
+    if (!seen_all)
+      bench.error("no STATUS poll saw every core running before the error");
+    if (error_cycle < 0)
+      bench.error("every core halted, but no error bit was set");
+    else if (halted_cycle - error_cycle > 40)
+      bench.error($sformatf("the cores took %0d cycles to halt after the error, more than 40",
+                            halted_cycle - error_cycle));
+
+    // Take a TOPOLOGY over the words stranded in core 2's queue and core 1's slots
+    topology_taken(bench, 1, same_config(8'h0F), "TOPOLOGY after the error");
+    bench.status(8'h00, 8'h04, "STATUS after the abort");
+    bench.drain(MARKERS / 16, 2);
+    bench.wait_results("no store after the halt");
+
+    // Keep core 2's error until its own START
+    run_rings(bench, 1, 8'hF0, "ring of cores 4 to 7 while core 2 keeps its error", 8'h04);
+    bench.status(8'h00, 8'h04, "STATUS after a START of other cores");
+    code = new("core 2 alone after its error", RESULTS_AT + 'h200);
+    code.begin_results();
+    code.check_value(222, 222);
+    code.finish_and_drain();
+    bench.run_program(2, code);
+    bench.status(8'h00, 8'h00, "STATUS after the START of core 2");
+
+    // Pass fresh words through every hop of both topologies
+    run_rings(bench, 1, 8'h0F, "ring of cores 0 to 3 through the stranded hops");
+    topology_taken(bench, 0, same_config(8'h0F), "TOPOLOGY of one ring");
+    run_rings(bench, 0, 8'hFF, "ring of eight after the abort");
+
+    // Halt every core with words left in queues, slices and outbound slots
+    bench.phase("surplus: every sender pushes more than its receiver pops");
+    for (int c = 0; c < NUM_CORES; c++) begin
+      int pushes;
+      int from;
+      pushes = (c == 3 || c == 7) ? 12 : 8;
+      from = (c + NUM_CORES - 1) % NUM_CORES;
+      code = new($sformatf("surplus, core %0d", c), RESULTS_AT + 'h100 * c);
+      code.begin_results();
+      code.li(5, 32'h5000_0000 + (c << 12));
+      for (int k = 0; k < pushes; k++)
+        for (int q = 0; q < 4; q++)
+          code.op(rv_addi(28 + q, 5, 64 * q + k));
+      for (int q = 0; q < 4; q++)
+        for (int k = 0; k < 2; k++)
+          code.check(28 + q, 32'h5000_0000 + (from << 12) + 64 * q + k);
+      code.op(rv_ebreak());
+      bench.load(1 << c, code);
+      bench.mirror_program(code);
+    end
+    bench.wait_sent("surplus programs");
+    bench.start(8'hFF);
+    topology_taken(bench, 0, same_config(8'h0F), "TOPOLOGY behind the surplus kernel", 2000);
+    bench.wait_halted(8'h00, "surplus");
+    for (int c = 0; c < NUM_CORES; c++)
+      bench.drain((RESULTS_AT + 'h100 * c) / 16, 2);
+    bench.wait_results("surplus pops");
+    run_rings(bench, 0, 8'hFF, "ring of eight after the surplus");
+    bench.status(8'h00, 8'h00, "STATUS at the end");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Test selection
 
   task automatic run_named_test(bct_bench bench);
@@ -3351,6 +3910,9 @@ package bct_tb_pkg;
       "malformed":    test_malformed(bench);
       "workload":     test_workload(bench);
       "random":       test_random(bench);
+      "reader_link":  test_reader_link(bench);
+      "fence":        test_fence(bench);
+      "abort":        test_abort(bench);
       default: bench.fatal($sformatf("no test named %s", bench.test_name));
     endcase
   endtask
