@@ -175,4 +175,60 @@ their plusargs (``+test=NAME``) and are described in the verification guide
        buffer holds the link credits, so the hop loop is four cycles.
      - Bench run ``queues`` (24 back-to-back pops in 24 cycles through every
        hop); ``runs/queue_hop_rate.rst``.
-
+   * - R19
+     - Found by a second reading of the plan. Core 0's stream reader fills
+       its queue 0, whose link from core 7 already holds credits for every
+       entry. If each pop returned a link credit, the sender would count
+       eight credits for four entries, and a later kernel in which core 7
+       sends to core 0 would overwrite words or hang.
+     - serious
+     - Already covered by the plan as built: a queue issues a credit only
+       for an entry that is free and not yet promised, never for a pop, and
+       a reader reserves an entry before each load and uses only entries that
+       are neither promised nor reserved. A reader-fed queue is closed to its
+       link, and a topology packet clears queue, reservations and credits
+       together.
+     - Bench run ``reader_link`` (a reader-fed queue opened to its link by
+       the next topology, and an open queue fed by both); the bench's link
+       monitor, which checks every partition link in every run.
+   * - R20
+     - Found by a second reading of the plan. Core 0 stores six results to
+       one busy bank and then pushes a token to core 1, which loads the last
+       result. The stores can wait about 40 cycles in core 0's request FIFO,
+       the token arrives in a few, and core 1 reads old data. ``fence`` was a
+       no-op and stores give no completion.
+     - serious
+     - ``fence`` waits in ID until the core's older stores have left their
+       request FIFO (their credits are back). Programs put a fence between
+       result stores and the queue word or DRAIN write of another core that
+       announces them. The workload does so once a loop pass.
+     - Bench run ``fence`` (six cores on the bank, token and DRAIN variants,
+       sub-word stores); bench run ``workload``.
+   * - R21
+     - Found by a second reading of the plan. Core 2 halts with an error,
+       core 1 waits for a credit from it and core 3 for a word, and neither
+       halts. A topology packet then waits for all cores halted and all
+       queues empty, which never happens, and only a reset frees the stream.
+       Surplus words left by a kernel block it the same way.
+     - serious
+     - An error sends HALT to every core. Outbound words no longer hold
+       ``sts_running_o`` high, and a topology packet waits only for halted
+       cores. It then clears every queue, slice, outbound buffer and credit
+       count at one edge, whatever they hold.
+     - Bench run ``abort`` (error with stalled neighbours, surplus words in
+       queues, slices and outbound buffers, recovery by topology alone).
+   * - R22
+     - Found by a second reading of the plan. At full rate the feeder writes
+       four words a cycle and the kernel reads 0.39 samples a cycle, so a
+       circular sample region is overwritten before it is read, and a
+       workload that loads its samples once shows one block, not sustained
+       throughput. No handover between host and kernel was stated.
+     - serious
+     - Two sample buffers with a flag word each. The host writes a block
+       into the buffer that no core reads and then sets its flag, the kernel
+       waits for the flag before it reads the block, and the host reuses a
+       buffer only after the last result beat of the block read from it.
+       Filler DATA to beats that no core reads keeps the feeder at full rate.
+     - Bench run ``workload`` (eight blocks, seven handovers,
+       ``smp_ready_o`` high through the window); throughput estimate of the
+       reference model.
