@@ -82,6 +82,166 @@ foreach sdc $sdc_files {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Centre each SRAM clock among the registers that drive it
+# A bank SRAM sits behind its group's clock gate and came out 6 to 43 ps
+# after the crossbar registers that drive it. Each SRAM buffer tries the
+# nets of its gate's subtree within reach, nearest first by the drivers'
+# arrival, and keeps the one at which the SRAM's measured clock lands
+# nearest to the middle of its drivers' spread. The gate's own output net
+# is left out, since a gate of the smallest size slows its whole group when
+# it drives the SRAM buffers as well. Arrivals at a driver's pin
+# leave out the wire to the buffer, so each try is measured.
+set ::clock_buffer_pattern {BUFx*_ASAP7_75t_*}
+proc clock_arrival {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc driver_arrival {iterm} {
+    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+proc subtree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match $::clock_buffer_pattern [[$inst getMaster] getName]]} continue
+        if {[string match sram_clock_buffer_* [$inst getName]]} continue
+        lappend nets {*}[subtree_nets [[$inst findITerm Y] getNet]]
+    }
+    return $nets
+}
+proc subtree_root {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+proc distance {a b} {
+    set pa [centre [$a getBBox]]
+    set pb [centre [$b getBBox]]
+    ord::dbu_to_microns [expr {abs([lindex $pa 0] - [lindex $pb 0]) + abs([lindex $pa 1] - [lindex $pb 1])}]
+}
+proc move_input {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+}
+
+# Middle of the drivers' clock spread of an SRAM
+proc driver_middle {sram} {
+    set clock_pin [get_pins $sram/$::sram_clock_pin]
+    set inputs [lsearch -all -inline -not -exact [get_pins -filter "direction == input" $sram/*] $clock_pin]
+    set drivers {}
+    foreach pin [sta::get_fanin -to $inputs -flat -startpoints_only] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            lappend drivers [clock_arrival $pin]
+        }
+    }
+    set drivers [lsort -real $drivers]
+    expr {([lindex $drivers 0] + [lindex $drivers end]) / 2.0}
+}
+
+# Try the nets of the buffer's subtree and keep the best; returns the offset
+proc centre_sram {buffer sram} {
+    set clock_pin [get_pins $sram/$::sram_clock_pin]
+    set input [$buffer findITerm A]
+    set target [driver_middle $sram]
+    set stage [expr {[clock_arrival $clock_pin] - [clock_arrival [get_pins [$buffer getName]/A]]}]
+    set ranked {}
+    foreach net [subtree_nets [subtree_root [$input getNet]]] {
+        set driver [net_driver $net]
+        if {$driver eq "" || [distance [$driver getInst] $buffer] > $::sram_clock_reach} continue
+        if {![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} continue
+        lappend ranked [list $net [expr {abs([driver_arrival $driver] + $stage - $target)}]]
+    }
+    set best [list [$input getNet] [expr {[clock_arrival $clock_pin] - $target}]]
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$::sram_clock_tries - 1}]] {
+        move_input $input [lindex $candidate 0]
+        set offset [expr {[clock_arrival $clock_pin] - $target}]
+        if {abs($offset) < abs([lindex $best 1])} {
+            set best [list [lindex $candidate 0] $offset]
+        }
+    }
+    move_input $input [lindex $best 0]
+    puts [format "cts: %s on %s, %+.1f ps from its drivers' middle" $sram [[lindex $best 0] getName] [lindex $best 1]]
+    return [lindex $best 1]
+}
+
+# Offsets of a gate's SRAMs from their drivers' middle, as they hang
+proc sram_offsets {buffers} {
+    lmap buffer $buffers {
+        set sram [dict get $::sram_of $buffer]
+        expr {[clock_arrival [get_pins $sram/$::sram_clock_pin]] - [driver_middle $sram]}
+    }
+}
+proc worst_offset {offsets} {
+    lindex [lsort -real [lmap offset $offsets {expr {abs($offset)}}]] end
+}
+
+# Each gate's SRAMs; a gate whose SRAMs all stay late then tries the nets
+# of the free tree within reach that are earlier by no more than that, and
+# the parent of its own net, whose driver's arrival says little because of
+# the leaf's long wire. It keeps the net that brings its worst SRAM nearest,
+# and the SRAMs try again.
+set sram_buffers [lsort [lmap inst [$block getInsts] {
+    expr {[string match sram_clock_buffer_* [$inst getName]] ? $inst : [continue]}}]]
+set ::sram_of {}
+foreach buffer $sram_buffers {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set ::sram_of $buffer [[$iterm getInst] getName]
+        }
+    }
+}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set nets [subtree_nets [[$gate findITerm GCLK] getNet]]
+    set buffers [lmap buffer $sram_buffers {
+        expr {[lsearch -exact $nets [[$buffer findITerm A] getNet]] >= 0 ? $buffer : [continue]}}]
+    if {![llength $buffers]} continue
+    set offsets [lmap buffer $buffers {centre_sram $buffer [dict get $::sram_of $buffer]}]
+    set late [lindex [lsort -real $offsets] 0]
+    if {$late < $sram_gate_slack} continue
+
+    set clock_term [$gate findITerm CLK]
+    set at_gate [clock_arrival [get_pins [$gate getName]/CLK]]
+    set ranked {}
+    set nets [subtree_nets [subtree_root [$clock_term getNet]]]
+    set parent [[[[net_driver [$clock_term getNet]] getInst] findITerm A] getNet]
+    foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} continue
+        if {$net ne $parent && [distance [$driver getInst] $gate] > $sram_clock_reach} continue
+        set early [expr {$at_gate - [driver_arrival $driver]}]
+        if {$net ne $parent && ($early <= 0 || $early > $late + $sram_gate_slack)} continue
+        lappend ranked [list $net [expr {abs($early - $late)}]]
+    }
+    set best [list [$clock_term getNet] [worst_offset $offsets]]
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
+        move_input $clock_term [lindex $candidate 0]
+        set worst [worst_offset [sram_offsets $buffers]]
+        if {$worst < [lindex $best 1]} {
+            set best [list [lindex $candidate 0] $worst]
+        }
+    }
+    move_input $clock_term [lindex $best 0]
+    puts [format "cts: gate %s: its SRAMs at least %.1f ps late, clock on %s" [$gate getName] $late [[lindex $best 0] getName]]
+    foreach buffer $buffers {
+        centre_sram $buffer [dict get $::sram_of $buffer]
+    }
+}
 
 # Repair setup at SS and hold at FF, then legalize. Setup repair leaves the
 # tree alone, so that the boundary registers keep to the partitions' clock.

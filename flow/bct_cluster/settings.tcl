@@ -84,4 +84,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 25
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_reach 60.0
+set sram_gate_slack 5.0
+set sram_clock_tries 6
 set hold_margin 5
