@@ -79,14 +79,14 @@ cluster-place: $(CL)/3_2_detail_place.def
 CL_SCAN := flow/common/scan_swap.tcl flow/bct_cluster/scan_stitch.tcl flow/common/timing_report.tcl
 CL_AFTER_TREE := $(CL_PARTITION_FAST)
 $(eval $(call cluster_stage,3_3_scan,$(CL)/3_2_detail_place.def,flow/bct_cluster/scan.tcl,$(CL_SCAN),$(CL)/3_2_detail_place.odb,$(CL_PARTITION_CHAINS)))
-$(eval $(call cluster_stage,4_1_cts,$(CL)/3_3_scan.def,flow/bct_cluster/cts.tcl,flow/bct_cluster/clock_report.tcl flow/common/route_report.tcl,$(CL)/3_3_scan.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,4_1_cts,$(CL)/3_3_scan.def,flow/bct_cluster/cts.tcl,flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl flow/common/route_report.tcl,$(CL)/3_3_scan.odb,$(CL_AFTER_TREE)))
 
 .PHONY: cluster-scan cluster-cts
 cluster-scan: $(CL)/3_3_scan.def
 cluster-cts: $(CL)/4_1_cts.def
 
 # Routing stages, on the settings of the stages after the tree
-CL_ROUTE := flow/bct_cluster/route_settings.tcl flow/common/route_report.tcl flow/bct_cluster/clock_report.tcl
+CL_ROUTE := flow/bct_cluster/route_settings.tcl flow/common/route_report.tcl flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl
 $(eval $(call cluster_stage,5_1_global_route,$(CL)/4_1_cts.def,flow/bct_cluster/global_route.tcl,$(CL_ROUTE),$(CL)/4_1_cts.odb,$(CL_AFTER_TREE)))
 $(eval $(call cluster_stage,5_2_detail_route,$(CL)/5_1_global_route.def,flow/bct_cluster/detail_route.tcl,$(CL_ROUTE),$(CL)/5_1_global_route.odb,$(CL_AFTER_TREE)))
 $(eval $(call cluster_stage,5_3_fill,$(CL)/5_2_detail_route.def,flow/bct_cluster/fill.tcl,$(CL_ROUTE),$(CL)/5_2_detail_route.odb,$(CL_AFTER_TREE)))
@@ -131,7 +131,7 @@ cluster-scan-check: $(CL)/6_final.def flow/bct_cluster/scan_check.tcl
 # passed its own
 .PHONY: cluster-signoff
 cluster-signoff: $(CL)/6_final.gds
-	@signoff run -j $(SIGNOFF_THREADS) signoff/bct_cluster.toml --out build/signoff/bct_cluster \
+	@signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/bct_cluster.toml --out build/signoff/bct_cluster \
 	    > $(CL)/signoff.log 2>&1; status=$$?; tail -3 $(CL)/signoff.log; exit $$status
 
 # Pictures

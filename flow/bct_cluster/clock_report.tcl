@@ -4,49 +4,7 @@
 # partition_master, report_dir, stage_name
 set clock_report [open $report_dir/${stage_name}_clock.txt w]
 
-# Read the partition's insertion delay from its timing view: the min and max
-# clock tree path of clk_i, rise, against the slew at the pin
-proc insertion_tables {lib_file} {
-    set source [open $lib_file]
-    set text [read $source]
-    close $source
-    regexp {lu_table_template\(template_3\)\s*\{[^\}]*index_1\("([^"]*)"\)} $text -> index
-    set tables {}
-    foreach kind {min max} {
-        set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*values\("([^"]*)"\)}]
-        if {![regexp $pattern $text -> values]} {
-            error "clock report: no ${kind}_clock_tree_path in $lib_file"
-        }
-        dict set tables $kind [split $values ,]
-    }
-    dict set tables index [split $index ,]
-    return $tables
-}
-proc interpolate {index values at} {
-    for {set i 1} {$i < [llength $index] - 1 && $at > [lindex $index $i]} {incr i} {}
-    set x0 [lindex $index [expr {$i - 1}]]
-    set x1 [lindex $index $i]
-    set y0 [lindex $values [expr {$i - 1}]]
-    set y1 [lindex $values $i]
-    expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}
-}
-
-# Arrival of the rising clock at a pin, midway between early and late
-proc arrival {pin corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "clock report: no clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-proc clock_pin_of {pin} {
-    get_pins -of_objects [$pin instance] -filter "is_register_clock == 1"
-}
-proc spread {values} {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set off [tcl::mathfunc::max {*}[lmap value $values { expr {abs($value - $mean)} }]]
-    list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $off
-}
+source flow/bct_cluster/clock_common.tcl
 
 # Sort the clock sinks: top registers, SRAM clock pins, partition clock pins
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] -filter "name == $sram_clock_pin"]
@@ -73,36 +31,6 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
     }
 }
 set port_registers [lsort -unique $port_registers]
-
-proc neighbours {inst} {
-    set found {}
-    set data_in {}
-    set data_out {}
-    foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} continue
-        if {[get_property $pin name] eq "scan_en_i"} continue
-        if {[get_property $pin direction] eq "input"} {
-            lappend data_in $pin
-        } else {
-            lappend data_out $pin
-        }
-    }
-    if {[llength $data_in]} {
-        foreach pin [get_fanin -to $data_in -startpoints_only] {
-            if {![$pin is_top_level_port] && [get_property $pin is_register_clock] && [$pin instance] ne $inst} {
-                lappend found $pin
-            }
-        }
-    }
-    if {[llength $data_out]} {
-        foreach pin [get_fanout -from $data_out -endpoints_only] {
-            if {![$pin is_top_level_port] && [$pin instance] ne $inst} {
-                lappend found {*}[clock_pin_of $pin]
-            }
-        }
-    }
-    lsort -unique $found
-}
 
 foreach corner $timing_corners {
     set lib [lindex [expr {$corner eq "FF" ? $partition_fast_libs : $partition_libs}] 0]

@@ -92,10 +92,12 @@ estimate_parasitics -placement
 # nearest to the middle of its drivers' spread. The gate's own output net
 # is left out, since a gate of the smallest size slows its whole group when
 # it drives the SRAM buffers as well. Arrivals at a driver's pin
-# leave out the wire to the buffer, so each try is measured.
+# leave out the wire to the buffer, so each try is measured. The buffer's
+# size then trims the last few ps.
 set ::clock_buffer_pattern {BUFx*_ASAP7_75t_*}
+source flow/bct_cluster/clock_common.tcl
 proc clock_arrival {pin} {
-    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}
+    arrival $pin SS
 }
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
@@ -175,7 +177,22 @@ proc centre_sram {buffer sram} {
         }
     }
     move_input $input [lindex $best 0]
-    puts [format "cts: %s on %s, %+.1f ps from its drivers' middle" $sram [[lindex $best 0] getName] [lindex $best 1]]
+
+    # Then the buffer's size, which moves the SRAM by a few ps
+    set size [[$buffer getMaster] getName]
+    foreach master $::sram_clock_buffers {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set offset [expr {[clock_arrival $clock_pin] - $target}]
+        if {abs($offset) < abs([lindex $best 1])} {
+            set best [list [lindex $best 0] $offset]
+            set size $master
+        }
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    estimate_parasitics -placement
+    puts [format "cts: %s on %s through %s, %+.1f ps from its drivers' middle" $sram [[lindex $best 0] getName] \
+        $size [lindex $best 1]]
     return [lindex $best 1]
 }
 
@@ -241,6 +258,89 @@ foreach gate [$block getInsts] {
     foreach buffer $buffers {
         centre_sram $buffer [dict get $::sram_of $buffer]
     }
+}
+
+# Centre each partition among the top registers beside it
+# The tree balances a partition's clock pin against the insertion delay of
+# its timing view, which left partitions 20 ps off the registers on the far
+# side of their ports. A partition's registers lie at its pin's arrival plus
+# the view's insertion delay. An early partition gets a clock buffer of its
+# own, of the size that centres it best, and a late one tries the earlier
+# nets of the free tree within reach.
+set insertion [insertion_tables [lindex $partition_libs 0]]
+proc partition_offset {inst insertion} {
+    set pin [get_pins [$inst getName]/clk_i]
+    set slew [get_property $pin slew_max]
+    set delay [expr {([interpolate [dict get $insertion index] [dict get $insertion min] $slew]
+        + [interpolate [dict get $insertion index] [dict get $insertion max] $slew]) / 2.0}]
+    set beside {}
+    foreach neighbour [neighbours [get_cells [$inst getName]]] {
+        if {[get_property [$neighbour instance] ref_name] in [list $::sram_master $::partition_master]} continue
+        lappend beside [clock_arrival $neighbour]
+    }
+    set beside [lsort -real $beside]
+    set target [expr {([lindex $beside 0] + [lindex $beside end]) / 2.0}]
+    list [expr {[clock_arrival $pin] + $delay - $target}] $delay $target
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    lassign [partition_offset $inst $insertion] offset delay target
+    if {abs($offset) < $partition_clock_slack} {
+        puts [format "cts: %s %+.1f ps from the registers beside it, kept" [$inst getName] $offset]
+        continue
+    }
+    set term [$inst findITerm clk_i]
+    set best [list [$term getNet] $offset ""]
+
+    # Early: a buffer of its own ahead of the pin, of the size that centres it
+    if {$offset < 0} {
+        set source [$term getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] "partition_clock_buffer_[$inst getName]"]
+        set net [odb::dbNet_create $block "partition_clock_[$inst getName]"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation {*}[centre [$term getBBox]]
+        $buffer setPlacementStatus PLACED
+        move_input $term $net
+        foreach master $clock_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            estimate_parasitics -placement
+            set tried [lindex [partition_offset $inst $insertion] 0]
+            if {abs($tried) < abs([lindex $best 1])} {
+                set best [list $net $tried $master]
+            }
+        }
+        if {[lindex $best 2] eq ""} {
+            move_input $term $source
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        } else {
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]
+            estimate_parasitics -placement
+        }
+    } else {
+
+        # Late: an earlier net of the free tree within reach
+        set stage [expr {[clock_arrival [get_pins [$inst getName]/clk_i]] - [driver_arrival [net_driver [$term getNet]]]}]
+        set ranked {}
+        foreach net [subtree_nets [subtree_root [$term getNet]]] {
+            set driver [net_driver $net]
+            if {$driver eq "" || ![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} continue
+            if {[distance [$driver getInst] $inst] > $partition_clock_reach} continue
+            lappend ranked [list $net [expr {abs([driver_arrival $driver] + $stage + $delay - $target)}]]
+        }
+        foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
+            move_input $term [lindex $candidate 0]
+            set tried [lindex [partition_offset $inst $insertion] 0]
+            if {abs($tried) < abs([lindex $best 1])} {
+                set best [list [lindex $candidate 0] $tried ""]
+            }
+        }
+        move_input $term [lindex $best 0]
+    }
+    puts [format "cts: %s %+.1f ps from the registers beside it, now %+.1f ps on %s%s" [$inst getName] $offset \
+        [lindex $best 1] [[lindex $best 0] getName] [expr {[lindex $best 2] eq "" ? "" : " through [lindex $best 2]"}]]
 }
 
 # Repair setup at SS and hold at FF, then legalize. Setup repair leaves the

@@ -85,6 +85,9 @@ set clock_max_skew 25
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_reach 60.0
+set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_gate_slack 5.0
 set sram_clock_tries 6
+set partition_clock_slack 5.0
+set partition_clock_reach 90.0
 set hold_margin 5
