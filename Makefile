@@ -117,9 +117,10 @@ complex-views: $(CX_VIEWS)
 
 # Whole sign-off of the routed partition, one run at a time
 SIGNOFF_THREADS ?= 8
+SIGNOFF_RECORD ?=
 .PHONY: complex-signoff
 complex-signoff: $(CX_VIEWS)
-	@signoff run -j $(SIGNOFF_THREADS) signoff/bct_complex.toml --out build/signoff/bct_complex \
+	@signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/bct_complex.toml --out build/signoff/bct_complex \
 	    > $(CX)/signoff.log 2>&1; status=$$?; tail -3 $(CX)/signoff.log; exit $$status
 
 # Routed layout picture
@@ -201,10 +202,13 @@ test: tools-check
 -include model/model.mk
 
 # Every level to GDS from a clean checkout, the sign-off command on each, and
-# the own checks. A level's sign-off exits 0 only at PASS or OPEN.
+# the own checks. A level's sign-off exits 0 only at PASS or OPEN. The top's
+# layout is built while the partition is signed off, and the top is signed
+# off after it, since the top's levels check reads the partition's verdict.
+# SIGNOFF_RECORD=--record lets both runs write runs/signoff.csv.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for target in complex-signoff cluster-signoff checks checks-bad; do \
+	for target in "-k -j2 complex-signoff cluster-gds" cluster-signoff cluster-scan-check checks checks-bad; do \
 	    echo "signoff: $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; exit $$status
