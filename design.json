@@ -74,10 +74,7 @@
       "+test=reset",
       "+test=malformed",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=reader_link",
-      "+test=fence",
-      "+test=abort"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

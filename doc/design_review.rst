@@ -5,8 +5,7 @@ The architecture plan was reviewed before design work by engineers who had no
 part in it and who worked concrete cases through it. Each fault below has its
 failing case, its severity, the fix that the plan and this specification now
 carry, and the testbench run or flow run that covers it. Bench runs are named by
-their plusargs (``+test=NAME``) and are described in the verification guide
-(doc/verification.rst).
+their plusargs (``+test=NAME``) and are described in the verification guide.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +24,8 @@ their plusargs (``+test=NAME``) and are described in the verification guide
      - The feeder fills the next block of a circular region while the kernel
        computes on the previous one. Each queue has a stream reader that loads
        on the core's own port, so sample loads take no issue slots.
-     - Throughput estimate of the reference model (doc/model.rst); bench run
+     - Throughput estimate of the reference model (Reference model and
+       throughput estimate, section Throughput estimate); bench run
        ``workload``, which checks that ``smp_ready_o`` stays high through the
        window and prints ``FIGURE cmacs_per_cycle``.
    * - R2
@@ -53,7 +53,7 @@ their plusargs (``+test=NAME``) and are described in the verification guide
      - Every inbound queue and every top slice holds four entries, and
        ``qprev_*`` writes the queue entries directly.
      - Bench run ``queues`` (one word a cycle through every top hop in both
-       topologies); the queue-chain protocol model (doc/protocol_models.rst).
+       topologies); the queue-chain protocol model (Protocol models).
    * - R5
      - A topology packet sent behind kernel A's data meets running cores, is
        rejected, and kernel B starts on the old ring. A program packet for a
@@ -174,7 +174,7 @@ their plusargs (``+test=NAME``) and are described in the verification guide
        sends on a credit in the cycle it arrives, and a four-slot outbound
        buffer holds the link credits, so the hop loop is four cycles.
      - Bench run ``queues`` (24 back-to-back pops in 24 cycles through every
-       hop); ``runs/queue_hop_rate.rst``.
+       hop); the run record Queue hop rate.
    * - R19
      - Found by a second reading of the plan. Core 0's stream reader fills
        its queue 0, whose link from core 7 already holds credits for every
@@ -188,9 +188,8 @@ their plusargs (``+test=NAME``) and are described in the verification guide
        are neither promised nor reserved. A reader-fed queue is closed to its
        link, and a topology packet clears queue, reservations and credits
        together.
-     - Bench run ``reader_link`` (a reader-fed queue opened to its link by
-       the next topology, and an open queue fed by both); the bench's link
-       monitor, which checks every partition link in every run.
+     - Bench run ``queues``, second part (a reader-fed queue opened to its
+       link by the next topology, and an open queue fed by both).
    * - R20
      - Found by a second reading of the plan. Core 0 stores six results to
        one busy bank and then pushes a token to core 1, which loads the last
@@ -202,8 +201,8 @@ their plusargs (``+test=NAME``) and are described in the verification guide
        request FIFO (their credits are back). Programs put a fence between
        result stores and the queue word or DRAIN write of another core that
        announces them. The workload does so once a loop pass.
-     - Bench run ``fence`` (six cores on the bank, token and DRAIN variants,
-       sub-word stores); bench run ``workload``.
+     - Bench run ``banks``, second part (six cores on the bank, token and
+       DRAIN variants, sub-word stores); bench run ``workload``.
    * - R21
      - Found by a second reading of the plan. Core 2 halts with an error,
        core 1 waits for a credit from it and core 3 for a word, and neither
@@ -215,8 +214,9 @@ their plusargs (``+test=NAME``) and are described in the verification guide
        ``sts_running_o`` high, and a topology packet waits only for halted
        cores. It then clears every queue, slice, outbound buffer and credit
        count at one edge, whatever they hold.
-     - Bench run ``abort`` (error with stalled neighbours, surplus words in
-       queues, slices and outbound buffers, recovery by topology alone).
+     - Bench run ``held``, second part (error with stalled neighbours,
+       surplus words in queues, slices and outbound buffers, recovery by
+       topology alone).
    * - R22
      - Found by a second reading of the plan. At full rate the feeder writes
        four words a cycle and the kernel reads 0.39 samples a cycle, so a

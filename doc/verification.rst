@@ -4,11 +4,8 @@ Verification guide
 The top-level testbench ``bct_cluster_tb`` drives the cluster only through its
 ports. Every program, topology and data word goes in on the sample stream, and
 every result comes back on the result stream, so the bench sees the cluster as
-a host and a result neighbour would. The one exception is the link monitor,
-which watches the queue link ports of the eight partitions (``dut.u_core0`` to
-``dut.u_core7``). Only partition ports are used, because they are the only
-inner names that the synthesised and routed netlists keep, and the same bench
-runs on them.
+a host and a result neighbour would. It names no signal inside the cluster,
+so it runs unchanged on the synthesised and routed netlists.
 
 How the bench works
 -------------------
@@ -19,8 +16,7 @@ The bench is written in SystemVerilog and builds with Verilator
 ====================  ===========================================================
 File                  Contents
 ====================  ===========================================================
-tb/bct_cluster_tb.sv  clock from ``+period_ns``, the cluster, the taps on the
-                      partition ports, the test selection
+tb/bct_cluster_tb.sv  clock from ``+period_ns``, the cluster, the test selection
 tb/bct_tb_pkg.sv      drivers, monitors, the program builder, reference
                       arithmetic and the test programs
 ``model/*.sv``        assembler, reference model and beamforming workload
@@ -56,22 +52,7 @@ Besides the results, the monitor checks on every cycle:
 * from edge 3 of a reset, counting the first edge that samples ``rst_ni`` low
   as edge 0, to edge 2 after ``rst_ni`` is sampled high again, and for at
   least edges 3 and 4 of a short pulse, ``smp_ready_o`` and ``res_valid_o``
-  are low;
-* on every queue link, seen from both of its partition ends, a sender never
-  sends a word without a credit that it holds, and no link has more than four
-  credits outstanding.
-
-The link monitor counts credits minus words for each queue of each partition,
-once at the sender's ports (``qnext_credit_i`` and ``qnext_valid_o``) and once
-at the receiver's (``qprev_credit_o`` and ``qprev_valid_i``), so a link through
-a top slice is checked at both of its ends. A word is checked against the count
-before the credit of the same edge is added. The counts restart while the
-partition's ``rst_ni`` is low, and at the edge after the partition samples a
-QCFG write (``cfg_valid_i`` high with ``cfg_addr_i`` = 0), which is the edge at
-which the specification clears every link. Events sampled at that edge are
-dropped with the counts. A violation is a bench error that names the cycle,
-the core, the queue and the count, and a passing run prints how many words
-and credits the monitor saw.
+  are low.
 
 Each run prints its phases with their cycle, and ends with ``BENCH PASS`` or
 ``BENCH FAIL`` and the first error. A watchdog ends a run after 60,000
@@ -89,25 +70,24 @@ To run one test by hand, build as sign-off does and start the binary with
 ``+test=NAME`` and, optionally, ``+seed=N`` (default 1). The seed changes the
 random operands, data and handshake patterns.
 
-Two plusargs give a check a bad input on purpose, so that you can see it fail.
-Neither is in the sign-off list:
+One plusarg gives a check a bad input on purpose, so that you can see it fail.
+It is not in the sign-off list:
 
 =======================  ==================================================
 Plusarg                  Effect
 =======================  ==================================================
-``+spurious_credit=N``   forces one extra credit pulse from queue 0 of
-                         core 2 to core 1 in cycle *N*, which the link
-                         monitor must report as more than four credits
-                         outstanding
 ``+no_fence``            leaves the ``fence`` out of core 0's program in
-                         the ``fence`` run, which must then report stale
-                         reads
+                         the second part of the ``banks`` run, which must
+                         then report stale reads (run it as
+                         ``+test=banks +no_fence``)
 =======================  ==================================================
 
 Runs
 ----
 
-All fifteen runs together take a few seconds of simulation.
+All twelve runs together take a few seconds of simulation. The ``queues``,
+``banks`` and ``held`` runs have a second part in the same simulation. It
+starts once a STATUS poll shows every core halted with no error bit set.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +108,7 @@ All fifteen runs together take a few seconds of simulation.
        with the model. ``smp_ready_o`` must stay high from the START to the
        last result beat, and the run prints ``FIGURE cmacs_per_cycle`` and
        ``FIGURE cycles`` for that window.
-     - R1
+     - R1, R20, R22
    * - ``instructions``
      - Every RV32I and M operation on corner operands, immediates, upper
        immediates, ``x0``, branches taken and not taken with their shadows,
@@ -180,7 +160,18 @@ All fifteen runs together take a few seconds of simulation.
        one whose pops are forwarded; two TOPOLOGY packets back to back, after
        which a sender must stall after twelve pushes through a slice (four
        entries each in the queue, the slice and its own outbound slots).
-     - R3, R4, Q1, Q2
+
+       In the second part, in one ring of eight, core 0's reader fills its
+       queue 0 while that queue is closed, and core 0 pops and checks 16
+       words. A TOPOLOGY then opens the queue, and core 7 sends 16 words
+       through the slice to core 0, which pops them after a delay. Then the
+       open queue takes words from its reader and its link at once: core 0
+       starts a reader of 12 words, core 7 sends 12 after a delay, and
+       core 0 sorts the 24 words by source. The first word must come from
+       the link, because every entry was promised to it, and each source
+       must arrive exactly once and in order. Last, 12 more link words must
+       pass.
+     - R3, R4, Q1, Q2, R19
    * - ``streams``
      - Result ready in the pattern 1,1,0,1,1, then random valid and ready over
        random DATA and DRAIN packets (including ones that wrap past beat
@@ -203,7 +194,16 @@ All fifteen runs together take a few seconds of simulation.
        more than 40 cycles. Last, eight cores load their own one-hot rows of
        bank 9 eight times each in the same cycles, and every load must
        return its own word.
-     - R6 (at 16 banks), B1, B3
+
+       In the second part, core 0 stores six results to bank 0 at a stride
+       of 16 words while cores 2 to 7 load and store to bank 0 back to back,
+       then executes ``fence`` and pushes a token to core 1. Three variants
+       run three rounds each, with new values in every round. In the first,
+       core 1 loads the last and the first result after the token. In the
+       second, core 1 writes a DRAIN of the last result's beat after the
+       token. The third is the first with half-word and byte stores. Every
+       load and the drained beat must show the new values.
+     - R6 (at 16 banks), B1, B3, R20
    * - ``held``
      - A ring counter on every core; behind its START, a PROGRAM for a running
        core and a TOPOLOGY change. No payload beat of either may be taken
@@ -211,7 +211,21 @@ All fifteen runs together take a few seconds of simulation.
        and a kernel on the new two rings must work. Then a ring counter on
        four cores, behind which a PROGRAM, a START and a DATA packet for a
        halted core must all be taken before the counter is half done.
-     - R5
+
+       In the second part, core 1 blocks pushing into core 2's full queue,
+       core 3 blocks on an empty queue, the other cores count, and core 2
+       loads from 0x8000. STATUS polls must see every core running, then
+       only core 2's error, and every core halted within 40 cycles of the
+       first poll that shows the error. A TOPOLOGY must then be taken within
+       300 cycles, no core may store after the halt, and core 2 keeps its
+       error through a START of cores 4 to 7 until a START of core 2 alone,
+       which runs. Rings through every hop of two rings of four and of one
+       ring of eight must then carry fresh words. Last, every core pushes
+       more than its receiver pops and halts by ``ebreak``, leaving words in
+       queues, slices and outbound slots. A TOPOLOGY sent right behind that
+       START must be taken, and the next ring of eight must see none of the
+       old words.
+     - R5, R21
    * - ``reset``
      - A reset of one cycle and one of two to eight cycles, at times that the
        seed picks, in mid-traffic (running cores, the feeder at full rate, a
@@ -237,42 +251,6 @@ All fifteen runs together take a few seconds of simulation.
        core-local work, and every core must take the same number of cycles
        for it as the core before, within two. Two seeds run.
      -
-   * - ``reader_link``
-     - In one ring of eight, core 0's reader fills its queue 0 while that
-       queue is closed, and core 0 pops and checks 16 words. A TOPOLOGY then
-       opens the queue, and core 7 sends 16 words through the slice to
-       core 0, which pops them after a delay. Then the open queue takes
-       words from its reader and its link at once: core 0 starts a reader of
-       12 words at once, core 7 sends 12 after a delay, and core 0 sorts the
-       24 words by source. The first word must come from the link, because
-       every entry was promised to it, and each source must arrive exactly
-       once and in order. Last, 12 more link words must pass.
-     -
-   * - ``fence``
-     - Core 0 stores six results to bank 0 at a stride of 16 words while
-       cores 2 to 7 load and store to bank 0 back to back, then executes
-       ``fence`` and pushes a token to core 1. Three variants run three
-       rounds each, with new values in every round. In the first, core 1
-       loads the last and the first result after the token. In the second,
-       core 1 writes a DRAIN of the last result's beat after the token. The
-       third is the first with half-word and byte stores. Every load and the
-       drained beat must show the new values.
-     -
-   * - ``abort``
-     - Core 1 blocks pushing into core 2's full queue, core 3 blocks on an
-       empty queue, the other cores count, and core 2 loads from 0x8000.
-       STATUS polls must see every core running, then only core 2's error,
-       and every core halted within 40 cycles of the first poll that shows
-       the error. A TOPOLOGY must then be taken within 300 cycles, no core
-       may store after the halt, and core 2 keeps its error through a START
-       of cores 4 to 7 until a START of core 2 alone, which runs. Rings
-       through every hop of two rings of four and of one ring of eight must
-       then carry fresh words. Last, every core pushes more than its
-       receiver pops and halts by ``ebreak``, leaving words in queues,
-       slices and outbound slots. A TOPOLOGY sent right behind that START
-       must be taken, and the next ring of eight must see none of the old
-       words.
-     -
 
 The counterexamples of the Protocol models guide (section Counterexamples) are
 replayed as named above. B2 needs ``NUM_BANKS`` = 8, and the bench builds the
@@ -281,7 +259,7 @@ cluster only with its default of 16 banks, so it is not replayed.
 Mutants
 -------
 
-The mutant check of sign-off runs all fifteen runs against each mutant. These
+The mutant check of sign-off runs all twelve runs against each mutant. These
 tests were written for mutants that had survived:
 
 .. list-table::
@@ -315,6 +293,14 @@ an entry to promise. Core 7 samples the credit at the next edge, at which its
 own partition reset is already asserted and clears the credit register. The
 reset pipeline always puts the partitions one edge behind the top regions, so
 the extra credit never reaches a core that is out of reset.
+
+Known limits
+------------
+
+The credit counts of the internal queue links are not checked directly,
+because the bench may not reach inside the design, and a credit error shows
+only as a lost, repeated or reordered word or as a hang in the runs that pass
+words through the queues.
 
 Open items
 ----------

@@ -8,15 +8,6 @@ interface bct_port_if (input logic clk_i);
   logic [127:0] res_data;
   logic         res_valid;
   logic         res_ready;
-
-  // Partition ports that the link monitor watches
-  logic         core_rst_n [8];
-  logic         cfg_valid [8];
-  logic [3:0]   cfg_addr [8];
-  logic [3:0]   qnext_valid [8];
-  logic [3:0]   qnext_credit [8];
-  logic [3:0]   qprev_valid [8];
-  logic [3:0]   qprev_credit [8];
 endinterface
 
 package bct_tb_pkg;
@@ -414,13 +405,6 @@ package bct_tb_pkg;
     bit     reset_flushed;
     longint ready_back_cycle;
 
-    // Link credit counts at both ends of every link
-    int     held_credits[NUM_CORES][4];
-    int     open_credits[NUM_CORES][4];
-    longint link_clear_edge[NUM_CORES];
-    longint link_words;
-    longint link_credits;
-
     function new(virtual bct_port_if vif, string test_name, int seed);
       this.vif = vif;
       this.test_name = test_name;
@@ -449,14 +433,6 @@ package bct_tb_pkg;
       closed_to = -1;
       reset_flushed = 1;
       ready_back_cycle = 0;
-      link_words = 0;
-      link_credits = 0;
-      foreach (link_clear_edge[c])
-        link_clear_edge[c] = -1;
-      foreach (held_credits[c, q]) begin
-        held_credits[c][q] = 0;
-        open_credits[c][q] = 0;
-      end
       for (int i = 0; i < L1_WORDS; i++) begin
         l1_value[i] = 0;
         l1_care[i] = 0;
@@ -514,8 +490,6 @@ package bct_tb_pkg;
       if (errors == 0) begin
         $display("[cycle %0d] %0d sample beats accepted, %0d result beats checked", cycle,
                  beats_accepted, beats_received);
-        $display("[cycle %0d] link monitor: %0d queue words and %0d credits, no violation", cycle,
-                 link_words, link_credits);
         $display("[cycle %0d] test %s, seed %0d: no errors", cycle, test_name, seed);
         $display("BENCH PASS");
       end else begin
@@ -744,7 +718,6 @@ package bct_tb_pkg;
         res_valid = vif.res_valid;
         res_ready = vif.res_ready;
         res_data = vif.res_data;
-        check_links();
 
         // Edges count from the first one that samples rst_ni low, as edge 0.
         // The top regions take no transfer from edge 3 until two edges after
@@ -819,57 +792,6 @@ package bct_tb_pkg;
           fatal($sformatf("watchdog: the test did not end within %0d cycles", watchdog));
       end
     endtask
-
-    // Count credits minus words on every link
-    // A QCFG write seen on cfg_valid_i clears the partition's link ends at the
-    // next edge, so the events sampled at that edge are dropped with the counts.
-    function void check_links();
-      for (int c = 0; c < NUM_CORES; c++) begin
-        bit clearing;
-        clearing = vif.core_rst_n[c] !== 1'b1 || cycle == link_clear_edge[c];
-        if (vif.cfg_valid[c] === 1'b1 && vif.cfg_addr[c] === 4'd0)
-          link_clear_edge[c] = cycle + 1;
-        for (int q = 0; q < 4; q++) begin
-          if (clearing) begin
-            held_credits[c][q] = 0;
-            open_credits[c][q] = 0;
-            continue;
-          end
-
-          // Check the sender end
-          if (vif.qnext_valid[c][q] === 1'b1) begin
-            link_words++;
-            if (held_credits[c][q] <= 0)
-              error($sformatf("link monitor: core %0d queue %0d sends a word without a credit (credits held %0d)",
-                              c, q, held_credits[c][q]));
-            else
-              held_credits[c][q]--;
-          end
-          if (vif.qnext_credit[c][q] === 1'b1) begin
-            link_credits++;
-            held_credits[c][q]++;
-            if (held_credits[c][q] > 4)
-              error($sformatf("link monitor: core %0d queue %0d holds %0d credits toward the next core, more than four",
-                              c, q, held_credits[c][q]));
-          end
-
-          // Check the receiver end
-          if (vif.qprev_valid[c][q] === 1'b1) begin
-            if (open_credits[c][q] <= 0)
-              error($sformatf("link monitor: core %0d queue %0d receives a word with no credit outstanding (outstanding %0d)",
-                              c, q, open_credits[c][q]));
-            else
-              open_credits[c][q]--;
-          end
-          if (vif.qprev_credit[c][q] === 1'b1) begin
-            open_credits[c][q]++;
-            if (open_credits[c][q] > 4)
-              error($sformatf("link monitor: core %0d queue %0d has %0d credits outstanding toward its sender, more than four",
-                              c, q, open_credits[c][q]));
-          end
-        end
-      end
-    endfunction
 
     // -- drivers, which change inputs at the falling edge
 
@@ -3430,7 +3352,7 @@ package bct_tb_pkg;
   endtask
 
   // ---------------------------------------------------------------------
-  // Run: a queue fed by its stream reader, then by its link
+  // Queues run, second part: a queue fed by its stream reader, then by its link
 
   localparam word_t LINK_TAG = 32'hA000_0000;
   localparam word_t READER_TAG = 32'hB000_0000;
@@ -3570,7 +3492,7 @@ package bct_tb_pkg;
   endtask
 
   // ---------------------------------------------------------------------
-  // Run: fence before a token or a DRAIN write of another core
+  // Banks run, second part: fence before a token or a DRAIN write of another core
 
   localparam int FENCE_BASE = 'h1400;
   localparam int FENCE_RESULTS = 6;
@@ -3684,7 +3606,7 @@ package bct_tb_pkg;
   endtask
 
   // ---------------------------------------------------------------------
-  // Run: an error halts every core, and TOPOLOGY clears what is left
+  // Held run, second part: an error halts every core, and TOPOLOGY clears what is left
 
   localparam int MARKERS = 'h2600;
 
@@ -3897,22 +3819,38 @@ package bct_tb_pkg;
   // ---------------------------------------------------------------------
   // Test selection
 
+  // Wait until every core has halted cleanly before the next part of a run
+  task automatic next_part(bct_bench bench, string what);
+    bench.settle(what);
+    bench.wait_halted(8'h00, what);
+    bench.phase($sformatf("second part: %s", what));
+  endtask
+
   task automatic run_named_test(bct_bench bench);
     case (bench.test_name)
       "instructions": test_instructions(bench);
       "complex":      test_complex(bench);
       "divsqrt":      test_divsqrt(bench);
-      "queues":       test_queues(bench);
+      "queues": begin
+        test_queues(bench);
+        next_part(bench, "reader and link on one queue");
+        test_reader_link(bench);
+      end
       "streams":      test_streams(bench);
-      "banks":        test_banks(bench);
-      "held":         test_held(bench);
+      "banks": begin
+        test_banks(bench);
+        next_part(bench, "fence");
+        test_fence(bench);
+      end
+      "held": begin
+        test_held(bench);
+        next_part(bench, "halt on error");
+        test_abort(bench);
+      end
       "reset":        test_reset(bench);
       "malformed":    test_malformed(bench);
       "workload":     test_workload(bench);
       "random":       test_random(bench);
-      "reader_link":  test_reader_link(bench);
-      "fence":        test_fence(bench);
-      "abort":        test_abort(bench);
       default: bench.fatal($sformatf("no test named %s", bench.test_name));
     endcase
   endtask
