@@ -33,7 +33,7 @@ check-ir            1.0% in the partition, 2.0% at the top,      OpenROAD
 
 ``make checks`` runs all six and ``make checks-bad`` runs their damaged twins.
 The tools named in the last column are called through ``tools/`` where they
-are the team's own (see ``tools/README.rst``).
+are the team's own (see the tools folder).
 
 Inputs
 ------

@@ -4,8 +4,8 @@ Integration notes
 Lechwe-BCT is delivered as one hard macro, ``bct_cluster``, that contains eight
 copies of the hard partition ``bct_complex`` and 24 SRAM macros. The chip places
 eight clusters. This guide tells you what the neighbours of a cluster must do.
-The ports are listed in the interface guide (doc/interface.rst) and the packet
-formats in the specification (doc/spec.rst).
+The ports are listed in the interface guide and the packet
+formats in the specification.
 
 Clock and reset
 ---------------

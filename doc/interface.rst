@@ -4,7 +4,7 @@ Interface guide
 This guide lists every port of the cluster ``bct_cluster`` and of its partition
 ``bct_complex``, the registers that software and the host can reach, and the
 outcome wherever two requests can meet on one address or resource. Behaviour
-behind these ports is defined in the specification (doc/spec.rst). All ports
+behind these ports is defined in the specification. All ports
 are synchronous to the rising edge of ``clk_i``, and every control signal is
 active high unless its name ends in ``_ni``.
 
@@ -40,7 +40,7 @@ neighbours' pins, from the southwest corner eastwards: ``smp_data_i[0]`` to
 ``smp_data_i[127]``, ``smp_valid_i``, ``smp_ready_o``, ``res_data_o[0]`` to
 ``res_data_o[127]``, ``res_valid_o``, ``res_ready_i``. ``clk_i``, ``rst_ni``,
 ``scan_en_i``, ``scan_in_i`` and ``scan_out_o`` sit on the north edge. The
-floorplan guide (doc/floorplan.rst) gives the coordinates.
+floorplan guide gives the coordinates.
 
 Timing budgets in mode ``func``, against the mean clock arrival at the port
 registers: 500 ps input delay on the sample inputs, 560 ps output delay on the

@@ -11,8 +11,8 @@ and all 24 SRAM macros.
 
 This document is the specification. It states every rule that the RTL, the
 testbench and the reference model follow. The ports and registers of both
-levels are tabulated in the interface guide (doc/interface.rst), and the
-physical plan is in the floorplan guide (doc/floorplan.rst). The design follows
+levels are tabulated in the interface guide, and the
+physical plan is in the floorplan guide. The design follows
 the cluster organisation of the paper *A 410 GFLOP/s, 64 RISC-V Cores,
 204.8 GBps Shared-Memory Cluster ... with Systolic Execution Support for
 Efficient B5G/6G AI-Enhanced O-RAN* (section Architecture): cores that share word-interleaved banks through a
