@@ -27,8 +27,8 @@ check-vt            SLVT at most 25% of the cells of each level  Tcl
 check-x-reset       no control output unknown after reset        simulator, four states
 check-scan-shift    every chain shifts a pattern through         simulator, four states
                     unchanged
-check-ir            1.0% in the partition, 2.0% at the top,      OpenROAD
-                    3% together, for each rail
+check-ir            1.0% in the partition, 2.0% at the top,      Tcl, on sign-off's
+                    3% together, for each rail                   voltage files
 ==================  ===========================================  ==========================
 
 ``make checks`` runs all six and ``make checks-bad`` runs their damaged twins.
@@ -45,13 +45,13 @@ Variable                     Default                                      Used b
 ===========================  ===========================================  =====================
 ``CHECK_PARTITION_NETLIST``  ``build/bct_complex/bct_complex.v``          flat timing, skew,
                                                                           vt, scan shift
-``CHECK_PARTITION_SPEF``     ``build/bct_complex/bct_complex.spef``       flat timing, skew, ir
-``CHECK_PARTITION_DEF``      ``build/bct_complex/6_final.def``            ir
+``CHECK_PARTITION_SPEF``     ``build/bct_complex/bct_complex.spef``       flat timing, skew
+``CHECK_PARTITION_IR``       ``build/signoff/bct_complex/ir``             ir
 ``CHECK_PARTITION_CHAINS``   ``build/bct_complex/scan_chains.txt``        scan shift
 ``CHECK_TOP_NETLIST``        ``build/bct_cluster/bct_cluster.v``          flat timing, skew,
                                                                           vt, scan shift
-``CHECK_TOP_SPEF``           ``build/bct_cluster/bct_cluster.spef``       flat timing, skew, ir
-``CHECK_TOP_DEF``            ``build/bct_cluster/6_final.def``            ir
+``CHECK_TOP_SPEF``           ``build/bct_cluster/bct_cluster.spef``       flat timing, skew
+``CHECK_TOP_IR``             ``build/signoff/bct_cluster/ir``             ir
 ``CHECK_TOP_CHAINS``         ``build/bct_cluster/scan_chains.txt``        scan shift
 ===========================  ===========================================  =====================
 
@@ -160,17 +160,20 @@ the top with the partition's netlist below it.
 Static IR drop
 --------------
 
-``scripts/check_ir.tcl`` runs OpenROAD's ``analyze_power_grid`` on each
-level's routed layout at SS (0.63 V), for VDD and VSS. The partition is fed
-over its M5 supply pins, where the top's grid joins it. The top is fed at the
-bump feed points of ``[power] sources`` in ``signoff/bct_cluster.toml``, each
-a square of one M9 strap width. Cell power comes from the parasitics and an
-activity of 0.1 on every net and input (``IR_ACTIVITY`` sets another), every
-SRAM counts 1.2 mW and every partition counts the power of the partition's
-own analysis. M8 and M9 have no resistance in the kit's technology file and
-get 0.01, the value that sign-off takes. Each level's drop is given as a
-share of the supply, and the two levels' shares are added for each rail.
-The check fails if the analysis counts a total power other than the level's.
+Sign-off's ir check analyses each level on its own at the typical corner
+(0.70 V): the partition fed at its M5 supply pins, and the top fed at the bump
+feed points of ``[power] sources`` with every SRAM at 1.2 mW and every
+partition at the power of the partition's own run. A partition's rails hang
+on the top's grid, so its drop comes on top of the top's drop at its pins.
+``scripts/check_ir.tcl`` reads the voltage files that both runs leave in
+``build/signoff/NAME/ir/``, takes the supply and the worst drop of each level
+from its log, and the worst drop at each partition's nodes from the top's
+file. It adds the partition's worst drop to the worst drop at any partition
+and judges the sum against 3% and each level against its share, for each
+rail. It fails if a file, a figure or any of the eight partitions is missing,
+or if a line does not parse. It needs both sign-off runs to have reached
+their ir check, so ``make signoff`` runs it last. The damaged twin lowers
+the VDD at every partition node in a copy of the top's file by 30 mV.
 
 Results
 -------

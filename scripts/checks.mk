@@ -7,13 +7,10 @@ CHECKS := build/checks
 # the command line to try a check before the flows reach the end.
 CHECK_PARTITION_NETLIST ?= build/bct_complex/bct_complex.v
 CHECK_PARTITION_SPEF ?= build/bct_complex/bct_complex.spef
-CHECK_PARTITION_DEF ?= build/bct_complex/6_final.def
 CHECK_PARTITION_LEF ?= build/bct_complex/bct_complex.lef
-CHECK_PARTITION_LIB ?= build/bct_complex/bct_complex_SS.lib
 CHECK_PARTITION_CHAINS ?= build/bct_complex/scan_chains.txt
 CHECK_TOP_NETLIST ?= build/bct_cluster/bct_cluster.v
 CHECK_TOP_SPEF ?= build/bct_cluster/bct_cluster.spef
-CHECK_TOP_DEF ?= build/bct_cluster/6_final.def
 CHECK_TOP_CHAINS ?= build/bct_cluster/scan_chains.txt
 
 # Interim top netlist, written from the last layout stage of the top
@@ -115,22 +112,28 @@ check-scan-shift-bad:
 	    grep -q "^scan_shift: bct_complex chain [0-9] FAIL, [0-9]* flops, [0-9]* bits checked, [1-9]" $(CHECKS)/damaged/scan_shift.log \
 	    && echo "scan_shift: the damaged copy failed on a chain, as it must"
 
-# Static IR drop of both levels
-IR_INPUTS = $(CHECK_PARTITION_DEF) $(CHECK_PARTITION_SPEF) $(CHECK_TOP_DEF) $(CHECK_TOP_SPEF)
+# Static IR drop of both levels, from the sign-off runs' voltage files
+CHECK_PARTITION_IR ?= build/signoff/bct_complex/ir
+CHECK_TOP_IR ?= build/signoff/bct_cluster/ir
 .PHONY: check-ir check-ir-bad
 check-ir:
-	@IR_PARTITION_LEF=$(CHECK_PARTITION_LEF) IR_PARTITION_LIB=$(CHECK_PARTITION_LIB) tclsh scripts/check_ir.tcl $(IR_INPUTS) signoff/bct_cluster.toml $(CHECKS)/ir
+	@tclsh scripts/check_ir.tcl $(CHECK_PARTITION_IR) $(CHECK_TOP_IR) $(CHECKS)/ir
 
-# The damaged configuration keeps one bump of each net
+# The damaged copy of the top's files lowers the VDD at every partition by
+# 30 mV, 4.3% of the supply
 check-ir-bad:
 	@mkdir -p $(CHECKS)/damaged/ir
-	@awk '/^sources\.V(DD|SS) = \[$$/ { print; getline; sub(/\], \[.*/, "],"); print; skip = 1; next } \
-	    skip && /^\]$$/ { skip = 0 } !skip { print }' signoff/bct_cluster.toml > $(CHECKS)/damaged/ir/bct_cluster.toml
-	@IR_PARTITION_LEF=$(CHECK_PARTITION_LEF) IR_PARTITION_LIB=$(CHECK_PARTITION_LIB) tclsh scripts/check_ir.tcl $(IR_INPUTS) $(CHECKS)/damaged/ir/bct_cluster.toml \
-	    $(CHECKS)/damaged/ir > $(CHECKS)/damaged/ir.log 2>&1; status=$$?; grep "FAIL\|bump feed" $(CHECKS)/damaged/ir.log; \
-	    if [ $$status -eq 0 ]; then echo "ir: the damaged configuration passed"; exit 1; fi; \
-	    grep -q "^ir: 1 VDD bump feed points" $(CHECKS)/damaged/ir.log && grep -q "^ir: FAIL, VDD" $(CHECKS)/damaged/ir.log \
-	    && echo "ir: the damaged configuration failed on its drop, as it must"
+	@for file in VDD.log VSS.log VSS.voltage.csv; do \
+	    [ -f $(CHECK_TOP_IR)/$$file ] || { echo "ir: FAIL missing input $(CHECK_TOP_IR)/$$file"; exit 1; }; \
+	    cp $(CHECK_TOP_IR)/$$file $(CHECKS)/damaged/ir/; done
+	@awk -F, -v OFS=, '$$1 ~ /^u_core[0-7]$$/ { $$6 = sprintf("%.6f", $$6 - 0.03); damaged++ } { print } \
+	    END { if (!damaged) exit 1 }' $(CHECK_TOP_IR)/VDD.voltage.csv > $(CHECKS)/damaged/ir/VDD.voltage.csv \
+	    || { echo "ir: the damaged copy is not damaged"; exit 1; }
+	@tclsh scripts/check_ir.tcl $(CHECK_PARTITION_IR) $(CHECKS)/damaged/ir $(CHECKS)/damaged/ir_work \
+	    > $(CHECKS)/damaged/ir.log 2>&1; status=$$?; grep "FAIL" $(CHECKS)/damaged/ir.log; \
+	    if [ $$status -eq 0 ]; then echo "ir: the damaged copy passed"; exit 1; fi; \
+	    grep -q "^ir: VDD FAIL" $(CHECKS)/damaged/ir.log && grep -q "^ir: FAIL, VDD" $(CHECKS)/damaged/ir.log \
+	    && echo "ir: the damaged copy failed on the sum at the partitions, as it must"
 
 # Every check, and every check seen to fail on its damaged input
 .PHONY: checks checks-bad
