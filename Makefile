@@ -203,12 +203,14 @@ test: tools-check
 
 # Every level to GDS from a clean checkout, the sign-off command on each, and
 # the own checks. A level's sign-off exits 0 only at PASS or OPEN. The top's
-# layout is built while the partition is signed off, and the top is signed
-# off after it, since the top's levels check reads the partition's verdict.
-# SIGNOFF_RECORD=--record lets both runs write runs/signoff.csv.
+# layout is built, from the partition's views, while the partition is signed
+# off, and the top is signed off after it, since the top's levels check reads
+# the partition's verdict. Each step is a make of its own, so that the top
+# finds the views that the step before wrote. SIGNOFF_RECORD=--record lets
+# both runs write runs/signoff.csv.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for target in "-k -j2 complex-signoff cluster-gds" cluster-signoff cluster-scan-check checks checks-bad; do \
+	for target in complex-views "-k -j2 complex-signoff cluster-gds" cluster-signoff cluster-scan-check checks checks-bad; do \
 	    echo "signoff: $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; exit $$status
