@@ -232,6 +232,9 @@ starts once a STATUS poll shows every core halted with no error bit set.
        drain with random ready), with the port latencies checked, a header
        offered through the reset and taken in the first open cycle, then
        STATUS, queues disabled, a core error cleared, and L1 and IMEM kept.
+       Then sixteen one-cycle resets cut divide loops on every core at 65
+       successive cycles of a divide, and every core must divide correctly
+       afterwards.
      - R7, R9
    * - ``malformed``
      - A bad sync word, a bad check, a nonzero zero field, unlisted types and
@@ -285,6 +288,12 @@ tests were written for mutants that had survived:
      - ``instructions``
      - ``mcycle`` deltas on core 5 over the same sequence with a divide and
        with an ``add``.
+   * - Divider's end of division taken without its running flag, so a divider
+       whose step count was left at its last step by a reset reports a
+       result for ever
+     - ``reset``
+     - Resets cut divide loops at every cycle of a divide. A core whose
+       divider is stuck never issues its next divide, and its drain is missing.
 
 The lost reset of ``credit_q`` in the slice from core 7 (queue 0) has no test,
 because no test can see it. The register differs from the reset design only
@@ -293,6 +302,24 @@ an entry to promise. Core 7 samples the credit at the next edge, at which its
 own partition reset is already asserted and clears the credit register. The
 reset pipeline always puts the partitions one edge behind the top regions, so
 the extra credit never reaches a core that is out of reset.
+
+Three more mutants of the partition have no test:
+
+* The check of ``count_q >= 2`` that offers the next word of queue 2 while EX1
+  pops its head, with bit 0 of the count forced low. The comparison never
+  depends on bit 0, so the mutant is the same logic as the design.
+* The CSR write strobe of the stream readers without its address compare
+  (``0x7C``). A CSR instruction commits a write only to a stream reader
+  register, because a write to any other CSR is illegal and has no effect,
+  and ``csrrs`` or ``csrrc`` with ``x0`` writes nothing. The compare is
+  therefore always true when the strobe is asserted.
+* Bit 1 of the stream readers' round-robin pointer held high, so that the
+  search starts at reader 2 or 3 and reader 0 always goes ahead of reader 1.
+  The pointer only decides which of several readers with a free entry takes
+  the next load slot. The specification states no order between readers, each
+  queue still receives its own words in order, and a reader that is passed
+  over is served once the others have no free entry or finish their count.
+  Only cycle counts can change, and no test may rely on them.
 
 Known limits
 ------------

@@ -2870,8 +2870,11 @@ package bct_tb_pkg;
     bct_program plain;
     bct_program drainer;
     bct_program illegal;
+    bct_program divider;
+    bct_program divided;
     longint started;
     longint received;
+    longint offered;
 
     bench.phase("data, a stored program and a core with an error");
     bench.data_random(0, 32);
@@ -2951,6 +2954,50 @@ package bct_tb_pkg;
     bench.wait_results("STATUS after the second reset");
     bench.drain(0, 8);
     bench.wait_results("drain after the second reset");
+
+    // Resets that cut divides at every cycle
+    // Core c starts its divides 7c cycles late and each reset comes one cycle
+    // later than the one before, so that the sixteen resets together land on
+    // each of the first 65 cycles of a divide on some core. The loops end by
+    // themselves because the reference model runs every program to its end.
+    bench.phase("resets in the middle of divides");
+    for (int core = 0; core < NUM_CORES; core++) begin
+      divider = new($sformatf("divide loop cut by reset, core %0d", core));
+      repeat (7 * core)
+        divider.op(rv_nop());
+      divider.li(6, 32'h7654_3210);
+      divider.li(7, 3);
+      divider.li(8, 24);
+      divider.label("again");
+      divider.op(rv_div(5, 6, 7));
+      divider.op(rv_addi(8, 8, -1));
+      divider.bne(8, 0, "again");
+      divider.op(rv_ecall());
+      bench.load(1 << core, divider);
+    end
+    bench.wait_sent("divide loop programs");
+    for (int delay = 0; delay < 16; delay++) begin
+      offered = bench.beats_accepted;
+      bench.start(8'hFF);
+      bench.wait_sent("divide loops");
+      while (bench.cycle < bench.accept_cycle[offered] + 200 + delay)
+        bench.cycles(1);
+      bench.reset_pulse(1);
+      bench.wait_reset_over();
+    end
+
+    // Divide once more on every core
+    divided = new("divide after resets in a divide");
+    divided.begin_results();
+    divided.li(6, -1000);
+    divided.li(7, 7);
+    divided.op(rv_div(5, 6, 7));
+    divided.check(5, ref_div(-1000, 7, 1, 0));
+    divided.op(rv_remu(8, 6, 7));
+    divided.check(8, ref_div(-1000, 7, 0, 1));
+    divided.finish_and_drain();
+    for (int core = 0; core < NUM_CORES; core++)
+      bench.run_program(core, divided, 2000);
   endtask
 
   // ---------------------------------------------------------------------
