@@ -67,8 +67,12 @@ Hand-off views
 The Makefile builds the views that chip integration reads. ``make
 complex-views`` writes the partition's GDS, LEF abstract, SS, TT and FF
 Liberty views (each written in a session of its own with one corner loaded),
-netlist and SPEF. ``make cluster-final`` and ``make cluster-gds`` write the
-top's netlist, SPEF and merged GDS. The SDC of each level and mode stands in
+netlist and SPEF. ``make cluster-views`` writes the top's merged GDS, LEF
+abstract, SS and FF Liberty views (one corner a session, as for the
+partition), netlist and SPEF. Both levels write their Liberty views from
+their constraints without ``set_driving_cell``, because the view would
+otherwise count the input driver into every arc. The SDC of each level and
+mode stands in
 ``constraints/``. A single target that gathers these into one hand-off folder
 is not written yet. The figures and the state of sign-off are listed in the
 README.

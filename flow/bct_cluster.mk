@@ -121,6 +121,32 @@ $(CL)/6_final.gds: $(CL)/6_final_gds.inputs
 cluster-gds: $(CL)/6_final.gds
 
 # Trace of every scan chain in the final layout against its record
+# Hand-off views of the cluster: abstract, and a timing view for each corner,
+# each written in a session of its own from constraints without the input
+# drivers, as for the partition. The functional file's lines stand around
+# the shared file, which it sources.
+CL_VIEW_OPEN := VIEW_OPEN=flow/bct_cluster/open.tcl
+$(CL)/views/bct_cluster_view.sdc: constraints/bct_cluster_func.sdc constraints/bct_cluster_common.sdc
+	@mkdir -p $(@D)
+	@grep -q "^set_driving_cell" $(word 2,$^) || { echo "views: no set_driving_cell line found in $(word 2,$^)"; exit 1; }
+	@grep -q "^source .*bct_cluster_common.sdc" $< || { echo "views: $< does not source the shared file"; exit 1; }
+	@sed -n '/^source /q;p' $< > $@
+	@grep -v "^set_driving_cell" $(word 2,$^) >> $@
+	@sed '1,/^source /d' $< >> $@
+$(CL)/bct_cluster.lef: $(CL)/6_final.def flow/common/abstract.tcl
+	@echo "make: bct_cluster abstract"
+	@$(CL_VIEW_OPEN) $(call pnr_stage,$(CL)/6_final.odb,$@,flow/common/abstract.tcl,$(CL_SETTINGS))
+$(CL)/bct_cluster_%.lib: $(CL)/6_final.def $(CL)/views/bct_cluster_view.sdc flow/common/timing_view.tcl
+	@echo "make: bct_cluster timing view $*"
+	@$(CL_VIEW_OPEN) VIEW_CORNER=$* VIEW_SDC=$(CL)/views/bct_cluster_view.sdc VIEW_SPEF=$(CL)/bct_cluster.spef \
+	    $(call pnr_stage,$(CL)/6_final.odb,$@,flow/common/timing_view.tcl,$(CL_SETTINGS))
+	@grep -h "^flow: $*" $(CL)/bct_cluster_$*.log
+
+CL_VIEWS := $(CL)/6_final.gds $(CL)/bct_cluster.lef $(CL)/bct_cluster_SS.lib $(CL)/bct_cluster_FF.lib
+.PHONY: cluster-views
+cluster-views: $(CL_VIEWS)
+	@ls -s --block-size=K $(CL_VIEWS) $(CL)/bct_cluster.v $(CL)/bct_cluster.spef
+
 .PHONY: cluster-scan-check
 cluster-scan-check: $(CL)/6_final.def flow/bct_cluster/scan_check.tcl
 	@mkdir -p $(CL)/checks

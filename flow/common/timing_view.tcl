@@ -1,4 +1,4 @@
-# Write the timing view of a routed partition at one corner
+# Write the timing view of a routed level at one corner
 
 # Load only this corner: with several loaded, a fast view takes the slow
 # clock-to-output, which hides hold misses at the top
@@ -6,7 +6,7 @@ source $::env(LEVEL_SETTINGS)
 set timing_corners [list $::env(VIEW_CORNER)]
 set sdc_files [list $::env(VIEW_SDC)]
 set ::clock_tree_built 1
-source flow/common/open.tcl
+source [expr {[info exists ::env(VIEW_OPEN)] ? $::env(VIEW_OPEN) : {flow/common/open.tcl}}]
 set_propagated_clock [all_clocks]
 
 # Time on the routed layout's parasitics
