@@ -26,7 +26,7 @@ reports and the causes.
      - --
      - --
      - 3,047 um2 at synthesis
-     - ``bct_complex_outline.rst``
+     - *Partition outline from the first synthesis*
    * - ``0b1c5c9``
      - top, detailed placement (ideal clock)
      - +131.9 ps
@@ -35,7 +35,7 @@ reports and the causes.
      - --
      - --
      - --
-     - ``bct_cluster_first_place.rst``
+     - *Top level, first placement*
    * - ``a29edc1``
      - partition, GDS and whole sign-off
      - +34.4 ps
@@ -44,7 +44,7 @@ reports and the causes.
      - 0
      - 0 router markers
      - 3,670 um2
-     - ``bct_complex_first_pass.rst``
+     - *Core complex, first routed pass*
    * - ``1488941``
      - partition, GDS and whole sign-off (run 5, OPEN)
      - +71.8 ps
@@ -53,7 +53,7 @@ reports and the causes.
      - 0
      - 0 router markers, no deck rule beyond stock blocks
      - 3,638 um2
-     - ``bct_complex_first_pass.rst``
+     - *Core complex, first routed pass*
    * - ``f72076a`` with the top's routing stages uncommitted
      - top, GDS and whole sign-off (FAIL)
      - +56.3 ps
@@ -62,7 +62,7 @@ reports and the causes.
      - 0
      - 30,955 deck markers (grid vias)
      - 8,965 um2
-     - ``bct_cluster_first_pass.rst``
+     - *Cluster top, first routed pass*
    * - ``7e55b03``'s stages, second layout
      - top, GDS and partial sign-off
      - +142.1 ps
@@ -71,7 +71,25 @@ reports and the causes.
      - 0
      - 0 router markers; deck unfinished
      - --
-     - ``bct_cluster_first_pass.rst``
+     - *Cluster top, first routed pass*
+   * - ``f7dda62``, clean checkout
+     - partition, GDS and whole sign-off (PASS)
+     - +35.8 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,659 um2
+     - *Clean-checkout sign-off*
+   * - ``f7dda62``, clean checkout
+     - top, third layout, GDS and whole sign-off (OPEN)
+     - +108.8 ps
+     - 0
+     - +4.9 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 8,752 um2
+     - *Clean-checkout sign-off*
 
 Outline
 -------
@@ -83,7 +101,8 @@ Level             Die (width x height)   Die area        Core area
 ``bct_cluster``   293.058 x 332.370 um   97,403.7 um2    96,770.7 um2
 ================  =====================  ==============  =============
 
-Other records: ``queue_hop_rate.rst`` (the four-cycle hop loop) and
-``feeder_rate.rst`` (feeder priority and its eight-beat buffer). The
+Other records: *Queue hop rate* (the four-cycle hop loop),
+*Feeder at full rate* (feeder priority and its eight-beat buffer) and
+*Cases of the second plan reading* (the four cases of the second plan reading). The
 figures that sign-off compares with the next run stand in ``signoff.csv``,
 which the command writes with ``--record``.

@@ -14,40 +14,47 @@ macros.
 
 ## State
 
-Both levels are routed to GDS and have been through a whole run of the
-sign-off command. **The design is not signed off.** The partition's last
-whole run ended OPEN, with only bench items listed, whose cause (the bench
-file list of the partition's configuration) has since been mended. The top's
-first whole run failed on equivalence at the partitions' scan inputs and on
-via spacing and strap width in its power grid above M6. Every open item stands
-in `signoff/pending` with its figure, and the run records in `runs/` give the
-causes.
+The partition `bct_complex` is signed off: its whole sign-off run ended
+**SIGNOFF PASS** in a clean checkout of commit `f7dda62` (`make signoff
+SIGNOFF_RECORD=--record`, all 26 checks passed). The top `bct_cluster` is
+**not signed off**: its whole run in the same clean checkout ended
+**SIGNOFF OPEN** (27 checks passed, equiv and rtl open), with only the items
+of `signoff/pending` failing. Two of them are faults of the command (reason starting with `tool:`): the
+equivalence and RTL checks compare the partitions' scan inputs, which the
+chains drive after placement, and `[[inserted]] ports` takes top-level ports
+only. `make cluster-scan-check` stands in for them (16 of 16 chains traced).
+The third is 4 arbiter registers that the RTL check leaves undecided while
+those inputs differ. The run record *Clean-checkout sign-off* gives the
+outcome of every step of that run, own checks included. `make signoff`
+exited 1 there, because the own skew check fails on the SRAM budget below.
+The tools folder names the tools that the flows call.
 
-RTL freeze: the RTL was frozen at commit `1488941`, the last commit that
-changes a file under `rtl/`. The die outlines at freeze are in `runs/runs.rst`
-(partition 83.43 x 72.90 um, top 293.058 x 332.370 um).
+RTL freeze: the RTL is frozen at commit `4dd399b`, the last commit that
+changes a file under `rtl/`. It moved there from `1488941` to fix two faults
+that a second reading of the plan found (an error could block the sample
+stream until reset, and `fence` did not order stores before a queue token);
+the run record *Cases of the second plan reading* gives the four cases. The
+die outlines are unchanged (partition 83.43 x 72.90 um, top 293.058 x
+332.370 um; the run table *Runs* holds them).
 
-The partition's figures below come from its whole sign-off run on commit
-`1488941`. The top's come from its first whole sign-off run on commit
-`f72076a` with its routing stages uncommitted (they were committed as
-`7e55b03`), and from the partial rerun of its second layout, as
-`runs/bct_cluster_first_pass.rst` states. The own checks ran on the final
-data of commit `7e55b03`.
+Every figure below comes from the clean-checkout run of commit `f7dda62`,
+except where the last column says otherwise.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +71.8 ps, top +56.3 ps worst setup slack | sign-off runs, `runs/bct_complex_first_pass.rst`, `runs/bct_cluster_first_pass.rst` |
-| Hold at FF with 10 ps uncertainty | partition +10.6 ps, top +8.3 ps | same runs |
-| Beamforming workload at least 5.0 complex MACs a cycle, feeder at full rate | 5.70, with `smp_ready_o` high through the window | bench run `+test=workload` (top sign-off run) |
-| Load path at most 6 cycles, bank grant in one cycle | exactly 6; one cycle | crossbar design, bench run `+test=banks` |
-| Skew: port registers within 30 ps of their mean | 15.6 ps at SS | top sign-off run, clocks check |
-| Skew across the hierarchy 100 ps; 25 ps at boundaries and SRAMs | 106 ps, 89 ps and 69 ps at SS on an interim top netlist without top parasitics (fails) | own check `make check-skew` (doc/checks.rst) |
-| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.16%, top 1.43% (VDD) | sign-off runs, ir check |
-| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15, 58.9%, signals M2 to M5 | floorplan check, `runs/bct_complex_outline.rst` |
+| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +35.8 ps, top +108.8 ps worst setup slack | sign-off runs, slack check |
+| Hold at FF with 10 ps uncertainty | partition +10.3 ps, top +4.9 ps | same runs |
+| Beamforming workload at least 5.0 complex MACs a cycle, feeder at full rate | 5.42, two sample buffers, `smp_ready_o` high through the window (estimate 5.56) | bench run `workload` in both sign-off runs |
+| Load path at most 6 cycles, bank grant in one cycle | exactly 6; one cycle | crossbar design, bench run `banks` |
+| Skew: port registers within 30 ps of their mean | 13.2 ps at SS | own check `make check-skew`; sign-off clocks check passed |
+| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and SRAMs | 42.5 ps; boundaries 14.3 ps; SRAMs 28.0 ps at SS (fails), 19.5 ps at FF | own check `make check-skew` |
+| Flat timing across both levels | setup +33.3 ps (SS), hold +7.6 ps (FF), both modes | own check `make check-flat-timing` |
+| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.18%, top 1.65%, both levels together 0.77% (VDD) | sign-off runs, ir check; own check `make check-ir` |
+| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15, 58.9%, signals M2 to M5 | floorplan check |
 | Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.08 to 8.12 um; M2 to M7 signals | top floorplan check |
-| SLVT at most 25% of cells at each level | partition 3.1%, top 4.7% | own check `make check-vt` |
-| Cells: 26,000 estimated a partition, 18,000 at the top | partition 21,465, top 42,436 (limit 54,000) | synthesis, top sign-off run size check |
-| Coverage 90% of lines and branches; mutants 85% and 70% | 99.9% lines, 99.3% branches; 90% and 95% | top sign-off run |
+| SLVT at most 25% of cells at each level | partition 3.1%, top 3.8% | flow reports; own check `make check-vt` |
+| Cells: 26,000 estimated a partition, 18,000 at the top | partition 21,742, top 42,302 (limit 54,000) | synthesis, sign-off size check |
+| Coverage 90% of lines and branches; mutants 85% and 70% | partition 99.7% and 99.3%, 90% and 95%; top 99.9% and 99.3%, 96.7% and 100% | sign-off runs |
 
 The top's synthesis is more than twice its estimate of 18,000 cells, and
 within the sign-off limit of 54,000 (1.5 times the planned 36,000). Most of it
@@ -55,14 +62,25 @@ is the crossbar (about 19,000 cells: eight eight-entry request FIFOs, sixteen
 one-hot bank multiplexers and the response multiplexers) and the stream units
 (about 11,000). Nothing is padded and nothing was cut.
 
-Closed: the RTL at full size, the specification and its review table, the
-reference model and the two protocol models, the testbench (twelve runs, all
-passing), both levels placed within 5% of the period with scan flops and clock
-gates, the partition routed with every layout and timing check of sign-off
-passing, coverage and mutants in CI, and RTL freeze. Open: the items of
-`signoff/pending` (the top's equivalence at the partitions' scan inputs, its
-DRC in the spine, the SRAM clock skew), and the clean-checkout run of
-`make signoff`, which has not been run yet.
+Closed: the RTL at full size and frozen, the specification and its review
+table (R1 to R22), the reference model with the two-buffer workload and the
+two protocol models, the testbench (twelve runs, all passing), both levels
+routed to GDS with their hand-off views (the top's LEF and Liberty views
+were written after the clean run, from its layout, by `make cluster-views`),
+the partition signed off, the own
+checks for flat timing, skew, SLVT share, unknowns after reset, scan shift
+and IR drop, and `make signoff` from a clean checkout.
+
+Open: the top's three pending items above; the SRAM-to-driver skew of bank
+group 1 at SS (28.0 ps against the plan's 25 ps, a project row in
+`signoff/pending`); the hold slack of +4.9 ps at the top's FF corner, the
+thinnest margin; two mutant survivors of the partition and one of the top
+that no test at the ports can show (the verification guide gives the
+arguments); and the
+layout scripts that both levels repeat (final reports, routing, GDS merge),
+which should move to `flow/common`. The test commit `20cfab7`, which came
+after the clean run, adds a part to the bench run `reset`; the partition's
+design, bench, coverage, gate-level and mutant checks passed again on it.
 
 ## Layout of the repository
 
@@ -82,10 +100,10 @@ DRC in the spine, the SRAM clock skew), and the clean-checkout run of
 ## Tools
 
 You need the sign-off command `signoff`, and the synthesis, place-and-route,
-simulation and equivalence tools named in `tools/README.rst`, with their
-versions and the step that each one runs. OpenROAD draws the pictures and
+simulation and equivalence tools named in the tools folder's README, with
+their versions and the step that each one runs. OpenROAD draws the pictures and
 runs the floorplan check, KLayout merges the GDS, and Verilator builds the
-testbench. Start with the specification, `doc/spec.rst`.
+testbench. Start with the specification in `doc/`.
 
 ## Commands
 
@@ -93,6 +111,8 @@ testbench. Start with the specification, `doc/spec.rst`.
 make test                       # what CI runs; ends with "N passed, N failed"
 make complex-final              # partition to its final database
 make cluster-final              # top to its final database
+make complex-views              # partition GDS, LEF, SS/TT/FF Liberty, netlist, SPEF
+make cluster-views              # top GDS, LEF, SS/FF Liberty, netlist, SPEF
 make signoff                    # both levels to GDS, the sign-off command, the own checks
 make -f model/model.mk model    # protocol models (outside CI)
 ```
