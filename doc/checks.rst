@@ -178,70 +178,55 @@ the VDD at every partition node in a copy of the top's file by 30 mV.
 Results
 -------
 
-The last runs were made while both flows were still running. The partition
-had reached its final stage, so its netlist, SPEF, routed layout and chain
-description are final. The top had reached detailed routing
-(``5_2_detail_route``) and had no final netlist or SPEF yet, so every check
-that needs the top ran on a netlist written from that stage by
-``make check-interim-netlist``, on the chain description of its scan stage,
-and without top parasitics. The default targets fail on the missing top
-files, as they must.
+The checks last ran at the end of ``make signoff`` in a clean checkout of
+commit ``f7dda62``, on the final files of both levels (the run record
+*Clean-checkout sign-off*).
 
-==================  ===============================================  =================================
-Check               Result                                           Inputs
-==================  ===============================================  =================================
-check-vt            pass: partition 3.1% SLVT (750 of 24,580),       partition final, top interim
-                    top 4.7% (2,733 of 58,268)
-check-x-reset       pass: 0 of 107 signals unknown after edge 4      RTL
+==================  ===============================================
+Check               Result
+==================  ===============================================
+check-vt            pass: partition 3.1% SLVT (769 of 24,860), top
+                    3.8% (2,119 of 56,103)
+check-x-reset       pass: 0 of 107 signals unknown after edge 4
                     (98 unknown at edge 0)
-check-scan-shift    pass: partition 2 chains (1,957 and 1,958        partition final, top interim
-                    flops), top 16 chains (2,624 to 2,626 flops),
-                    no bit wrong
-check-flat-timing   fail: ``func`` SS setup +61.0 ps, hold -7.5 ps   partition final, top interim
-                    (22 endpoints); ``func`` FF setup +440.2 ps,     without parasitics
-                    hold -24.0 ps (204 endpoints); ``shift`` hold
+check-scan-shift    pass: partition 2 chains (1,959 and 1,960
+                    flops), top 16 chains (2,627 to 2,629 flops), no
+                    bit wrong
+check-flat-timing   pass: ``func`` SS setup +33.3 ps, hold +21.8 ps;
+                    FF setup +431.5 ps, hold +7.6 ps; ``shift`` hold
                     the same
-check-skew          fail: SS sinks 106.4 ps, boundary 89.4 ps,       partition final, top interim
-                    SRAM 68.9 ps, ports 22.2 ps; FF 62.2, 54.1,      without parasitics
-                    41.2 and 11.9 ps
-check-ir            fail: partition 0.16% VDD and 0.14% VSS          partition final, top interim
-                    (1.02 and 0.88 mV at 6.76 mW); the top's         without parasitics
-                    analysis left out the partitions' current
-==================  ===============================================  =================================
+check-skew          fail: SS sinks 42.5 ps, boundary 14.3 ps, SRAM
+                    28.0 ps (fails), ports 13.2 ps; FF 25.7, 16.1,
+                    19.5 and 7.9 ps
+check-ir            pass: VDD 0.18% + 0.59% = 0.77%, VSS 0.14% +
+                    0.64% = 0.79% of 0.70 V; top 1.64% and 1.40%
+==================  ===============================================
 
-The hold misses of the flat timing are the decoder's program-load registers
-into the IMEM data inputs at FF (``u_cfg_decoder.prog_data_q[13]`` to
-``g_imem[5]``, -24.0 ps), which the top's own hold repair, timed against the
-partition's abstract, does not see. The worst boundary skew is a response
-slice into a partition's load data register
-(``u_xbar.rsp_slice_data_q[50]`` to ``u_core1/u_lsu.rsp_data_q[18]``), and the
-worst SRAM skew is a partition's PC register against its IMEM
-(``u_core4/u_fetch.pc_q[5]`` to ``g_imem[4]``). Without the top's parasitics
-the top's clock wires have no delay, so the top's registers are timed early
-against the partitions', and these figures will move once the top's SPEF
-exists.
+The SRAM pair that fails is a feeder register against the SRAM of bank 5
+(``u_feeder.entry_data_q[6][33]`` to ``g_bank[5]``). The tree stage centres
+each bank SRAM among its drivers at placement, where group 1 (banks 4 to 7)
+came within 9 ps of the middle, and routing widens the drivers' spread from
+22 to 34 ps, so the SRAM ends 28.0 ps from its farthest driver.
 
-Each damaged twin was seen to fail for its expected reason:
+Each damaged twin failed for its expected reason:
 
 =======================  =====================================================
 Target                   Damage and result
 =======================  =====================================================
-check-vt-bad             every RVT cell of the partition named SLVT: 75.1%
+check-vt-bad             every RVT cell of the partition named SLVT: 75.7%
 check-x-reset-bad        the feeder's held flag never reset: ``smp_ready_o``
-                         unknown from edge 13
-check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,044 of
-                         2,215 bits wrong
+                         unknown after reset
+check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,045 of
+                         2,217 bits wrong
 check-flat-timing-bad    the partition's SPEF at ten times its capacitance:
-                         ``func`` SS setup -2,369.4 ps
-check-skew-bad           the same SPEF: FF sinks 290.3 ps
+                         ``func`` SS setup -2,409.3 ps
+check-skew-bad           the same SPEF: SS sinks 400.8 ps
+check-ir-bad             the top's VDD at the partitions lowered by 30 mV:
+                         both levels 5.06%
 =======================  =====================================================
 
-The IR check could not judge the top yet. At the top, the analysis counted
-102 mW, the top's cells and the 24 SRAMs, against the 157 mW that the level
-draws with its eight partitions at 6.76 mW each, so the check stopped as it
-must. The top's drop on that incomplete load was 15.3 mV (2.43%) on VDD and
-12.2 mV (1.94%) on VSS. In trial sessions the analysis counted each
-partition's power when it was set to 50 mW, but not at 6.76 mW, and the cause
-is not yet known. Until it is, the top's drop is not judged, and neither is
-``check-ir-bad``.
-
+An earlier form of the IR check ran the power-grid analyser on each level
+itself. At the top the analyser left the partitions' current out (it counted
+102 mW of the 157 mW), so the check stopped on the mismatch, as it must. The
+check now reads sign-off's voltage files, in which every partition draws its
+own run's power.
