@@ -77,3 +77,9 @@ macro_mw.fakeram7_256x32 = 1.2
 [[goal]]
 figure = "bench_cmacs_per_cycle"
 min = 5.0
+
+# Outline frozen with the RTL: 293.058 x 332.370 um, two columns of four
+# partitions with channels of at most 12 um and the centre strip
+[[goal]]
+figure = "die_area_um2"
+max = 97500

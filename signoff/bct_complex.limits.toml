@@ -28,3 +28,9 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# Outline frozen with the RTL: 83.43 x 72.90 um, from the first synthesis
+# with scan at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6100
