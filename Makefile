@@ -68,11 +68,11 @@ complex-cts: $(CX)/4_1_cts.def
 
 # Routing stages, on the settings of the stages after the tree
 CX_ROUTE := flow/bct_complex/route_settings.tcl flow/common/route_report.tcl
-$(eval $(call complex_stage,5_1_global_route,$(CX)/4_1_cts.def,flow/bct_complex/global_route.tcl,$(CX_ROUTE),$(CX)/4_1_cts.odb))
-$(eval $(call complex_stage,5_2_detail_route,$(CX)/5_1_global_route.def,flow/bct_complex/detail_route.tcl,$(CX_ROUTE),$(CX)/5_1_global_route.odb))
-$(eval $(call complex_stage,5_3_fill,$(CX)/5_2_detail_route.def,flow/bct_complex/fill.tcl,$(CX_ROUTE),$(CX)/5_2_detail_route.odb))
-$(eval $(call complex_stage,5_4_eco,$(CX)/5_3_fill.def,flow/bct_complex/eco.tcl,$(CX_ROUTE) flow/common/eco_round.tcl,$(CX)/5_3_fill.odb))
-$(eval $(call complex_stage,6_final,$(CX)/5_4_eco.def,flow/bct_complex/final.tcl,$(CX_ROUTE),$(CX)/5_4_eco.odb))
+$(eval $(call complex_stage,5_1_global_route,$(CX)/4_1_cts.def,flow/common/global_route.tcl,$(CX_ROUTE),$(CX)/4_1_cts.odb))
+$(eval $(call complex_stage,5_2_detail_route,$(CX)/5_1_global_route.def,flow/common/detail_route.tcl,$(CX_ROUTE),$(CX)/5_1_global_route.odb))
+$(eval $(call complex_stage,5_3_fill,$(CX)/5_2_detail_route.def,flow/common/fill.tcl,$(CX_ROUTE),$(CX)/5_2_detail_route.odb))
+$(eval $(call complex_stage,5_4_eco,$(CX)/5_3_fill.def,flow/common/eco.tcl,$(CX_ROUTE) flow/common/eco_round.tcl,$(CX)/5_3_fill.odb))
+$(eval $(call complex_stage,6_final,$(CX)/5_4_eco.def,flow/common/final.tcl,$(CX_ROUTE) flow/common/power_estimate.tcl,$(CX)/5_4_eco.odb))
 
 .PHONY: complex-global-route complex-detail-route complex-route complex-eco complex-final
 complex-global-route: $(CX)/5_1_global_route.def

@@ -87,11 +87,11 @@ cluster-cts: $(CL)/4_1_cts.def
 
 # Routing stages, on the settings of the stages after the tree
 CL_ROUTE := flow/bct_cluster/route_settings.tcl flow/common/route_report.tcl flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl
-$(eval $(call cluster_stage,5_1_global_route,$(CL)/4_1_cts.def,flow/bct_cluster/global_route.tcl,$(CL_ROUTE),$(CL)/4_1_cts.odb,$(CL_AFTER_TREE)))
-$(eval $(call cluster_stage,5_2_detail_route,$(CL)/5_1_global_route.def,flow/bct_cluster/detail_route.tcl,$(CL_ROUTE),$(CL)/5_1_global_route.odb,$(CL_AFTER_TREE)))
-$(eval $(call cluster_stage,5_3_fill,$(CL)/5_2_detail_route.def,flow/bct_cluster/fill.tcl,$(CL_ROUTE),$(CL)/5_2_detail_route.odb,$(CL_AFTER_TREE)))
-$(eval $(call cluster_stage,5_4_eco,$(CL)/5_3_fill.def,flow/bct_cluster/eco.tcl,$(CL_ROUTE) flow/common/eco_round.tcl,$(CL)/5_3_fill.odb,$(CL_AFTER_TREE)))
-$(eval $(call cluster_stage,6_final,$(CL)/5_4_eco.def,flow/bct_cluster/final.tcl,$(CL_ROUTE),$(CL)/5_4_eco.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_1_global_route,$(CL)/4_1_cts.def,flow/common/global_route.tcl,$(CL_ROUTE),$(CL)/4_1_cts.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_2_detail_route,$(CL)/5_1_global_route.def,flow/common/detail_route.tcl,$(CL_ROUTE),$(CL)/5_1_global_route.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_3_fill,$(CL)/5_2_detail_route.def,flow/common/fill.tcl,$(CL_ROUTE),$(CL)/5_2_detail_route.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_4_eco,$(CL)/5_3_fill.def,flow/common/eco.tcl,$(CL_ROUTE) flow/common/eco_round.tcl flow/bct_cluster/supply_patches.tcl,$(CL)/5_3_fill.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,6_final,$(CL)/5_4_eco.def,flow/common/final.tcl,$(CL_ROUTE),$(CL)/5_4_eco.odb,$(CL_AFTER_TREE)))
 
 .PHONY: cluster-global-route cluster-detail-route cluster-route cluster-eco cluster-final
 cluster-global-route: $(CL)/5_1_global_route.def
@@ -106,14 +106,14 @@ CL_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CL_LEFS = $(CL_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(CL_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(CL_PLATFORM)/lef/fakeram7_256x32.lef $(abspath $(CL_PARTITION_LEF))
 CL_GDS_CELLS = $(foreach vt,L R SL,$(CL_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(CL)/6_final_gds.inputs: $(CL)/6_final.def flow/bct_cluster/gds_merge.py FORCE
+$(CL)/6_final_gds.inputs: $(CL)/6_final.def flow/common/gds_merge.py FORCE
 	$(call cluster_stamp,$(CL_PARTITION_GDS) $(CL_PARTITION_LEF))
 $(CL)/6_final.gds: $(CL)/6_final_gds.inputs
 	@echo "make: bct_cluster GDS"
 	@[ -n "$(CL_PARTITION_GDS)" ] || { echo "gds: no partition GDS in $(CL_PARTITION_DIR)"; exit 1; }
 	@klayout -zz -rd def_file=$(CL)/6_final.def -rd tech_file=$(CL_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CL_LEFS)" \
 	    -rd gds_files="$(CL_GDS_CELLS)" -rd partition_gds=$(abspath $(CL_PARTITION_GDS)) -rd partition=bct_complex \
-	    -rd sram_cells=fakeram7_256x32 -rd top=bct_cluster -rd out_file=$@ -r flow/bct_cluster/gds_merge.py \
+	    -rd sram_cells=fakeram7_256x32 -rd top=bct_cluster -rd out_file=$@ -r flow/common/gds_merge.py \
 	    > $(CL)/6_final_gds.log 2>&1 || { tail -20 $(CL)/6_final_gds.log; exit 1; }
 	@grep -h "^gds:" $(CL)/6_final_gds.log
 

@@ -1,5 +1,11 @@
 # Cluster top routing settings
 
+# Layout session and the level's own reports
+set level_open flow/bct_cluster/open.tcl
+set level_reports {flow/bct_cluster/clock_report.tcl}
+set final_reports {}
+set eco_fixes {flow/bct_cluster/supply_patches.tcl}
+
 # Timing after the tree: SS for setup, FF for hold, port budgets against the
 # tree's mean arrival
 set timing_corners {SS FF}
@@ -17,6 +23,12 @@ set route_top_layer M7
 
 # Global routing capacity kept back on each layer for detailed routing
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2 M6 0.15 M7 0.15}
+
+# Repair timing on the global routes. The slew and load repair of the
+# placement stands: run again here, it buffered 30,000 nets over the
+# partitions for sharper edges, which no limit asks for, and overflowed.
+set global_route_repair_design 0
+set global_route_setup_options {-skip_last_gasp}
 
 # Fill: plain fillers only, so that nothing added after routing carries
 # metal beyond the rails. Each gap takes the flavour of its neighbours'

@@ -1,5 +1,11 @@
 # Core complex routing settings
 
+# Layout session and the level's own reports
+set level_open flow/common/open.tcl
+set level_reports {}
+set final_reports {flow/common/power_estimate.tcl}
+set eco_fixes {}
+
 # Timing after the tree: SS for setup, FF for hold, port budgets against the
 # tree's mean arrival
 set timing_corners {SS FF}
@@ -16,6 +22,10 @@ set route_top_layer M5
 
 # Global routing capacity kept back on each layer
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.2 M5 0.2}
+
+# Repair on the global routes
+set global_route_repair_design 1
+set global_route_setup_options {}
 
 # Fill: plain fillers only, so that nothing added after routing carries
 # metal beyond the rails. Each gap takes the flavour of its neighbours'

@@ -1,9 +1,5 @@
-# Cluster top ECO on the routed database
+# Supply patches off strap ends
 
-source flow/bct_cluster/settings.tcl
-source flow/bct_cluster/route_settings.tcl
-source flow/bct_cluster/open.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Move the grid's minimum-area patches off the ends of the supply straps.
@@ -52,8 +48,3 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "flow: 5_4_eco moved $moved supply patches off strap ends"
-
-# Repair what misses on the extracted layout
-set hold_target $routed_hold_margin
-source flow/common/eco_round.tcl
-source flow/common/save.tcl

@@ -1,8 +1,8 @@
-# Core complex fill
+# Fill
 
-source flow/bct_complex/settings.tcl
-source flow/bct_complex/route_settings.tcl
-source flow/common/open.tcl
+source $::env(LEVEL_SETTINGS)
+source flow/$level/route_settings.tcl
+source $level_open
 
 # Fill every gap in the rows
 filler_placement -prefix $fill_prefix $filler_cells

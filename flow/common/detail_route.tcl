@@ -1,8 +1,8 @@
-# Cluster top detailed route
+# Detailed route
 
-source flow/bct_cluster/settings.tcl
-source flow/bct_cluster/route_settings.tcl
-source flow/bct_cluster/open.tcl
+source $::env(LEVEL_SETTINGS)
+source flow/$level/route_settings.tcl
+source $level_open
 set_propagated_clock [all_clocks]
 
 # Route on the global routes' guides

@@ -1,8 +1,8 @@
-# Cluster top final reports
+# Final reports
 
-source flow/bct_cluster/settings.tcl
-source flow/bct_cluster/route_settings.tcl
-source flow/bct_cluster/open.tcl
+source $::env(LEVEL_SETTINGS)
+source flow/$level/route_settings.tcl
+source $level_open
 set_propagated_clock [all_clocks]
 
 # Save the layout first: extraction drops the router's patches
@@ -23,7 +23,9 @@ foreach corner $timing_corners {
 }
 set parasitics_source extracted
 source flow/common/route_report.tcl
-source flow/bct_cluster/clock_report.tcl
+foreach report $level_reports {
+    source $report
+}
 
 # Write the netlist without taps and fillers
 set physical {}
@@ -34,3 +36,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 write_verilog -remove_cells [lsort -unique $physical] [file dirname $stage_out]/$level.v
+
+# Add the level's own estimates
+foreach report $final_reports {
+    source $report
+}

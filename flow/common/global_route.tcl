@@ -1,8 +1,8 @@
-# Cluster top global route
+# Global route
 
-source flow/bct_cluster/settings.tcl
-source flow/bct_cluster/route_settings.tcl
-source flow/bct_cluster/open.tcl
+source $::env(LEVEL_SETTINGS)
+source flow/$level/route_settings.tcl
+source $level_open
 set_propagated_clock [all_clocks]
 
 # Route globally, with part of each layer kept for detailed routing
@@ -11,13 +11,13 @@ foreach {layer share} $layer_adjustments {
 }
 global_route -congestion_report_file $report_dir/5_1_global_route_congestion.rpt -verbose
 
-# Repair timing on the global routes, then route again what changed. The
-# slew and load repair of the placement stands: run again here, it buffered
-# 30,000 nets over the partitions for sharper edges, which no limit asks
-# for, and overflowed.
+# Repair on the global routes, then route again what changed
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+if {$global_route_repair_design} {
+    repair_design
+}
+repair_timing -setup {*}$global_route_setup_options
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 check_placement -verbose
@@ -25,5 +25,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_global_rou
 
 set parasitics_source global_routing
 source flow/common/route_report.tcl
-source flow/bct_cluster/clock_report.tcl
+foreach report $level_reports {
+    source $report
+}
 source flow/common/save.tcl
