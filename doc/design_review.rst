@@ -232,3 +232,17 @@ their plusargs (``+test=NAME``) and are described in the verification guide.
      - Bench run ``workload`` (eight blocks, seven handovers,
        ``smp_ready_o`` high through the window); throughput estimate of the
        reference model.
+   * - R23
+     - Found by sign-off's equivalence and RTL checks of the top. The RTL
+       drove each partition's scan input straight from ``scan_in_i[k]``,
+       while the layout put the chain's head flop and part of a band ahead of
+       it, so the layout contradicted the RTL at 16 partition inputs and
+       those checks could not pass.
+     - serious
+     - A plain scan-in register ``scan_in_q[k]`` per chain in the top RTL,
+       placed beside its pin, drives the partition's scan input. The top's own
+       scan flops follow the partition's scan output, and each chain still
+       begins and ends in a top register beside the north pins (R12).
+     - Sign-off's equivalence and RTL checks of the top, the chain trace
+       (``make cluster-scan-check``) and the scan shift simulation through
+       all 16 chains.

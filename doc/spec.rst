@@ -578,8 +578,14 @@ queue configuration (all queues disabled, one ring of eight), the decoder
 (hunting), the feeder, the drain and its descriptors, and the counters. It
 does not clear L1 or the IMEMs. A beat in flight on either stream is lost.
 
-In mode ``shift`` (``scan_en_i`` high) the scan chains shift at 10 ns. The RTL
-ties ``scan_out_o`` low; the chains are stitched after placement.
+In mode ``shift`` (``scan_en_i`` high) the scan chains shift at 10 ns. Chain
+*k* enters at ``scan_in_i[k]`` through the scan-in register ``scan_in_q[k]``,
+a plain register without reset beside the pin, which drives scan input
+*k* mod 2 of partition ``u_core`` *k* / 2. The partition's chain is followed
+by a band of the top's own scan flops, and the chain leaves at
+``scan_out_o[k]`` from a top flop beside the pin. The RTL holds the scan-in
+registers and their connection to the partitions, and ties ``scan_out_o``
+low. The top's flops are stitched after placement.
 
 Top units
 ---------

@@ -125,6 +125,16 @@ module bct_cluster #(
 
   assign scan_out_o = '0;
 
+  // Scan-in registers
+  // Each chain enters through a plain register beside its pin, ahead of the
+  // partition's chain. It has no reset, because its input already is the
+  // chain and it feeds nothing but the partition's scan input.
+  logic [15:0]          scan_in_q;
+
+  always_ff @(posedge clk_i) begin
+    scan_in_q <= scan_in_i;
+  end
+
   // Reset, cluster registers and bank clocks
   bct_ctrl #(
     .NUM_GROUPS (NumGroups)
@@ -163,7 +173,7 @@ module bct_cluster #(
     .clk_i            (clk_i),
     .rst_ni           (core_rst_n[0]),
     .scan_en_i        (scan_en_i),
-    .scan_in_i        (scan_in_i[2*0 +: 2]),
+    .scan_in_i        (scan_in_q[2*0 +: 2]),
     .scan_out_o       (core_scan_out[0]),
     .core_id_i        (3'd0),
     .cfg_valid_i      (cfg_valid[0]),
@@ -200,7 +210,7 @@ module bct_cluster #(
     .clk_i            (clk_i),
     .rst_ni           (core_rst_n[1]),
     .scan_en_i        (scan_en_i),
-    .scan_in_i        (scan_in_i[2*1 +: 2]),
+    .scan_in_i        (scan_in_q[2*1 +: 2]),
     .scan_out_o       (core_scan_out[1]),
     .core_id_i        (3'd1),
     .cfg_valid_i      (cfg_valid[1]),
@@ -237,7 +247,7 @@ module bct_cluster #(
     .clk_i            (clk_i),
     .rst_ni           (core_rst_n[2]),
     .scan_en_i        (scan_en_i),
-    .scan_in_i        (scan_in_i[2*2 +: 2]),
+    .scan_in_i        (scan_in_q[2*2 +: 2]),
     .scan_out_o       (core_scan_out[2]),
     .core_id_i        (3'd2),
     .cfg_valid_i      (cfg_valid[2]),
@@ -274,7 +284,7 @@ module bct_cluster #(
     .clk_i            (clk_i),
     .rst_ni           (core_rst_n[3]),
     .scan_en_i        (scan_en_i),
-    .scan_in_i        (scan_in_i[2*3 +: 2]),
+    .scan_in_i        (scan_in_q[2*3 +: 2]),
     .scan_out_o       (core_scan_out[3]),
     .core_id_i        (3'd3),
     .cfg_valid_i      (cfg_valid[3]),
@@ -311,7 +321,7 @@ module bct_cluster #(
     .clk_i            (clk_i),
     .rst_ni           (core_rst_n[4]),
     .scan_en_i        (scan_en_i),
-    .scan_in_i        (scan_in_i[2*4 +: 2]),
+    .scan_in_i        (scan_in_q[2*4 +: 2]),
     .scan_out_o       (core_scan_out[4]),
     .core_id_i        (3'd4),
     .cfg_valid_i      (cfg_valid[4]),
@@ -348,7 +358,7 @@ module bct_cluster #(
     .clk_i            (clk_i),
     .rst_ni           (core_rst_n[5]),
     .scan_en_i        (scan_en_i),
-    .scan_in_i        (scan_in_i[2*5 +: 2]),
+    .scan_in_i        (scan_in_q[2*5 +: 2]),
     .scan_out_o       (core_scan_out[5]),
     .core_id_i        (3'd5),
     .cfg_valid_i      (cfg_valid[5]),
@@ -385,7 +395,7 @@ module bct_cluster #(
     .clk_i            (clk_i),
     .rst_ni           (core_rst_n[6]),
     .scan_en_i        (scan_en_i),
-    .scan_in_i        (scan_in_i[2*6 +: 2]),
+    .scan_in_i        (scan_in_q[2*6 +: 2]),
     .scan_out_o       (core_scan_out[6]),
     .core_id_i        (3'd6),
     .cfg_valid_i      (cfg_valid[6]),
@@ -422,7 +432,7 @@ module bct_cluster #(
     .clk_i            (clk_i),
     .rst_ni           (core_rst_n[7]),
     .scan_en_i        (scan_en_i),
-    .scan_in_i        (scan_in_i[2*7 +: 2]),
+    .scan_in_i        (scan_in_q[2*7 +: 2]),
     .scan_out_o       (core_scan_out[7]),
     .core_id_i        (3'd7),
     .cfg_valid_i      (cfg_valid[7]),

@@ -34,9 +34,9 @@ gds = "$partition_gds"
 
 [[inserted]]
 hold = { scan_en_i = 0 }
-ports = ["scan_in_i*", "scan_out_o*"]
+ports = ["scan_out_o*"]
 stage = "layout"
-reason = "the chains are stitched after placement; the RTL leaves scan_in_i unread and ties scan_out_o low"
+reason = "the top's scan flops are stitched after placement behind the partitions' chains; the RTL ties scan_out_o low"
 
 [files]
 synth = "build/bct_cluster/1_synth.v"

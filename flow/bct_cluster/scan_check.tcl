@@ -5,8 +5,9 @@ set sdc_files {}
 source flow/bct_cluster/open.tcl
 set block [ord::get_db_block]
 
-# Find the scan inputs, partition scan inputs and output ports that a net
-# reaches through buffers and inverters, with the inversion on the way
+# Find the scan flops, scan-in registers, partition scan inputs and output
+# ports that a net reaches through buffers and inverters, with the inversion
+# on the way
 proc passes_through {inst} {
     set inputs 0
     set outputs 0
@@ -31,6 +32,10 @@ proc reaches {net inverted} {
         set pin [[$term getMTerm] getName]
         if {[string match $::scan_flop_pattern $master]} {
             if {$pin eq "SI"} {
+                lappend found [list flop $inst $inverted]
+            }
+        } elseif {[string match $::scan_head_pattern [$inst getName]]} {
+            if {$pin eq "D"} {
                 lappend found [list flop $inst $inverted]
             }
         } elseif {$master eq $::partition_master} {

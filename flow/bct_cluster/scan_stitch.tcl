@@ -18,16 +18,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [dict size $flops] scan flops at the top"
 
-# Find the net behind the port buffer of a scan input, and the net ahead of
-# the port buffer of a scan output
-proc inner_input_net {port} {
-    set net [$port getNet]
-    set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-    }
-    return $net
-}
+# Find the port buffer's input ahead of a scan output
 proc inner_output_term {port} {
     set net [$port getNet]
     foreach term [$net getITerms] {
@@ -38,17 +29,49 @@ proc inner_output_term {port} {
     return ""
 }
 
-# Pick the chain ends: the flop nearest to each scan pin, nearest pairs
-# first, leaving out the reset pipeline
+# Find the scan-in register of each chain, the plain flop that the RTL puts
+# behind its scan input past the port buffer and any repeaters, and move it
+# and those repeaters beside its pin
+set core_top [[$block getCoreArea] yMax]
+set heads {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "$scan_in_port\[$chain\]"]
+    if {$port eq "NULL"} {
+        error "scan: no port $scan_in_port\[$chain\]"
+    }
+    set net [$port getNet]
+    set repeaters {}
+    while 1 {
+        set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        lappend repeaters [[lindex $loads 0] getInst]
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"
+        || ![string match $scan_head_pattern [[[lindex $loads 0] getInst] getName]]} {
+        error "scan: $scan_in_port\[$chain\] does not drive a single scan-in register"
+    }
+    set head [[lindex $loads 0] getInst]
+    lassign [centre [$port getBBox]] x y
+    set row [expr {int($row_height * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set rows_down 2
+    foreach inst [concat $repeaters [list $head]] {
+        $inst setLocation $x [expr {$core_top - $rows_down * $row}]
+        $inst setPlacementStatus PLACED
+        incr rows_down
+    }
+    dict set heads $chain $head
+}
+
+# Pick the flop nearest to each scan output as the chain's tail, nearest
+# pairs first, leaving out the reset pipeline
 set pins {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    foreach side {in out} port_name [list $scan_in_port $scan_out_port] {
-        set port [$block findBTerm "$port_name\[$chain\]"]
-        if {$port eq "NULL"} {
-            error "scan: no port $port_name\[$chain\]"
-        }
-        dict set pins [list $chain $side] [centre [$port getBBox]]
+    set port [$block findBTerm "$scan_out_port\[$chain\]"]
+    if {$port eq "NULL"} {
+        error "scan: no port $scan_out_port\[$chain\]"
     }
+    dict set pins $chain [centre [$port getBBox]]
 }
 set pairs {}
 dict for {inst place} $flops {
@@ -68,11 +91,11 @@ foreach pair [lsort -integer -index 0 $pairs] {
     dict set ends $key $inst
     dict set taken $inst 1
 }
-if {[dict size $ends] != 2 * $scan_chains} {
-    error "scan: only [dict size $ends] chain ends within $scan_end_reach um of the scan pins"
+if {[dict size $ends] != $scan_chains} {
+    error "scan: only [dict size $ends] chain tails within $scan_end_reach um of the scan outputs"
 }
 set farthest [tcl::mathfunc::max {*}[lmap {key inst} $ends { distance [dict get $flops $inst] [dict get $pins $key] }]]
-puts [format "scan: chain ends at most %.1f um from their pins" [ord::dbu_to_microns $farthest]]
+puts [format "scan: chain tails at most %.1f um from their pins" [ord::dbu_to_microns $farthest]]
 
 # Share the other flops among the chains by place: the west half goes to
 # the chains of the west partitions, cut into bands from south to north
@@ -128,27 +151,6 @@ if {[file exists $partition_chain_file]} {
     close $source
 }
 
-# Remove the buffers that drive only a net left without loads, back to the
-# net named as the stop
-proc remove_repeaters {net stop} {
-    while {$net ne "NULL" && $net ne $stop && ![llength [$net getBTerms]]} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isInputSignal]} {
-                return
-            }
-            set driver [$term getInst]
-        }
-        if {$driver eq "" || [$driver findITerm A] eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return
-        }
-        set next [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $next
-    }
-}
-
 # Find or make the net on a pin or port
 proc net_of {object name} {
     set net [$object getNet]
@@ -159,8 +161,10 @@ proc net_of {object name} {
     return $net
 }
 
-# Link each chain: scan in, the head flop, the first part of its band, the
-# partition's chain, the rest of the band and the tail flop. Each top link
+# Link each chain: the scan-in register, the partition's chain, the band
+# from its flop nearest the partition's scan output, and the tail flop.
+# The scan-in register holds its input true and the RTL drives the
+# partition from it, so the partition's chain starts true. Each top link
 # inverts (SDFH has only QN) and each partition chain passes its input
 # through unchanged, so a chain that ends inverted gets an inverter before
 # its scan out.
@@ -171,44 +175,30 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set core [expr {$chain / $partition_chains}]
     set partition_chain [expr {$chain % $partition_chains}]
     set partition [$block findInst "u_core$core"]
-    set partition_in [$partition findITerm "$scan_in_port\[$partition_chain\]"]
     set partition_out [$partition findITerm "$scan_out_port\[$partition_chain\]"]
-    set entry [centre [$partition_in getBBox]]
+    set exit_point [centre [$partition_out getBBox]]
 
-    # Cut the band where it passes closest to the partition's scan pins
+    # Start the band where it passes closest to the partition's scan output
     set band [serpentine [dict get $bands $chain]]
     set cut 0
     set best {}
     set index 0
     foreach member $band {
-        set gap [distance [lrange $member 1 2] $entry]
+        set gap [distance [lrange $member 1 2] $exit_point]
         if {$best eq "" || $gap < $best} {
             set best $gap
             set cut $index
         }
         incr index
     }
-    set before [concat [list [dict get $ends [list $chain in]]] [lmap member [lrange $band 0 [expr {$cut - 1}]] { lindex $member 0 }]]
-    set after [concat [lmap member [lrange $band $cut end] { lindex $member 0 }] [list [dict get $ends [list $chain out]]]]
+    set after [concat [lmap member [lrange $band $cut end] { lindex $member 0 }] \
+        [lreverse [lmap member [lrange $band 0 [expr {$cut - 1}]] { lindex $member 0 }]] \
+        [list [dict get $ends $chain]]]
 
-    # Take the scan input off the partition, which the RTL wired straight to
-    # it, with the repeaters that placement put on that wire
-    set in_port [$block findBTerm "$scan_in_port\[$chain\]"]
-    set net [inner_input_net $in_port]
-    set old_net [$partition_in getNet]
-    $partition_in disconnect
-    remove_repeaters $old_net $net
     set position 0
+    puts $record "$chain $position [[dict get $heads $chain] getName] same"
+    incr position
     set inverted 0
-    foreach inst $before {
-        [$inst findITerm SI] connect $net
-        puts $record "$chain $position [$inst getName] [expr {$inverted ? {inverted} : {same}}]"
-        set net [net_of [$inst findITerm QN] "[$inst getName]_scan_q"]
-        set inverted [expr {!$inverted}]
-        incr position
-    }
-    $partition_in connect $net
-    set first_inside $position
     if {[dict exists $partition_members $partition_chain]} {
         foreach member [dict get $partition_members $partition_chain] {
             lassign $member name stored
@@ -274,7 +264,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $buffer setPlacementStatus PLACED
     }
     $term connect $net
-    set top_count [expr {[llength $before] + [llength $after]}]
+    set top_count [expr {1 + [llength $after]}]
     puts [format "flow: scan chain %d has %d top flops and %d in u_core%d chain %d, length %d, %s" $chain $top_count \
         [expr {$position - $top_count}] $core $partition_chain $position [expr {$inverted ? "output inverter" : "no inverter"}]]
 }

@@ -72,11 +72,15 @@ set scan_inverter INVx2_ASAP7_75t_L
 set scan_port_buffer BUFx2_ASAP7_75t_SL
 set partition_chain_file [expr {[info exists ::env(PARTITION_CHAINS)] ? $::env(PARTITION_CHAINS) : ""}]
 
-# Each chain begins and ends in a top register within this many um of its
-# scan pins. The reset pipeline is left out, since its registers already
+# Each chain ends in a top register within this many um of its scan
+# output. The reset pipeline is left out, since its registers already
 # time the reset pin.
 set scan_end_reach 80.0
 set scan_end_exclude u_ctrl.u_reset.*
+
+# The scan-in registers stay plain flops, since their D input already is
+# the chain
+set scan_head_pattern {scan_in_q*}
 
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L

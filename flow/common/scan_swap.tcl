@@ -15,9 +15,11 @@ if {$enable_net eq "NULL"} {
 # keeps the name that synthesis gave it. The scan input stays open until the
 # chains are stitched after global placement.
 set swapped 0
+set plain_pattern [expr {[info exists scan_head_pattern] ? $scan_head_pattern : ""}]
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_flops $master_name]} continue
+    if {$plain_pattern ne "" && [string match $plain_pattern [$inst getName]]} continue
     set name [$inst getName]
     set scan_master [$db findMaster [dict get $scan_flops $master_name]]
     set nets {}
@@ -48,6 +50,7 @@ puts "flow: $swapped flops swapped for scan flops"
 set left {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {$plain_pattern ne "" && [string match $plain_pattern [$inst getName]]} continue
     if {[string match DFF* $master_name] || [string match DH* $master_name] || [string match DL* $master_name]} {
         lappend left "[$inst getName] ($master_name)"
     }
