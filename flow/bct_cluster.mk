@@ -90,7 +90,7 @@ CL_ROUTE := flow/bct_cluster/route_settings.tcl flow/common/route_report.tcl flo
 $(eval $(call cluster_stage,5_1_global_route,$(CL)/4_1_cts.def,flow/common/global_route.tcl,$(CL_ROUTE),$(CL)/4_1_cts.odb,$(CL_AFTER_TREE)))
 $(eval $(call cluster_stage,5_2_detail_route,$(CL)/5_1_global_route.def,flow/common/detail_route.tcl,$(CL_ROUTE),$(CL)/5_1_global_route.odb,$(CL_AFTER_TREE)))
 $(eval $(call cluster_stage,5_3_fill,$(CL)/5_2_detail_route.def,flow/common/fill.tcl,$(CL_ROUTE),$(CL)/5_2_detail_route.odb,$(CL_AFTER_TREE)))
-$(eval $(call cluster_stage,5_4_eco,$(CL)/5_3_fill.def,flow/common/eco.tcl,$(CL_ROUTE) flow/common/eco_round.tcl flow/bct_cluster/supply_patches.tcl,$(CL)/5_3_fill.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_4_eco,$(CL)/5_3_fill.def,flow/common/eco.tcl,$(CL_ROUTE) flow/common/eco_round.tcl flow/bct_cluster/supply_patches.tcl flow/bct_cluster/clock_plan.tcl,$(CL)/5_3_fill.odb,$(CL_AFTER_TREE)))
 $(eval $(call cluster_stage,6_final,$(CL)/5_4_eco.def,flow/common/final.tcl,$(CL_ROUTE),$(CL)/5_4_eco.odb,$(CL_AFTER_TREE)))
 
 .PHONY: cluster-global-route cluster-detail-route cluster-route cluster-eco cluster-final
@@ -147,11 +147,27 @@ CL_VIEWS := $(CL)/6_final.gds $(CL)/bct_cluster.lef $(CL)/bct_cluster_SS.lib $(C
 cluster-views: $(CL_VIEWS)
 	@ls -s --block-size=K $(CL_VIEWS) $(CL)/bct_cluster.v $(CL)/bct_cluster.spef
 
-.PHONY: cluster-scan-check
+.PHONY: cluster-scan-check cluster-scan-check-bad
 cluster-scan-check: $(CL)/6_final.def flow/bct_cluster/scan_check.tcl
 	@mkdir -p $(CL)/checks
 	@$(call pnr_stage,$(CL)/6_final.odb,$(CL)/checks/scan_check.odb,flow/bct_cluster/scan_check.tcl,$(CL_SETTINGS)); \
 	    status=$$?; grep -h "^scan:" $(CL)/checks/scan_check.log; exit $$status
+
+# The damaged record swaps the first two top flops after the partition in
+# chain 0
+cluster-scan-check-bad: $(CL)/6_final.def flow/bct_cluster/scan_check.tcl
+	@mkdir -p $(CL)/checks/damaged
+	@awk '$$1 == 0 && $$3 !~ /^u_core/ && $$2 > 0 && n < 2 { line[n++] = NR } { text[NR] = $$0 } \
+	    END { if (n < 2) exit 1; swap = text[line[0]]; text[line[0]] = text[line[1]]; text[line[1]] = swap; \
+	    for (i = 1; i <= NR; i++) print text[i] }' $(CL)/scan_chains.txt > $(CL)/checks/damaged/scan_chains.txt \
+	    || { echo "scan: the damaged record is not damaged"; exit 1; }
+	@( SCAN_RECORD=$(CL)/checks/damaged/scan_chains.txt \
+	    $(call pnr_stage,$(CL)/6_final.odb,$(CL)/checks/damaged/scan_check.odb,flow/bct_cluster/scan_check.tcl,$(CL_SETTINGS)) ) \
+	    > /dev/null; status=$$?; grep -h "FAIL\|differs" $(CL)/checks/damaged/scan_check.log; \
+	    if [ $$status -eq 0 ]; then echo "scan: the damaged record passed"; exit 1; fi; \
+	    grep -q "^scan: chain 0, .* record differs" $(CL)/checks/damaged/scan_check.log \
+	    && grep -q "^scan: FAIL, 1 chains" $(CL)/checks/damaged/scan_check.log \
+	    && echo "scan: the damaged record failed on chain 0, as it must"
 
 # Whole sign-off of the routed top, one run at a time, once the partition has
 # passed its own

@@ -74,3 +74,40 @@ proc neighbours {inst} {
     lsort -unique $found
 }
 
+# Walks of the clock tree through its buffers
+set ::clock_buffer_pattern {BUFx*_ASAP7_75t_*}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc subtree_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match $::clock_buffer_pattern [[$inst getMaster] getName]]} continue
+        if {[string match sram_clock_buffer_* [$inst getName]]} continue
+        lappend nets {*}[subtree_nets [[$inst findITerm Y] getNet]]
+    }
+    return $nets
+}
+proc subtree_root {net} {
+    while 1 {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+proc distance {a b} {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    set dx [expr {([$box_a xMin] + [$box_a xMax]) / 2 - ([$box_b xMin] + [$box_b xMax]) / 2}]
+    set dy [expr {([$box_a yMin] + [$box_a yMax]) / 2 - ([$box_b yMin] + [$box_b yMax]) / 2}]
+    ord::dbu_to_microns [expr {abs($dx) + abs($dy)}]
+}

@@ -94,46 +94,12 @@ estimate_parasitics -placement
 # it drives the SRAM buffers as well. Arrivals at a driver's pin
 # leave out the wire to the buffer, so each try is measured. The buffer's
 # size then trims the last few ps.
-set ::clock_buffer_pattern {BUFx*_ASAP7_75t_*}
 source flow/bct_cluster/clock_common.tcl
 proc clock_arrival {pin} {
     arrival $pin SS
 }
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
 proc driver_arrival {iterm} {
     clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-proc subtree_nets {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match $::clock_buffer_pattern [[$inst getMaster] getName]]} continue
-        if {[string match sram_clock_buffer_* [$inst getName]]} continue
-        lappend nets {*}[subtree_nets [[$inst findITerm Y] getNet]]
-    }
-    return $nets
-}
-proc subtree_root {net} {
-    while 1 {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} {
-            return $net
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-    }
-}
-proc distance {a b} {
-    set pa [centre [$a getBBox]]
-    set pb [centre [$b getBBox]]
-    ord::dbu_to_microns [expr {abs([lindex $pa 0] - [lindex $pb 0]) + abs([lindex $pa 1] - [lindex $pb 1])}]
 }
 proc move_input {iterm net} {
     $iterm disconnect

@@ -1,9 +1,11 @@
 # Cluster top routing settings
 
-# Layout session and the level's own reports
+# Layout session, the level's own reports and ECO steps
 set level_open flow/bct_cluster/open.tcl
 set level_reports {flow/bct_cluster/clock_report.tcl}
 set final_reports {}
+set eco_clock_plans {flow/bct_cluster/clock_plan.tcl}
+set eco_rounds 3
 set eco_fixes {flow/bct_cluster/supply_patches.tcl}
 
 # Timing after the tree: SS for setup, FF for hold, port budgets against the
@@ -41,3 +43,14 @@ set fill_prefix FILLER_
 
 # Extraction
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# Clock moves after routing: the plan aims each SRAM and partition within
+# this many ps of its registers, 5 ps inside the budget for the error of
+# its estimates, and a move must gain at least a tenth of a ps
+set clock_plan_target 20.0
+set clock_plan_gain 0.1
+
+# Registers that hold an SRAM or partition above the target may move to a
+# leaf of their own subtree this near, a few for each
+set clock_register_reach 30.0
+set clock_register_moves 4

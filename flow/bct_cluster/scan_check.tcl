@@ -55,7 +55,8 @@ proc reaches {net inverted} {
 }
 
 # Read the chain record, top flops only
-set record [open [file dirname $stage_in]/scan_chains.txt]
+set record_file [expr {[info exists ::env(SCAN_RECORD)] ? $::env(SCAN_RECORD) : "[file dirname $stage_in]/scan_chains.txt"}]
+set record [open $record_file]
 gets $record
 set recorded {}
 while {[gets $record line] >= 0} {

@@ -1,9 +1,11 @@
 # Core complex routing settings
 
-# Layout session and the level's own reports
+# Layout session, the level's own reports and ECO steps
 set level_open flow/common/open.tcl
 set level_reports {}
 set final_reports {flow/common/power_estimate.tcl}
+set eco_clock_plans {}
+set eco_rounds 1
 set eco_fixes {}
 
 # Timing after the tree: SS for setup, FF for hold, port budgets against the

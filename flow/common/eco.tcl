@@ -6,10 +6,13 @@ source $level_open
 set_propagated_clock [all_clocks]
 
 # Mend the level's own layout faults, then repair what misses on the
-# extracted layout
+# extracted layout, in rounds until one finds nothing to do
 foreach fix $eco_fixes {
     source $fix
 }
 set hold_target $routed_hold_margin
-source flow/common/eco_round.tcl
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+    source flow/common/eco_round.tcl
+    if {!$round_changed} break
+}
 source flow/common/save.tcl

@@ -1,8 +1,8 @@
 # Repair a routed database in one ECO round
 
 # Expect: timing_corners, extraction_rules, hold_margin (the least hold that
-# passes), hold_target (what a round aims at), route_bottom_layer,
-# route_top_layer, filler_cells, fill_prefix, report_dir
+# passes), hold_target (what a round aims at), eco_clock_plans,
+# route_bottom_layer, route_top_layer, filler_cells, fill_prefix, report_dir
 set block [ord::get_db_block]
 set stage_name [file rootname [file tail $stage_out]]
 
@@ -19,11 +19,25 @@ set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limits_before [llength [regexp -all -inline {VIOLATED} $limits]]
-puts [format "flow: %s before the round: setup %.1f ps, hold %.1f ps, %d limit violations" \
-    $stage_name $setup_before $hold_before $limits_before]
-if {$setup_before >= 0 && $hold_before >= $hold_margin && $limits_before == 0} {
+puts [format "flow: %s before round %d: setup %.1f ps, hold %.1f ps, %d limit violations" \
+    $stage_name $eco_round $setup_before $hold_before $limits_before]
+
+# Plan the level's own clock moves on the extracted arrivals. A plan leaves
+# the layout as it found it and lists its moves, each a pin to connect to
+# another net or a cell to give another master.
+set clock_moves {}
+foreach plan $eco_clock_plans {
+    source $plan
+}
+if {$setup_before >= 0 && $hold_before >= $hold_margin && $limits_before == 0 && ![llength $clock_moves]} {
     puts "flow: $stage_name nothing to repair, layout unchanged"
+    set round_changed 0
     return
+}
+if {[llength $eco_clock_plans]} {
+    foreach corner $timing_corners {
+        read_spef -corner $corner $report_dir/${stage_name}_before.spef
+    }
 }
 
 # Note each cell's master and place, to find what the repair touches
@@ -32,18 +46,34 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair with the fillers out, and legalize
+# Make the clock moves and repair with the fillers out, and legalize. Slew
+# and load are repaired only where they fail, and hold is taken up to the
+# target only where it failed before, so that a round run for its clock
+# moves alone keeps hold at the passing margin.
 remove_fillers
 global_route -start_incremental
-repair_design
+set touched {}
+foreach move $clock_moves {
+    lassign $move kind object value
+    if {$kind eq "connect"} {
+        dict set touched [[$object getNet] getName] [$object getNet]
+        $object disconnect
+        $object connect $value
+        dict set touched [$value getName] $value
+    } else {
+        $object swapMaster $value
+    }
+}
+if {$limits_before > 0} {
+    repair_design
+}
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_target
+repair_timing -hold -hold_margin [expr {$hold_before < $hold_margin ? $hold_target : $hold_margin}]
 detailed_placement
 check_placement -verbose
 
 # Drop the wires of every net on a new, resized or moved cell, so that the
 # router lays them again from fresh guides
-set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -70,5 +100,6 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
 filler_placement -prefix $fill_prefix $filler_cells
 check_placement -verbose
 read_extraction $report_dir/${stage_name}_after.spef
-puts [format "flow: %s after the round: setup %.1f ps, hold %.1f ps" \
-    $stage_name [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "flow: %s after round %d: setup %.1f ps, hold %.1f ps" \
+    $stage_name $eco_round [sta::worst_slack -max] [sta::worst_slack -min]]
+set round_changed 1
