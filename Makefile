@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include flow/bct_cluster.mk
 include scripts/checks.mk
+include scripts/mutants.mk
 
 SHELL := /bin/bash
 .DEFAULT_GOAL ?= complex-place

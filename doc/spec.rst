@@ -389,10 +389,13 @@ Queues 1 to 3 use 0x7C4 to 0x7C6, 0x7C8 to 0x7CA and 0x7CC to 0x7CE. The
 reader issues word loads from L1 (addresses wrap within 16 KiB) on the core's
 own load port, only in cycles that the core's own load or store does not use
 and only while the core holds at least two credits, and pushes each response
-into its queue in order. A link word and a reader word that arrive in one cycle
-enter the queue in that order. BASE advances by STRIDE with
-every load issued. Writing COUNT while a reader runs restarts it. COUNT has 32
-bits. BASE and STRIDE reset to zero, and STRIDE reads back sign-extended. A
+into its queue in order. Readers that have words left and a free entry take
+these load slots in turn, starting after the reader that loaded last, so such
+a reader waits behind at most one load of each other reader. A link word and
+a reader word that arrive in one cycle enter the queue in that order. BASE
+advances by STRIDE with every load issued. Writing COUNT while a reader runs
+restarts it. COUNT has 32 bits.
+BASE and STRIDE reset to zero, and STRIDE reads back sign-extended. A
 halt clears every reader's count, and loads already issued still complete.
 
 Other CSRs: ``mhartid`` (0xF14) reads ``core_id_i``; ``mcycle`` (0xB00) and

@@ -150,7 +150,10 @@ starts once a STATUS poll shows every core halted with no error bit set.
        pushed, which needs the sender's outbound slots as well as the
        receiver's entries; every core runs
        all four stream readers on closed queues, and each reader's count must
-       read back as zero. Then a load, a divide and an ``fdiv`` into a queue
+       read back as zero. Core 2 alone then times reader 1's first word by
+       itself and behind readers 0, 2 and 3, which start just before it and
+       never run out of room, and the second time may be at most three
+       cycles longer. Then a load, a divide and an ``fdiv`` into a queue
        register while the next queue, any slice between and the sender's own
        outbound slots are full, with pushes behind them; pops in ID right
        behind the late pops of a store and a branch; the order of a forwarded
@@ -262,7 +265,8 @@ cluster only with its default of 16 banks, so it is not replayed.
 Mutants
 -------
 
-The mutant check of sign-off runs all twelve runs against each mutant. These
+The mutant check of sign-off runs all twelve runs against each mutant of its
+draw, 30 over all modules and 20 more in control logic at each level. These
 tests were written for mutants that had survived:
 
 .. list-table::
@@ -294,32 +298,158 @@ tests were written for mutants that had survived:
      - ``reset``
      - Resets cut divide loops at every cycle of a divide. A core whose
        divider is stuck never issues its next divide, and its drain is missing.
+   * - Bit 1 of the stream readers' round-robin pointer (``reader_turn_q``)
+       stuck at 1 after each load, so the search starts at reader 2 or 3 and
+       reader 1 waits while any other reader has room (mutant 13 of the
+       partition)
+     - ``queues``
+     - Reader 1's first word is timed alone and behind readers 0, 2 and 3.
+       The specification (section Stream readers) bounds the wait to one
+       load of each other reader, so the second time may be at most three
+       cycles longer. The design takes the same time both ways, and the
+       mutant eight cycles more.
 
-The lost reset of ``credit_q`` in the slice from core 7 (queue 0) has no test,
-because no test can see it. The register differs from the reset design only
-in the cycle after the slice's first reset edge, and only when the slice had
-an entry to promise. Core 7 samples the credit at the next edge, at which its
-own partition reset is already asserted and clears the credit register. The
-reset pipeline always puts the partitions one edge behind the top regions, so
-the extra credit never reaches a core that is out of reset.
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Three more mutants of the partition have no test:
+Two mutants of the current draw change nothing that the ports can show, and
+each is proved equal to the design instead. The mutated copy is kept as a
+patch in ``scripts/mutants``, whose header names the proof. To rerun both
+proofs, use::
 
-* The check of ``count_q >= 2`` that offers the next word of queue 2 while EX1
-  pops its head, with bit 0 of the count forced low. The comparison never
-  depends on bit 0, so the mutant is the same logic as the design.
-* The CSR write strobe of the stream readers without its address compare
-  (``0x7C``). A CSR instruction commits a write only to a stream reader
-  register, because a write to any other CSR is illegal and has no effect,
-  and ``csrrs`` or ``csrrc`` with ``x0`` writes nothing. The compare is
-  therefore always true when the strobe is asserted.
-* Bit 1 of the stream readers' round-robin pointer held high, so that the
-  search starts at reader 2 or 3 and reader 0 always goes ahead of reader 1.
-  The pointer only decides which of several readers with a free entry takes
-  the next load slot. The specification states no order between readers, each
-  queue still receives its own words in order, and a reader that is passed
-  over is served once the others have no free entry or finish their count.
-  Only cycle counts can change, and no test may rely on them.
+    make mutant-proofs
+
+Each proof applies its patch to a copy of the RTL in ``build/mutants`` and
+passes only when the mutant is proved equal. No answer, a time-out or a run
+that cannot start fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Mutant
+     - Proof
+     - Result
+   * - Bit 0 of ``count_q`` stuck at 0 in ``count_q >= 3'd2``, which offers
+       the next word of a queue while EX1 pops its head (partition, mutant
+       19, queue 2)
+     - Equivalence checker on ``bct_core_inqueue``, the netlist of each copy
+       against the RTL of the other, registers free. The patched module
+       replaces all four queues, which the proof covers as well.
+     - Equal both ways, in about 2 s
+   * - Region reset taken out of the reset and clear condition of the promise
+       count (``unpromised_q``) and credit register of the slice from core 7,
+       queue 0 (top, mutant 17)
+     - SymbiYosys, k-induction of depth 4, on a miter that holds ``bct_qlink``
+       and core 7's outbound buffer of queue 0 twice, design beside mutant
+     - Proved by induction, in about 80 s
+
+The slice mutant keeps its promise count and credit register through a
+reset, so the slice can promise a different number of entries until the next
+topology write clears it. Its credits reach only core 7's outbound buffer of
+queue 0. That queue is disabled from core 7's reset on, so it holds no word to
+send, and the topology write that enables it again clears the slice and the
+buffer's credits at the same edge.
+
+The miter compares every output of both copies from the cycle after core 7's
+first reset edge, with data compared where it is valid. Both copies power up
+in any state. Lemmas in the same run state where the copies may differ, so
+that the claim is inductive. The environment of the miter is taken from the
+RTL around the link, as follows:
+
+* The region reset lasts two edges or more, as the reset pipeline makes it.
+* Core 7's reset register follows the region reset by one edge, and its QCFG
+  write is registered once from the topology write of the decoder, as in
+  ``bct_complex``.
+* The pipeline allocates and fills an outbound slot only of an enabled queue.
+
+Every other input is free, including the links from core 3 and core 7's other
+queues, the credits of cores 0 and 4, the topology writes and the ring
+selection.
+
+The mutant of the stream reader CSR write strobe without its address compare
+(``0x7C``) is now proved equivalent by sign-off's own proof, and the check
+replaces it in the draw.
+
+Bad inputs
+~~~~~~~~~~
+
+To see both proofs fail, run them on close relatives of the survivors that do
+change the outputs::
+
+    make mutant-proofs-bad
+
+The target passes only when each proof finds its difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad input
+     - Result
+   * - Bit 1 of ``count_q`` stuck at 0 in the same comparison, so a queue
+       with two or three words counts as holding fewer than two
+     - Not equivalent both ways, at ``available_o``
+   * - Topology clear taken out of the same condition of the slice, so
+       promises of the old ring survive a topology write
+     - The proof fails, PDR finding the promise counts apart at step 6. The
+       claim alone, without its lemmas, then fails at step 8, where core 7's
+       link output and free slot count differ.
+
+Results
+~~~~~~~
+
+Both levels were run with ``signoff run ... --only bench,coverage,mutants``
+before and after the ``queues`` part above. All twelve runs passed at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 14 14 26
+
+   * - Level
+     - Bench
+     - Mutants, all
+     - Control
+     - Coverage
+     - Survivors
+   * - Partition, before
+     - not run
+     - 28 of 30 (93.3%)
+     - 20 of 20
+     - not run
+     - 13 and 19
+   * - Partition, after
+     - 12 of 12
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - lines 99.7%, branches 99.3%
+     - 19, proved
+   * - Top, before
+     - not run
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - not run
+     - 17
+   * - Top, after
+     - 12 of 12
+     - 29 of 30 (96.7%)
+     - 20 of 20
+     - lines 99.9%, branches 99.3%
+     - 17, proved
+
+What stays unshown
+~~~~~~~~~~~~~~~~~~
+
+* Sign-off still counts mutants 17 and 19 as survivors, because its own proof
+  does not settle them within its limit, so the figures above do not change
+  with the proofs.
+* The environment of the slice miter is transcribed from the RTL of the reset
+  pipeline, the decoder and ``bct_complex``, and is not proved in the same
+  run. The ``reset`` run checks at the ports that a reset leaves every queue
+  disabled.
+* Only the default draw is answered. Another draw (``--seed``) gives other
+  mutants.
 
 Known limits
 ------------

@@ -2174,6 +2174,55 @@ package bct_tb_pkg;
       bench.drain(programs[c].first_beat(), programs[c].result_beats());
     bench.wait_results("stream reader sums");
 
+    // Bound a reader's wait behind the other readers
+    // Reader 1 is timed alone and then behind readers 0, 2 and 3, on one core
+    // with the other cores halted. Each of them loads four words into an
+    // empty queue and never runs out of room, so every load that goes ahead
+    // of reader 1 delays its first word by one cycle.
+    last = new("stream reader turns", RESULTS_AT + 'h400);
+    last.begin_results();
+    for (int q = 0; q < 4; q++) begin
+      last.li(5, 'h2800 + 16 * q);
+      last.op(rv_csrw('h7C0 + 4 * q, 5));
+      last.op(rv_addi(5, 0, 4));
+      last.op(rv_csrw('h7C1 + 4 * q, 5));
+    end
+    last.op(rv_addi(5, 0, 1));
+    last.op(rv_addi(6, 0, 4));
+
+    // Time reader 1 alone
+    last.op(rv_csrr(10, CSR_MCYCLE));
+    last.op(rv_csrw('h7C6, 5));
+    last.op(rv_add(7, 29, 0));
+    last.op(rv_csrr(11, CSR_MCYCLE));
+    last.check(7, reader_words[4]);
+
+    // Time it again behind readers 0, 2 and 3
+    last.op(rv_csrw('h7C2, 6));
+    last.op(rv_csrw('h7CA, 6));
+    last.op(rv_csrw('h7CE, 6));
+    last.op(rv_csrr(12, CSR_MCYCLE));
+    last.op(rv_csrw('h7C6, 5));
+    last.op(rv_add(8, 29, 0));
+    last.op(rv_csrr(13, CSR_MCYCLE));
+    last.check(8, reader_words[5]);
+    last.op(rv_sub(11, 11, 10));
+    last.op(rv_sub(13, 13, 12));
+    last.op(rv_sub(14, 13, 11));
+    last.check_range(14, 0, 3);
+
+    // Collect the other readers' words
+    for (int q = 0; q < 4; q++) begin
+      if (q == 1)
+        continue;
+      for (int k = 0; k < 4; k++)
+        last.op(rv_add(20 + k, 28 + q, 0));
+      for (int k = 0; k < 4; k++)
+        last.check(20 + k, reader_words[4 * q + k]);
+    end
+    last.finish_and_drain();
+    bench.run_program(2, last);
+
     config_bytes = same_config(8'h0F);
     config_bytes[15:8] = 8'h2F;
     bench.phase("topology: one ring of eight, forwarding on queue 1 of core 1, reader queues closed");
