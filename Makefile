@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/bct_cluster.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/mutants.mk
 
@@ -202,16 +203,19 @@ test: tools-check
 # Protocol models, run outside CI
 -include model/model.mk
 
-# Every level to GDS from a clean checkout, the sign-off command on each, and
-# the own checks. A level's sign-off exits 0 only at PASS or OPEN. The top's
-# layout is built, from the partition's views, while the partition is signed
-# off, and the top is signed off after it, since the top's levels check reads
-# the partition's verdict. Each step is a make of its own, so that the top
-# finds the views that the step before wrote. SIGNOFF_RECORD=--record lets
-# both runs write runs/signoff.csv.
+# Every level to GDS from a clean checkout, the sign-off command on each, the
+# hand-off views, the own checks and the mutant proofs. A level's sign-off exits 0 only at PASS
+# or OPEN. The top's layout and views are built, from the partition's views,
+# while the partition is signed off, and the top is signed off after it,
+# since the top's levels check reads the partition's verdict. The hand-off
+# takes the parasitics of both runs. Each step is a make of its own, so that
+# the next finds the views that the step before wrote. SIGNOFF_RECORD=--record
+# lets both runs write runs/signoff.csv, and SIGNOFF_RECORD="--release
+# --record" applies the release bars.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for target in complex-views "-k -j2 complex-signoff cluster-gds" cluster-signoff cluster-scan-check checks checks-bad; do \
+	for target in complex-views "-k -j2 complex-signoff cluster-views" cluster-signoff cluster-scan-check \
+	    cluster-scan-check-bad handoff handoff-sdc-bad checks checks-bad mutant-proofs mutant-proofs-bad; do \
 	    echo "signoff: $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; exit $$status
