@@ -1,10 +1,10 @@
 Design review
 =============
 
-The architecture plan was reviewed before design work. The review had no part
-in writing the plan and was given only the requirements and the plan. It
-worked concrete cases through the plan step by step and kept only the faults
-that such a case shows. Each fault below has its failing case, its severity,
+The architecture plan was reviewed before design work, in a reading kept
+apart from its writing. The review was given only the requirements and the
+plan, worked concrete cases through the plan step by step, and kept only the
+faults that such a case shows. Each fault below has its failing case, its severity,
 the fix that the plan and this specification now carry, and the testbench run
 or flow run that covers it. Bench runs are named by their plusargs
 (``+test=NAME``) and are described in the verification guide.
