@@ -90,6 +90,34 @@ reports and the causes.
      - 0 router markers, no deck rule beyond stock blocks
      - 8,752 um2
      - *Clean-checkout sign-off*
+   * - ``a334b9b`` and ``92bca20``, same RTL
+     - both levels, GDS (copied stage scripts against shared ones)
+     - partition +33.3 ps, top +106.6 ps (flow)
+     - 0
+     - +10.4 ps, +7.6 ps (flow)
+     - 0
+     - 0 router markers
+     - --
+     - *Stage scripts shared by both levels*
+   * - ``533cead``
+     - top, GDS, equiv, rtl and structure (scan-in register)
+     - +145.0 ps (flow)
+     - 0
+     - +8.7 ps (flow)
+     - 0
+     - 0 router markers
+     - --
+     - *Scan-in register at the top*
+   * - ``6cf8dcf``
+     - top, GDS with the clock ECO rounds; sign-off of every layout,
+       logic, timing and deck check
+     - +135.7 ps
+     - 0
+     - +9.6 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 8,793 um2
+     - *Clock skew at the SRAMs and the partition boundaries*
 
 Outline
 -------

@@ -26,9 +26,10 @@ sign-off* holds the last complete run (commit `f7dda62`: partition SIGNOFF
 PASS, top SIGNOFF OPEN on the items now closed).
 
 The figures below come from runs on the layouts of commit `6cf8dcf`: a
-whole sign-off of the partition, a sign-off of the top with every layout,
-logic, timing and deck check (the bench, coverage, mutant and gate-level
-checks of the top ran on the same RTL in separate runs), and the own checks.
+whole sign-off of the partition (SIGNOFF PASS, 28 checks), a sign-off of the
+top with every layout, logic, timing and deck check (21 passed; its goals
+check needs the bench figure, and the bench, coverage and mutant checks of
+the top ran on the same RTL in a separate run), and the own checks.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -39,7 +40,7 @@ checks of the top ran on the same RTL in separate runs), and the own checks.
 | Skew: port registers within 30 ps of their mean | 6.1 ps at SS, 2.7 ps at FF | own check `make check-skew`; sign-off clocks check passed |
 | Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and SRAMs | 48.3 ps; boundaries 24.1 ps (SS) and 22.6 ps (FF); SRAMs 23.2 ps and 23.0 ps | own check `make check-skew` |
 | Flat timing across both levels | setup +33.3 ps (SS), hold +10.2 ps (FF), both modes | own check `make check-flat-timing` |
-| Static IR drop 3% per rail: 1.0% partition, 2.0% top | both within their shares | sign-off ir check |
+| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.18%, top 1.61% | sign-off ir checks |
 | Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15, 58.9%, signals M2 to M5 | floorplan check |
 | Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.08 to 8.12 um; M2 to M7 signals | top floorplan check |
 | Die area: partition at most 6,100 um2, top at most 97,500 um2 | 6,082.0 um2 and 97,403.7 um2 | sign-off goals |
