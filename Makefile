@@ -210,8 +210,9 @@ test: tools-check
 # since the top's levels check reads the partition's verdict. The hand-off
 # takes the parasitics of both runs. Each step is a make of its own, so that
 # the next finds the views that the step before wrote. SIGNOFF_RECORD=--record
-# lets both runs write runs/signoff.csv, and SIGNOFF_RECORD="--release
-# --record" applies the release bars.
+# lets both runs write runs/signoff.csv, and SIGNOFF_RECORD=--release applies
+# the release bars, which compare the figures with that record, so a release
+# takes a recorded run of its own first.
 .PHONY: signoff
 signoff:
 	@status=0; \
