@@ -32,6 +32,14 @@ check-ir            1.0% in the partition, 2.0% at the top,      Tcl, on sign-of
 ==================  ===========================================  ==========================
 
 ``make checks`` runs all six and ``make checks-bad`` runs their damaged twins.
+Two more own checks sit beside them. ``make cluster-scan-check`` traces every
+scan chain of the top's final layout, from ``scan_in_i[k]`` through its
+scan-in register and the partition's chain to ``scan_out_o[k]``, against the
+chain record that the stitch wrote, and ``make cluster-scan-check-bad`` runs
+it on a record with two flops swapped. ``make mutant-proofs`` proves the two
+mutant survivors equal to the design, and ``make mutant-proofs-bad`` shows
+each proof finding a close relative that differs (verification guide,
+section Mutants). ``make signoff`` runs all of them.
 The tools named in the last column are called through ``tools/`` where they
 are the team's own (see the tools folder).
 
@@ -178,35 +186,35 @@ the VDD at every partition node in a copy of the top's file by 30 mV.
 Results
 -------
 
-The checks last ran at the end of ``make signoff`` in a clean checkout of
-commit ``f7dda62``, on the final files of both levels (the run record
-*Clean-checkout sign-off*).
+The checks last ran at the end of the release run, ``make signoff`` in a
+clean checkout of commit ``9536901`` (the run record *Release 1.0*).
 
 ==================  ===============================================
 Check               Result
 ==================  ===============================================
-check-vt            pass: partition 3.1% SLVT (769 of 24,860), top
-                    3.8% (2,119 of 56,103)
+check-vt            pass: partition 3.1% SLVT, top 4.5%
 check-x-reset       pass: 0 of 107 signals unknown after edge 4
                     (98 unknown at edge 0)
 check-scan-shift    pass: partition 2 chains (1,959 and 1,960
-                    flops), top 16 chains (2,627 to 2,629 flops), no
+                    flops), top 16 chains (2,628 to 2,630 flops), no
                     bit wrong
-check-flat-timing   pass: ``func`` SS setup +33.3 ps, hold +21.8 ps;
-                    FF setup +431.5 ps, hold +7.6 ps; ``shift`` hold
+check-flat-timing   pass: ``func`` SS setup +33.3 ps, hold +28.4 ps;
+                    FF setup +416.1 ps, hold +10.2 ps; ``shift`` hold
                     the same
-check-skew          fail: SS sinks 42.5 ps, boundary 14.3 ps, SRAM
-                    28.0 ps (fails), ports 13.2 ps; FF 25.7, 16.1,
-                    19.5 and 7.9 ps
+check-skew          pass: SS sinks 48.3 ps, boundary 24.1 ps, SRAM
+                    23.2 ps, ports 6.1 ps; FF 34.0, 22.6, 23.0 and
+                    2.7 ps
 check-ir            pass: VDD 0.18% + 0.59% = 0.77%, VSS 0.14% +
-                    0.64% = 0.79% of 0.70 V; top 1.64% and 1.40%
+                    0.64% = 0.79% of 0.70 V; top 1.66% and 1.38%
+cluster-scan-check  pass: 16 of 16 chains match their record
+mutant-proofs       pass: 2 of 2 mutants proved equal to the design
 ==================  ===============================================
 
-The SRAM pair that fails is a feeder register against the SRAM of bank 5
-(``u_feeder.entry_data_q[6][33]`` to ``g_bank[5]``). The tree stage centres
-each bank SRAM among its drivers at placement, where group 1 (banks 4 to 7)
-came within 9 ps of the middle, and routing widens the drivers' spread from
-22 to 34 ps, so the SRAM ends 28.0 ps from its farthest driver.
+The SRAM and boundary budgets pass by 1.8 ps and 0.9 ps at SS. The tree
+stage centres each SRAM and partition on placement estimates, and the top's
+ECO stage moves clock pins on the extracted arrivals until both lie within
+the budgets (run record *Clock skew at the SRAMs and the partition
+boundaries*).
 
 Each damaged twin failed for its expected reason:
 
@@ -220,9 +228,13 @@ check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,045 of
                          2,217 bits wrong
 check-flat-timing-bad    the partition's SPEF at ten times its capacitance:
                          ``func`` SS setup -2,409.3 ps
-check-skew-bad           the same SPEF: SS sinks 400.8 ps
+check-skew-bad           the same SPEF: SS sinks 410.1 ps
 check-ir-bad             the top's VDD at the partitions lowered by 30 mV:
                          both levels 5.06%
+cluster-scan-check-bad   two top flops of chain 0 swapped in the record:
+                         chain 0 differs
+mutant-proofs-bad        a count bit and a topology clear that do change the
+                         outputs: both differences found
 =======================  =====================================================
 
 An earlier form of the IR check ran the power-grid analyser on each level

@@ -142,10 +142,9 @@ each level against its share, and ``make check-ir`` judges the partition's drop
 on top of the top's drop at the partitions against the 3%. The two shares take
 all of the 3%, so none of it is left to the chip. Deliver the nominal supply at
 the bumps, and keep the drop of the package and of the chip's own bump
-connections within the chip's budget. On commit ``f7dda62`` the worst measured
-drop was 1.65% of VDD at the top and 0.77% of VDD at the partitions with both
-levels together, so 1.35% of the 3% was unused there. The release run renews
-these figures.
+connections within the chip's budget. In the release run (commit ``9536901``) the
+worst drop was 0.18% of VDD in the partition and 1.66% of VDD in the top, on
+the workload's power.
 
 Clock
 -----
@@ -283,39 +282,33 @@ Throughput
 ~~~~~~~~~~
 
 The beamforming workload of the reference model, with the feeder at full rate
-and two sample buffers, sustains 5.42 complex MACs a cycle on commit
-``f7dda62``, against the goal of 5.0. The bench run ``workload``
+and two sample buffers, sustains 5.42 complex MACs a cycle in the release run
+(commit ``9536901``), against the goal of 5.0. The bench run ``workload``
 (``+test=workload``) measures it over its window and prints ``FIGURE
 cmacs_per_cycle``, which sign-off records as ``bench_cmacs_per_cycle`` in the
-runs of both levels. The release run renews this figure.
+runs of both levels.
 
 State of sign-off
 -----------------
 
-The last whole run is the clean-checkout run of commit ``f7dda62`` (the run
-record *Clean-checkout sign-off*). Every figure in this section comes from that
-run, and the release run renews them. The scan-in registers described under
-Scan came after that run (design review, R23).
+Release 1.0 is commit ``9536901``. Its release run, a clean-checkout ``make
+signoff`` with the sign-off command's release bars, is described in the run
+record *Release 1.0*, and every figure in this section comes from it.
 
 ================================  ===========================================
-Item                              State on commit ``f7dda62``
+Item                              State in the release run
 ================================  ===========================================
-Partition ``bct_complex``         signed off: SIGNOFF PASS, 26 checks passed
-Top ``bct_cluster``               not signed off: SIGNOFF OPEN, 27 checks
-                                  passed, equivalence and RTL checks open
-Setup at SS                       partition +35.8 ps, top +108.8 ps
-Hold at FF                        partition +10.3 ps, top +4.9 ps
-Flat timing across both levels    setup +33.3 ps (SS), hold +7.6 ps (FF)
-Skew of SRAMs to their drivers    28.0 ps at SS against 25 ps (fails)
-Static drop                       within both shares and the 3%
+Partition ``bct_complex``         signed off: SIGNOFF PASS
+Top ``bct_cluster``               signed off: SIGNOFF PASS
+Setup at SS                       partition +35.8 ps, top +135.7 ps
+Hold at FF                        partition +10.3 ps, top +9.6 ps
+Flat timing across both levels    setup +33.3 ps (SS), hold +10.2 ps (FF)
+Skew of SRAMs to their drivers    23.2 ps at SS, 23.0 ps at FF
+Skew at partition boundaries      24.1 ps at SS, 22.6 ps at FF
+Static drop                       partition 0.18%, top 1.66% of VDD
 Workload                          5.42 complex MACs a cycle
 ================================  ===========================================
 
-The top's equivalence and RTL checks were open because the layout's chains
-drove the partitions' scan inputs where the RTL drove them from the pins, and
-four arbiter registers stayed undecided while those inputs differed. The
-scan-in registers now drive those inputs in the RTL and in the layout alike,
-and the release run will show whether the checks close. The SRAMs of bank group 1 lie up to
-28.0 ps from the registers that drive them at SS, and that skew is an estimate
-that rests on the SRAM's typical view. The hold slack of +4.9 ps at the top's
-FF corner is the thinnest margin.
+Figures that rest on the SRAM's typical-only view are estimates: the SRAM
+paths, the power and the drop. The skew margins at the SRAMs and boundaries
+are thin, so measure them again if you rebuild the top.

@@ -118,6 +118,24 @@ reports and the causes.
      - 0 router markers, no deck rule beyond stock blocks
      - 8,793 um2
      - *Clock skew at the SRAMs and the partition boundaries*
+   * - layouts of ``1983bf2``, working tree
+     - both levels, whole sign-off with ``--record`` (PASS, PASS)
+     - partition +35.8 ps, top +135.7 ps
+     - 0
+     - +10.3 ps, +9.6 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,659 um2, 8,793 um2
+     - *Release 1.0*
+   * - ``9536901``, clean checkout
+     - both levels, release run with the release bars (PASS, PASS), hand-off
+     - partition +35.8 ps, top +135.7 ps
+     - 0
+     - +10.3 ps, +9.6 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,659 um2, 8,793 um2
+     - *Release 1.0*
 
 Outline
 -------
