@@ -35,8 +35,8 @@ otherwise.
 | Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and SRAMs | 48.3 ps; boundaries 24.1 ps (SS) and 22.6 ps (FF); SRAMs 23.2 ps and 23.0 ps | own check `make check-skew` |
 | Flat timing across both levels | setup +33.3 ps (SS), hold +10.2 ps (FF), both modes | own check `make check-flat-timing` |
 | Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.18%, top 1.66% | sign-off ir checks; own check `make check-ir` |
-| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15, 58.9%, signals M2 to M5 | floorplan check |
-| Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.08 to 8.12 um; M2 to M7 signals | top floorplan check |
+| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15, 58.9%, signals M2 to M5 | floorplan check in CI, on the same layout stages |
+| Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.08 to 8.12 um; M2 to M7 signals | top floorplan check in CI |
 | Die area: partition at most 6,100 um2, top at most 97,500 um2 | 6,082.0 um2 and 97,403.7 um2 | sign-off goals |
 | SLVT at most 25% of cells at each level | partition 3.1%, top 4.5% | own check `make check-vt` |
 | Cells: 26,000 estimated a partition, 18,000 at the top | partition 21,742, top 42,433 (limit 54,000) | synthesis, sign-off size checks |
