@@ -5,7 +5,7 @@ CL := build/bct_cluster
 CL_SETTINGS := flow/bct_cluster/settings.tcl
 CL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CL_SDC := constraints/bct_cluster_func.sdc constraints/bct_cluster_shift.sdc constraints/bct_cluster_common.sdc
-CL_OPEN := $(CL_SETTINGS) flow/bct_cluster/open.tcl flow/common/save.tcl $(CL_SDC)
+CL_OPEN := $(CL_SETTINGS) flow/bct_cluster/open.tcl flow/common/open.tcl flow/common/save.tcl $(CL_SDC)
 CL_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
 # Partition views

@@ -1,54 +1,10 @@
 # Open a stage of the cluster top
 
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set stage_in $::env(STAGE_IN)
-set stage_out $::env(STAGE_OUT)
-set report_dir [file dirname $stage_out]/reports
-file mkdir $report_dir
-puts "flow: [file tail $stage_out] from [file tail $stage_in]"
+# Add the SRAM and partition views
+# Every corner but FF times the partition on its SS view.
+set kit_dir $::env(FLOW_HOME)/platforms/asap7
+set macro_lefs [list $kit_dir/lef/$sram_master.lef $partition_lef]
+set macro_libs [list $kit_dir/lib/NLDM/$sram_master.lib {*}$partition_libs]
+set macro_fast_libs [list $kit_dir/lib/NLDM/$sram_master.lib {*}$partition_fast_libs]
 
-# Read the kit and the macros
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/$sram_master.lef
-read_lef $partition_lef
-# Read the timing views of each corner, SS alone unless the stage names more
-if {![info exists timing_corners]} {
-    set timing_corners {SS}
-}
-if {[llength $timing_corners] > 1} {
-    define_corners {*}$timing_corners
-}
-foreach corner $timing_corners {
-    set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
-    foreach vt {LVT SLVT RVT} {
-        foreach {group release} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
-            read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib.gz
-        }
-    }
-    read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
-    read_liberty {*}$corner_option $platform_dir/lib/NLDM/$sram_master.lib
-    foreach lib [expr {$corner eq "FF" ? $partition_fast_libs : $partition_libs}] {
-        read_liberty {*}$corner_option $lib
-    }
-}
-set_dont_use $dont_use_cells
-
-# Read the design
-if {[file extension $stage_in] eq ".v"} {
-    read_verilog $stage_in
-    link_design $level
-} else {
-    read_db $stage_in
-}
-foreach sdc $sdc_files {
-    read_sdc $sdc
-}
-
-# Wire values for estimates
-source $platform_dir/setRC.tcl
-if {[file extension $stage_in] ne ".v"} {
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-}
+source flow/common/open.tcl

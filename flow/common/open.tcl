@@ -12,6 +12,18 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+
+# Read the macros of the level, if any
+if {![info exists macro_lefs]} {
+    set macro_lefs {}
+    set macro_libs {}
+    set macro_fast_libs {}
+}
+foreach lef $macro_lefs {
+    read_lef $lef
+}
+
+# Read the timing views of each corner, SS alone unless the stage names more
 if {![info exists timing_corners]} {
     set timing_corners {SS}
 }
@@ -29,6 +41,9 @@ foreach corner $timing_corners {
         }
     }
     read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+    foreach lib [expr {$corner eq "FF" ? $macro_fast_libs : $macro_libs}] {
+        read_liberty {*}$corner_option $lib
+    }
 }
 set_dont_use $dont_use_cells
 
