@@ -12,17 +12,10 @@ fi
 top=$1 out=$2 design_dir=$3 mutant_dir=$4
 shift 4
 threads=${THREADS:-4}
+. "$(dirname "$0")/equivalence_common.sh"
 
-# Work in the real folder with the inputs one folder below: the checker
-# refuses paths through links and inputs in its working folder
-mkdir -p "$out/in"
-work=$(realpath "$out")
-lib_dir=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
-libs=""
-for group in INVBUF SIMPLE AO OA; do
-    libs="$libs $(ls $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz)"
-done
-libs="$libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
+equivalence_folder "$out"
+equivalence_libs LVT
 
 # Write the reference and the netlist of each side
 for side in design mutant; do
@@ -33,10 +26,7 @@ for side in design mutant; do
         files+=("$(realpath "$dir/$file")")
     done
     echo "mutant equivalence: reference and netlist of the $side"
-    lib_flags=""
-    for lib in $libs; do lib_flags="$lib_flags --lib $lib"; done
-    gatesyn ref --top "$top" $lib_flags --threads "$threads" -o "$work/in/${side}_ref.v" \
-        --findings "$work/in/${side}_findings.txt" "${files[@]}" > "$work/${side}_ref.log" 2>&1 \
+    equivalence_reference "${side}_" "" "${files[@]}" \
         || { tail -5 "$work/${side}_ref.log"; echo "mutant equivalence: FAIL, no reference of the $side"; exit 2; }
     rm -rf "$work/in/${side}_stages"
     gatesyn -e "foreach lib {$libs} { read_liberty \$lib }" \
@@ -51,32 +41,15 @@ for side in design mutant; do
 done
 
 # Prove each side's netlist against the other side's RTL
-lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 status=0
 for pair in "design mutant" "mutant design"; do
     set -- $pair
     golden=$1 candidate=$2
     job=${candidate}_against_${golden}
-    cat > "$work/$job.yaml" <<JOB
-input_paths:
-  - ['in/${golden}_ref.v', 'in/${golden}_ref.v.boxes']
-  - ['in/${candidate}_net.v', 'in/${golden}_ref.v.boxes']
-verilog_design1_top: '$top'
-verilog_design2_top: '$top'
-liberty_files: [${lib_list%, }]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: ['clk_i']
-hints: ['in/${candidate}_stages']
-threads: $threads
-budget_wall_s: 600
-report_json: '$job.json'
-log_file: '$job.eqcheck.log'
-JOB
+    equivalence_job "$job" "${golden}_ref.v" "${candidate}_net.v" "${candidate}_stages" "$job.json" "$job.eqcheck.log"
     echo "mutant equivalence: netlist of the $candidate against the RTL of the $golden"
     result=0
-    (cd "$work" && eqcheck --config "$job.yaml" > "$job.log" 2>&1) || result=$?
+    equivalence_run "$job" "$job.log" || result=$?
     grep -h "Verdict:" "$work/$job.log" | sed 's/^.*Verdict: /mutant equivalence: /' | cut -c1-160
     case $result in
         0) ;;
