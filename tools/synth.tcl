@@ -26,9 +26,9 @@ read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# Bar cells without a scan twin, scan and gate cells, and the platform's
-# small cells that crowd routing. The instantiated clock gate stays.
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# Bar cells without a scan twin, scan cells, and the platform's small cells
+# that crowd routing
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 
 # Keep every register of the RTL under its own name and polarity, so that the
@@ -46,6 +46,12 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 }
 read_rtl -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc] $sdc
+
+# Gate the clock of registers that share an enable, 8 to 32 bits behind
+# each gate. A group of one word keeps to one leaf of the tree, and a gate
+# saves more than its branch costs. The gate's test enable comes out tied
+# low, and the layout joins it to the scan enable.
+set_clock_gating -cells ICGx4_ASAP7_75t_L -min_bits 8 -max_bits 32
 
 synthesize -stages $out_dir/stages
 
