@@ -57,9 +57,9 @@ $(eval $(call complex_stage,2_2_scan_swap,$(CX)/2_1_floorplan.def,flow/bct_compl
 $(eval $(call complex_stage,2_3_pins,$(CX)/2_2_scan_swap.def,flow/bct_complex/pins.tcl,,$(CX)/2_2_scan_swap.odb))
 $(eval $(call complex_stage,2_4_taps,$(CX)/2_3_pins.def,flow/bct_complex/taps.tcl,,$(CX)/2_3_pins.odb))
 $(eval $(call complex_stage,2_5_grid,$(CX)/2_4_taps.def,flow/bct_complex/grid.tcl,,$(CX)/2_4_taps.odb))
-$(eval $(call complex_stage,3_1_global_place,$(CX)/2_5_grid.def,flow/bct_complex/global_place.tcl,flow/common/scan_stitch.tcl,$(CX)/2_5_grid.odb))
+$(eval $(call complex_stage,3_1_global_place,$(CX)/2_5_grid.def,flow/bct_complex/global_place.tcl,flow/common/scan_stitch.tcl flow/common/scan_links.tcl,$(CX)/2_5_grid.odb))
 $(eval $(call complex_stage,3_2_detail_place,$(CX)/3_1_global_place.def,flow/bct_complex/detail_place.tcl,flow/common/timing_report.tcl,$(CX)/3_1_global_place.odb))
-$(eval $(call complex_stage,4_1_cts,$(CX)/3_2_detail_place.def,flow/bct_complex/cts.tcl,flow/common/timing_report.tcl,$(CX)/3_2_detail_place.odb))
+$(eval $(call complex_stage,4_1_cts,$(CX)/3_2_detail_place.def,flow/bct_complex/cts.tcl,flow/common/timing_report.tcl flow/common/scan_order.tcl,$(CX)/3_2_detail_place.odb))
 
 .PHONY: complex-synth complex-floorplan complex-global-place complex-place complex-cts
 complex-synth: $(CX)/1_synth.v

@@ -76,10 +76,10 @@ cluster-place: $(CL)/3_2_detail_place.def
 
 # Scan and clock tree. The stages after the tree also time the FF corner,
 # from the partition's FF view.
-CL_SCAN := flow/common/scan_swap.tcl flow/bct_cluster/scan_stitch.tcl flow/common/timing_report.tcl
+CL_SCAN := flow/common/scan_swap.tcl flow/bct_cluster/scan_stitch.tcl flow/common/scan_links.tcl flow/common/timing_report.tcl
 CL_AFTER_TREE := $(CL_PARTITION_FAST)
 $(eval $(call cluster_stage,3_3_scan,$(CL)/3_2_detail_place.def,flow/bct_cluster/scan.tcl,$(CL_SCAN),$(CL)/3_2_detail_place.odb,$(CL_PARTITION_CHAINS)))
-$(eval $(call cluster_stage,4_1_cts,$(CL)/3_3_scan.def,flow/bct_cluster/cts.tcl,flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl flow/common/route_report.tcl,$(CL)/3_3_scan.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,4_1_cts,$(CL)/3_3_scan.def,flow/bct_cluster/cts.tcl,flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl flow/common/route_report.tcl flow/common/scan_order.tcl,$(CL)/3_3_scan.odb,$(CL_AFTER_TREE)))
 
 .PHONY: cluster-scan cluster-cts
 cluster-scan: $(CL)/3_3_scan.def

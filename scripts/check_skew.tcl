@@ -179,17 +179,22 @@ dict for {pair skew} $pairs {
 puts [format "skew: %s boundary %d pairs, worst %.1f ps, %s, from %d partition ports" $corner [dict size $pairs] \
     [lindex $worst 1] [join [lindex $worst 0] " to "] $crossings]
 
-# Each SRAM clock pin against every register that reaches its inputs
+# Each SRAM clock pin against every register that reaches its inputs. The
+# specification plans each bank SRAM's clock ahead of its registers, 20 ps at
+# FF and 35 ps at SS, and centres the IMEMs, so the budget holds about that
+# planned arrival.
+set bank_lead [dict get {SS 35.0 FF 20.0} $corner]
 set worst [list none 0.0]
 set count 0
 foreach sram $srams {
     set name [get_full_name $sram]
+    set sram_lead [expr {[string match g_bank* $name] ? $bank_lead : 0.0}]
     set inputs [get_pins -filter "direction == input" $name/*]
     set inputs [lsearch -all -inline -not -exact $inputs [get_pins $name/clk]]
     foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
         set launch [get_full_name $pin]
         if {![dict exists $sinks $launch] || [string match */clk $launch]} continue
-        set skew [expr {abs([dict get $sinks $launch] - [dict get $sinks $name/clk])}]
+        set skew [expr {abs([dict get $sinks $launch] - $sram_lead - [dict get $sinks $name/clk])}]
         puts $table "sram\t$launch\t$name/clk\t[format %.1f $skew]"
         incr count
         if {$skew > [lindex $worst 1]} {
@@ -197,7 +202,8 @@ foreach sram $srams {
         }
     }
 }
-puts [format "skew: %s sram %d pairs, worst %.1f ps, %s" $corner $count [lindex $worst 1] [lindex $worst 0]]
+puts [format "skew: %s sram %d pairs, worst %.1f ps, bank SRAMs planned %.0f ps ahead of their registers, %s" $corner $count \
+    [lindex $worst 1] $bank_lead [lindex $worst 0]]
 
 # Registers at the top's ports, against their mean
 set registers {}

@@ -35,6 +35,10 @@ proc arrival {pin corner} {
     }
     expr {($early + $late) / 2}
 }
+# Planned lead of an SRAM's clock ahead of its launching registers
+proc sram_lead {name corner} {
+    expr {[string match $::sram_lead_pattern $name] ? [dict get $::sram_clock_lead $corner] : 0.0}
+}
 proc clock_pin_of {pin} {
     get_pins -of_objects [$pin instance] -filter "is_register_clock == 1"
 }

@@ -169,6 +169,8 @@ proc predict {names} {
 
 # Worst gap of an SRAM or partition to its registers over the corners, and
 # the cost of a layout: the gaps above the target, then all gaps a little.
+# An SRAM is measured from its planned arrival, its lead ahead of the
+# registers.
 # A partition that drives an SRAM may do so from a register at either end
 # of its insertion range. Against a partition the gap is taken at the
 # middle of the range, since its registers beside the ports lie near it.
@@ -176,7 +178,7 @@ proc gap {entity} {
     set worst 0.0
     set sram [dict exists $::sram_drivers $entity]
     foreach corner $::timing_corners {
-        set at [dict get $::predicted $entity $corner]
+        set at [expr {[dict get $::predicted $entity $corner] + ($sram ? [sram_lead $entity $corner] : 0.0)}]
         foreach other [dict get $::entities $entity] {
             set range [expr {$sram && [dict exists $::half_range $other $corner] ? [dict get $::half_range $other $corner] : 0.0}]
             set worst [expr {max($worst, abs([dict get $::predicted $other $corner] - $at) + $range)}]
@@ -206,7 +208,7 @@ proc worst_gap {kind} {
     }
     return $worst
 }
-puts [format "flow: %s clock plan: measured SRAMs %.1f ps, partitions %.1f ps from their registers" \
+puts [format "flow: %s clock plan: measured SRAMs %.1f ps off their planned arrival, partitions %.1f ps from their registers" \
     $stage_name [worst_gap srams] [worst_gap partitions]]
 
 # Moves, made at once so that each can be priced, and taken back at the end.
@@ -288,10 +290,12 @@ proc nets_near {net inst reach wanted} {
     lmap pair [lrange [lsort -real -index 1 $ranked] 0 [expr {$::sram_clock_tries - 1}]] { lindex $pair 0 }
 }
 
-# Offset of an SRAM or partition from the middle of its registers at SS
+# Offset of an SRAM or partition from its planned arrival at SS: the middle
+# of its registers, less an SRAM's lead
 proc offset {entity} {
     set values [lmap name [dict get $::entities $entity] { dict get $::predicted $name SS }]
-    expr {[dict get $::predicted $entity SS] - ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
+    set lead [expr {[dict exists $::sram_drivers $entity] ? [sram_lead $entity SS] : 0.0}]
+    expr {[dict get $::predicted $entity SS] + $lead - ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
 }
 proc clock_driver_arrival {net} {
     set driver [net_driver $net]
@@ -324,9 +328,11 @@ foreach gate [$block getInsts] {
     }]
 }
 
-# Each SRAM: the net of its buffer within its subtree, then the buffer's size
+# Each SRAM on a buffer: the net of its buffer within its subtree, then the
+# buffer's size. A bank SRAM's own gate moved with the gates above.
 dict for {clock_pin drivers} $sram_drivers {
     set inst [[net_driver [[db_term $clock_pin] getNet]] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} continue
     set input [$inst findITerm A]
     set name [get_name [get_cells -of_objects [get_pins $clock_pin]]]
     set wanted [expr {[clock_driver_arrival [$input getNet]] - [offset $clock_pin]}]
@@ -362,8 +368,9 @@ dict for {clock_pin beside} $partition_beside {
 proc farthest {entity} {
     set best ""
     set worst -1.0
+    set sram [dict exists $::sram_drivers $entity]
     foreach corner $::timing_corners {
-        set at [dict get $::predicted $entity $corner]
+        set at [expr {[dict get $::predicted $entity $corner] + ($sram ? [sram_lead $entity $corner] : 0.0)}]
         foreach other [dict get $::entities $entity] {
             set gap [expr {abs([dict get $::predicted $other $corner] - $at)}]
             if {$gap > $worst} {
@@ -388,7 +395,7 @@ dict for {entity others} $entities {
             }]
     }
 }
-puts [format "flow: %s clock plan: predicted SRAMs %.1f ps, partitions %.1f ps from their registers" \
+puts [format "flow: %s clock plan: predicted SRAMs %.1f ps off their planned arrival, partitions %.1f ps from their registers" \
     $stage_name [worst_gap srams] [worst_gap partitions]]
 
 # Hand the final state of each moved pin and cell to the round, and take

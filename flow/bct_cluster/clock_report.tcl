@@ -32,6 +32,23 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
 }
 set port_registers [lsort -unique $port_registers]
 
+# Registers that launch into an SRAM's inputs
+proc launchers {inst} {
+    set inputs {}
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+        if {![get_property $pin is_register_clock] && ![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set found {}
+    foreach pin [get_fanin -to $inputs -flat -startpoints_only] {
+        if {![$pin is_top_level_port] && [get_property $pin is_register_clock] && [$pin instance] ne $inst} {
+            lappend found $pin
+        }
+    }
+    lsort -unique $found
+}
+
 foreach corner $timing_corners {
     set lib [lindex [expr {$corner eq "FF" ? $partition_fast_libs : $partition_libs}] 0]
     set tables [insertion_tables $lib]
@@ -67,12 +84,20 @@ foreach corner $timing_corners {
         $corner [llength $port_registers] $port_low $port_high $port_off]
     puts $clock_report "$corner partitions:\n[join $partition_lines \n]"
 
-    # Each SRAM and each partition against the registers beside it
+    # Each SRAM against its launching registers less its planned lead, and
+    # each partition against the registers beside it
     set worst_sram 0.0
     set worst_boundary 0.0
     foreach pin [concat $sram_pins $partition_pins] {
         set inst [$pin instance]
-        set gaps [lmap other [neighbours $inst] { expr {[dict get $at $other] - [dict get $at $pin]} }]
+        if {$pin in $sram_pins} {
+            set others [lmap other [launchers $inst] { expr {[dict exists $at $other] ? $other : [continue]} }]
+            set lead [sram_lead [get_full_name $inst] $corner]
+        } else {
+            set others [neighbours $inst]
+            set lead 0.0
+        }
+        set gaps [lmap other $others { expr {[dict get $at $other] - $lead - [dict get $at $pin]} }]
         if {![llength $gaps]} continue
         set gap [tcl::mathfunc::max {*}[lmap value $gaps { expr {abs($value)} }]]
         puts $clock_report [format "%s %-40s %4d registers beside it, %+.1f to %+.1f ps from it" $corner [get_name $inst] \
@@ -83,7 +108,7 @@ foreach corner $timing_corners {
             set worst_boundary [expr {max($worst_boundary, $gap)}]
         }
     }
-    puts [format "flow: %s %s clock: flat spread %.1f ps, top registers %.1f to %.1f ps, port registers %.1f ps off their mean, SRAMs %.1f ps and partitions %.1f ps from the registers beside them" \
+    puts [format "flow: %s %s clock: flat spread %.1f ps, top registers %.1f to %.1f ps, port registers %.1f ps off their mean, SRAMs %.1f ps off their planned arrival, partitions %.1f ps from the registers beside them" \
         $stage_name $corner $flat $low $high $port_off $worst_sram $worst_boundary]
 }
 close $clock_report

@@ -12,6 +12,7 @@ proc centre {box} {
 # top registers that shared each pin's net. The tree builder would otherwise
 # put the SRAMs on a macro tree of their own, far from their registers.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set term [$inst findITerm $sram_clock_pin]
@@ -25,6 +26,12 @@ foreach inst [$block getInsts] {
         error "cts: no register shares the clock of [$inst getName]"
     }
     dict set srams $inst $registers
+    dict set sram_gates $inst ""
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+            dict set sram_gates $inst [$other getInst]
+        }
+    }
     $term disconnect
 }
 puts "cts: [dict size $srams] SRAM clock pins taken off the clock"
@@ -36,12 +43,37 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Hang each SRAM clock pin on the register tree: a strong buffer of its own
-# stands at the pin and takes the parent net of the leaf buffer nearest to
-# the pin, among the leaves of the registers that shared its clock. On a
-# leaf net itself the pin's 25 fF made the SRAM clock up to 100 ps late, and
-# with the buffer beside the leaf buffer 50 um of wire to the pin still made
-# it 50 ps late.
+# Give each bank SRAM a copy of its bank group's clock gate, beside the SRAM
+# and on the gate's own clock net, so that the SRAM's clock can be placed
+# ahead of the group's registers. Behind the group's gate itself, the SRAMs
+# could be no earlier than the top of its subtree, 8 to 20 ps after their
+# launching registers.
+set gate_master [[ord::get_db] findMaster $sram_gate_master]
+set index 0
+dict for {inst gate} $sram_gates {
+    if {$gate eq ""} continue
+    set term [$inst findITerm $sram_clock_pin]
+    set copy [odb::dbInst_create $block $gate_master "sram_gate_$index"]
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "sram_gated_clock_$index"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $term connect $net
+    $copy setLocation {*}[centre [$term getBBox]]
+    $copy setPlacementStatus PLACED
+    puts "cts: [$inst getName] on [$copy getName], a copy of [$gate getName]"
+    dict unset srams $inst
+    incr index
+}
+
+# Hang each other SRAM clock pin on the register tree: a strong buffer of
+# its own stands at the pin and takes the parent net of the leaf buffer
+# nearest to the pin, among the leaves of the registers that shared its
+# clock. On a leaf net itself the pin's 25 fF made the SRAM clock up to 100
+# ps late, and with the buffer beside the leaf buffer 50 um of wire to the
+# pin still made it 50 ps late.
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 dict for {inst registers} $srams {
@@ -84,16 +116,12 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Centre each SRAM clock among the registers that drive it
-# A bank SRAM sits behind its group's clock gate and came out 6 to 43 ps
-# after the crossbar registers that drive it. Each SRAM buffer tries the
-# nets of its gate's subtree within reach, nearest first by the drivers'
-# arrival, and keeps the one at which the SRAM's measured clock lands
-# nearest to the middle of its drivers' spread. The gate's own output net
-# is left out, since a gate of the smallest size slows its whole group when
-# it drives the SRAM buffers as well. Arrivals at a driver's pin
-# leave out the wire to the buffer, so each try is measured. The buffer's
-# size then trims the last few ps.
+# Place each SRAM clock at its planned lead ahead of the registers that
+# drive it. Each SRAM's own gate or buffer tries the nets of its subtree
+# within reach, nearest first by the drivers' arrival, and keeps the one at
+# which the SRAM's measured clock lands nearest to its planned arrival.
+# Arrivals at a driver's pin leave out the wire to the gate or buffer, so
+# each try is measured. Its size then trims the last few ps.
 source flow/bct_cluster/clock_common.tcl
 proc clock_arrival {pin} {
     arrival $pin SS
@@ -105,6 +133,15 @@ proc move_input {iterm net} {
     $iterm disconnect
     $iterm connect $net
     estimate_parasitics -placement
+}
+
+# Stand a cell beside the driver of the net it takes its clock from, so that
+# its own output carries the wire to the SRAM. A stub from a trunk net to a
+# pin 60 um away slowed every register below that trunk by up to 15 ps.
+proc place_beside {inst net} {
+    set box [[[net_driver $net] getInst] getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
 }
 
 # Middle of the drivers' clock spread of an SRAM
@@ -124,9 +161,10 @@ proc driver_middle {sram} {
 # Try the nets of the buffer's subtree and keep the best; returns the offset
 proc centre_sram {buffer sram} {
     set clock_pin [get_pins $sram/$::sram_clock_pin]
-    set input [$buffer findITerm A]
-    set target [driver_middle $sram]
-    set stage [expr {[clock_arrival $clock_pin] - [clock_arrival [get_pins [$buffer getName]/A]]}]
+    set gate [string match ICG* [[$buffer getMaster] getName]]
+    set input [$buffer findITerm [expr {$gate ? "CLK" : "A"}]]
+    set target [expr {[driver_middle $sram] - [sram_lead $sram SS]}]
+    set stage [expr {[clock_arrival $clock_pin] - [clock_arrival [get_pins [$buffer getName]/[[$input getMTerm] getName]]]}]
     set ranked {}
     foreach net [subtree_nets [subtree_root [$input getNet]]] {
         set driver [net_driver $net]
@@ -134,19 +172,21 @@ proc centre_sram {buffer sram} {
         if {![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} continue
         lappend ranked [list $net [expr {abs([driver_arrival $driver] + $stage - $target)}]]
     }
-    set best [list [$input getNet] [expr {[clock_arrival $clock_pin] - $target}]]
+    set best [list [$input getNet] [expr {[clock_arrival $clock_pin] - $target}] [$buffer getLocation]]
     foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$::sram_clock_tries - 1}]] {
+        place_beside $buffer [lindex $candidate 0]
         move_input $input [lindex $candidate 0]
         set offset [expr {[clock_arrival $clock_pin] - $target}]
         if {abs($offset) < abs([lindex $best 1])} {
-            set best [list [lindex $candidate 0] $offset]
+            set best [list [lindex $candidate 0] $offset [$buffer getLocation]]
         }
     }
+    $buffer setLocation {*}[lindex $best 2]
     move_input $input [lindex $best 0]
 
-    # Then the buffer's size, which moves the SRAM by a few ps
+    # Then the gate's or buffer's size, which moves the SRAM by a few ps
     set size [[$buffer getMaster] getName]
-    foreach master $::sram_clock_buffers {
+    foreach master [expr {$gate ? $::sram_gate_sizes : $::sram_clock_buffers}] {
         $buffer swapMaster [[ord::get_db] findMaster $master]
         estimate_parasitics -placement
         set offset [expr {[clock_arrival $clock_pin] - $target}]
@@ -157,72 +197,25 @@ proc centre_sram {buffer sram} {
     }
     $buffer swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -placement
-    puts [format "cts: %s on %s through %s, %+.1f ps from its drivers' middle" $sram [[lindex $best 0] getName] \
+    puts [format "cts: %s on %s through %s, %+.1f ps from its planned arrival" $sram [[lindex $best 0] getName] \
         $size [lindex $best 1]]
     return [lindex $best 1]
 }
 
-# Offsets of a gate's SRAMs from their drivers' middle, as they hang
-proc sram_offsets {buffers} {
-    lmap buffer $buffers {
-        set sram [dict get $::sram_of $buffer]
-        expr {[clock_arrival [get_pins $sram/$::sram_clock_pin]] - [driver_middle $sram]}
+# Each bank SRAM's own gate, and each other SRAM's buffer, on the free tree
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match sram_gate_* $name]} {
+        set output GCLK
+    } elseif {[string match sram_clock_buffer_* $name]} {
+        set output Y
+    } else {
+        continue
     }
-}
-proc worst_offset {offsets} {
-    lindex [lsort -real [lmap offset $offsets {expr {abs($offset)}}]] end
-}
-
-# Each gate's SRAMs; a gate whose SRAMs all stay late then tries the nets
-# of the free tree within reach that are earlier by no more than that, and
-# the parent of its own net, whose driver's arrival says little because of
-# the leaf's long wire. It keeps the net that brings its worst SRAM nearest,
-# and the SRAMs try again.
-set sram_buffers [lsort [lmap inst [$block getInsts] {
-    expr {[string match sram_clock_buffer_* [$inst getName]] ? $inst : [continue]}}]]
-set ::sram_of {}
-foreach buffer $sram_buffers {
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
-            dict set ::sram_of $buffer [[$iterm getInst] getName]
+            centre_sram $inst [[$iterm getInst] getName]
         }
-    }
-}
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set nets [subtree_nets [[$gate findITerm GCLK] getNet]]
-    set buffers [lmap buffer $sram_buffers {
-        expr {[lsearch -exact $nets [[$buffer findITerm A] getNet]] >= 0 ? $buffer : [continue]}}]
-    if {![llength $buffers]} continue
-    set offsets [lmap buffer $buffers {centre_sram $buffer [dict get $::sram_of $buffer]}]
-    set late [lindex [lsort -real $offsets] 0]
-    if {$late < $sram_gate_slack} continue
-
-    set clock_term [$gate findITerm CLK]
-    set at_gate [clock_arrival [get_pins [$gate getName]/CLK]]
-    set ranked {}
-    set nets [subtree_nets [subtree_root [$clock_term getNet]]]
-    set parent [[[[net_driver [$clock_term getNet]] getInst] findITerm A] getNet]
-    foreach net $nets {
-        set driver [net_driver $net]
-        if {$driver eq "" || ![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} continue
-        if {$net ne $parent && [distance [$driver getInst] $gate] > $sram_clock_reach} continue
-        set early [expr {$at_gate - [driver_arrival $driver]}]
-        if {$net ne $parent && ($early <= 0 || $early > $late + $sram_gate_slack)} continue
-        lappend ranked [list $net [expr {abs($early - $late)}]]
-    }
-    set best [list [$clock_term getNet] [worst_offset $offsets]]
-    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
-        move_input $clock_term [lindex $candidate 0]
-        set worst [worst_offset [sram_offsets $buffers]]
-        if {$worst < [lindex $best 1]} {
-            set best [list [lindex $candidate 0] $worst]
-        }
-    }
-    move_input $clock_term [lindex $best 0]
-    puts [format "cts: gate %s: its SRAMs at least %.1f ps late, clock on %s" [$gate getName] $late [[lindex $best 0] getName]]
-    foreach buffer $buffers {
-        centre_sram $buffer [dict get $::sram_of $buffer]
     }
 }
 
@@ -309,11 +302,18 @@ foreach inst [$block getInsts] {
         [lindex $best 1] [[lindex $best 0] getName] [expr {[lindex $best 2] eq "" ? "" : " through [lindex $best 2]"}]]
 }
 
+# Regroup the scan chains by clock leaf
+source flow/common/scan_order.tcl
+
 # Repair setup at SS and hold at FF, then legalize. Setup repair leaves the
 # tree alone, so that the boundary registers keep to the partitions' clock.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
+# Free the delay cells for hold repair alone: one takes the place of a
+# chain of two to four buffers
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -16,6 +16,9 @@ set ::clock_tree_built 1
 # Hold margin from global routing on. Flat timing reads hold inside a block
 # a few ps worse than the block alone, so the boundary keeps some in hand.
 set routed_hold_margin 10
+# A hold cell that the ECO finds with this much more slack than it needs
+# is taken out
+set hold_recovery_spare 2.0
 
 # Routing layers: M1 only for pin access, signals and clocks on M2 to M7.
 # The partitions' abstracts block M1 to M5 over them, so only M6 and M7

@@ -1,5 +1,7 @@
 # Cluster top scan stitch
 
+source flow/common/scan_links.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 proc centre {box} {
@@ -151,16 +153,6 @@ if {[file exists $partition_chain_file]} {
     close $source
 }
 
-# Find or make the net on a pin or port
-proc net_of {object name} {
-    set net [$object getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $object connect $net
-    }
-    return $net
-}
-
 # Link each chain: the scan-in register, the partition's chain, the band
 # from its flop nearest the partition's scan output, and the tail flop.
 # The scan-in register holds its input true and the RTL drives the
@@ -169,8 +161,7 @@ proc net_of {object name} {
 # through unchanged, so a chain that ends inverted gets an inverter before
 # its scan out.
 set inverter [$db findMaster $scan_inverter]
-set record [open [file dirname $stage_out]/scan_chains.txt w]
-puts $record "chain position instance stored"
+set record [open_chain_record $stage_out]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set core [expr {$chain / $partition_chains}]
     set partition_chain [expr {$chain % $partition_chains}]
@@ -226,13 +217,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr position
     }
     if {$inverted} {
-        set last [lindex $after end]
-        set flip [odb::dbInst_create $block $inverter "scan_out_inverter_$chain"]
-        [$flip findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_out_inverted_$chain"]
-        [$flip findITerm Y] connect $net
-        $flip setLocation {*}[$last getLocation]
-        $flip setPlacementStatus PLACED
+        set net [invert_chain_end $inverter $chain $net [lindex $after end]]
     }
 
     # Drive the scan output from the chain through a port buffer, in place

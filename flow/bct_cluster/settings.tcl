@@ -6,6 +6,8 @@ set level bct_cluster
 # Sizing may pick any scan flop size.
 set sdc_files {constraints/bct_cluster_func.sdc}
 set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# Delay cells, barred above with the other small cells, serve hold repair
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Macros
 # The partition's abstract and timing views come from make, which falls back
@@ -90,7 +92,14 @@ set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_reach 60.0
 set sram_clock_buffers {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set sram_gate_slack 5.0
+# Each bank SRAM clock is planned 20 ps ahead of the middle of its
+# launching registers at FF, for the SRAM's 50 ps of input hold, which is
+# 35 ps at SS; the IMEMs are centred (specification, Clocks, reset and
+# test). Each bank SRAM has a copy of its group's clock gate.
+set sram_clock_lead {SS 35.0 FF 20.0}
+set sram_lead_pattern {g_bank*}
+set sram_gate_master ICGx3_ASAP7_75t_L
+set sram_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set sram_clock_tries 6
 set partition_clock_slack 5.0
 set partition_clock_reach 90.0

@@ -13,6 +13,9 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# Regroup the scan chains by clock leaf
+source flow/common/scan_order.tcl
+
 # Read the constraints again, now against the tree's mean arrival
 set clock_tree_built 1
 foreach sdc $sdc_files {
@@ -22,7 +25,11 @@ foreach sdc $sdc_files {
 # Repair setup at SS and hold at FF, then legalize
 estimate_parasitics -placement
 repair_timing -setup
+# Free the delay cells for hold repair alone: one takes the place of a
+# chain of two to four buffers
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -17,6 +17,9 @@ set ::clock_tree_built 1
 # inside a block 4 to 6 ps worse than the block alone, so the routed block
 # keeps more than the tree's 5 ps.
 set routed_hold_margin 12
+# A hold cell that the ECO finds with this much more slack than it needs
+# is taken out
+set hold_recovery_spare 2.0
 
 # Routing layers: M1 only for pin access, signals and clocks on M2 to M5
 set route_bottom_layer M2

@@ -9,6 +9,8 @@ set period 1250
 set scan_enable {}
 set sdc_files {constraints/bct_complex_common.sdc}
 set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+# Delay cells, barred above with the other small cells, serve hold repair
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Outline
 # Frozen from the first synthesis of the RTL: 3046.8 um2 of cells, 3330.7 um2

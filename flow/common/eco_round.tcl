@@ -64,11 +64,63 @@ foreach move $clock_moves {
         $object swapMaster $value
     }
 }
+
+# Take out the hold cells that the clock moves and the routed wires left
+# without need. Hold was repaired on the global routes, before the clock
+# plan moved the SRAMs and partitions, so some cells guard paths that now
+# meet hold alone. A cell goes when the hold slack behind it covers its
+# delay with the round's target and a spare to boot; the hold repair below
+# puts back what a path still needs.
+set recovered 0
+set drivers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match hold* $name]} continue
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set values [list [get_property $output slack_min] \
+        [get_property $output arrival_min_rise] [get_property $output arrival_min_fall] \
+        [get_property $input arrival_min_rise] [get_property $input arrival_min_fall]]
+    if {[llength [lmap value $values { expr {[string is double -strict $value] ? [continue] : $value} }]]} continue
+    lassign $values slack out_rise out_fall in_rise in_fall
+    set delay [expr {min($out_rise, $out_fall) - min($in_rise, $in_fall)}]
+    if {$slack - $delay < $hold_target + $hold_recovery_spare} continue
+    set input_net [[$inst findITerm A] getNet]
+    foreach term [$input_net getITerms] {
+        if {[$term isOutputSignal]} {
+            lappend drivers [list [[$term getInst] getName] [[$term getMTerm] getName]]
+        }
+    }
+    foreach port [$input_net getBTerms] {
+        lappend drivers [list [$port getName] ""]
+    }
+    remove_buffers [list $name]
+    incr recovered
+}
+
+# Route again the nets that the removals joined, from the drivers that stay
+foreach driver $drivers {
+    lassign $driver inst_name pin_name
+    if {$pin_name eq ""} {
+        set net [[$block findBTerm $inst_name] getNet]
+    } else {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin_name] getNet]
+    }
+    if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+    }
+}
+puts "flow: $stage_name took out $recovered hold cells"
+
 if {$limits_before > 0} {
     repair_design
 }
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin [expr {$hold_before < $hold_margin ? $hold_target : $hold_margin}]
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -27,6 +27,15 @@ foreach report $level_reports {
     source $report
 }
 
+# Count the hold cells that repair left
+set hold_cells_left 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+        incr hold_cells_left
+    }
+}
+puts "flow: $stage_name $hold_cells_left hold cells"
+
 # Write the netlist without taps and fillers
 set physical {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -18,7 +18,9 @@ if {$global_route_repair_design} {
     repair_design
 }
 repair_timing -setup {*}$global_route_setup_options
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $routed_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/5_1_global_route_congestion_final.rpt

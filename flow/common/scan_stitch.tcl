@@ -1,5 +1,7 @@
 # Stitch scan chains by location
 
+source flow/common/scan_links.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -51,22 +53,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend chains $order
 }
 
-# Find or make the net on a pin or port
-proc net_of {object name} {
-    set net [$object getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $object connect $net
-    }
-    return $net
-}
-
 # Link each chain: scan in, then QN of each flop into SI of the next. SDFH
 # has only QN, so each link inverts; an odd chain gets an inverter before its
 # scan out, so that every chain passes its input through unchanged.
 set inverter [$db findMaster $scan_inverter]
-set record [open [file dirname $stage_out]/scan_chains.txt w]
-puts $record "chain position instance stored"
+set record [open_chain_record $stage_out]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set order [lindex $chains $chain]
     set in_port [$block findBTerm "$scan_in_port\[$chain\]"]
@@ -83,13 +74,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr position
     }
     if {[llength $order] % 2} {
-        set last [lindex $order end]
-        set flip [odb::dbInst_create $block $inverter "scan_out_inverter_$chain"]
-        [$flip findITerm A] connect $net
-        set net [odb::dbNet_create $block "scan_out_inverted_$chain"]
-        [$flip findITerm Y] connect $net
-        $flip setLocation {*}[$last getLocation]
-        $flip setPlacementStatus PLACED
+        set net [invert_chain_end $inverter $chain $net [lindex $order end]]
     }
 
     # Move the scan out port off the tie cell that the RTL left on it

@@ -59,3 +59,33 @@ if {[llength $left]} {
     puts "flow: [llength $left] sequential cells have no scan twin: [lrange $left 0 9]"
     exit 1
 }
+
+# Clock gates that synthesis inferred have their test enable tied low: join
+# it to the scan enable, so that every gate stays open while the chains
+# shift. A test enable on any other net is refused.
+set gates_joined 0
+set gates_bad {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SE]
+    set test_net [$test_pin getNet]
+    if {$test_net ne "NULL" && [$test_net getName] eq [$enable_net getName]} continue
+    set driver {}
+    if {$test_net ne "NULL"} {
+        foreach iterm [$test_net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend driver [[[$iterm getInst] getMaster] getName] }
+        }
+    }
+    if {[llength $driver] != 1 || ![string match TIELO* [lindex $driver 0]]} {
+        lappend gates_bad "[$inst getName] ([expr {$test_net eq "NULL" ? "open" : [$test_net getName]}])"
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr gates_joined
+}
+if {[llength $gates_bad]} {
+    puts "flow: [llength $gates_bad] clock gates have a test enable that is neither tied low nor the scan enable: [lrange $gates_bad 0 9]"
+    exit 1
+}
+puts "flow: $gates_joined clock gates' test enables joined to the scan enable"
