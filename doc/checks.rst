@@ -109,7 +109,8 @@ boundary    launching and capturing register of every path through a     25 ps
             partition port with only wire, buffers and inverters before
             the port and at most one gate after it
 sram        each SRAM clock pin against every register that reaches      25 ps
-            its inputs, through any logic
+            its inputs, through any logic, less the planned lead of a
+            bank SRAM (35 ps at SS, 20 ps at FF)
 ports       each register at a top port, other than ``clk_i`` and        30 ps
             ``scan_en_i``, against the mean of those registers
 ==========  ===========================================================  ======
@@ -117,7 +118,10 @@ ports       each register at a top port, other than ``clk_i`` and        30 ps
 The one gate allowed after a boundary port is the capturing register's own
 enable multiplexer or reset gate, which the synthesis puts in front of most
 registers. Every pair and its skew goes to ``build/checks/skew/CORNER.tsv``.
-A kind that finds no pair fails.
+A kind that finds no pair fails. Clock gates are not measured as the ends
+of boundary or port paths: a port or partition signal that reaches a gate's
+enable is a clock gating check, which sign-off times with the gate's own
+clock arrival (review row R26).
 
 Threshold voltage mix
 ---------------------

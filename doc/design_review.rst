@@ -7,7 +7,12 @@ plan, worked concrete cases through the plan step by step, and kept only the
 faults that such a case shows. Each fault below has its failing case, its severity,
 the fix that the plan and this specification now carry, and the testbench run
 or flow run that covers it. Bench runs are named by their plusargs
-(``+test=NAME``) and are described in the verification guide.
+(``+test=NAME``) and are described in the verification guide. The clock
+changes of the power and area recovery (clock gates from synthesis, scan
+chains regrouped by clock leaf, the planned lead of the bank SRAM clocks and
+the removal of surplus hold cells in the ECO stage) were reviewed the same
+way, given the requirements, the specification and the change: rows R24 to
+R29.
 
 .. list-table::
    :header-rows: 1
@@ -248,3 +253,64 @@ or flow run that covers it. Bench runs are named by their plusargs
      - Sign-off's equivalence and RTL checks of the top, the chain trace
        (``make cluster-scan-check``) and the scan shift simulation through
        all 16 chains.
+   * - R24
+     - A chain of two hold cells that both pass the ECO's removal test: the
+       second is removed first and its input net is noted for rerouting,
+       then removing the first destroys that net, and the reroute step stops
+       on a destroyed net.
+     - medium
+     - The removal notes the driving pin by name and looks up the surviving
+       net after all removals.
+     - The top's ECO stage of the run *Power and area recovery*, which
+       removes and reroutes hold cells in each of its three rounds.
+   * - R25
+     - The SRAM input's 50 ps hold binds at FF, where the tree's delays are
+       0.58 of those at SS. A lead of 20 ps built on SS arrivals is about
+       12 ps at FF, so the SRAM inputs still missed the hold margin and
+       kept their hold cells, and the 25 ps budget about the planned arrival
+       let an SRAM with almost no lead pass.
+     - medium
+     - The lead is stated at FF (20 ps) and at SS (35 ps), the tree stage
+       places each bank SRAM on the SS figure, and the clock plan, the clock
+       report and the own skew check use each corner's figure. Each bank
+       SRAM has a copy of its group's clock gate on the free tree, which can
+       reach the lead; the IMEMs are centred.
+     - Own check ``make check-skew`` (SRAM rows at SS and FF); hold cells at
+       SRAM inputs counted in the run record; sign-off hold at FF.
+   * - R26
+     - A port or partition signal that reaches a clock gate's enable pin:
+       ``res_ready_i`` reaches four gates whose clock is about 55 ps ahead
+       of the port registers' mean, and ``dsq_rsp_valid_i`` one gate 33 ps
+       ahead of its registers. The skew check measures only register clock
+       pins, so the port and boundary budgets do not see these ends.
+     - medium
+     - None in the tree. Such an end is a clock gating check, which sign-off
+       times at both corners with the gate's own clock arrival, and these
+       paths keep over 250 ps of setup slack. Listed as a known limit of the
+       skew check.
+     - Sign-off slack checks of both levels; the known limits of the
+       release.
+   * - R27
+     - The specification said every gate is open in reset, right above the
+       synthesis gates, of which 104 of 124 in the partition have no reset
+       term and stay closed; and it named ``ICGx4`` where the layout resizes
+       the gates.
+     - low
+     - The sentence is limited to the RTL gates, with the rule for synthesis
+       gates beside it, and the cell is named as synthesis gives it.
+     - Equivalence check of both levels (a gated register loads at the RTL's
+       edges); specification, section Clocks, reset and test.
+   * - R28
+     - The lead's derivation cited a run without a record, and its 100 ps
+       of SRAM input setup was 86 ps at the least in the build reviewed.
+     - low
+     - The run record *Power and area recovery* gives the figures; the
+       specification quotes the least setup slack.
+     - Run record *Power and area recovery*.
+   * - R29
+     - The IMEM fetch address is a single-hop path from a partition to an
+       SRAM, so two budget rows apply to it, and only the SRAM row is
+       checked.
+     - low
+     - The specification says that the SRAM's row governs.
+     - Own check ``make check-skew`` (SRAM rows).

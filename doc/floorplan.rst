@@ -286,8 +286,17 @@ Output inverters       chains 0, 4 and 8
 Chain ends             at most 31.1 um from their pins
 =====================  ==============================================
 
-The stage writes ``scan_chains.txt`` beside the stage databases for the
-shift simulation. It lists every member of every chain in shift order, with
+Once the clock tree is built, the tree stage regroups each chain's run of
+top flops by clock leaf net, in the order in which the stitch met the
+leaves, with the first and last flop of the run kept in place. A scan link
+between flops on two leaf nets loses the common part of their clock paths,
+and most such links missed hold at FF by a few ps and took a hold cell each.
+Regrouping cut the links between leaf nets from about 6,900 to 1,400. The
+partition's tree stage does the same for its two chains (2,700 to 400).
+
+The scan stage writes ``scan_chains_placed.txt`` and the tree stage
+``scan_chains.txt`` beside the stage databases, the latter for the shift
+simulation. It lists every member of every chain in shift order, with
 the partition's flops under their instance (``u_core3/...``), and whether
 each holds the chain input as it is or inverted. The partition's part of the
 list is read from the partition's own ``scan_chains.txt``, so you must build
@@ -308,13 +317,27 @@ Clock tree
 ----------
 
 The tree stage takes the 24 SRAM clock pins off the clock, builds one tree
-for ``core_clk`` with its skew bounded at 25 ps, and then hangs each SRAM on
-the register tree. A clock buffer of its own stands at the SRAM's clock pin
-and takes the parent net of the nearest leaf buffer among the registers that
-shared the SRAM's clock before the tree (the bank-group gate for a bank, the
-free clock for an IMEM). Clock wires are priced on M5 while the tree is
-built. The partitions' clock pins are balanced against the insertion delay
-of their timing views, about 200 ps at SS and 110 ps at FF.
+for ``core_clk`` with its skew bounded at 25 ps, and then gives each SRAM a
+clock of its own. A bank SRAM gets a copy of its bank group's clock gate,
+placed at the SRAM's clock pin, with the group gate's enable and test enable
+and its clock taken from the free tree. An IMEM gets a clock buffer on the free tree. Each SRAM's gate or buffer
+then tries the free-tree nets within 60 um and its own sizes, and keeps the
+one at which the SRAM's clock lands nearest its planned arrival. For a bank
+SRAM that is 35 ps at SS ahead of the middle of the registers that launch
+into it (20 ps at FF, as the specification derives it), and for an IMEM the
+middle itself. Behind the group's gate itself, a bank SRAM could come no
+earlier than the top of the gate's subtree, 8 to 20 ps after its launching
+registers. The gate or buffer stands beside the driver of the net it taps,
+so that its own output carries the wire to the SRAM: hung at the SRAM's pin,
+its stub on a trunk net made every register below that trunk up to 15 ps
+later. Clock wires are priced on M5 while the tree is built. The
+partitions' clock pins are balanced against the insertion delay of their
+timing views, about 220 ps at SS and 120 ps at FF.
+
+The 314 clock gates that synthesis adds are nodes of the tree like the
+RTL's gates, and their registers are balanced with the rest by the tree
+builder. After the tree, the scan chains are regrouped by clock leaf (see
+Scan chains), before the tree stage repairs hold.
 
 The constraints are then read again with ``clock_tree_built`` set, so that
 the port budgets count from the tree's mean arrival, and setup is repaired at

@@ -550,8 +550,52 @@ Clocks, reset and test
 There is one clock, ``clk_i``. Each core gates its pipeline with one
 ``bct_clock_gate`` and each group of four banks (banks 4 *g* to 4 *g* + 3) has
 one. The queues, the fetch response and the load response stay on the free
-clock. Every gate is open while its region is in reset and while
+clock. Each of these gates is open while its region is in reset and while
 ``scan_en_i`` is high.
+
+Below these, synthesis gates the clock of every group of 8 to 32 register
+bits that share a load enable, with one clock gate cell for each group
+(``ICGx4`` from synthesis, resized by the layout). Such groups are
+register-file words, queue, FIFO and buffer entries, CSRs and divide
+operands: 3,178 of the partition's 3,919 flops behind 124 gates, and 7,826 of
+the top's 10,710 behind 314. A gated register loads at exactly the edges at
+which the RTL loads it, which the equivalence check proves. Its gate is open
+in reset only where the register has a reset, and a register without one
+holds its value. The gate's test enable is tied to ``scan_en_i``, so every
+gate is open while the chains shift. Pipeline stage registers, the bank merge
+registers and the crossbar's slice registers load at every edge and stay
+ungated.
+
+The clock tree is built to these budgets, measured on the flat design at SS
+and FF:
+
+=============================================  =========
+Pair                                           Budget
+=============================================  =========
+any two sequential sinks, SRAMs included       100 ps
+the two ends of a single-hop boundary path     25 ps
+an SRAM and its planned arrival                25 ps
+a top port register and their mean             30 ps
+=============================================  =========
+
+Each bank SRAM's clock is planned ahead of the registers that launch into
+its inputs, by 20 ps at FF and 35 ps at SS, and a bank SRAM is measured
+against each such register's arrival less that lead. The IMEMs are planned
+at the middle of their launching registers. The SRAM view asks for 50 ps of hold
+on every input at every corner, and the hold uncertainty adds 10 ps. At the
+clock tree stage of the run *Power and area recovery*, with each SRAM centred
+on its launching registers, the worst SRAM input at FF missed that by 7 ps,
+and the layout's own 10 ps of hold margin by 17 ps, so that some 600 inputs
+took chains of hold cells, nearly all of them at bank SRAMs. A lead of 20 ps
+at FF clears the worst input with 3 ps to spare. The IMEMs' inputs came
+within 3 ps of the margin when centred, and an IMEM could not be clocked
+much earlier from the free tree within reach, so they take no lead. The tree's delays at FF are 0.58 of those at SS (a top
+register's clock arrives at about 260 ps at FF and 450 ps at SS), so the same
+lead is 35 ps at SS. It costs the SRAM inputs 35 ps of setup at SS, where
+the least of them had 86 ps at the clock tree stage, and the SRAM's read path
+gains the same. An SRAM lies within the 100 ps of the flat spread like any
+other sink. Where an SRAM input ends a single-hop path from a partition (the IMEM fetch
+address), the SRAM's row of the table governs, not the boundary row.
 
 ``rst_ni`` is active low and synchronous. It passes a two-stage pipeline in
 ``bct_ctrl``, then one register for each partition and each top region, then
