@@ -38,6 +38,15 @@ ports = ["scan_out_o*"]
 stage = "layout"
 reason = "the top's scan flops are stitched after placement behind the partitions' chains; the RTL ties scan_out_o low"
 
+# Power and area of this release, on the workload's power check
+[[goal]]
+figure = "power_mw"
+max = 130.0  # release 1.0: 148.7 mW
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8792.7  # release 1.0: 8792.7 um2
+
 [files]
 synth = "build/bct_cluster/1_synth.v"
 def = "build/bct_cluster/6_final.def"

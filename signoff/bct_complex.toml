@@ -48,6 +48,15 @@ ports = ["scan_in_i*", "scan_out_o*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves scan_in_i unread and ties scan_out_o low"
 
+# Power and area of this release, on the workload's power check
+[[goal]]
+figure = "power_mw"
+max = 6.0  # release 1.0: 7.83 mW
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3658.6  # release 1.0: 3658.6 um2
+
 [files]
 synth = "build/bct_complex/1_synth.v"
 def = "build/bct_complex/6_final.def"
