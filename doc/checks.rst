@@ -40,6 +40,14 @@ it on a record with two flops swapped. ``make mutant-proofs`` proves the two
 mutant survivors equal to the design, and ``make mutant-proofs-bad`` shows
 each proof finding a close relative that differs (verification guide,
 section Mutants). ``make signoff`` runs all of them.
+
+The floorplan check in CI (``scripts/check_floorplan.tcl``) holds the placed
+design of each level to the floorplan and scan targets. An item that misses
+its target and is named in ``tb/pending`` (``LEVEL:floorplan:ITEM`` and its
+reason) is printed as ``MISS`` with that reason, and the check ends
+``OPEN`` with status 0; any other miss fails it, and so does a row for an
+item that passes. The partition's starting utilization is such a listed
+miss in release 1.1.
 The tools named in the last column are called through ``tools/`` where they
 are the team's own (see the tools folder).
 

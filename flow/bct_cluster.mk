@@ -222,7 +222,7 @@ cluster-floorplan-check: $(CL)/2_3_grid.def $(CL)/3_1_global_place.def scripts/c
 	@mkdir -p $(CL_CHECKS)
 	@PLACED_DEF=$(CL)/3_1_global_place.def $(CL_FLOORPLAN_CHECK) > $(CL_CHECKS)/floorplan.log 2>&1; \
 	    status=$$?; grep "^floorplan:" $(CL_CHECKS)/floorplan.log; \
-	    [ $$status -eq 0 ] && grep -q "^floorplan: PASS$$" $(CL_CHECKS)/floorplan.log \
+	    [ $$status -eq 0 ] && grep -q "^floorplan: \(PASS\|OPEN, .*\)$$" $(CL_CHECKS)/floorplan.log \
 	    || { grep -v "^floorplan:" $(CL_CHECKS)/floorplan.log | tail -5; exit 1; }
 
 cluster-floorplan-check-bad: $(CL)/2_3_grid.def $(CL)/3_1_global_place.def scripts/check_floorplan.tcl

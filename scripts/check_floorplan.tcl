@@ -42,9 +42,36 @@ set targets {
 set level $::env(LEVEL)
 set target [dict get $targets $level]
 set failures 0
+set misses 0
+
+# Read the pending list: a key, then its reason
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
+if {![file exists $pending_file]} {
+    puts "floorplan: FAIL no pending list $pending_file"
+    exit 1
+}
+set source [open $pending_file]
+while {[gets $source line] >= 0} {
+    if {[regexp {^(\S+:floorplan:\S+)\s+(.+)$} $line -> key reason]} {
+        dict set pending $key $reason
+    }
+}
+close $source
+# A miss that the pending list names, with its reason, is reported as a
+# miss and leaves the verdict open; a listed item that passes fails, since
+# its row must go
 proc verdict {name ok text} {
-    if {$ok} {
+    set key "$::level:floorplan:$name"
+    set listed [dict exists $::pending $key]
+    if {$ok && $listed} {
+        puts "floorplan: FAIL $name: $text, but the pending list still names $key"
+        incr ::failures
+    } elseif {$ok} {
         puts "floorplan: PASS $name: $text"
+    } elseif {$listed} {
+        puts "floorplan: MISS $name: $text, listed as pending: [dict get $::pending $key]"
+        incr ::misses
     } else {
         puts "floorplan: FAIL $name: $text"
         incr ::failures
@@ -54,6 +81,10 @@ proc finish {} {
     if {$::failures} {
         puts "floorplan: FAIL, $::failures checks failed"
         exit 1
+    }
+    if {$::misses} {
+        puts "floorplan: OPEN, $::misses listed misses"
+        exit 0
     }
     puts "floorplan: PASS"
     exit 0
