@@ -43,7 +43,7 @@ section Mutants). ``make signoff`` runs all of them.
 
 The floorplan check in CI (``scripts/check_floorplan.tcl``) holds the placed
 design of each level to the floorplan and scan targets. An item that misses
-its target and is named in ``tb/pending`` (``LEVEL:floorplan:ITEM`` and its
+its target and is named in ``tb/pending`` (``floorplan:LEVEL:ITEM`` and its
 reason) is printed as ``MISS`` with that reason, and the check ends
 ``OPEN`` with status 0; any other miss fails it, and so does a row for an
 item that passes. The partition's starting utilization is such a listed

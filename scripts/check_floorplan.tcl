@@ -53,7 +53,7 @@ if {![file exists $pending_file]} {
 }
 set source [open $pending_file]
 while {[gets $source line] >= 0} {
-    if {[regexp {^(\S+:floorplan:\S+)\s+(.+)$} $line -> key reason]} {
+    if {[regexp {^(floorplan:\S+)\s+(.+)$} $line -> key reason]} {
         dict set pending $key $reason
     }
 }
@@ -62,7 +62,7 @@ close $source
 # miss and leaves the verdict open; a listed item that passes fails, since
 # its row must go
 proc verdict {name ok text} {
-    set key "$::level:floorplan:$name"
+    set key "floorplan:$::level:$name"
     set listed [dict exists $::pending $key]
     if {$ok && $listed} {
         puts "floorplan: FAIL $name: $text, but the pending list still names $key"
