@@ -578,24 +578,26 @@ an SRAM and its planned arrival                25 ps
 a top port register and their mean             30 ps
 =============================================  =========
 
-Each bank SRAM's clock is planned ahead of the registers that launch into
-its inputs, by 20 ps at FF and 35 ps at SS, and a bank SRAM is measured
-against each such register's arrival less that lead. The IMEMs are planned
-at the middle of their launching registers. The SRAM view asks for 50 ps of hold
-on every input at every corner, and the hold uncertainty adds 10 ps. At the
-clock tree stage of the run *Power and area recovery*, with each SRAM centred
-on its launching registers, the worst SRAM input at FF missed that by 7 ps,
-and the layout's own 10 ps of hold margin by 17 ps, so that some 600 inputs
-took chains of hold cells, nearly all of them at bank SRAMs. A lead of 20 ps
-at FF clears the worst input with 3 ps to spare. The IMEMs' inputs came
-within 3 ps of the margin when centred, and an IMEM could not be clocked
-much earlier from the free tree within reach, so they take no lead. The tree's delays at FF are 0.58 of those at SS (a top
-register's clock arrives at about 260 ps at FF and 450 ps at SS), so the same
-lead is 35 ps at SS. It costs the SRAM inputs 35 ps of setup at SS, where
-the least of them had 86 ps at the clock tree stage, and the SRAM's read path
-gains the same. An SRAM lies within the 100 ps of the flat spread like any
-other sink. Where an SRAM input ends a single-hop path from a partition (the IMEM fetch
-address), the SRAM's row of the table governs, not the boundary row.
+Each bank SRAM's clock is planned ahead of the registers that launch into its
+inputs, by 20 ps at FF and 35 ps at SS, and a bank SRAM is measured against
+each such register's arrival less that lead. The IMEMs are planned at the
+middle of their launching registers. The SRAM view asks for 50 ps of hold on
+every input at every corner, and the hold uncertainty adds 10 ps. At the clock
+tree stage of the run *Power and area recovery*, with each SRAM centred on its
+launching registers, the worst SRAM input at FF missed that by 7 ps, and the
+layout's own 10 ps of hold margin by 17 ps, so that some 600 inputs took
+chains of hold cells, nearly all of them at bank SRAMs. A lead of 20 ps at FF
+clears the worst input with 3 ps to spare. The tree's delays at FF are 0.58 of
+those at SS (a top register's clock arrives at about 260 ps at FF and 450 ps
+at SS), so the same lead is 35 ps at SS. It costs the SRAM inputs 35 ps of
+setup at SS, and the SRAM's read path gains the same. On the routed top of
+release 1.1 the least setup slack at a bank SRAM input is 136 ps at SS and the
+least hold slack 17 ps at FF, both on the layout's own extraction. The IMEMs'
+inputs came within 3 ps of the margin when centred, and an IMEM could not be
+clocked much earlier from the free tree within reach, so they take no lead. An
+SRAM lies within the 100 ps of the flat spread like any other sink. Where an
+SRAM input ends a single-hop path from a partition (the IMEM fetch address),
+the SRAM's row of the table governs, not the boundary row.
 
 ``rst_ni`` is active low and synchronous. It passes a two-stage pipeline in
 ``bct_ctrl``, then one register for each partition and each top region, then
