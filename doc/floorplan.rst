@@ -332,7 +332,7 @@ so that its own output carries the wire to the SRAM: hung at the SRAM's pin,
 its stub on a trunk net made every register below that trunk up to 15 ps
 later. Clock wires are priced on M5 while the tree is built. The
 partitions' clock pins are balanced against the insertion delay of their
-timing views, about 220 ps at SS and 120 ps at FF.
+timing views, about 220 ps at SS and 125 ps at FF.
 
 The 314 clock gates that synthesis adds are nodes of the tree like the
 RTL's gates, and their registers are balanced with the rest by the tree

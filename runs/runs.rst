@@ -136,6 +136,91 @@ reports and the causes.
      - 0 router markers, no deck rule beyond stock blocks
      - 3,659 um2, 8,793 um2
      - *Release 1.0*
+   * - ``9cc0c54`` with the synthesis clock gates uncommitted
+     - partition, GDS and power check (gates of ``ICGx1`` sized by
+       synthesis, then 8 to 32 bits behind ``ICGx4``)
+     - +35.4 ps, +47.9 ps (flow)
+     - 0
+     - +10.6 ps, +9.3 ps (flow)
+     - 0
+     - 0 router markers
+     - 3,472 um2, 3,474 um2 (flow); 5.64 and 5.03 mW
+     - *Power and area recovery*
+   * - ``9cc0c54`` with the gates and delay cells uncommitted
+     - top, GDS (top run 1)
+     - +80.2 ps (flow)
+     - 0
+     - +9.6 ps (flow)
+     - 0
+     - 20 router markers on grid patches, mended by the ECO stage
+     - 65,404 um2 (flow), 10,843 hold cells
+     - *Power and area recovery*
+   * - ``c7bf5b1`` with the chains regrouped by leaf uncommitted
+     - top, GDS and power check (top run 2)
+     - +63.1 ps (flow)
+     - 0
+     - +11.0 ps (flow)
+     - 0
+     - 0 after the ECO stage
+     - 64,932 um2 (flow), 3,775 hold cells
+     - *Power and area recovery*
+   * - ``c7bf5b1`` with the bank gates sized up uncommitted
+     - top, global route (top run 3, stopped)
+     - +50.4 ps (flow)
+     - 0
+     - +10.0 ps (flow)
+     - 0
+     - --
+     - SRAMs up to 101.5 ps off their planned arrival
+     - *Power and area recovery*
+   * - ``c7bf5b1`` with gate copies, the ECO hold recovery and a 20 ps
+       lead at SS uncommitted
+     - top, GDS and skew check (top run 4)
+     - +130.8 ps (flow)
+     - 0
+     - +10.5 ps (flow)
+     - 0
+     - 0 after the ECO stage
+     - 2,741 hold cells; skew check FAIL, SRAM 25.6 ps at SS
+     - *Power and area recovery*
+   * - ``c7bf5b1`` with the lead at 35 ps (SS) and 20 ps (FF) uncommitted
+     - top, GDS (top run 5)
+     - +127.7 ps (flow)
+     - 0
+     - +10.8 ps (flow)
+     - 0
+     - 0 after the ECO stage
+     - 2,609 hold cells; partitions 33 to 41 ps early at the tree stage
+     - *Power and area recovery*
+   * - ``c7bf5b1`` with the gate copies beside their tapped drivers
+       uncommitted
+     - top, GDS and skew check (top run 6)
+     - +127.5 ps (flow)
+     - 0
+     - +10.5 ps (flow)
+     - 0
+     - 0 after the ECO stage
+     - 2,175 hold cells; skew check PASS
+     - *Power and area recovery*
+   * - ``57b4ddb`` (IMEMs centred, four threads)
+     - both levels, GDS, skew and flat timing checks (top run 7)
+     - +25.2 ps, +131.1 ps (flow)
+     - 0
+     - +10.9 ps, +10.5 ps (flow)
+     - 0
+     - 0 after the ECO stage
+     - 3,303 um2, 64,942 um2 (flow); 528 and 2,433 hold cells
+     - *Power and area recovery*
+   * - layouts of ``57b4ddb``, working tree
+     - both levels, whole sign-off with ``--record`` (PASS, PASS), own
+       checks, hand-off
+     - partition +31.0 ps, top +146.0 ps
+     - 0
+     - +11.2 ps, +10.0 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,276 um2, 7,552 um2; 4.97 mW and 117.5 mW
+     - *Power and area recovery*
 
 Outline
 -------
