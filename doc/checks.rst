@@ -199,50 +199,51 @@ Results
 -------
 
 The checks last ran at the end of the release run, ``make signoff`` in a
-clean checkout of commit ``9536901`` (the run record *Release 1.0*).
+clean checkout of commit ``a3613c8`` (the run record *Release 1.1*).
 
 ==================  ===============================================
 Check               Result
 ==================  ===============================================
-check-vt            pass: partition 3.1% SLVT, top 4.5%
+check-vt            pass: partition 5.1% SLVT, top 3.6%
 check-x-reset       pass: 0 of 107 signals unknown after edge 4
                     (98 unknown at edge 0)
 check-scan-shift    pass: partition 2 chains (1,959 and 1,960
                     flops), top 16 chains (2,628 to 2,630 flops), no
                     bit wrong
-check-flat-timing   pass: ``func`` SS setup +33.3 ps, hold +28.4 ps;
-                    FF setup +416.1 ps, hold +10.2 ps; ``shift`` hold
+check-flat-timing   pass: ``func`` SS setup +25.2 ps, hold +30.0 ps;
+                    FF setup +401.9 ps, hold +7.1 ps; ``shift`` hold
                     the same
-check-skew          pass: SS sinks 48.3 ps, boundary 24.1 ps, SRAM
-                    23.2 ps, ports 6.1 ps; FF 34.0, 22.6, 23.0 and
-                    2.7 ps
-check-ir            pass: VDD 0.18% + 0.59% = 0.77%, VSS 0.14% +
-                    0.64% = 0.79% of 0.70 V; top 1.66% and 1.38%
+check-skew          pass: SS sinks 59.1 ps, boundary 15.5 ps, SRAM
+                    23.3 ps, ports 6.5 ps; FF 42.1, 16.7, 14.2 and
+                    4.7 ps
+check-ir            pass: VDD 0.14% + 0.39% = 0.53%, VSS 0.14% +
+                    0.42% = 0.55% of 0.70 V; top 1.60% and 1.31%
 cluster-scan-check  pass: 16 of 16 chains match their record
 mutant-proofs       pass: 2 of 2 mutants proved equal to the design
 ==================  ===============================================
 
-The SRAM and boundary budgets pass by 1.8 ps and 0.9 ps at SS. The tree
-stage centres each SRAM and partition on placement estimates, and the top's
-ECO stage moves clock pins on the extracted arrivals until both lie within
-the budgets (run record *Clock skew at the SRAMs and the partition
-boundaries*).
+The SRAM budget passes by 1.7 ps at SS, measured about each bank SRAM's
+planned lead, and the boundary budget by 9.5 ps. The tree stage places each
+SRAM and partition on placement estimates, and the top's ECO stage moves
+clock pins on the extracted arrivals until both lie within the budgets (run
+records *Clock skew at the SRAMs and the partition boundaries* and *Power
+and area recovery*).
 
 Each damaged twin failed for its expected reason:
 
 =======================  =====================================================
 Target                   Damage and result
 =======================  =====================================================
-check-vt-bad             every RVT cell of the partition named SLVT: 75.7%
+check-vt-bad             every RVT cell of the partition named SLVT: 67.3%
 check-x-reset-bad        the feeder's held flag never reset: ``smp_ready_o``
                          unknown after reset
 check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,045 of
                          2,217 bits wrong
 check-flat-timing-bad    the partition's SPEF at ten times its capacitance:
-                         ``func`` SS setup -2,409.3 ps
-check-skew-bad           the same SPEF: SS sinks 410.1 ps
+                         ``func`` SS setup -2,263.1 ps
+check-skew-bad           the same SPEF: SS sinks 470.1 ps
 check-ir-bad             the top's VDD at the partitions lowered by 30 mV:
-                         both levels 5.06%
+                         both levels 4.81%
 cluster-scan-check-bad   two top flops of chain 0 swapped in the record:
                          chain 0 differs
 mutant-proofs-bad        a count bit and a topology clear that do change the

@@ -450,6 +450,14 @@ What stays unshown
   disabled.
 * Only the default draw is answered. Another draw (``--seed``) gives other
   mutants.
+* With the clock gates of release 1.1, sign-off's own proof settles the
+  partition's mutant 23 (the stream readers' address test stuck at 1) as
+  equivalent on a quiet machine, and leaves it a survivor when its time runs
+  out on a loaded one (28 of 30, 93.3%, in the recorded run of the run
+  record *Power and area recovery*). The decoder lets a CSR instruction
+  write only a writable CSR, and the readers' are the only writable ones,
+  so no write can tell. A proof of the project's own at the partition's
+  level gave no answer within its 600 s and is not kept.
 
 Known limits
 ------------

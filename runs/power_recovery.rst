@@ -5,7 +5,8 @@ Release 1.0 clocked every register at every edge, behind one gate for each
 core and one for each bank group. Its workload power was 7.83 mW for a
 partition and 148.7 mW for the top, and the top held 5,219 hold cells. This
 run record covers the changes that brought both levels under the targets of
-release 1.1, with the function, the outlines and every target of 1.0 kept.
+release 1.1, with the function and the outlines kept, and every target of
+1.0 but the partition's starting utilization (see the last section).
 Figures are from sign-off's power check on the bench workload (typical
 corner), grouped by ``scripts/power_table.py`` from its instance table, and
 from the flow's own counts on the final database.
@@ -138,9 +139,9 @@ stage's clock plan moves SRAMs and partitions. Each ECO round now takes out
 every hold cell without which the paths behind it would still keep 12 ps of
 hold slack, and then repairs hold again. In the final layout the rounds took
 out 2,310, 1,116 and 1,090 cells and hold repair put part of them back, so
-that the top went from 3,426 hold cells after routing to 2,433. The first version stopped on a destroyed net where
-two removed cells stood in series (review row R24); it now notes the driving
-pin by name.
+that the top went from 3,426 hold cells after routing to 2,433. The first
+version stopped on a destroyed net where two removed cells stood in series
+(review row R24); it now notes the driving pin by name.
 
 Repair buffers at the top
 -------------------------
@@ -158,8 +159,8 @@ the crossbar's reset (85). The crossbar's read pointers, slot write enables
 and response selects, with 40 to 52 loads over 40 to 80 um, carry 381 load
 buffers and 869 rebuffers; two copies of each would save about 240 cells.
 None of these was changed in this release: the clock gates and the hold
-fixes met the targets without them, and a copy of a register is an RTL
-change that the RTL freeze does not yet need.
+fixes met the targets without them, and copies of registers would change the
+frozen RTL.
 
 Threshold and size recovery
 ---------------------------

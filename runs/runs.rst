@@ -221,6 +221,15 @@ reports and the causes.
      - 0 router markers, no deck rule beyond stock blocks
      - 3,276 um2, 7,552 um2; 4.97 mW and 117.5 mW
      - *Power and area recovery*
+   * - ``a3613c8``, clean checkout
+     - both levels, release run with the release bars (PASS, PASS), hand-off
+     - partition +31.0 ps, top +146.0 ps
+     - 0
+     - +11.2 ps, +10.0 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,276 um2, 7,552 um2; 4.97 mW and 117.5 mW
+     - *Release 1.1*
 
 Outline
 -------
@@ -232,7 +241,8 @@ Level             Die (width x height)   Die area        Core area
 ``bct_cluster``   293.058 x 332.370 um   97,403.7 um2    96,770.7 um2
 ================  =====================  ==============  =============
 
-Other records: *Queue hop rate* (the four-cycle hop loop),
+Other records: *Power and area recovery* (clock gates, hold cells and the
+planned lead of the bank SRAM clocks), *Queue hop rate* (the four-cycle hop loop),
 *Feeder at full rate* (feeder priority and its eight-beat buffer) and
 *Cases of the second plan reading* (the four cases of the second plan reading). The
 figures that sign-off compares with the next run stand in ``signoff.csv``,

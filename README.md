@@ -14,56 +14,82 @@ macros.
 
 ## State
 
-Release 1.0 is commit `9536901`. In a fresh clone of it with an empty build
-folder, `make signoff SIGNOFF_RECORD=--release` rebuilt both levels to GDS,
-ran the sign-off command with its release bars on each, built the hand-off
-views (`make handoff`) and ran every own check. Both levels ended
-**SIGNOFF PASS** with nothing open, and `signoff/pending` is empty. The run
-record *Release 1.0* gives the report lines, the duration and what was not
-run. The design is signed off.
+Release 1.1 is commit `a3613c8`, the first power and area recovery of the
+block. In a fresh clone of it with an empty build folder,
+`make signoff SIGNOFF_RECORD=--release` rebuilt both levels to GDS, ran the
+sign-off command with its release bars on each, built the hand-off views
+(`make handoff`) and ran every own check. Both levels ended **SIGNOFF PASS**
+and nothing open to the sign-off command, with the power and cell area goals
+of 1.1 in their configurations. The run record *Release 1.1* gives the report lines,
+the duration and what was not run, and *Power and area recovery* the causes
+and the attempts. Release 1.0 is commit `9536901`.
 
-Every figure below comes from that run, except where the last column says
-otherwise.
+Every figure below comes from the release run of 1.1, except where the last
+column says otherwise. Where a figure moved, 1.0's stands beside it.
 
-| Target (specification) | Measured | Run |
+| Target (specification) | Measured (release 1.0) | Run |
 |---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +35.8 ps, top +135.7 ps worst setup slack | sign-off slack checks |
-| Hold at FF with 10 ps uncertainty | partition +10.3 ps, top +9.6 ps | sign-off slack checks |
+| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +31.0 ps (+35.8), top +146.0 ps (+135.7) worst setup slack | sign-off slack checks |
+| Hold at FF with 10 ps uncertainty | partition +11.2 ps (+10.3), top +10.0 ps (+9.6) | sign-off slack checks |
+| Power on the workload: partition at most 6.0 mW, top at most 130 mW | partition 4.97 mW (7.83), top 117.5 mW (148.7) with the eight partitions (estimate: SRAM power from Liberty and 1.2 mW each) | sign-off power checks and goals |
+| Top hold cells at most 2,500 | 2,433 (5,219) | final stage of the top's flow |
+| Cell area no larger than 1.0's | partition 3,275.9 um2 (3,658.6), top 7,552.2 um2 (8,792.7) | sign-off goals |
 | Beamforming workload at least 5.0 complex MACs a cycle, feeder at full rate | 5.42, two sample buffers, `smp_ready_o` high through the window (estimate 5.56) | bench run `workload`; sign-off goals |
 | Load path at most 6 cycles, bank grant in one cycle | exactly 6; one cycle | crossbar design, bench run `banks` |
-| Skew: port registers within 30 ps of their mean | 6.1 ps at SS, 2.7 ps at FF | own check `make check-skew`; sign-off clocks checks |
-| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and SRAMs | 48.3 ps; boundaries 24.1 ps (SS) and 22.6 ps (FF); SRAMs 23.2 ps and 23.0 ps | own check `make check-skew` |
-| Flat timing across both levels | setup +33.3 ps (SS), hold +10.2 ps (FF), both modes | own check `make check-flat-timing` |
-| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.18%, top 1.66% | sign-off ir checks; own check `make check-ir` |
-| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15, 58.9%, signals M2 to M5 | floorplan check in CI, on the same layout stages |
+| Skew: port registers within 30 ps of their mean | 6.5 ps at SS (6.1), 4.7 ps at FF (2.7) | own check `make check-skew`; sign-off clocks checks |
+| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and at SRAMs about their planned arrival | 59.1 ps (48.3); boundaries 15.5 ps (24.1) at SS and 16.7 ps (22.6) at FF; SRAMs 23.3 ps (23.2) and 14.2 ps (23.0) | own check `make check-skew` |
+| Flat timing across both levels | setup +25.2 ps (+33.3) at SS, hold +7.1 ps (+10.2) at FF, both modes | own check `make check-flat-timing` |
+| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.14% (0.18%), top 1.60% (1.66%) | sign-off ir checks; own check `make check-ir` |
+| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15; **52.8% (58.9%), a listed miss**; signals M2 to M5 | floorplan check in CI, on the same layout stages |
 | Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.08 to 8.12 um; M2 to M7 signals | top floorplan check in CI |
 | Die area: partition at most 6,100 um2, top at most 97,500 um2 | 6,082.0 um2 and 97,403.7 um2 | sign-off goals |
-| SLVT at most 25% of cells at each level | partition 3.1%, top 4.5% | own check `make check-vt` |
-| Cells: 26,000 estimated a partition, 18,000 at the top | partition 21,742, top 42,433 (limit 54,000) | synthesis, sign-off size checks |
+| SLVT at most 25% of cells at each level | partition 5.1% (3.1%), top 3.6% (4.5%) | own check `make check-vt` |
+| Cells: 26,000 estimated a partition, 18,000 at the top | partition 17,360 (21,742), top 33,680 (42,433) (limit 54,000) | synthesis, sign-off size checks |
 | Coverage 90% of lines and branches; mutants 85% and 70% | partition 99.7% and 99.3%, 96.7% and 100%; top 99.9% and 99.3%, 96.7% and 100% | sign-off coverage and mutant checks |
-| Power on the workload | partition 7.8 mW each, top 148.7 mW with the eight partitions (estimate: SRAM power from Liberty only) | sign-off power checks |
 
-The top's synthesis is more than twice its estimate of 18,000 cells, and
-within the sign-off limit of 54,000 (1.5 times the planned 36,000). Most of it
-is the crossbar (about 19,000 cells: eight eight-entry request FIFOs, sixteen
-one-hot bank multiplexers and the response multiplexers) and the stream units
-(about 11,000). Nothing is padded and nothing was cut.
+The top's synthesis is nearly twice its estimate of 18,000 cells, and within
+the sign-off limit of 54,000 (1.5 times the planned 36,000). Most of it is
+the crossbar (eight eight-entry request FIFOs, sixteen one-hot bank
+multiplexers and the response multiplexers) and the stream units. Nothing is
+padded and nothing was cut.
 
 RTL freeze: the RTL is frozen at commit `533cead`, the last commit that
-changes a file under `rtl/`. It moved there from `4dd399b` for the scan-in
-registers, which the top's equivalence and RTL checks asked for (run record
-*Scan-in register at the top*). The die outlines are unchanged (partition
-83.43 x 72.90 um, top 293.058 x 332.370 um).
+changes a file under `rtl/`; release 1.1 changes no RTL. The die outlines
+are unchanged (partition 83.43 x 72.90 um, top 293.058 x 332.370 um).
 
 Closed: the RTL at full size and frozen, the specification and its review
-table (R1 to R23), the reference model and the two protocol models, the
-testbench (twelve runs, all passing), both levels signed off with their
-hand-off views, the SRAM and boundary skew budgets (closed by clock moves in
-the top's ECO stage), the mutant survivors (one killed by a bench part, two
-proved equal to the design by `make mutant-proofs`), the stage scripts that
-both levels shared (now in `flow/common`), and the integration notes.
+table (R1 to R29), the reference model and the two protocol models, the
+testbench (twelve runs, all passing, held to the locked copy), both levels
+signed off with their hand-off views, the skew budgets, the power, hold-cell
+and area targets of release 1.1, and the integration notes.
 
-Open: nothing that a check fails on. The limits below stand.
+Open: the partition's starting utilization, 52.8% against the 58% of the
+requirements, listed in `tb/pending` with its cause: release 1.1 keeps the
+outline frozen in 1.0 at 58% of that netlist, and the clock gates took the
+cells below it. The floorplan check reports it as a listed miss and ends
+OPEN. Nothing that the sign-off command checks is open.
+
+## Release 1.1
+
+- Release commit: `a3613c8`. Run records: *Release 1.1* and *Power and area
+  recovery* in `runs/`, with the figures in `runs/signoff.csv` from the
+  recorded runs that the release compared against.
+- What changed: synthesis gates the clock of every 8 to 32 register bits that
+  share a load enable (124 gates in the partition, 314 at the top), their
+  test enables join the scan enable; hold repair uses delay cells; the scan
+  chains are regrouped by clock leaf after the tree; each bank SRAM has a
+  copy of its bank group's gate and is clocked 20 ps (FF) ahead of its
+  launching registers, as the specification now plans; the ECO stage takes
+  out hold cells that the clock plan left without need. The open, scan
+  stitch and equivalence scripts that repeated each other now share their
+  code.
+- Known limits: everything under *Known limits* of release 1.0 below still
+  holds, except the boundary skew margin, which is now 9.5 ps at SS. The
+  SRAM skew margin is 1.7 ps at SS. Clock gates at the ends of port and
+  boundary paths are not measured by the skew check (review row R26).
+  Sign-off's mutant check may count partition mutant 23 as a survivor when
+  its own proof runs out of time (see the run record). The repair buffers
+  at the top were read but not reduced by structure.
 
 ## Release 1.0
 
