@@ -11,9 +11,11 @@ CL_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 # Partition views
 # The partition's own abstract and SS timing view once the partition flow
 # has written them, else an outline of the partition's frozen size with its
-# ports on their edges and no timing
+# ports on their edges and no timing; the outline's size is the partition
+# settings' core and margins
 CL_PARTITION_DIR := build/bct_complex
-CL_PARTITION_OUTLINE ?= 83.43 72.90
+CL_PARTITION_OUTLINE ?= $(shell echo 'source flow/bct_complex/settings.tcl; \
+    puts [format "%.3f %.3f" [expr {$$core_width + 2 * $$core_margin}] [expr {$$core_height + 2 * $$core_margin}]]' | tclsh)
 CL_PARTITION_LEF ?= $(firstword $(wildcard $(CL_PARTITION_DIR)/bct_complex.lef) $(CL)/bct_complex_outline.lef)
 CL_PARTITION_LIBS ?= $(wildcard $(CL_PARTITION_DIR)/bct_complex_SS.lib)
 CL_PARTITION_TYPICAL ?= $(wildcard $(CL_PARTITION_DIR)/bct_complex_TT.lib)
