@@ -175,6 +175,25 @@ complex-floorplan-check-bad: $(CX)/2_5_grid.def $(CX)/$(CX_CHECK_STAGE).def scri
 	    grep -q "FAIL outline" $(CX)/damaged/check.log && grep -q "FAIL pins" $(CX)/damaged/check.log \
 	    && echo "floorplan: the damaged copy failed on its outline and pins, as it must"
 
+# The pending list seen to fail the check: a row for an item that passes,
+# a row in the old form with colons, and a row for an item that the check
+# does not judge
+.PHONY: complex-floorplan-check-pending-bad
+complex-floorplan-check-pending-bad: $(CX)/2_5_grid.def $(CX)/$(CX_CHECK_STAGE).def scripts/check_floorplan.tcl
+	@mkdir -p $(CX)/damaged
+	@for row in "floorplan.bct_complex.start_utilization|still names" \
+	    "floorplan:bct_complex:start_utilization|unparsed pending row" \
+	    "floorplan.bct_complex.core_shape|does not judge"; do \
+	    key=$${row%%|*}; expected=$${row##*|}; \
+	    printf '%s  the damaged row\n' "$$key" > $(CX)/damaged/pending; \
+	    FLOORPLAN_DEF=$(CX)/2_5_grid.def PLACED_DEF=$(CX)/$(CX_CHECK_STAGE).def LEVEL=bct_complex \
+	        PENDING_FILE=$(CX)/damaged/pending openroad -exit -no_splash scripts/check_floorplan.tcl \
+	        > $(CX)/damaged/pending.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] || ! grep -q "^floorplan: FAIL.*$$expected" $(CX)/damaged/pending.log; then \
+	        echo "floorplan: the pending row $$key did not fail the check"; exit 1; fi; \
+	    echo "floorplan: the pending row $$key failed the check ($$expected), as it must"; \
+	done
+
 # Pictures
 .PHONY: complex-pictures
 complex-pictures: runs/bct_complex_floorplan.png runs/bct_complex_placement.png runs/bct_complex_route.png
@@ -192,7 +211,7 @@ runs/bct_complex_placement.png: $(CX)/3_2_detail_place.def flow/common/picture.t
 ci-flow-complex:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j1 complex-global-place complex-checks complex-equivalence \
-	    complex-early complex-floorplan-check complex-floorplan-check-bad \
+	    complex-early complex-floorplan-check complex-floorplan-check-bad complex-floorplan-check-pending-bad \
 	&& echo "ci-flow-complex: passed in $$(( $$(date +%s) - start )) s"
 
 # Tests that CI runs

@@ -44,7 +44,10 @@ set target [dict get $targets $level]
 set failures 0
 set misses 0
 
-# Read the pending list: a key, then its reason
+# Read the pending list: a key, then its reason. This check's keys are
+# floorplan.LEVEL.ITEM, with no colon, so that none can be read as one of
+# the sign-off command's own items; a line that names this check in any
+# other form fails
 set pending {}
 set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
 if {![file exists $pending_file]} {
@@ -53,16 +56,21 @@ if {![file exists $pending_file]} {
 }
 set source [open $pending_file]
 while {[gets $source line] >= 0} {
-    if {[regexp {^(floorplan:\S+)\s+(.+)$} $line -> key reason]} {
+    if {[regexp {^(floorplan\.[A-Za-z0-9_]+\.[A-Za-z0-9_]+)\s+(\S.*)$} $line -> key reason]} {
         dict set pending $key $reason
+    } elseif {[regexp {^\s*floorplan} $line]} {
+        puts "floorplan: FAIL unparsed pending row: $line"
+        exit 1
     }
 }
 close $source
 # A miss that the pending list names, with its reason, is reported as a
 # miss and leaves the verdict open; a listed item that passes fails, since
-# its row must go
+# its row must go, and so does a row of this level that names no item
+set judged {}
 proc verdict {name ok text} {
-    set key "floorplan:$::level:$name"
+    set key "floorplan.$::level.$name"
+    lappend ::judged $key
     set listed [dict exists $::pending $key]
     if {$ok && $listed} {
         puts "floorplan: FAIL $name: $text, but the pending list still names $key"
@@ -78,6 +86,12 @@ proc verdict {name ok text} {
     }
 }
 proc finish {} {
+    foreach key [dict keys $::pending "floorplan.$::level.*"] {
+        if {$key ni $::judged} {
+            puts "floorplan: FAIL the pending list names $key, which this check does not judge"
+            incr ::failures
+        }
+    }
     if {$::failures} {
         puts "floorplan: FAIL, $::failures checks failed"
         exit 1
