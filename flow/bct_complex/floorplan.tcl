@@ -14,8 +14,9 @@ initialize_floorplan -site asap7sc7p5t \
 source flow/common/tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Derive the outline that gives the target utilization with scan flops, and
-# report it beside the frozen one
+# Derive the outline that gives the target utilization with scan flops and
+# taps, and report it beside the one set. A row takes two end taps and one
+# every twice the tap distance.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.270
@@ -31,18 +32,28 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set scan_area [expr {$scan_area + $area}]
 }
-set wanted [expr {$scan_area / $target_utilization}]
-set wanted_width [expr {round(sqrt($wanted * $aspect_ratio) / $site_width) * $site_width}]
-set wanted_height [expr {ceil($wanted / $wanted_width / $row_height) * $row_height}]
+set tap [[ord::get_db] findMaster $tap_cell]
+set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
+proc tap_estimate {width height} {
+    expr {$height / $::row_height * (2 + $width / (2.0 * $::tap_distance)) * $::tap_area}
+}
+set wanted_width [expr {sqrt($scan_area / $target_utilization * $aspect_ratio)}]
+set wanted_height [expr {$wanted_width / $aspect_ratio}]
+for {set pass 0} {$pass < 4} {incr pass} {
+    set wanted [expr {($scan_area + [tap_estimate $wanted_width $wanted_height]) / $target_utilization}]
+    set wanted_width [expr {round(sqrt($wanted * $aspect_ratio) / $site_width) * $site_width}]
+    set wanted_height [expr {ceil($wanted / $wanted_width / $row_height) * $row_height}]
+}
 set core_area [expr {$core_width * $core_height}]
+set start [expr {($scan_area + [tap_estimate $core_width $core_height]) / $core_area}]
 set outline [open [file dirname $stage_out]/outline.txt w]
-puts $outline [format "cells %.1f um2, with scan flops %.1f um2" $cell_area $scan_area]
-puts $outline [format "derived core %.2f x %.2f um for %.0f%% at %.2f" $wanted_width $wanted_height \
+puts $outline [format "cells %.1f um2, with scan flops %.1f um2, taps about %.1f um2" $cell_area $scan_area \
+    [tap_estimate $core_width $core_height]]
+puts $outline [format "derived core %.3f x %.2f um for %.0f%% at %.2f" $wanted_width $wanted_height \
     [expr {100 * $target_utilization}] $aspect_ratio]
-puts $outline [format "frozen core %.2f x %.2f um, %.1f%% with scan flops" $core_width $core_height \
-    [expr {100 * $scan_area / $core_area}]]
+puts $outline [format "set core %.3f x %.2f um, %.1f%% with scan flops and taps" $core_width $core_height [expr {100 * $start}]]
 close $outline
-puts [format "flow: die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% with scan flops (derived core %.2f x %.2f um)" \
-    $die_right $die_top $core_width $core_height [expr {100 * $scan_area / $core_area}] $wanted_width $wanted_height]
+puts [format "flow: die %.3f x %.2f um, core %.3f x %.2f um, %.1f%% with scan flops and taps (derived core %.3f x %.2f um)" \
+    $die_right $die_top $core_width $core_height [expr {100 * $start}] $wanted_width $wanted_height]
 
 source flow/common/save.tcl

@@ -13,14 +13,12 @@ set dont_use_cells {DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7*
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Outline
-# Set from the synthesized netlist of release 1.1 (scan flops and clock
-# gates in): 2,724.9 um2 of cells, 3,010.6 um2 once every flop is a scan
-# flop, and 3.5 taps of 0.029 um2 a row (26 um2 at 250 rows), so 3,037 um2
-# at the floorplan and 5,236 um2 of core at 58%. The aspect of the first
-# floorplan, 1.15, gives 77.60 x 67.48 um; on the site and row grid that is
-# 1437 sites by 250 rows, 77.598 x 67.50 um, 58.0% (floorplan guide, Die
-# outline).
-# outline.txt beside the stage databases compares the current netlist.
+# Set from the synthesized netlist of release 1.1, with its clock gates:
+# 2,724.9 um2 of cells, 3,010.6 um2 once every flop is a scan flop, and
+# about 26 um2 of taps, so 5,236 um2 of core at 58%. The aspect of the first
+# floorplan, 1.15, then gives 1437 sites by 250 rows (floorplan guide, Die
+# outline). outline.txt beside the stage databases derives the outline
+# again from the current netlist.
 set target_utilization 0.58
 set aspect_ratio 1.15
 set core_width 77.598
