@@ -49,6 +49,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL leaves scan_in_i unread and ties scan_out_o low"
 
 # Power and area of this release, on the workload's power check
+# Die of this release, the partition outline re-fitted to 58% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5556.0  # release 1.1: 6,082.0 um2 (83.43 x 72.90 um)
+
 [[goal]]
 figure = "power_mw"
 max = 6.0  # release 1.0: 7.83 mW
