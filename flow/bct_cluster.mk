@@ -28,7 +28,7 @@ export PARTITION_FAST_LIBS = $(abspath $(CL_PARTITION_FAST))
 export PARTITION_CHAINS = $(abspath $(CL_PARTITION_CHAINS))
 CL_OUTLINE := $(filter $(CL)/bct_complex_outline.lef,$(CL_PARTITION_LEF))
 
-$(CL)/bct_complex_outline.lef: flow/bct_cluster/partition_outline.tcl rtl/bct_complex.sv
+$(CL)/bct_complex_outline.lef: flow/bct_cluster/partition_outline.tcl rtl/bct_complex.sv flow/bct_complex/settings.tcl
 	@mkdir -p $(@D)
 	@tclsh $< $(CL_PARTITION_OUTLINE) $@
 
