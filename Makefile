@@ -28,7 +28,7 @@ CX := build/bct_complex
 CX_SETTINGS := flow/bct_complex/settings.tcl
 CX_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bct_complex.json'))['files']))")
 CX_SDC := constraints/bct_complex_func.sdc constraints/bct_complex_shift.sdc constraints/bct_complex_common.sdc
-CX_OPEN := $(CX_SETTINGS) flow/common/open.tcl flow/common/save.tcl constraints/bct_complex_common.sdc
+CX_OPEN := $(CX_SETTINGS) flow/common/scan_settings.tcl flow/common/open.tcl flow/common/save.tcl constraints/bct_complex_common.sdc
 
 # Synthesis
 $(CX)/1_synth.inputs: $(CX_RTL) $(CX_SDC) tools/synth.tcl FORCE
@@ -56,7 +56,7 @@ $(eval $(call complex_stage,2_1_floorplan,$(CX)/1_synth.v,flow/bct_complex/floor
 $(eval $(call complex_stage,2_2_scan_swap,$(CX)/2_1_floorplan.def,flow/bct_complex/scan_swap.tcl,flow/common/scan_swap.tcl,$(CX)/2_1_floorplan.odb))
 $(eval $(call complex_stage,2_3_pins,$(CX)/2_2_scan_swap.def,flow/bct_complex/pins.tcl,,$(CX)/2_2_scan_swap.odb))
 $(eval $(call complex_stage,2_4_taps,$(CX)/2_3_pins.def,flow/bct_complex/taps.tcl,,$(CX)/2_3_pins.odb))
-$(eval $(call complex_stage,2_5_grid,$(CX)/2_4_taps.def,flow/bct_complex/grid.tcl,,$(CX)/2_4_taps.odb))
+$(eval $(call complex_stage,2_5_grid,$(CX)/2_4_taps.def,flow/bct_complex/grid.tcl,flow/common/supply_nets.tcl,$(CX)/2_4_taps.odb))
 $(eval $(call complex_stage,3_1_global_place,$(CX)/2_5_grid.def,flow/bct_complex/global_place.tcl,flow/common/scan_stitch.tcl flow/common/scan_links.tcl,$(CX)/2_5_grid.odb))
 $(eval $(call complex_stage,3_2_detail_place,$(CX)/3_1_global_place.def,flow/bct_complex/detail_place.tcl,flow/common/timing_report.tcl,$(CX)/3_1_global_place.odb))
 $(eval $(call complex_stage,4_1_cts,$(CX)/3_2_detail_place.def,flow/bct_complex/cts.tcl,flow/common/timing_report.tcl flow/common/scan_order.tcl,$(CX)/3_2_detail_place.odb))

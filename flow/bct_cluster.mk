@@ -5,7 +5,7 @@ CL := build/bct_cluster
 CL_SETTINGS := flow/bct_cluster/settings.tcl
 CL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CL_SDC := constraints/bct_cluster_func.sdc constraints/bct_cluster_shift.sdc constraints/bct_cluster_common.sdc
-CL_OPEN := $(CL_SETTINGS) flow/bct_cluster/open.tcl flow/common/open.tcl flow/common/save.tcl $(CL_SDC)
+CL_OPEN := $(CL_SETTINGS) flow/common/scan_settings.tcl flow/bct_cluster/open.tcl flow/common/open.tcl flow/common/save.tcl $(CL_SDC)
 CL_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
 # Partition views
@@ -66,9 +66,9 @@ endef
 
 $(eval $(call cluster_stage,2_1_floorplan,$(CL)/1_synth.v,flow/bct_cluster/floorplan.tcl,,$(CL)/1_synth.v))
 $(eval $(call cluster_stage,2_2_pins,$(CL)/2_1_floorplan.def,flow/bct_cluster/pins.tcl,scripts/pin_order.tcl,$(CL)/2_1_floorplan.odb))
-$(eval $(call cluster_stage,2_3_grid,$(CL)/2_2_pins.def,flow/bct_cluster/grid.tcl,,$(CL)/2_2_pins.odb))
+$(eval $(call cluster_stage,2_3_grid,$(CL)/2_2_pins.def,flow/bct_cluster/grid.tcl,flow/common/supply_nets.tcl,$(CL)/2_2_pins.odb))
 $(eval $(call cluster_stage,3_1_global_place,$(CL)/2_3_grid.def,flow/bct_cluster/global_place.tcl,,$(CL)/2_3_grid.odb))
-$(eval $(call cluster_stage,3_2_detail_place,$(CL)/3_1_global_place.def,flow/bct_cluster/detail_place.tcl,flow/common/timing_report.tcl,$(CL)/3_1_global_place.odb))
+$(eval $(call cluster_stage,3_2_detail_place,$(CL)/3_1_global_place.def,flow/bct_cluster/detail_place.tcl,flow/bct_cluster/setup_repair.tcl flow/common/timing_report.tcl,$(CL)/3_1_global_place.odb))
 
 .PHONY: cluster-synth cluster-floorplan cluster-global-place cluster-place
 cluster-synth: $(CL)/1_synth.v
@@ -78,7 +78,8 @@ cluster-place: $(CL)/3_2_detail_place.def
 
 # Scan and clock tree. The stages after the tree also time the FF corner,
 # from the partition's FF view.
-CL_SCAN := flow/common/scan_swap.tcl flow/bct_cluster/scan_stitch.tcl flow/common/scan_links.tcl flow/common/timing_report.tcl
+CL_SCAN := flow/common/scan_swap.tcl flow/bct_cluster/scan_stitch.tcl flow/common/scan_links.tcl flow/bct_cluster/setup_repair.tcl \
+	flow/common/timing_report.tcl
 CL_AFTER_TREE := $(CL_PARTITION_FAST)
 $(eval $(call cluster_stage,3_3_scan,$(CL)/3_2_detail_place.def,flow/bct_cluster/scan.tcl,$(CL_SCAN),$(CL)/3_2_detail_place.odb,$(CL_PARTITION_CHAINS)))
 $(eval $(call cluster_stage,4_1_cts,$(CL)/3_3_scan.def,flow/bct_cluster/cts.tcl,flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl flow/common/route_report.tcl flow/common/scan_order.tcl,$(CL)/3_3_scan.odb,$(CL_AFTER_TREE)))

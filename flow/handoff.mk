@@ -50,7 +50,7 @@ $(HANDOFF)/$(1)/$(1)_%.spef: FORCE | handoff-inputs
 	$$(call handoff_copy,$(3)/parasitics/$$*.spef)
 
 # Netlist with taps and fillers
-$(HANDOFF_WORK)/$(1)/layout.inputs: flow/common/handoff_netlist.tcl $(5) $(6) flow/common/open.tcl FORCE | handoff-inputs
+$(HANDOFF_WORK)/$(1)/layout.inputs: flow/common/handoff_netlist.tcl $(5) flow/common/scan_settings.tcl $(6) flow/common/open.tcl FORCE | handoff-inputs
 	$$(call handoff_stamp,$(2)/6_final.odb)
 $(HANDOFF)/$(1)/$(1)_lvs.v: $(HANDOFF_WORK)/$(1)/layout.inputs
 	@echo "handoff: $(1) netlist for LVS"
@@ -63,7 +63,7 @@ $(HANDOFF)/$(1)/$(1)_lvs.v: $(HANDOFF_WORK)/$(1)/layout.inputs
 # resolved and then read back alone, which must give the same times at
 # every port
 $(1)_HANDOFF_SPEF := SS $(3)/parasitics/SS.spef FF $(3)/parasitics/FF.spef
-$(HANDOFF_WORK)/$(1)/constraints.inputs: flow/common/handoff_sdc.tcl $(5) $(6) flow/common/open.tcl $(wildcard constraints/$(1)_*.sdc) FORCE | handoff-inputs
+$(HANDOFF_WORK)/$(1)/constraints.inputs: flow/common/handoff_sdc.tcl $(5) flow/common/scan_settings.tcl $(6) flow/common/open.tcl $(wildcard constraints/$(1)_*.sdc) FORCE | handoff-inputs
 	$$(call handoff_stamp,$(2)/6_final.odb $(3)/parasitics/SS.spef $(3)/parasitics/FF.spef)
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)/constraints.inputs
 	@echo "handoff: $(1) constraints of mode $$*"

@@ -3,13 +3,7 @@
 source flow/bct_cluster/settings.tcl
 source flow/bct_cluster/open.tcl
 
-# Legalize, repair setup on the estimated wires and legalize again
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup
-detailed_placement
-check_placement -verbose
-
+source flow/bct_cluster/setup_repair.tcl
 source flow/common/timing_report.tcl
 
 # Report the paths into the SRAM pins, and among them those that start at

@@ -3,11 +3,7 @@
 source flow/bct_cluster/settings.tcl
 source flow/bct_cluster/open.tcl
 
-# Join every supply pin to the two supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+source flow/common/supply_nets.tcl
 
 # Feed the rails from M9 through stacks of single cuts, which block few
 # tracks on M3 to M7. The rails and M9 form a grid of their own, because

@@ -63,12 +63,16 @@ proc pin {lef name direction layer rect} {
     puts $lef "    PORT\n      LAYER $layer ;\n      RECT [join [lmap v $rect {format %.3f $v}]] ;\n    END\n  END $name"
 }
 
+# Centre a row of pins on the tracks of an edge and return the first position
+proc first_track {count length pitch offset step} {
+    set span [expr {($count - 1) * $step}]
+    return [expr {round(($length - $span) / 2 / $pitch) * $pitch + $offset}]
+}
+
 # Place the queue pins on M5 tracks along the north and south edges
 set m5_pitch 0.048
-set m5_offset 0.012
 set pin_step [expr {10 * $m5_pitch}]
-set span [expr {([llength $north] - 1) * $pin_step}]
-set first [expr {round(($width - $span) / 2 / $m5_pitch) * $m5_pitch + $m5_offset}]
+set first [first_track [llength $north] $width $m5_pitch 0.012 $pin_step]
 set k 0
 foreach top $north bottom $south {
     set x [expr {$first + $k * $pin_step}]
@@ -79,10 +83,8 @@ foreach top $north bottom $south {
 
 # Place the other pins on M4 tracks along the east edge
 set m4_pitch 0.048
-set m4_offset 0.012
 set pin_step [expr {4 * $m4_pitch}]
-set span [expr {([llength $east] - 1) * $pin_step}]
-set first [expr {round(($height - $span) / 2 / $m4_pitch) * $m4_pitch + $m4_offset}]
+set first [first_track [llength $east] $height $m4_pitch 0.012 $pin_step]
 set k 0
 foreach port $east {
     set y [expr {$first + $k * $pin_step}]

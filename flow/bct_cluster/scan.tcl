@@ -12,11 +12,7 @@ source flow/bct_cluster/scan_stitch.tcl
 # larger flops and repair setup on the legal placement
 estimate_parasitics -placement
 repair_design
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup
-detailed_placement
-check_placement -verbose
+source flow/bct_cluster/setup_repair.tcl
 
 source flow/common/timing_report.tcl
 source flow/common/save.tcl

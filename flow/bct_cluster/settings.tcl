@@ -61,16 +61,7 @@ set place_density 0.60
 # u_core(k / 2) and leaves at scan_out_o[k].
 set scan_chains 16
 set partition_chains 2
-set scan_enable_port scan_en_i
-set scan_in_port scan_in_i
-set scan_out_port scan_out_o
-set scan_flops {
-    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
-    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
-}
-set scan_flop_pattern SDFH*
-set scan_inverter INVx2_ASAP7_75t_L
+source flow/common/scan_settings.tcl
 set scan_port_buffer BUFx2_ASAP7_75t_SL
 set partition_chain_file [expr {[info exists ::env(PARTITION_CHAINS)] ? $::env(PARTITION_CHAINS) : ""}]
 

@@ -9,7 +9,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
-# Legalize, then repair setup on the legal placement
+# Legalize, then repair setup on the legal placement. The top's
+# setup_repair.tcl is not used here because the partition mirrors cells
+# before the check.
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

@@ -3,11 +3,7 @@
 source flow/bct_complex/settings.tcl
 source flow/common/open.tcl
 
-# Join every cell's supply pins to the two supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+source flow/common/supply_nets.tcl
 
 # Lay rails on M1 and M2 along the rows, and straps on M5, which are also the
 # partition's supply pins for the top's via stacks

@@ -56,16 +56,7 @@ set tap_distance 25
 
 # Scan
 set scan_chains 2
-set scan_enable_port scan_en_i
-set scan_in_port scan_in_i
-set scan_out_port scan_out_o
-set scan_flops {
-    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
-    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
-}
-set scan_flop_pattern SDFH*
-set scan_inverter INVx2_ASAP7_75t_L
+source flow/common/scan_settings.tcl
 
 # Placement
 set place_density 0.66
