@@ -328,6 +328,44 @@ foreach gate [$block getInsts] {
     }]
 }
 
+# Gated register groups: each other clock gate whose registers hold an SRAM
+# or partition above the target tries the nets of the free tree within
+# reach, and then its sizes, which move its registers together. The tree
+# builder left whole gated subtrees 10 to 20 ps off the free tree's
+# registers, and the bank groups' gates among them clock most of the
+# registers that launch into the bank SRAMs.
+proc give_gate_master {inst master} {
+    lappend ::made [list master $inst [$inst getMaster]]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    pins_below [list [[$inst findITerm CLK] getNet] [[$inst findITerm GCLK] getNet]]
+}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set names [pins_below [list [[$gate findITerm GCLK] getNet]]]
+    if {![llength $names] || [llength [lmap name $names { expr {[dict exists $sram_drivers $name] ? $name : [continue]} }]]} continue
+    set worst 0.0
+    foreach entity [lsort -unique [concat {*}[lmap name $names { dict get $entities_of $name }]]] {
+        if {[dict get $gaps $entity] > $worst} {
+            set worst [dict get $gaps $entity]
+            set worst_entity $entity
+        }
+    }
+    if {$worst <= $clock_plan_target} continue
+    set lead [expr {[dict exists $sram_drivers $worst_entity] ? [sram_lead $worst_entity SS] : 0.0}]
+    set group [lmap name $names { expr {$name in [dict get $entities $worst_entity] ? $name : [continue]} }]
+    set mean [expr {[tcl::mathop::+ {*}[lmap name $group { dict get $predicted $name SS }]] / [llength $group]}]
+    set shift [expr {[dict get $predicted $worst_entity SS] + $lead - $mean}]
+    set clock_term [$gate findITerm CLK]
+    set wanted [expr {[clock_driver_arrival [$clock_term getNet]] + $shift}]
+    set label "group [$gate getName] against [get_name [get_cells -of_objects [get_pins $worst_entity]]]"
+    keep_best "$label on its net" $worst_entity [lmap net [nets_near [$clock_term getNet] $gate $sram_clock_reach $wanted] {
+        list connect_pin $clock_term $net
+    }]
+    keep_best "$label by its size" $worst_entity [lmap master $sram_gate_sizes {
+        expr {$master eq [[$gate getMaster] getName] ? [continue] : [list give_gate_master $gate $master]}
+    }]
+}
+
 # Each SRAM on a buffer: the net of its buffer within its subtree, then the
 # buffer's size. A bank SRAM's own gate moved with the gates above.
 dict for {clock_pin drivers} $sram_drivers {
