@@ -24,6 +24,25 @@ if {[info commands read_liberty] eq ""} {
     # Budgets in ps
     set budgets [dict create sinks 100.0 boundary 25.0 sram 25.0 ports 30.0]
 
+    # Read the pending list: this check's keys are skew.CORNER.KIND, with no
+    # colon, and a listed budget that is missed is reported as a miss
+    set pending {}
+    set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
+    if {![file exists $pending_file]} {
+        puts "skew: FAIL no pending list $pending_file"
+        exit 1
+    }
+    set source [open $pending_file]
+    while {[gets $source line] >= 0} {
+        if {[regexp {^skew\.(SS|FF)\.([a-z]+)\s+(\S.*)$} $line -> corner kind reason] && [dict exists $budgets $kind]} {
+            dict set pending "$corner $kind" $reason
+        } elseif {[regexp {^\s*skew} $line]} {
+            puts "skew: FAIL unparsed pending row: $line"
+            exit 1
+        }
+    }
+    close $source
+
     # Measure both corners at once
     set running {}
     foreach corner {SS FF} {
@@ -33,6 +52,7 @@ if {[info commands read_liberty] eq ""} {
         lappend running $corner [open "|tools/timing_session.sh [info script] $work/$corner.log"]
     }
     set failed 0
+    set misses 0
     set figures {}
     foreach {corner channel} $running {
         if {[catch {close $channel}]} {
@@ -53,14 +73,22 @@ if {[info commands read_liberty] eq ""} {
                 exit 1
             }
             set verdict [expr {$count > 0 && $worst <= $budget ? "pass" : "FAIL"}]
-            if {$verdict ne "pass"} {
+            set listed [dict exists $pending "$corner $kind"]
+            if {$verdict eq "pass" && $listed} {
+                set verdict "FAIL (the pending list still names skew.$corner.$kind)"
+                set failed 1
+            } elseif {$verdict ne "pass" && $listed && $count > 0} {
+                set verdict "MISS (listed as pending: [dict get $pending "$corner $kind"])"
+                incr misses
+            } elseif {$verdict ne "pass"} {
                 set failed 1
             }
             puts "skew: $corner $kind $verdict, $count measured, worst $worst ps against $budget ps, $where"
             lappend figures "$corner $kind $worst"
         }
     }
-    puts "skew: [expr {$failed ? {FAIL} : {PASS}}], worst in ps: [join $figures {, }][expr {$top_spef eq {none} ? {; top without parasitics} : {}}]"
+    set result [expr {$failed ? "FAIL" : ($misses ? "OPEN, $misses listed misses" : "PASS")}]
+    puts "skew: $result, worst in ps: [join $figures {, }][expr {$top_spef eq {none} ? {; top without parasitics} : {}}]"
     exit $failed
 }
 

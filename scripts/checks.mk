@@ -60,6 +60,21 @@ check-skew-bad:
 	    grep -q "^skew: FF sinks FAIL" $(CHECKS)/damaged/skew.log && grep -q "^skew: FAIL, worst" $(CHECKS)/damaged/skew.log \
 	    && echo "skew: the damaged copy failed on its sink range, as it must"
 
+# The pending list seen to fail the skew check: a row for a budget that
+# passes (every sink within 100 ps) and a row in the old form with colons
+.PHONY: check-skew-pending-bad
+check-skew-pending-bad:
+	@mkdir -p $(CHECKS)/damaged
+	@for row in "skew.FF.sinks|still names" "skew:FF:sinks|unparsed pending row"; do \
+	    key=$${row%%|*}; expected=$${row##*|}; \
+	    printf '%s  the damaged row\n' "$$key" > $(CHECKS)/damaged/pending; \
+	    PENDING_FILE=$(CHECKS)/damaged/pending tclsh scripts/check_skew.tcl $(FLAT_INPUTS) $(CHECK_PARTITION_SPEF) \
+	        $(CHECKS)/damaged/skew_pending > $(CHECKS)/damaged/skew_pending.log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] || ! grep -q "FAIL.*$$expected" $(CHECKS)/damaged/skew_pending.log; then \
+	        echo "skew: the pending row $$key did not fail the check"; exit 1; fi; \
+	    echo "skew: the pending row $$key failed the check ($$expected), as it must"; \
+	done
+
 # SLVT share of each level
 .PHONY: check-vt check-vt-bad
 check-vt:
@@ -141,5 +156,5 @@ checks:
 	@status=0; for check in vt x-reset scan-shift flat-timing skew ir; do \
 	    $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
 checks-bad:
-	@status=0; for check in vt x-reset scan-shift flat-timing skew ir; do \
+	@status=0; for check in vt x-reset scan-shift flat-timing skew skew-pending ir; do \
 	    $(MAKE) --no-print-directory check-$$check-bad || status=1; done; exit $$status
