@@ -43,11 +43,17 @@ section Mutants). ``make signoff`` runs all of them.
 
 The floorplan check in CI (``scripts/check_floorplan.tcl``) holds the placed
 design of each level to the floorplan and scan targets. An item that misses
-its target and is named in ``tb/pending`` (``floorplan:LEVEL:ITEM`` and its
+its target and is named in ``tb/pending`` (``floorplan.LEVEL.ITEM`` and its
 reason) is printed as ``MISS`` with that reason, and the check ends
-``OPEN`` with status 0; any other miss fails it, and so does a row for an
-item that passes. The partition's starting utilization is such a listed
-miss in release 1.1.
+``OPEN`` with status 0. Any other miss fails it, and so do a row for an item
+that passes, a row for an item that the check does not judge and a row that
+names the check in another form. The skew check reads the same list, with
+rows ``skew.CORNER.KIND`` (for example ``skew.SS.boundary``), and ends
+``OPEN`` in the same way. The keys hold no colon, so that no row can be read
+as one of the sign-off command's own items. ``make
+complex-floorplan-check-pending-bad`` and ``make check-skew-pending-bad``
+show each check failing on such rows. The partition's starting utilization
+was a listed miss in release 1.1 and passes in release 1.2.
 The tools named in the last column are called through ``tools/`` where they
 are the team's own (see the tools folder).
 

@@ -12,7 +12,12 @@ changes of the power and area recovery (clock gates from synthesis, scan
 chains regrouped by clock leaf, the planned lead of the bank SRAM clocks and
 the removal of surplus hold cells in the ECO stage) were reviewed the same
 way, given the requirements, the specification and the change: rows R24 to
-R29.
+R29. The floorplan change of release 1.2, which re-fits the partition
+outline to 58% starting utilization and lets the top follow it, was
+reviewed in the same way, given also the floorplan guide and the new
+floorplans, through cases of pins across the channels, the IMEMs at the
+new pitch, the bank array height, the strap pitch, the bumps and the
+planned SRAM lead: rows R30 to R36.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +319,68 @@ R29.
      - low
      - The specification says that the SRAM's row governs.
      - Own check ``make check-skew`` (SRAM rows).
+   * - R30
+     - The clock tree stage sourced a new script (clock gate centring) that
+       the stage's input list did not name, so an edit to it would not
+       rebuild the tree, and the change under review did not hold the
+       script.
+     - high
+     - The script was named among the stage's inputs. The centring at the
+       tree stage was then withdrawn after two runs, because the routed
+       arrivals did not follow it, and its work moved to the ECO stage's
+       clock plan, whose script is among that stage's inputs.
+     - Stage input lists in ``flow/bct_cluster.mk``; run record
+       *Floorplan re-fit*.
+   * - R31
+     - The top's outline abstract, drawn before the partition flow has
+       written its own, depended on the outline script and the RTL only.
+       With its size now taken from the partition settings, an outline
+       drawn at the old size would be kept.
+     - medium
+     - The outline abstract depends on the partition settings too.
+     - ``flow/bct_cluster.mk``, rule for ``bct_complex_outline.lef``.
+   * - R32
+     - The floorplan stage's own derivation left out the taps and reported
+       a core of 77.27 x 67.23 um and 57.5%, against the guide's 58.0%, and
+       the settings said that the 2,724.9 um2 netlist held scan flops.
+     - low
+     - The floorplan stage estimates the taps (two end taps a row and one
+       every twice the tap distance) and derives 77.598 x 67.50 um, the
+       outline that the settings hold. The settings state the netlist's
+       figures correctly.
+     - ``outline.txt`` of the partition's floorplan stage; floorplan check
+       item start_utilization (58.0%).
+   * - R33
+     - The guide gave the partition's east pins one every 0.23 um, where
+       the abstract packs them in five groups on every second M4 track
+       (0.096 um).
+     - low
+     - The guide says how the pins are packed.
+     - Floorplan guide, section Die outline; floorplan check item pins.
+   * - R34
+     - The guide gave 9.2 um of rows under the whole south band, where the
+       partitions' halos leave 7.0 um under the partition columns. Its table
+       of the channels' cells counted the fetch channels beside the array
+       twice, and the script that made it was not part of the change.
+     - low
+     - The guide gives both row heights. The table comes from
+       ``scripts/channel_use.tcl``, with regions that do not overlap and
+       sum to the rows and cells of the whole top.
+     - Floorplan guide, section Centre strip.
+   * - R35
+     - The guide placed ``clk_i`` 19 um west of the die centre, which was
+       the figure of release 1.1. It is 18 um on the new die.
+     - low
+     - Corrected.
+     - Floorplan guide, section Clock plan; pin placement of the top's pins
+       stage.
+   * - R36
+     - The guide said that the request FIFOs sit at the middle of the
+       spine. The placer spreads each core's 63 head registers between its
+       fetch channel and the spine, up to about 240 um of wire from the
+       farthest bank pin, in release 1.1 as in 1.2.
+     - low
+     - The guide describes the placement as it is. The E2 to E3 path keeps
+       about 100 ps of setup slack at placement.
+     - Report ``3_2_detail_place_fifo_sram.txt`` of the top's placement;
+       sign-off slack of the top.

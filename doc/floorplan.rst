@@ -1,7 +1,7 @@
 Floorplan guide
 ===============
 
-The cluster top is a die of 293.058 by 332.370 um. Its eight partitions stand
+The cluster top is a die of 285.714 by 319.410 um. Its eight partitions stand
 in two columns of four along the west and east edges, and a centre strip
 between them holds the crossbar, the sixteen banks, the eight instruction
 memories and the shared units. The sample and result streams enter and leave
@@ -15,11 +15,39 @@ by the make targets listed at the end of this guide.
 Die outline
 -----------
 
-Every size follows from the partition outline, which the partition's first
-synthesis froze at 83.43 by 72.90 um (a core of 81.27 by 70.74 um at 58%
-utilization with scan flops, and a margin of 1.08 um). The flow reads the
-outline from the partition's abstract, so a new outline moves the whole
-floorplan without an edit.
+Every size follows from the partition outline, which is set in the
+partition settings (``core_width``, ``core_height`` and ``core_margin``)
+and nowhere else. The flow reads the outline from the partition's abstract,
+so a new outline moves the whole floorplan without an edit.
+
+The outline is sized for 58% starting utilization, counted as the floorplan
+check counts it: the cells of the synthesized netlist with every flop as its
+scan twin, and the taps, over the core. For release 1.2 it was set from the
+netlist of release 1.1, which has its clock gates in:
+
+======================================  ==============
+Item                                    Value
+======================================  ==============
+Cells of the netlist                    2,724.9 um2
+Cells with scan flops                   3,010.6 um2
+Taps (3.5 a row of 0.029 um2)           26 um2
+Core for 58%                            5,236 um2
+Width at an aspect of 1.15              77.60 um
+Core on the grid                        1437 sites by 250 rows,
+                                        77.598 x 67.50 um
+Die with a margin of 1.08 um            79.758 x 69.66 um
+Starting utilization (floorplan check)  58.0%
+======================================  ==============
+
+The outline of releases 1.0 and 1.1, 83.43 by 72.90 um, was sized the same
+way for the netlist before synthesis gated its clocks, and the gates took
+the cells to 52.8% of it. The width is a whole number of sites and the
+height a whole number of rows. Like the 262 rows before, 250 is even, so
+the rails along the partition's south and north edges stay on one net. The
+partition's east edge holds its 277 east pins in five groups, one for each
+interface, with a pin on every second M4 track (0.096 um) inside a group,
+and its north and south edges hold the 136 queue pins of each side at about
+0.55 um.
 
 The width is two partitions and the centre strip. The strip holds six SRAM
 columns of 8.36 um and the channels between them:
@@ -27,14 +55,14 @@ columns of 8.36 um and the channels between them:
 ======================================  =========  =========
 Item                                    Count      Width, um
 ======================================  =========  =========
-Partition column                        2          83.43
+Partition column                        2          79.758
 Fetch channel (partition to IMEM)       2          10
 IMEM column                             2          8.36
 IMEM gap (IMEM to outer bank column)    2          6
 Bank column                             4          8.36
 Control channel (between facing banks)  2          12
 Spine (between the inner bank columns)  1          20
-Die width, on the 0.054 um site grid               293.058
+Die width, on the 0.054 um site grid               285.714
 ======================================  =========  =========
 
 The height is a column of four partitions with three channels and two bands:
@@ -43,18 +71,17 @@ The height is a column of four partitions with three channels and two bands:
 Item                                    Count      Height, um
 ======================================  =========  =========
 South band, rounded up to rows          1          10.26
-Partition                               4          72.90
+Partition                               4          69.66
 Column channel                          3          8.10
 North band                              1          6
-Die height, on the 0.27 um row grid                332.37
+Die height, on the 0.27 um row grid                319.41
 ======================================  =========  =========
 
-The column channel is the rest of a partition pitch of 81.00 um, which is
+The column channel is the rest of a partition pitch of 77.76 um, which is
 the partition height plus 8 um, rounded up to whole rows. It stays below the
 limit of 12 um. The partitions meet pin to pin across it, so it carries only
 the queue links and their repeaters. Each partition is moved by up to 0.05 um
-so that its pins land on routing tracks, and the channels measure 8.08 to
-8.12 um.
+so that its pins land on routing tracks, and the channels measure 8.10 um.
 
 The core is the die less four rows (1.08 um) at the south and north edges, so
 that no rail via stack lies under a pin.
@@ -66,22 +93,26 @@ Each channel is sized for the logic that must sit beside its pins. The two
 halos of 2 um around every macro are kept free of rows, and row pieces
 narrower than 4 um are dropped, so the rows left in each channel are:
 
-* Fetch channel: 6 um by the partition height, about 440 um2 beside each
+* Fetch channel: 6 um by the partition height, about 420 um2 beside each
   partition, for its request slice (E1), response slice (E5), fetch and
   program-load multiplexer, and the hold buffers at its IMEM's inputs.
-* IMEM gap: no rows. No pins face it, and it keeps the bank array's wires
-  clear of the IMEM pin edge.
+* IMEM gap: rows only between the IMEMs. No pins face it, and it keeps the
+  bank array's wires clear of the IMEM pin edge.
 * Control channel: 8 um by the height of the bank array, about 1,420 um2, for
   the controllers of the eight banks whose pins face it, their sub-word merge
   registers and the hold buffers at the SRAM inputs.
 * Spine: 15.9 um of rows by the bank array, about 2,830 um2, for the eight
   request FIFOs (about 3,400 flops, 1,000 um2) and the response multiplexers.
-  The FIFOs sit at the middle of the spine, so the farthest bank pin is about
-  30 um across and 90 um along the array from any FIFO head, about 120 um in
-  all. The E2 to E3 path of the load path is that wire, the arbiter and its
-  grant.
-* South band: 9.2 um of rows under the whole width, for the 260 stream port
-  registers beside their pins, the result buffer and the feeder's input stage.
+  The placer does not keep the FIFO heads in the spine: each core's 63 head
+  registers spread between its fetch channel and the spine, over about 40 um
+  across and 125 um along the array, so a head can be some 240 um of wire
+  from the farthest bank pin. The E2 to E3 path of the load path is that
+  wire, the arbiter and its grant, and it holds about 100 ps of setup slack
+  at placement.
+* South band: 7.0 um of rows (26 rows) under the whole width, up to the
+  partitions' halos, and 9.2 um under the strip. The input and output
+  buffers of the 260 stream pins stand here, and their wires run along the
+  band on M2 and M4 to the strip, because the partitions block M1 to M5.
 * North band: the reset pipeline, the scan entry and exit registers and the
   clock entry.
 
@@ -89,8 +120,41 @@ Below and above the bank array the strip is open. The placer puts the feeder
 and the drain south of the array, near the stream pins, and each divide unit
 beside the partitions of its own quad.
 
-Width is set by wires, not by cells. About 7,200 um2 of top cells fill a
-quarter of the 29,700 um2 of rows that the macros and their halos leave. The spine and the two control
+The widths were checked against the cells that the routed top of release 1.1
+(commit a3613c8) placed in each region, as ``scripts/channel_use.tcl``
+counts them from the routed DEF (taps and fillers left out). The last
+column gives the same count for the routed top of release 1.2, with the
+widths kept:
+
+============================================  ==========================  ==========================
+Region                                        1.1: rows, cells (use)      1.2: rows, cells (use)
+============================================  ==========================  ==========================
+Spine beside the bank array                   2,819, 1,952 um2 (69%)      2,819, 2,001 um2 (71%)
+Control channels beside the array             2,848, 1,776 um2 (62%)      2,848, 1,588 um2 (56%)
+Fetch channels beside the array               2,511, 1,139 um2 (45%)      2,511, 1,211 um2 (48%)
+Fetch channels below and above the array      1,819, 154 um2 (8%)         1,613, 185 um2 (11%)
+IMEM columns and IMEM gaps                    4,138, 1,019 um2 (25%)      3,764, 1,104 um2 (29%)
+Spine, control and bank columns below and     10,478, 1,365 um2 (13%)     9,475, 1,520 um2 (16%)
+above the array
+South band                                    2,321, 71 um2 (3%)          2,269, 93 um2 (4%)
+North band                                    1,134, 39 um2 (3%)          1,112, 48 um2 (4%)
+Column channels                               1,892, 38 um2 (2%)          1,809, 23 um2 (1%)
+All rows                                      29,960, 7,553 um2 (25%)     28,221, 7,771 um2 (28%)
+============================================  ==========================  ==========================
+
+The spine and the control channels are as full as the placement density of
+0.60 allows beside the array, so their widths stay. The fetch channels are
+busiest beside the array, where their partitions' east pins face the IMEMs
+and the banks, and a step of 2 um narrower would leave rows of 4 um, the
+least that is kept. The bands hold few cells but carry the pin wires along
+the edges. The top's cells fell by 14% from release 1.0, because the clock
+gates took the place of the enable multiplexers and the hold cells fell by
+half, but the channels beside the array stay full, so release 1.2 keeps
+every channel width. The fetch channel's rows
+shrink with the partition height, and the die shrinks by the partitions
+alone.
+
+Width is set by wires, not by cells. The spine and the two control
 channels carry the request and response buses of eight cores and both
 streams, about 1,000 vertical wires, and offer some 1,300 tracks on M3, M5 and
 M7 in the spine alone, and 300 more over each bank column on M5 and M7.
@@ -108,8 +172,8 @@ Partitions
 ========  ===========  =================  ============
 Core      Column       Orientation        South edge y
 ========  ===========  =================  ============
-0 to 3    west         R0                 10.27 + 81.00 c
-4 to 7    east         R180               10.26 + 81.00 (7 - c)
+0 to 3    west         R0                 10.28 + 77.76 c
+4 to 7    east         R180               10.28 + 77.76 (7 - c)
 ========  ===========  =================  ============
 
 Quad 0 therefore runs up the west column and quad 1 down the east column. At
@@ -128,22 +192,22 @@ rounded to 2.16 um, which is a multiple of both the row height and the M4
 track pitch, so that its pins lie on tracks. Every SRAM pin is on the left
 edge on M4, so the west IMEMs are placed at R0 and the east ones at MY, with
 the pins toward the partition across the fetch channel. The west column
-stands at x = 93.474 um and the east one at x = 191.268 um.
+stands at x = 89.802 um and the east one at x = 187.596 um.
 
 Banks
 ~~~~~
 
 Bank *b* stands in column *b* mod 4 and in row *b* / 4 from the south. The
 rows are 45.36 um apart (42 um of SRAM and a gap of 3.36 um) and the array is
-centred in height, from y = 77.76 to 255.84 um.
+centred in height, from y = 71.28 to 249.36 um.
 
 ======  ==========  ===========  ================================
 Column  x, um       Orientation  Pins face
 ======  ==========  ===========  ================================
-A       107.838     MY           east, control channel A-B
-B       128.250     R0           west, control channel A-B
-C       156.492     MY           east, control channel C-D
-D       176.904     R0           west, control channel C-D
+A       104.166     MY           east, control channel A-B
+B       124.578     R0           west, control channel A-B
+C       152.820     MY           east, control channel C-D
+D       173.232     R0           west, control channel C-D
 ======  ==========  ===========  ================================
 
 Word lane *k* of a stream beat always goes to banks 4 *j* + *k*, that is to
@@ -168,11 +232,11 @@ on M5 tracks, 0.48 um deep from the die edge.
      - From the southwest corner eastwards: ``smp_data_i[0]`` to ``[127]``,
        ``smp_valid_i``, ``smp_ready_o``, ``res_data_o[0]`` to ``[127]``,
        ``res_valid_o``, ``res_ready_i``
-     - 1.104 um, the first pin 1.98 um from the corner
+     - 1.056 um, the first pin 1.98 um from the corner
    * - North
      - From west to east: ``clk_i``, ``rst_ni``, ``scan_en_i``,
        ``scan_in_i[0]`` to ``[15]``, ``scan_out_o[0]`` to ``[15]``
-     - 1.104 um, centred on the die
+     - 1.056 um, centred on the die
 
 The south spacing is the widest multiple of the M5 track pitch (0.048 um)
 that spreads the 260 pins over the edge less 2 um at each corner. The sample
@@ -213,7 +277,7 @@ Bumps
 ~~~~~
 
 The grid is fed from a bump array with a pitch of 35 um in both directions,
-centred on the die: 8 columns by 9 rows, the first bump at (24.03, 26.19) um.
+centred on the die: 8 columns by 9 rows, the first bump at (20.36, 19.71) um.
 VDD and VSS alternate in a checkerboard, so bumps of one net stand 49.5 um
 apart on the diagonals. Each bump is a 16 um pad on M9, and it feeds every M9
 strap of its net whose centre lies under the pad, about five straps a bump.
@@ -224,7 +288,7 @@ them for the sign-off configuration, where they stand under
 Clock plan
 ----------
 
-``clk_i`` enters at the north edge, 19 um west of the die centre, and the root
+``clk_i`` enters at the north edge, 18 um west of the die centre, and the root
 buffer stands in the north band. The trunk runs south down the spine to the
 middle of the bank array, and from there the tree branches east and west
 along the bank rows to the control channels, the fetch channels and the
