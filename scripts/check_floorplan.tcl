@@ -46,24 +46,9 @@ set misses 0
 
 # Read the pending list: a key, then its reason. This check's keys are
 # floorplan.LEVEL.ITEM, with no colon, so that none can be read as one of
-# the sign-off command's own items; a line that names this check in any
-# other form fails
-set pending {}
-set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
-if {![file exists $pending_file]} {
-    puts "floorplan: FAIL no pending list $pending_file"
-    exit 1
-}
-set source [open $pending_file]
-while {[gets $source line] >= 0} {
-    if {[regexp {^(floorplan\.[A-Za-z0-9_]+\.[A-Za-z0-9_]+)\s+(\S.*)$} $line -> key reason]} {
-        dict set pending $key $reason
-    } elseif {[regexp {^\s*floorplan} $line]} {
-        puts "floorplan: FAIL unparsed pending row: $line"
-        exit 1
-    }
-}
-close $source
+# the sign-off command's own items
+source [file join [file dirname [info script]] pending.tcl]
+set pending [read_pending floorplan {floorplan\.[A-Za-z0-9_]+\.[A-Za-z0-9_]+}]
 # A miss that the pending list names, with its reason, is reported as a
 # miss and leaves the verdict open; a listed item that passes fails, since
 # its row must go, and so does a row of this level that names no item

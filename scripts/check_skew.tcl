@@ -26,22 +26,8 @@ if {[info commands read_liberty] eq ""} {
 
     # Read the pending list: this check's keys are skew.CORNER.KIND, with no
     # colon, and a listed budget that is missed is reported as a miss
-    set pending {}
-    set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
-    if {![file exists $pending_file]} {
-        puts "skew: FAIL no pending list $pending_file"
-        exit 1
-    }
-    set source [open $pending_file]
-    while {[gets $source line] >= 0} {
-        if {[regexp {^skew\.(SS|FF)\.([a-z]+)\s+(\S.*)$} $line -> corner kind reason] && [dict exists $budgets $kind]} {
-            dict set pending "$corner $kind" $reason
-        } elseif {[regexp {^\s*skew} $line]} {
-            puts "skew: FAIL unparsed pending row: $line"
-            exit 1
-        }
-    }
-    close $source
+    source [file join [file dirname [info script]] pending.tcl]
+    set pending [read_pending skew {skew\.(?:SS|FF)\.(?:sinks|boundary|sram|ports)}]
 
     # Measure both corners at once
     set running {}
@@ -73,12 +59,12 @@ if {[info commands read_liberty] eq ""} {
                 exit 1
             }
             set verdict [expr {$count > 0 && $worst <= $budget ? "pass" : "FAIL"}]
-            set listed [dict exists $pending "$corner $kind"]
+            set listed [dict exists $pending "skew.$corner.$kind"]
             if {$verdict eq "pass" && $listed} {
                 set verdict "FAIL (the pending list still names skew.$corner.$kind)"
                 set failed 1
             } elseif {$verdict ne "pass" && $listed && $count > 0} {
-                set verdict "MISS (listed as pending: [dict get $pending "$corner $kind"])"
+                set verdict "MISS (listed as pending: [dict get $pending "skew.$corner.$kind"])"
                 incr misses
             } elseif {$verdict ne "pass"} {
                 set failed 1
