@@ -6,6 +6,10 @@ set level_reports {flow/bct_cluster/clock_report.tcl}
 set final_reports {}
 set eco_clock_plans {flow/bct_cluster/clock_plan.tcl}
 set eco_rounds 3
+# Ports that the layout holds by case analysis, with their value, set free
+# while the ECO counts and repairs slew and load: sign-off judges the scan
+# enable tree in both modes
+set limit_free_ports {scan_en_i 0}
 set eco_fixes {flow/bct_cluster/supply_patches.tcl}
 
 # Timing after the tree: SS for setup, FF for hold, port budgets against the

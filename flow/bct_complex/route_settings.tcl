@@ -6,6 +6,10 @@ set level_reports {}
 set final_reports {flow/common/power_estimate.tcl}
 set eco_clock_plans {}
 set eco_rounds 1
+# Ports that the layout holds by case analysis, set free while the ECO
+# counts and repairs slew and load: none, since the partition leaves its scan
+# enable free
+set limit_free_ports {}
 set eco_fixes {}
 
 # Timing after the tree: SS for setup, FF for hold, port budgets against the

@@ -2,7 +2,8 @@
 
 # Expect: timing_corners, extraction_rules, hold_margin (the least hold that
 # passes), hold_target (what a round aims at), eco_clock_plans,
-# route_bottom_layer, route_top_layer, filler_cells, fill_prefix, report_dir
+# limit_free_ports, route_bottom_layer, route_top_layer, filler_cells,
+# fill_prefix, report_dir
 set block [ord::get_db_block]
 set stage_name [file rootname [file tail $stage_out]]
 
@@ -17,7 +18,23 @@ proc read_extraction {spef} {
 read_extraction $report_dir/${stage_name}_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
+
+# Count slew and load faults with the held ports free, since sign-off judges
+# the nets behind them too: with scan_en_i held at 0 its buffer tree is
+# constant and goes unchecked
+proc free_held_ports {} {
+    foreach {port value} $::limit_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
+proc hold_ports_again {} {
+    foreach {port value} $::limit_free_ports {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+free_held_ports
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+hold_ports_again
 set limits_before [llength [regexp -all -inline {VIOLATED} $limits]]
 puts [format "flow: %s before round %d: setup %.1f ps, hold %.1f ps, %d limit violations" \
     $stage_name $eco_round $setup_before $hold_before $limits_before]
@@ -115,7 +132,9 @@ foreach driver $drivers {
 puts "flow: $stage_name took out $recovered hold cells"
 
 if {$limits_before > 0} {
+    free_held_ports
     repair_design
+    hold_ports_again
 }
 repair_timing -setup
 unset_dont_use $hold_cells
