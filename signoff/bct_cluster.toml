@@ -58,83 +58,121 @@ synth = "build/bct_cluster/1_synth.v"
 def = "build/bct_cluster/6_final.def"
 gds = "build/bct_cluster/6_final.gds"
 
-# Bump array of the power grid: 8 x 9 bumps at 35 um, VDD and VSS in a
+# Bump array of the power grid: 10 x 11 bumps at 28 um, VDD and VSS in a
 # checkerboard, each a 16 um pad on the M9 straps of its net beneath it
 # (make cluster-bumps)
 [power]
 sources.VDD = [
-    ["M9", 15.390, 19.705], ["M9", 18.630, 19.705], ["M9", 21.870, 19.705], ["M9", 25.110, 19.705], ["M9", 28.350, 19.705],
-    ["M9", 83.430, 19.705], ["M9", 86.670, 19.705], ["M9", 89.910, 19.705], ["M9", 93.150, 19.705], ["M9", 96.390, 19.705],
-    ["M9", 154.710, 19.705], ["M9", 157.950, 19.705], ["M9", 161.190, 19.705], ["M9", 164.430, 19.705], ["M9", 167.670, 19.705],
-    ["M9", 222.750, 19.705], ["M9", 225.990, 19.705], ["M9", 229.230, 19.705], ["M9", 232.470, 19.705], ["M9", 235.710, 19.705],
-    ["M9", 47.790, 54.705], ["M9", 51.030, 54.705], ["M9", 54.270, 54.705], ["M9", 57.510, 54.705], ["M9", 60.750, 54.705],
-    ["M9", 119.070, 54.705], ["M9", 122.310, 54.705], ["M9", 125.550, 54.705], ["M9", 128.790, 54.705], ["M9", 132.030, 54.705],
-    ["M9", 190.350, 54.705], ["M9", 193.590, 54.705], ["M9", 196.830, 54.705], ["M9", 200.070, 54.705], ["M9", 203.310, 54.705],
-    ["M9", 258.390, 54.705], ["M9", 261.630, 54.705], ["M9", 264.870, 54.705], ["M9", 268.110, 54.705], ["M9", 271.350, 54.705],
-    ["M9", 15.390, 89.705], ["M9", 18.630, 89.705], ["M9", 21.870, 89.705], ["M9", 25.110, 89.705], ["M9", 28.350, 89.705],
-    ["M9", 83.430, 89.705], ["M9", 86.670, 89.705], ["M9", 89.910, 89.705], ["M9", 93.150, 89.705], ["M9", 96.390, 89.705],
-    ["M9", 154.710, 89.705], ["M9", 157.950, 89.705], ["M9", 161.190, 89.705], ["M9", 164.430, 89.705], ["M9", 167.670, 89.705],
-    ["M9", 222.750, 89.705], ["M9", 225.990, 89.705], ["M9", 229.230, 89.705], ["M9", 232.470, 89.705], ["M9", 235.710, 89.705],
-    ["M9", 47.790, 124.705], ["M9", 51.030, 124.705], ["M9", 54.270, 124.705], ["M9", 57.510, 124.705], ["M9", 60.750, 124.705],
-    ["M9", 119.070, 124.705], ["M9", 122.310, 124.705], ["M9", 125.550, 124.705], ["M9", 128.790, 124.705], ["M9", 132.030, 124.705],
-    ["M9", 190.350, 124.705], ["M9", 193.590, 124.705], ["M9", 196.830, 124.705], ["M9", 200.070, 124.705], ["M9", 203.310, 124.705],
-    ["M9", 258.390, 124.705], ["M9", 261.630, 124.705], ["M9", 264.870, 124.705], ["M9", 268.110, 124.705], ["M9", 271.350, 124.705],
-    ["M9", 15.390, 159.705], ["M9", 18.630, 159.705], ["M9", 21.870, 159.705], ["M9", 25.110, 159.705], ["M9", 28.350, 159.705],
-    ["M9", 83.430, 159.705], ["M9", 86.670, 159.705], ["M9", 89.910, 159.705], ["M9", 93.150, 159.705], ["M9", 96.390, 159.705],
-    ["M9", 154.710, 159.705], ["M9", 157.950, 159.705], ["M9", 161.190, 159.705], ["M9", 164.430, 159.705], ["M9", 167.670, 159.705],
-    ["M9", 222.750, 159.705], ["M9", 225.990, 159.705], ["M9", 229.230, 159.705], ["M9", 232.470, 159.705], ["M9", 235.710, 159.705],
-    ["M9", 47.790, 194.705], ["M9", 51.030, 194.705], ["M9", 54.270, 194.705], ["M9", 57.510, 194.705], ["M9", 60.750, 194.705],
-    ["M9", 119.070, 194.705], ["M9", 122.310, 194.705], ["M9", 125.550, 194.705], ["M9", 128.790, 194.705], ["M9", 132.030, 194.705],
-    ["M9", 190.350, 194.705], ["M9", 193.590, 194.705], ["M9", 196.830, 194.705], ["M9", 200.070, 194.705], ["M9", 203.310, 194.705],
-    ["M9", 258.390, 194.705], ["M9", 261.630, 194.705], ["M9", 264.870, 194.705], ["M9", 268.110, 194.705], ["M9", 271.350, 194.705],
-    ["M9", 15.390, 229.705], ["M9", 18.630, 229.705], ["M9", 21.870, 229.705], ["M9", 25.110, 229.705], ["M9", 28.350, 229.705],
-    ["M9", 83.430, 229.705], ["M9", 86.670, 229.705], ["M9", 89.910, 229.705], ["M9", 93.150, 229.705], ["M9", 96.390, 229.705],
-    ["M9", 154.710, 229.705], ["M9", 157.950, 229.705], ["M9", 161.190, 229.705], ["M9", 164.430, 229.705], ["M9", 167.670, 229.705],
-    ["M9", 222.750, 229.705], ["M9", 225.990, 229.705], ["M9", 229.230, 229.705], ["M9", 232.470, 229.705], ["M9", 235.710, 229.705],
-    ["M9", 47.790, 264.705], ["M9", 51.030, 264.705], ["M9", 54.270, 264.705], ["M9", 57.510, 264.705], ["M9", 60.750, 264.705],
-    ["M9", 119.070, 264.705], ["M9", 122.310, 264.705], ["M9", 125.550, 264.705], ["M9", 128.790, 264.705], ["M9", 132.030, 264.705],
-    ["M9", 190.350, 264.705], ["M9", 193.590, 264.705], ["M9", 196.830, 264.705], ["M9", 200.070, 264.705], ["M9", 203.310, 264.705],
-    ["M9", 258.390, 264.705], ["M9", 261.630, 264.705], ["M9", 264.870, 264.705], ["M9", 268.110, 264.705], ["M9", 271.350, 264.705],
-    ["M9", 15.390, 299.705], ["M9", 18.630, 299.705], ["M9", 21.870, 299.705], ["M9", 25.110, 299.705], ["M9", 28.350, 299.705],
-    ["M9", 83.430, 299.705], ["M9", 86.670, 299.705], ["M9", 89.910, 299.705], ["M9", 93.150, 299.705], ["M9", 96.390, 299.705],
-    ["M9", 154.710, 299.705], ["M9", 157.950, 299.705], ["M9", 161.190, 299.705], ["M9", 164.430, 299.705], ["M9", 167.670, 299.705],
-    ["M9", 222.750, 299.705], ["M9", 225.990, 299.705], ["M9", 229.230, 299.705], ["M9", 232.470, 299.705], ["M9", 235.710, 299.705],
+    ["M9", 8.910, 19.705], ["M9", 12.150, 19.705], ["M9", 15.390, 19.705], ["M9", 18.630, 19.705], ["M9", 21.870, 19.705],
+    ["M9", 67.230, 19.705], ["M9", 70.470, 19.705], ["M9", 73.710, 19.705], ["M9", 76.950, 19.705], ["M9", 80.190, 19.705],
+    ["M9", 122.310, 19.705], ["M9", 125.550, 19.705], ["M9", 128.790, 19.705], ["M9", 132.030, 19.705], ["M9", 135.270, 19.705],
+    ["M9", 177.390, 19.705], ["M9", 180.630, 19.705], ["M9", 183.870, 19.705], ["M9", 187.110, 19.705], ["M9", 190.350, 19.705],
+    ["M9", 235.710, 19.705], ["M9", 238.950, 19.705], ["M9", 242.190, 19.705], ["M9", 245.430, 19.705], ["M9", 248.670, 19.705],
+    ["M9", 38.070, 47.705], ["M9", 41.310, 47.705], ["M9", 44.550, 47.705], ["M9", 47.790, 47.705], ["M9", 51.030, 47.705],
+    ["M9", 93.150, 47.705], ["M9", 96.390, 47.705], ["M9", 99.630, 47.705], ["M9", 102.870, 47.705], ["M9", 106.110, 47.705],
+    ["M9", 151.470, 47.705], ["M9", 154.710, 47.705], ["M9", 157.950, 47.705], ["M9", 161.190, 47.705], ["M9", 164.430, 47.705],
+    ["M9", 206.550, 47.705], ["M9", 209.790, 47.705], ["M9", 213.030, 47.705], ["M9", 216.270, 47.705], ["M9", 219.510, 47.705],
+    ["M9", 261.630, 47.705], ["M9", 264.870, 47.705], ["M9", 268.110, 47.705], ["M9", 271.350, 47.705], ["M9", 274.590, 47.705],
+    ["M9", 8.910, 75.705], ["M9", 12.150, 75.705], ["M9", 15.390, 75.705], ["M9", 18.630, 75.705], ["M9", 21.870, 75.705],
+    ["M9", 67.230, 75.705], ["M9", 70.470, 75.705], ["M9", 73.710, 75.705], ["M9", 76.950, 75.705], ["M9", 80.190, 75.705],
+    ["M9", 122.310, 75.705], ["M9", 125.550, 75.705], ["M9", 128.790, 75.705], ["M9", 132.030, 75.705], ["M9", 135.270, 75.705],
+    ["M9", 177.390, 75.705], ["M9", 180.630, 75.705], ["M9", 183.870, 75.705], ["M9", 187.110, 75.705], ["M9", 190.350, 75.705],
+    ["M9", 235.710, 75.705], ["M9", 238.950, 75.705], ["M9", 242.190, 75.705], ["M9", 245.430, 75.705], ["M9", 248.670, 75.705],
+    ["M9", 38.070, 103.705], ["M9", 41.310, 103.705], ["M9", 44.550, 103.705], ["M9", 47.790, 103.705], ["M9", 51.030, 103.705],
+    ["M9", 93.150, 103.705], ["M9", 96.390, 103.705], ["M9", 99.630, 103.705], ["M9", 102.870, 103.705], ["M9", 106.110, 103.705],
+    ["M9", 151.470, 103.705], ["M9", 154.710, 103.705], ["M9", 157.950, 103.705], ["M9", 161.190, 103.705], ["M9", 164.430, 103.705],
+    ["M9", 206.550, 103.705], ["M9", 209.790, 103.705], ["M9", 213.030, 103.705], ["M9", 216.270, 103.705], ["M9", 219.510, 103.705],
+    ["M9", 261.630, 103.705], ["M9", 264.870, 103.705], ["M9", 268.110, 103.705], ["M9", 271.350, 103.705], ["M9", 274.590, 103.705],
+    ["M9", 8.910, 131.705], ["M9", 12.150, 131.705], ["M9", 15.390, 131.705], ["M9", 18.630, 131.705], ["M9", 21.870, 131.705],
+    ["M9", 67.230, 131.705], ["M9", 70.470, 131.705], ["M9", 73.710, 131.705], ["M9", 76.950, 131.705], ["M9", 80.190, 131.705],
+    ["M9", 122.310, 131.705], ["M9", 125.550, 131.705], ["M9", 128.790, 131.705], ["M9", 132.030, 131.705], ["M9", 135.270, 131.705],
+    ["M9", 177.390, 131.705], ["M9", 180.630, 131.705], ["M9", 183.870, 131.705], ["M9", 187.110, 131.705], ["M9", 190.350, 131.705],
+    ["M9", 235.710, 131.705], ["M9", 238.950, 131.705], ["M9", 242.190, 131.705], ["M9", 245.430, 131.705], ["M9", 248.670, 131.705],
+    ["M9", 38.070, 159.705], ["M9", 41.310, 159.705], ["M9", 44.550, 159.705], ["M9", 47.790, 159.705], ["M9", 51.030, 159.705],
+    ["M9", 93.150, 159.705], ["M9", 96.390, 159.705], ["M9", 99.630, 159.705], ["M9", 102.870, 159.705], ["M9", 106.110, 159.705],
+    ["M9", 151.470, 159.705], ["M9", 154.710, 159.705], ["M9", 157.950, 159.705], ["M9", 161.190, 159.705], ["M9", 164.430, 159.705],
+    ["M9", 206.550, 159.705], ["M9", 209.790, 159.705], ["M9", 213.030, 159.705], ["M9", 216.270, 159.705], ["M9", 219.510, 159.705],
+    ["M9", 261.630, 159.705], ["M9", 264.870, 159.705], ["M9", 268.110, 159.705], ["M9", 271.350, 159.705], ["M9", 274.590, 159.705],
+    ["M9", 8.910, 187.705], ["M9", 12.150, 187.705], ["M9", 15.390, 187.705], ["M9", 18.630, 187.705], ["M9", 21.870, 187.705],
+    ["M9", 67.230, 187.705], ["M9", 70.470, 187.705], ["M9", 73.710, 187.705], ["M9", 76.950, 187.705], ["M9", 80.190, 187.705],
+    ["M9", 122.310, 187.705], ["M9", 125.550, 187.705], ["M9", 128.790, 187.705], ["M9", 132.030, 187.705], ["M9", 135.270, 187.705],
+    ["M9", 177.390, 187.705], ["M9", 180.630, 187.705], ["M9", 183.870, 187.705], ["M9", 187.110, 187.705], ["M9", 190.350, 187.705],
+    ["M9", 235.710, 187.705], ["M9", 238.950, 187.705], ["M9", 242.190, 187.705], ["M9", 245.430, 187.705], ["M9", 248.670, 187.705],
+    ["M9", 38.070, 215.705], ["M9", 41.310, 215.705], ["M9", 44.550, 215.705], ["M9", 47.790, 215.705], ["M9", 51.030, 215.705],
+    ["M9", 93.150, 215.705], ["M9", 96.390, 215.705], ["M9", 99.630, 215.705], ["M9", 102.870, 215.705], ["M9", 106.110, 215.705],
+    ["M9", 151.470, 215.705], ["M9", 154.710, 215.705], ["M9", 157.950, 215.705], ["M9", 161.190, 215.705], ["M9", 164.430, 215.705],
+    ["M9", 206.550, 215.705], ["M9", 209.790, 215.705], ["M9", 213.030, 215.705], ["M9", 216.270, 215.705], ["M9", 219.510, 215.705],
+    ["M9", 261.630, 215.705], ["M9", 264.870, 215.705], ["M9", 268.110, 215.705], ["M9", 271.350, 215.705], ["M9", 274.590, 215.705],
+    ["M9", 8.910, 243.705], ["M9", 12.150, 243.705], ["M9", 15.390, 243.705], ["M9", 18.630, 243.705], ["M9", 21.870, 243.705],
+    ["M9", 67.230, 243.705], ["M9", 70.470, 243.705], ["M9", 73.710, 243.705], ["M9", 76.950, 243.705], ["M9", 80.190, 243.705],
+    ["M9", 122.310, 243.705], ["M9", 125.550, 243.705], ["M9", 128.790, 243.705], ["M9", 132.030, 243.705], ["M9", 135.270, 243.705],
+    ["M9", 177.390, 243.705], ["M9", 180.630, 243.705], ["M9", 183.870, 243.705], ["M9", 187.110, 243.705], ["M9", 190.350, 243.705],
+    ["M9", 235.710, 243.705], ["M9", 238.950, 243.705], ["M9", 242.190, 243.705], ["M9", 245.430, 243.705], ["M9", 248.670, 243.705],
+    ["M9", 38.070, 271.705], ["M9", 41.310, 271.705], ["M9", 44.550, 271.705], ["M9", 47.790, 271.705], ["M9", 51.030, 271.705],
+    ["M9", 93.150, 271.705], ["M9", 96.390, 271.705], ["M9", 99.630, 271.705], ["M9", 102.870, 271.705], ["M9", 106.110, 271.705],
+    ["M9", 151.470, 271.705], ["M9", 154.710, 271.705], ["M9", 157.950, 271.705], ["M9", 161.190, 271.705], ["M9", 164.430, 271.705],
+    ["M9", 206.550, 271.705], ["M9", 209.790, 271.705], ["M9", 213.030, 271.705], ["M9", 216.270, 271.705], ["M9", 219.510, 271.705],
+    ["M9", 261.630, 271.705], ["M9", 264.870, 271.705], ["M9", 268.110, 271.705], ["M9", 271.350, 271.705], ["M9", 274.590, 271.705],
+    ["M9", 8.910, 299.705], ["M9", 12.150, 299.705], ["M9", 15.390, 299.705], ["M9", 18.630, 299.705], ["M9", 21.870, 299.705],
+    ["M9", 67.230, 299.705], ["M9", 70.470, 299.705], ["M9", 73.710, 299.705], ["M9", 76.950, 299.705], ["M9", 80.190, 299.705],
+    ["M9", 122.310, 299.705], ["M9", 125.550, 299.705], ["M9", 128.790, 299.705], ["M9", 132.030, 299.705], ["M9", 135.270, 299.705],
+    ["M9", 177.390, 299.705], ["M9", 180.630, 299.705], ["M9", 183.870, 299.705], ["M9", 187.110, 299.705], ["M9", 190.350, 299.705],
+    ["M9", 235.710, 299.705], ["M9", 238.950, 299.705], ["M9", 242.190, 299.705], ["M9", 245.430, 299.705], ["M9", 248.670, 299.705],
 ]
 sources.VSS = [
-    ["M9", 49.410, 19.705], ["M9", 52.650, 19.705], ["M9", 55.890, 19.705], ["M9", 59.130, 19.705], ["M9", 62.370, 19.705],
-    ["M9", 117.450, 19.705], ["M9", 120.690, 19.705], ["M9", 123.930, 19.705], ["M9", 127.170, 19.705], ["M9", 130.410, 19.705],
-    ["M9", 188.730, 19.705], ["M9", 191.970, 19.705], ["M9", 195.210, 19.705], ["M9", 198.450, 19.705], ["M9", 201.690, 19.705],
-    ["M9", 260.010, 19.705], ["M9", 263.250, 19.705], ["M9", 266.490, 19.705], ["M9", 269.730, 19.705], ["M9", 272.970, 19.705],
-    ["M9", 13.770, 54.705], ["M9", 17.010, 54.705], ["M9", 20.250, 54.705], ["M9", 23.490, 54.705], ["M9", 26.730, 54.705],
-    ["M9", 85.050, 54.705], ["M9", 88.290, 54.705], ["M9", 91.530, 54.705], ["M9", 94.770, 54.705], ["M9", 98.010, 54.705],
-    ["M9", 153.090, 54.705], ["M9", 156.330, 54.705], ["M9", 159.570, 54.705], ["M9", 162.810, 54.705], ["M9", 166.050, 54.705],
-    ["M9", 224.370, 54.705], ["M9", 227.610, 54.705], ["M9", 230.850, 54.705], ["M9", 234.090, 54.705], ["M9", 237.330, 54.705],
-    ["M9", 49.410, 89.705], ["M9", 52.650, 89.705], ["M9", 55.890, 89.705], ["M9", 59.130, 89.705], ["M9", 62.370, 89.705],
-    ["M9", 117.450, 89.705], ["M9", 120.690, 89.705], ["M9", 123.930, 89.705], ["M9", 127.170, 89.705], ["M9", 130.410, 89.705],
-    ["M9", 188.730, 89.705], ["M9", 191.970, 89.705], ["M9", 195.210, 89.705], ["M9", 198.450, 89.705], ["M9", 201.690, 89.705],
-    ["M9", 260.010, 89.705], ["M9", 263.250, 89.705], ["M9", 266.490, 89.705], ["M9", 269.730, 89.705], ["M9", 272.970, 89.705],
-    ["M9", 13.770, 124.705], ["M9", 17.010, 124.705], ["M9", 20.250, 124.705], ["M9", 23.490, 124.705], ["M9", 26.730, 124.705],
-    ["M9", 85.050, 124.705], ["M9", 88.290, 124.705], ["M9", 91.530, 124.705], ["M9", 94.770, 124.705], ["M9", 98.010, 124.705],
-    ["M9", 153.090, 124.705], ["M9", 156.330, 124.705], ["M9", 159.570, 124.705], ["M9", 162.810, 124.705], ["M9", 166.050, 124.705],
-    ["M9", 224.370, 124.705], ["M9", 227.610, 124.705], ["M9", 230.850, 124.705], ["M9", 234.090, 124.705], ["M9", 237.330, 124.705],
-    ["M9", 49.410, 159.705], ["M9", 52.650, 159.705], ["M9", 55.890, 159.705], ["M9", 59.130, 159.705], ["M9", 62.370, 159.705],
-    ["M9", 117.450, 159.705], ["M9", 120.690, 159.705], ["M9", 123.930, 159.705], ["M9", 127.170, 159.705], ["M9", 130.410, 159.705],
-    ["M9", 188.730, 159.705], ["M9", 191.970, 159.705], ["M9", 195.210, 159.705], ["M9", 198.450, 159.705], ["M9", 201.690, 159.705],
-    ["M9", 260.010, 159.705], ["M9", 263.250, 159.705], ["M9", 266.490, 159.705], ["M9", 269.730, 159.705], ["M9", 272.970, 159.705],
-    ["M9", 13.770, 194.705], ["M9", 17.010, 194.705], ["M9", 20.250, 194.705], ["M9", 23.490, 194.705], ["M9", 26.730, 194.705],
-    ["M9", 85.050, 194.705], ["M9", 88.290, 194.705], ["M9", 91.530, 194.705], ["M9", 94.770, 194.705], ["M9", 98.010, 194.705],
-    ["M9", 153.090, 194.705], ["M9", 156.330, 194.705], ["M9", 159.570, 194.705], ["M9", 162.810, 194.705], ["M9", 166.050, 194.705],
-    ["M9", 224.370, 194.705], ["M9", 227.610, 194.705], ["M9", 230.850, 194.705], ["M9", 234.090, 194.705], ["M9", 237.330, 194.705],
-    ["M9", 49.410, 229.705], ["M9", 52.650, 229.705], ["M9", 55.890, 229.705], ["M9", 59.130, 229.705], ["M9", 62.370, 229.705],
-    ["M9", 117.450, 229.705], ["M9", 120.690, 229.705], ["M9", 123.930, 229.705], ["M9", 127.170, 229.705], ["M9", 130.410, 229.705],
-    ["M9", 188.730, 229.705], ["M9", 191.970, 229.705], ["M9", 195.210, 229.705], ["M9", 198.450, 229.705], ["M9", 201.690, 229.705],
-    ["M9", 260.010, 229.705], ["M9", 263.250, 229.705], ["M9", 266.490, 229.705], ["M9", 269.730, 229.705], ["M9", 272.970, 229.705],
-    ["M9", 13.770, 264.705], ["M9", 17.010, 264.705], ["M9", 20.250, 264.705], ["M9", 23.490, 264.705], ["M9", 26.730, 264.705],
-    ["M9", 85.050, 264.705], ["M9", 88.290, 264.705], ["M9", 91.530, 264.705], ["M9", 94.770, 264.705], ["M9", 98.010, 264.705],
-    ["M9", 153.090, 264.705], ["M9", 156.330, 264.705], ["M9", 159.570, 264.705], ["M9", 162.810, 264.705], ["M9", 166.050, 264.705],
-    ["M9", 224.370, 264.705], ["M9", 227.610, 264.705], ["M9", 230.850, 264.705], ["M9", 234.090, 264.705], ["M9", 237.330, 264.705],
-    ["M9", 49.410, 299.705], ["M9", 52.650, 299.705], ["M9", 55.890, 299.705], ["M9", 59.130, 299.705], ["M9", 62.370, 299.705],
-    ["M9", 117.450, 299.705], ["M9", 120.690, 299.705], ["M9", 123.930, 299.705], ["M9", 127.170, 299.705], ["M9", 130.410, 299.705],
-    ["M9", 188.730, 299.705], ["M9", 191.970, 299.705], ["M9", 195.210, 299.705], ["M9", 198.450, 299.705], ["M9", 201.690, 299.705],
-    ["M9", 260.010, 299.705], ["M9", 263.250, 299.705], ["M9", 266.490, 299.705], ["M9", 269.730, 299.705], ["M9", 272.970, 299.705],
+    ["M9", 39.690, 19.705], ["M9", 42.930, 19.705], ["M9", 46.170, 19.705], ["M9", 49.410, 19.705], ["M9", 52.650, 19.705],
+    ["M9", 94.770, 19.705], ["M9", 98.010, 19.705], ["M9", 101.250, 19.705], ["M9", 104.490, 19.705], ["M9", 107.730, 19.705],
+    ["M9", 149.850, 19.705], ["M9", 153.090, 19.705], ["M9", 156.330, 19.705], ["M9", 159.570, 19.705], ["M9", 162.810, 19.705],
+    ["M9", 204.930, 19.705], ["M9", 208.170, 19.705], ["M9", 211.410, 19.705], ["M9", 214.650, 19.705], ["M9", 217.890, 19.705],
+    ["M9", 263.250, 19.705], ["M9", 266.490, 19.705], ["M9", 269.730, 19.705], ["M9", 272.970, 19.705], ["M9", 276.210, 19.705],
+    ["M9", 10.530, 47.705], ["M9", 13.770, 47.705], ["M9", 17.010, 47.705], ["M9", 20.250, 47.705], ["M9", 23.490, 47.705],
+    ["M9", 65.610, 47.705], ["M9", 68.850, 47.705], ["M9", 72.090, 47.705], ["M9", 75.330, 47.705], ["M9", 78.570, 47.705],
+    ["M9", 123.930, 47.705], ["M9", 127.170, 47.705], ["M9", 130.410, 47.705], ["M9", 133.650, 47.705],
+    ["M9", 179.010, 47.705], ["M9", 182.250, 47.705], ["M9", 185.490, 47.705], ["M9", 188.730, 47.705], ["M9", 191.970, 47.705],
+    ["M9", 234.090, 47.705], ["M9", 237.330, 47.705], ["M9", 240.570, 47.705], ["M9", 243.810, 47.705], ["M9", 247.050, 47.705],
+    ["M9", 39.690, 75.705], ["M9", 42.930, 75.705], ["M9", 46.170, 75.705], ["M9", 49.410, 75.705], ["M9", 52.650, 75.705],
+    ["M9", 94.770, 75.705], ["M9", 98.010, 75.705], ["M9", 101.250, 75.705], ["M9", 104.490, 75.705], ["M9", 107.730, 75.705],
+    ["M9", 149.850, 75.705], ["M9", 153.090, 75.705], ["M9", 156.330, 75.705], ["M9", 159.570, 75.705], ["M9", 162.810, 75.705],
+    ["M9", 204.930, 75.705], ["M9", 208.170, 75.705], ["M9", 211.410, 75.705], ["M9", 214.650, 75.705], ["M9", 217.890, 75.705],
+    ["M9", 263.250, 75.705], ["M9", 266.490, 75.705], ["M9", 269.730, 75.705], ["M9", 272.970, 75.705], ["M9", 276.210, 75.705],
+    ["M9", 10.530, 103.705], ["M9", 13.770, 103.705], ["M9", 17.010, 103.705], ["M9", 20.250, 103.705], ["M9", 23.490, 103.705],
+    ["M9", 65.610, 103.705], ["M9", 68.850, 103.705], ["M9", 72.090, 103.705], ["M9", 75.330, 103.705], ["M9", 78.570, 103.705],
+    ["M9", 123.930, 103.705], ["M9", 127.170, 103.705], ["M9", 130.410, 103.705], ["M9", 133.650, 103.705],
+    ["M9", 179.010, 103.705], ["M9", 182.250, 103.705], ["M9", 185.490, 103.705], ["M9", 188.730, 103.705], ["M9", 191.970, 103.705],
+    ["M9", 234.090, 103.705], ["M9", 237.330, 103.705], ["M9", 240.570, 103.705], ["M9", 243.810, 103.705], ["M9", 247.050, 103.705],
+    ["M9", 39.690, 131.705], ["M9", 42.930, 131.705], ["M9", 46.170, 131.705], ["M9", 49.410, 131.705], ["M9", 52.650, 131.705],
+    ["M9", 94.770, 131.705], ["M9", 98.010, 131.705], ["M9", 101.250, 131.705], ["M9", 104.490, 131.705], ["M9", 107.730, 131.705],
+    ["M9", 149.850, 131.705], ["M9", 153.090, 131.705], ["M9", 156.330, 131.705], ["M9", 159.570, 131.705], ["M9", 162.810, 131.705],
+    ["M9", 204.930, 131.705], ["M9", 208.170, 131.705], ["M9", 211.410, 131.705], ["M9", 214.650, 131.705], ["M9", 217.890, 131.705],
+    ["M9", 263.250, 131.705], ["M9", 266.490, 131.705], ["M9", 269.730, 131.705], ["M9", 272.970, 131.705], ["M9", 276.210, 131.705],
+    ["M9", 10.530, 159.705], ["M9", 13.770, 159.705], ["M9", 17.010, 159.705], ["M9", 20.250, 159.705], ["M9", 23.490, 159.705],
+    ["M9", 65.610, 159.705], ["M9", 68.850, 159.705], ["M9", 72.090, 159.705], ["M9", 75.330, 159.705], ["M9", 78.570, 159.705],
+    ["M9", 123.930, 159.705], ["M9", 127.170, 159.705], ["M9", 130.410, 159.705], ["M9", 133.650, 159.705],
+    ["M9", 179.010, 159.705], ["M9", 182.250, 159.705], ["M9", 185.490, 159.705], ["M9", 188.730, 159.705], ["M9", 191.970, 159.705],
+    ["M9", 234.090, 159.705], ["M9", 237.330, 159.705], ["M9", 240.570, 159.705], ["M9", 243.810, 159.705], ["M9", 247.050, 159.705],
+    ["M9", 39.690, 187.705], ["M9", 42.930, 187.705], ["M9", 46.170, 187.705], ["M9", 49.410, 187.705], ["M9", 52.650, 187.705],
+    ["M9", 94.770, 187.705], ["M9", 98.010, 187.705], ["M9", 101.250, 187.705], ["M9", 104.490, 187.705], ["M9", 107.730, 187.705],
+    ["M9", 149.850, 187.705], ["M9", 153.090, 187.705], ["M9", 156.330, 187.705], ["M9", 159.570, 187.705], ["M9", 162.810, 187.705],
+    ["M9", 204.930, 187.705], ["M9", 208.170, 187.705], ["M9", 211.410, 187.705], ["M9", 214.650, 187.705], ["M9", 217.890, 187.705],
+    ["M9", 263.250, 187.705], ["M9", 266.490, 187.705], ["M9", 269.730, 187.705], ["M9", 272.970, 187.705], ["M9", 276.210, 187.705],
+    ["M9", 10.530, 215.705], ["M9", 13.770, 215.705], ["M9", 17.010, 215.705], ["M9", 20.250, 215.705], ["M9", 23.490, 215.705],
+    ["M9", 65.610, 215.705], ["M9", 68.850, 215.705], ["M9", 72.090, 215.705], ["M9", 75.330, 215.705], ["M9", 78.570, 215.705],
+    ["M9", 123.930, 215.705], ["M9", 127.170, 215.705], ["M9", 130.410, 215.705], ["M9", 133.650, 215.705],
+    ["M9", 179.010, 215.705], ["M9", 182.250, 215.705], ["M9", 185.490, 215.705], ["M9", 188.730, 215.705], ["M9", 191.970, 215.705],
+    ["M9", 234.090, 215.705], ["M9", 237.330, 215.705], ["M9", 240.570, 215.705], ["M9", 243.810, 215.705], ["M9", 247.050, 215.705],
+    ["M9", 39.690, 243.705], ["M9", 42.930, 243.705], ["M9", 46.170, 243.705], ["M9", 49.410, 243.705], ["M9", 52.650, 243.705],
+    ["M9", 94.770, 243.705], ["M9", 98.010, 243.705], ["M9", 101.250, 243.705], ["M9", 104.490, 243.705], ["M9", 107.730, 243.705],
+    ["M9", 149.850, 243.705], ["M9", 153.090, 243.705], ["M9", 156.330, 243.705], ["M9", 159.570, 243.705], ["M9", 162.810, 243.705],
+    ["M9", 204.930, 243.705], ["M9", 208.170, 243.705], ["M9", 211.410, 243.705], ["M9", 214.650, 243.705], ["M9", 217.890, 243.705],
+    ["M9", 263.250, 243.705], ["M9", 266.490, 243.705], ["M9", 269.730, 243.705], ["M9", 272.970, 243.705], ["M9", 276.210, 243.705],
+    ["M9", 10.530, 271.705], ["M9", 13.770, 271.705], ["M9", 17.010, 271.705], ["M9", 20.250, 271.705], ["M9", 23.490, 271.705],
+    ["M9", 65.610, 271.705], ["M9", 68.850, 271.705], ["M9", 72.090, 271.705], ["M9", 75.330, 271.705], ["M9", 78.570, 271.705],
+    ["M9", 123.930, 271.705], ["M9", 127.170, 271.705], ["M9", 130.410, 271.705], ["M9", 133.650, 271.705],
+    ["M9", 179.010, 271.705], ["M9", 182.250, 271.705], ["M9", 185.490, 271.705], ["M9", 188.730, 271.705], ["M9", 191.970, 271.705],
+    ["M9", 234.090, 271.705], ["M9", 237.330, 271.705], ["M9", 240.570, 271.705], ["M9", 243.810, 271.705], ["M9", 247.050, 271.705],
+    ["M9", 39.690, 299.705], ["M9", 42.930, 299.705], ["M9", 46.170, 299.705], ["M9", 49.410, 299.705], ["M9", 52.650, 299.705],
+    ["M9", 94.770, 299.705], ["M9", 98.010, 299.705], ["M9", 101.250, 299.705], ["M9", 104.490, 299.705], ["M9", 107.730, 299.705],
+    ["M9", 149.850, 299.705], ["M9", 153.090, 299.705], ["M9", 156.330, 299.705], ["M9", 159.570, 299.705], ["M9", 162.810, 299.705],
+    ["M9", 204.930, 299.705], ["M9", 208.170, 299.705], ["M9", 211.410, 299.705], ["M9", 214.650, 299.705], ["M9", 217.890, 299.705],
+    ["M9", 263.250, 299.705], ["M9", 266.490, 299.705], ["M9", 269.730, 299.705], ["M9", 272.970, 299.705], ["M9", 276.210, 299.705],
 ]

@@ -50,7 +50,7 @@ set tap_distance 25
 set m9_width 0.8
 set m9_pitch 3.24
 set m8_width 0.36
-set bump_pitch 35.0
+set bump_pitch 28.0
 set bump_pad 16.0
 
 # Placement
