@@ -276,11 +276,31 @@ Each net covers 25% of M9 and 22% of M8.
 Bumps
 ~~~~~
 
-The grid is fed from a bump array with a pitch of 35 um in both directions,
-centred on the die: 8 columns by 9 rows, the first bump at (20.36, 19.71) um.
-VDD and VSS alternate in a checkerboard, so bumps of one net stand 49.5 um
-apart on the diagonals. Each bump is a 16 um pad on M9, and it feeds every M9
-strap of its net whose centre lies under the pad, about five straps a bump.
+The grid is fed from a bump array with a pitch of 28 um in both directions,
+centred on the die: 10 columns by 11 rows, the first bump at (16.86, 19.71)
+um. VDD and VSS alternate in a checkerboard, so bumps of one net stand
+39.6 um apart on the diagonals. Each bump is a 16 um pad on M9, and it
+feeds every M9 strap of its net whose centre lies under the pad, five
+straps a bump.
+
+The bank SRAMs draw the most current for their area (1.2 mW each), and the
+worst drop of the top lies at their supply pins. Releases 1.0 and 1.1 used
+a pitch of 35 um (8 by 9 bumps). On the die of release 1.2 that array gave
+a VSS drop of 2.22% at bank 7, against the top's 2.0%, with the bump columns
+14 um beside the bank columns A and D. At 28 um a bump column stands over
+each of the bank columns B (x = 128.86 um) and C (x = 156.86 um), and the
+pads of the columns at 100.86 and 184.86 um reach over the outer edges of
+A and D. Sign-off's IR check on one layout gave:
+
+============  ==============  ===========  ===========================
+Pitch         Bumps           VDD drop     VSS drop, worst place
+============  ==============  ===========  ===========================
+35 um         8 x 9           1.60%        2.22%, bank 7
+30 um         9 x 10          1.68%        2.05%, bank 5
+25 um         11 x 12         1.06%        1.99%, bank 5
+28 um         10 x 11         1.26%        1.15%, bank 7
+============  ==============  ===========  ===========================
+
 ``make cluster-bumps`` derives these feed points from the grid and prints
 them for the sign-off configuration, where they stand under
 ``[power] sources``.
@@ -408,25 +428,33 @@ the port budgets count from the tree's mean arrival, and setup is repaired at
 SS and hold at FF. Setup repair leaves the tree as it is, so that the
 registers beside the partitions keep to the partitions' clock.
 
+After routing, the ECO stage's clock plan moves the SRAMs' gates and
+buffers, the partitions' clock buffers, whole gated register groups and a
+few single registers to other nets of the free tree, on the arrivals of the
+extracted layout, where that brings an SRAM or a partition nearer its
+registers (see Routing).
+
 The final stage reports the arrivals of the extracted tree, midway between
-early and late, in ``reports/6_final_clock.txt``:
+early and late, in ``reports/6_final_clock.txt``. In the layout of release
+1.2:
 
 =========================================  ==========  ==========  ======
 Figure                                     SS          FF          Limit
 =========================================  ==========  ==========  ======
-Top registers                              408-447 ps  238-264 ps
-Every sink of the flat design (spread)     55.0 ps     29.8 ps     100 ps
-Port registers, off their mean             11.2 ps     7.4 ps      30 ps
-Partition registers to those beside them   22.2 ps     17.2 ps     25 ps
-SRAMs to the registers that drive them     42.6 ps     28.5 ps     25 ps
+Top registers                              439-476 ps  261-285 ps
+Every sink of the flat design (spread)     69.2 ps     53.0 ps     100 ps
+Port registers, off their mean             26.5 ps     15.4 ps     30 ps
+Partition registers to those beside them   20.2 ps     16.4 ps     25 ps
+SRAMs to their planned arrival             24.9 ps     25.1 ps     25 ps
 =========================================  ==========  ==========  ======
 
-A partition's registers are taken at its pin arrival plus the minimum and
-maximum clock tree path of its timing view. The bank SRAMs miss their limit.
-The 1,085 registers that drive each of them (every request FIFO head and the
-arbitration state) spread over up to 37 ps by themselves, and every bank
-SRAM is clocked after all of them, by 6 to 43 ps at SS. The IMEMs lie within
-22 ps of theirs.
+A partition's registers are taken here at its pin arrival plus the middle of
+the clock tree path of its timing view, and the own skew check
+(``make check-skew``) measures the flat design with the partition's own
+netlist and parasitics instead. There the boundary pairs reach 27.0 ps at
+SS, because the partition's registers spread over 27 ps by themselves, and
+the bank SRAMs 24.9 ps at SS and 25.1 ps at FF. Both misses are listed in
+``tb/pending``, and the run record *Floorplan re-fit* gives their causes.
 
 Routing
 -------
@@ -449,22 +477,24 @@ so the final stage only checks that ``check_antennas`` finds nothing.
 =====================  ==========  ==========  ==========  ========  =======
 Stage                  Setup SS    Hold FF     Overflow    Markers   Cells
 =====================  ==========  ==========  ==========  ========  =======
-Scan                   +96.9 ps    --          --          --        54,335
-Clock tree             +56.2 ps    +6.2 ps     --          --        55,547
-Global route           +108.1 ps   +10.0 ps    0           --        58,534
-Detailed route         --          --          --          20        58,534
-Final, extracted       +136.7 ps   +8.4 ps     --          0         58,534
+Scan                   +86.2 ps    --          --          --        44,023
+Clock tree             +17.7 ps    +5.6 ps     --          --        46,306
+Global route           +42.1 ps    +10.0 ps    0           --        48,709
+Detailed route         --          --          --          0         48,709
+Final, extracted       +51.7 ps    +10.5 ps    --          0         48,054
 =====================  ==========  ==========  ==========  ========  =======
 
-Setup and hold are flow figures with both corners loaded, and the scan stage
-is timed on an ideal clock. Cells exclude taps and fillers. The global route
-left 653 gcell edges above their adjusted capacity, all with free tracks.
-The 20 markers of the detailed route lie in the supply grid, on M8 beside the
-east edge of bank column B. There the grid lengthens the M8 landing of an
-SRAM via stack to its minimum area, into the end of an M8 strap whose edge
-it misses by less than one width. The ECO stage moves those 16 patches to
-the other side of their landings, one spacing short of the strap, and the
-router's checker then finds nothing there.
+The figures are those of the release 1.2 layout. Setup and hold are flow
+figures with both corners loaded, and the scan stage is timed on an ideal
+clock. Cells exclude taps and fillers. The global route left 1,129 gcell
+edges above their adjusted capacity, all with free tracks. In release 1.0
+the detailed route left 20 markers in the supply grid, on M8 beside the east
+edge of bank column B, where the grid lengthens the M8 landing of an SRAM
+via stack to its minimum area, into the end of an M8 strap whose edge it
+misses by less than one width. The ECO stage moves such patches to the other
+side of their landings, one spacing short of the strap. In the 1.2 layout
+the router's checker finds no marker and the ECO stage finds no patch to
+move.
 
 The GDS merges the routed DEF with the cells' layouts and the partition's
 GDS in KLayout (``flow/bct_cluster/gds_merge.py``). The SRAMs have no layout

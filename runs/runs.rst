@@ -230,18 +230,80 @@ reports and the causes.
      - 0 router markers, no deck rule beyond stock blocks
      - 3,276 um2, 7,552 um2; 4.97 mW and 117.5 mW
      - *Release 1.1*
+   * - ``dbc042c`` (partition outline at 58%, four threads)
+     - partition, GDS and views
+     - +25.5 ps (flow)
+     - 0
+     - +10.7 ps (flow)
+     - 0
+     - 0 router markers
+     - 3,318 um2 (flow), 507 hold cells; its tree spreads 27 ps at SS
+     - *Floorplan re-fit*
+   * - working tree on ``dbc042c``, top following the new outline
+     - top, GDS and skew check (top run 1)
+     - +51.7 ps (flow)
+     - 0
+     - +10.5 ps (flow)
+     - 0
+     - 0 router markers
+     - 2,306 hold cells; skew check FAIL, boundary 30.2 ps, SRAM 26.6 and
+       26.8 ps
+     - *Floorplan re-fit*
+   * - working tree, gate centring at the tree stage
+     - top, ECO stage (top run 2), stopped
+     - +20.9 ps at the tree stage (flow)
+     - 0
+     - +6.7 ps (flow)
+     - --
+     - --
+     - tree stage register spread 57 ps at SS, against 34 ps
+     - *Floorplan re-fit*
+   * - working tree, gates beside their new drivers
+     - top, GDS and skew check (top run 3)
+     - +154.3 ps (flow)
+     - 0
+     - +11.5 ps (flow)
+     - 0
+     - 0 router markers
+     - 2,455 hold cells; skew check FAIL, SRAM 38.5 ps at SS
+     - *Floorplan re-fit*
+   * - ``4bebf26`` (gate groups in the ECO's clock plan)
+     - top, GDS and own checks (top run 4)
+     - +51.7 ps (flow)
+     - 0
+     - +10.5 ps (flow)
+     - 0
+     - 0 router markers
+     - 60,946 um2 (flow), 2,543 hold cells; skew check OPEN, boundary 27.0
+       ps at SS, SRAM 25.1 ps at FF
+     - *Floorplan re-fit*
+   * - working tree, partition port latency in the clock plan
+     - top, GDS and skew check (top run 5)
+     - +51.7 ps (flow)
+     - 0
+     - +10.8 ps (flow)
+     - 0
+     - 0 router markers
+     - 2,515 hold cells; skew check FAIL, boundary 34.9 ps between two
+       partitions, SRAM 32.6 ps at SS
+     - *Floorplan re-fit*
 
 Outline
 -------
 
+The outlines of release 1.2. Releases 1.0 and 1.1 had a partition of
+83.43 x 72.90 um and a top of 293.058 x 332.370 um (record *Floorplan
+re-fit*).
+
 ================  =====================  ==============  =============
 Level             Die (width x height)   Die area        Core area
 ================  =====================  ==============  =============
-``bct_complex``   83.43 x 72.90 um       6,082.0 um2     5,749.0 um2
-``bct_cluster``   293.058 x 332.370 um   97,403.7 um2    96,770.7 um2
+``bct_complex``   79.758 x 69.66 um      5,555.9 um2     5,237.9 um2
+``bct_cluster``   285.714 x 319.410 um   91,259.9 um2    90,642.8 um2
 ================  =====================  ==============  =============
 
-Other records: *Power and area recovery* (clock gates, hold cells and the
+Other records: *Floorplan re-fit* (the outlines of release 1.2 and the
+clock skew after them), *Power and area recovery* (clock gates, hold cells and the
 planned lead of the bank SRAM clocks), *Queue hop rate* (the four-cycle hop loop),
 *Feeder at full rate* (feeder priority and its eight-beat buffer) and
 *Cases of the second plan reading* (the four cases of the second plan reading). The
