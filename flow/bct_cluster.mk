@@ -215,25 +215,28 @@ ci-early-cluster:
 	$(MAKE) --no-print-directory cluster-early \
 	&& echo "ci-early-cluster: passed in $$(( $$(date +%s) - start )) s"
 
-# Floorplan check of the globally placed top, and the same check seen to fail
-# on a damaged copy with two south pins swapped and core 2 mirrored
+# Floorplan check of the placed top, and the same check seen to fail on a
+# damaged copy with two south pins swapped and core 2 mirrored. The check
+# reads the legal placement: global placement left tie cells at the north
+# pins up to 2 nm beyond the core's edge.
+CL_CHECK_STAGE := 3_2_detail_place
 CL_CHECKS := $(CL)/checks
 CL_FLOORPLAN_CHECK = FLOORPLAN_DEF=$(CL)/2_3_grid.def LEVEL=bct_cluster \
 	openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl
 .PHONY: cluster-floorplan-check cluster-floorplan-check-bad ci-floorplan-cluster
-cluster-floorplan-check: $(CL)/2_3_grid.def $(CL)/3_1_global_place.def scripts/check_floorplan.tcl
+cluster-floorplan-check: $(CL)/2_3_grid.def $(CL)/$(CL_CHECK_STAGE).def scripts/check_floorplan.tcl
 	@mkdir -p $(CL_CHECKS)
-	@PLACED_DEF=$(CL)/3_1_global_place.def $(CL_FLOORPLAN_CHECK) > $(CL_CHECKS)/floorplan.log 2>&1; \
+	@PLACED_DEF=$(CL)/$(CL_CHECK_STAGE).def $(CL_FLOORPLAN_CHECK) > $(CL_CHECKS)/floorplan.log 2>&1; \
 	    status=$$?; grep "^floorplan:" $(CL_CHECKS)/floorplan.log; \
 	    [ $$status -eq 0 ] && grep -q "^floorplan: \(PASS\|OPEN, .*\)$$" $(CL_CHECKS)/floorplan.log \
 	    || { grep -v "^floorplan:" $(CL_CHECKS)/floorplan.log | tail -5; exit 1; }
 
-cluster-floorplan-check-bad: $(CL)/2_3_grid.def $(CL)/3_1_global_place.def scripts/check_floorplan.tcl
+cluster-floorplan-check-bad: $(CL)/2_3_grid.def $(CL)/$(CL_CHECK_STAGE).def scripts/check_floorplan.tcl
 	@mkdir -p $(CL_CHECKS)/damaged
 	@sed -e '/^    - smp_data_i\[[01]\] + NET /{s/\[0\]/[x]/g; s/\[1\]/[0]/g; s/\[x\]/[1]/g}' \
 	    -e 's/^\(    - u_core2 bct_complex + [A-Z]* ( [0-9]* [0-9]* )\) N ;$$/\1 FN ;/' \
-	    $(CL)/3_1_global_place.def > $(CL_CHECKS)/damaged/placed.def
-	@[ $$(cmp -l $(CL)/3_1_global_place.def $(CL_CHECKS)/damaged/placed.def 2>/dev/null | wc -l) -gt 0 ] \
+	    $(CL)/$(CL_CHECK_STAGE).def > $(CL_CHECKS)/damaged/placed.def
+	@[ $$(cmp -l $(CL)/$(CL_CHECK_STAGE).def $(CL_CHECKS)/damaged/placed.def 2>/dev/null | wc -l) -gt 0 ] \
 	    || { echo "floorplan: the damaged copy is not damaged"; exit 1; }
 	@PLACED_DEF=$(CL_CHECKS)/damaged/placed.def $(CL_FLOORPLAN_CHECK) > $(CL_CHECKS)/damaged/check.log 2>&1; \
 	    status=$$?; grep "FAIL" $(CL_CHECKS)/damaged/check.log | cut -c1-160 | head -5; \
@@ -244,5 +247,5 @@ cluster-floorplan-check-bad: $(CL)/2_3_grid.def $(CL)/3_1_global_place.def scrip
 
 ci-floorplan-cluster:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j1 cluster-global-place cluster-floorplan-check cluster-floorplan-check-bad \
+	$(MAKE) --no-print-directory -j1 cluster-place cluster-floorplan-check cluster-floorplan-check-bad \
 	&& echo "ci-floorplan-cluster: passed in $$(( $$(date +%s) - start )) s"
