@@ -287,6 +287,37 @@ reports and the causes.
      - 2,515 hold cells; skew check FAIL, boundary 34.9 ps between two
        partitions, SRAM 32.6 ps at SS
      - *Floorplan re-fit*
+   * - layouts of ``4bebf26``, working tree
+     - both levels, whole sign-off with ``--record`` (PASS, FAIL on
+       electrical and ir), own checks, hand-off
+     - partition +31.9 ps, top +63.3 ps
+     - 0
+     - +9.1 ps, +10.4 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,292 um2, 7,771 um2; top VSS drop 2.22%, 178 slew faults on the
+       scan enable
+     - *Floorplan re-fit*
+   * - ``6e5c525`` (scan enable slew repaired in the ECO stage)
+     - top, GDS and own checks (top run 6); sign-off IR check alone with
+       bump arrays of 30, 25 and 28 um on the layout before
+     - +51.6 ps (flow)
+     - 0
+     - +10.5 ps (flow)
+     - 0
+     - 0 router markers
+     - 2,405 hold cells; skew check OPEN, boundary 25.8 ps at SS, SRAM
+       25.3 ps at FF
+     - *Floorplan re-fit*
+   * - ``d0944b6``, clean checkout
+     - both levels, release run with the release bars (PASS, PASS), hand-off
+     - partition +31.9 ps, top +63.2 ps
+     - 0
+     - +9.1 ps, +10.3 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,292 um2, 7,783 um2; 4.98 mW and 117.8 mW; top drop 1.26%
+     - *Release 1.2*
 
 Outline
 -------
