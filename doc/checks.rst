@@ -205,49 +205,51 @@ Results
 -------
 
 The checks last ran at the end of the release run, ``make signoff`` in a
-clean checkout of commit ``a3613c8`` (the run record *Release 1.1*).
+clean checkout of commit ``d0944b6`` (the run record *Release 1.2*).
 
 ==================  ===============================================
 Check               Result
 ==================  ===============================================
-check-vt            pass: partition 5.1% SLVT, top 3.6%
+check-vt            pass: partition 4.9% SLVT, top 6.0%
 check-x-reset       pass: 0 of 107 signals unknown after edge 4
                     (98 unknown at edge 0)
 check-scan-shift    pass: partition 2 chains (1,959 and 1,960
                     flops), top 16 chains (2,628 to 2,630 flops), no
                     bit wrong
-check-flat-timing   pass: ``func`` SS setup +25.2 ps, hold +30.0 ps;
-                    FF setup +401.9 ps, hold +7.1 ps; ``shift`` hold
+check-flat-timing   pass: ``func`` SS setup +25.5 ps, hold +27.3 ps;
+                    FF setup +427.7 ps, hold +10.5 ps; ``shift`` hold
                     the same
-check-skew          pass: SS sinks 59.1 ps, boundary 15.5 ps, SRAM
-                    23.3 ps, ports 6.5 ps; FF 42.1, 16.7, 14.2 and
-                    4.7 ps
-check-ir            pass: VDD 0.14% + 0.39% = 0.53%, VSS 0.14% +
-                    0.42% = 0.55% of 0.70 V; top 1.60% and 1.31%
+check-skew          open, two listed misses: SS sinks 67.9 ps,
+                    boundary 25.8 ps (miss), SRAM 22.5 ps, ports
+                    29.0 ps; FF 51.1, 21.9, 25.3 (miss) and 16.7 ps
+check-ir            pass: VDD 0.21% + 0.32% = 0.53%, VSS 0.16% +
+                    0.30% = 0.46% of 0.70 V; top 1.26% and 1.15%
 cluster-scan-check  pass: 16 of 16 chains match their record
 mutant-proofs       pass: 2 of 2 mutants proved equal to the design
 ==================  ===============================================
 
-The SRAM budget passes by 1.7 ps at SS, measured about each bank SRAM's
-planned lead, and the boundary budget by 9.5 ps. The tree stage places each
+The boundary budget at SS and the SRAM budget at FF are missed by 0.8 and
+0.3 ps, and both stand in ``tb/pending`` with their causes. The port
+registers keep 1.0 ps of their 30 ps at SS. The tree stage places each
 SRAM and partition on placement estimates, and the top's ECO stage moves
-clock pins on the extracted arrivals until both lie within the budgets (run
-records *Clock skew at the SRAMs and the partition boundaries* and *Power
-and area recovery*).
+clock pins and gated register groups on the extracted arrivals (run records
+*Floorplan re-fit* and *Power and area recovery*).
 
 Each damaged twin failed for its expected reason:
 
 =======================  =====================================================
 Target                   Damage and result
 =======================  =====================================================
-check-vt-bad             every RVT cell of the partition named SLVT: 67.3%
+check-vt-bad             every RVT cell of the partition named SLVT: 71.0%
 check-x-reset-bad        the feeder's held flag never reset: ``smp_ready_o``
                          unknown after reset
 check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,045 of
                          2,217 bits wrong
 check-flat-timing-bad    the partition's SPEF at ten times its capacitance:
-                         ``func`` SS setup -2,263.1 ps
-check-skew-bad           the same SPEF: SS sinks 470.1 ps
+                         ``func`` SS setup -2,167.9 ps
+check-skew-bad           the same SPEF: SS sinks 483.8 ps
+check-skew-pending-bad   a pending row for a budget that passes, and one keyed
+                         with colons: each fails the check
 check-ir-bad             the top's VDD at the partitions lowered by 30 mV:
                          both levels 4.81%
 cluster-scan-check-bad   two top flops of chain 0 swapped in the record:

@@ -290,7 +290,8 @@ a VSS drop of 2.22% at bank 7, against the top's 2.0%, with the bump columns
 14 um beside the bank columns A and D. At 28 um a bump column stands over
 each of the bank columns B (x = 128.86 um) and C (x = 156.86 um), and the
 pads of the columns at 100.86 and 184.86 um reach over the outer edges of
-A and D. Sign-off's IR check on one layout gave:
+A and D. Sign-off's IR check on the first signed-off layout of release 1.2
+(run record *Floorplan re-fit*) gave:
 
 ============  ==============  ===========  ===========================
 Pitch         Bumps           VDD drop     VSS drop, worst place

@@ -142,13 +142,16 @@ each level against its share, and ``make check-ir`` judges the partition's drop
 on top of the top's drop at the partitions against the 3%. The two shares take
 all of the 3%, so none of it is left to the chip. Deliver the nominal supply at
 the bumps, and keep the drop of the package and of the chip's own bump
-connections within the chip's budget. In the release run of release 1.1
-(commit ``a3613c8``) the worst drop was 0.14% of VDD in the partition and
-1.60% of VDD in the top, on the workload's power.
+connections within the chip's budget. In the release run of release 1.2
+(commit ``d0944b6``) the worst drop was 0.21% of VDD in the partition and
+1.26% of VDD (1.15% of VSS) in the top, on the workload's power. The top's worst drop lies
+at the bank SRAMs' supply pins, which is why the bump array stands a bump
+column over the bank columns.
 
-A cluster draws 117.5 mW on the bench workload at the typical corner: 4.97 mW
-for each partition, 49.0 mW for the top's own cells and SRAMs by their
-Liberty, and 1.2 mW for each of the 24 SRAMs as the limits count them. Most
+A cluster draws 117.8 mW on the bench workload at the typical corner:
+4.98 mW for each partition, 49.2 mW for the top's own cells and
+SRAMs by their Liberty, and 1.2 mW for each of the 24 SRAMs as the limits
+count them. Most
 registers are clock gated, so the draw follows the workload, and an idle
 cluster with its cores halted draws far less.
 
@@ -289,7 +292,7 @@ Throughput
 
 The beamforming workload of the reference model, with the feeder at full rate
 and two sample buffers, sustains 5.42 complex MACs a cycle in the release run
-(commit ``a3613c8``), against the goal of 5.0. The bench run ``workload``
+(commit ``d0944b6``), against the goal of 5.0. The bench run ``workload``
 (``+test=workload``) measures it over its window and prints ``FIGURE
 cmacs_per_cycle``, which sign-off records as ``bench_cmacs_per_cycle`` in the
 runs of both levels.
@@ -297,27 +300,33 @@ runs of both levels.
 State of sign-off
 -----------------
 
-Release 1.1 is commit ``a3613c8``. Its release run, a clean-checkout ``make
+Release 1.2 is commit ``d0944b6``. Its release run, a clean-checkout ``make
 signoff`` with the sign-off command's release bars, is described in the run
-record *Release 1.1*, and every figure in this section comes from it.
-Release 1.0 (commit ``9536901``) had the same ports, outline and function.
+record *Release 1.2*, and every figure in this section comes from it. It
+keeps the ports and the function of releases 1.0 (commit ``9536901``) and
+1.1 (commit ``a3613c8``), and sets new outlines: the cluster is 285.714 x
+319.410 um (293.058 x 332.370 um before), and its bump array is 10 x 11 at
+28 um (8 x 9 at 35 um before).
 
 ================================  ===========================================
 Item                              State in the release run
 ================================  ===========================================
 Partition ``bct_complex``         signed off: SIGNOFF PASS
 Top ``bct_cluster``               signed off: SIGNOFF PASS
-Setup at SS                       partition +31.0 ps, top +146.0 ps
-Hold at FF                        partition +11.2 ps, top +10.0 ps
-Flat timing across both levels    setup +25.2 ps (SS), hold +7.1 ps (FF)
-Skew of SRAMs to their drivers    23.3 ps at SS, 14.2 ps at FF, about the
-                                  bank SRAMs' planned lead
-Skew at partition boundaries      15.5 ps at SS, 16.7 ps at FF
-Static drop                       partition 0.14%, top 1.60% of VDD
-Power on the workload             partition 4.97 mW, cluster 117.5 mW
+Setup at SS                       partition +31.9 ps, top +63.2 ps
+Hold at FF                        partition +9.1 ps, top +10.3 ps
+Flat timing across both levels    setup +25.5 ps (SS), hold +10.5 ps (FF)
+Skew of SRAMs to their drivers    22.5 ps at SS, 25.3 ps at FF (a listed
+                                  miss), about the bank SRAMs' planned lead
+Skew at partition boundaries      25.8 ps at SS (a listed miss), 21.9 ps at
+                                  FF
+Static drop                       partition 0.21%, top 1.26% of the supply
+Power on the workload             partition 4.98 mW, cluster 117.8 mW
 Workload                          5.42 complex MACs a cycle
 ================================  ===========================================
 
 Figures that rest on the SRAM's typical-only view are estimates: the SRAM
-paths, the power and the drop. The skew margin at the SRAMs is thin (1.7 ps
-at SS), so measure it again if you rebuild the top.
+paths, the power and the drop. Two skew budgets of the own check are missed
+by 0.8 and 0.3 ps, and the port registers keep 1.0 ps of their 30 ps at SS,
+so measure the skew again if you rebuild the top (run record *Floorplan
+re-fit*).

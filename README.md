@@ -14,37 +14,41 @@ macros.
 
 ## State
 
-Release 1.1 is commit `a3613c8`, the first power and area recovery of the
-block. In a fresh clone of it with an empty build folder,
-`make signoff SIGNOFF_RECORD=--release` rebuilt both levels to GDS, ran the
-sign-off command with its release bars on each, built the hand-off views
-(`make handoff`) and ran every own check. Both levels ended **SIGNOFF PASS**
-and nothing open to the sign-off command, with the power and cell area goals
-of 1.1 in their configurations. The run record *Release 1.1* gives the report lines,
-the duration and what was not run, and *Power and area recovery* the causes
-and the attempts. Release 1.0 is commit `9536901`.
+Release 1.2 is commit `d0944b6`, the floorplan re-fit of the block: the
+partition outline set again at 58% starting utilization from the netlist of
+release 1.1, and the top's floorplan following it. In a fresh clone of it
+with an empty build folder, `make signoff SIGNOFF_RECORD=--release` rebuilt
+both levels to GDS, ran the sign-off command with its release bars on each,
+built the hand-off views (`make handoff`) and ran every own check. Both
+levels ended **SIGNOFF PASS** with nothing open to the sign-off command,
+with the die areas of 1.2 as goals in their configurations. The own skew
+check ends OPEN with two listed misses (see Open). The run record *Release
+1.2* gives the report lines and the duration, and *Floorplan re-fit* the
+causes and the attempts. Release 1.1 is commit `a3613c8` and release 1.0
+is commit `9536901`.
 
-Every figure below comes from the release run of 1.1, except where the last
-column says otherwise. Where a figure moved, 1.0's stands beside it.
+Every figure below comes from the release run of 1.2, except where the last
+column says otherwise. Where a figure moved, 1.1's stands beside it in
+parentheses.
 
-| Target (specification) | Measured (release 1.0) | Run |
+| Target (specification) | Measured in the release run of 1.2 (release 1.1) | Run |
 |---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +31.0 ps (+35.8), top +146.0 ps (+135.7) worst setup slack | sign-off slack checks |
-| Hold at FF with 10 ps uncertainty | partition +11.2 ps (+10.3), top +10.0 ps (+9.6) | sign-off slack checks |
-| Power on the workload: partition at most 6.0 mW, top at most 130 mW | partition 4.97 mW (7.83), top 117.5 mW (148.7) with the eight partitions (estimate: SRAM power from Liberty and 1.2 mW each) | sign-off power checks and goals |
-| Top hold cells at most 2,500 | 2,433 (5,219) | final stage of the top's flow |
-| Cell area no larger than 1.0's | partition 3,275.9 um2 (3,658.6), top 7,552.2 um2 (8,792.7) | sign-off goals |
+| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +31.9 ps (+31.0), top +63.2 ps (+146.0) worst setup slack | sign-off slack checks |
+| Hold at FF with 10 ps uncertainty | partition +9.1 ps (+11.2), top +10.3 ps (+10.0) | sign-off slack checks |
+| Power on the workload: partition at most 6.0 mW, top at most 130 mW | partition 4.98 mW (4.97), top 117.8 mW (117.5) with the eight partitions (estimate: SRAM power from Liberty and 1.2 mW each) | sign-off power checks and goals |
+| Top hold cells at most 2,500 | 2,405 (2,433) | final stage of the top's flow |
+| Cell area no larger than 1.0's (3,658.6 and 8,792.7 um2) | partition 3,292.3 um2 (3,275.9), top 7,782.6 um2 (7,552.2) | sign-off goals |
 | Beamforming workload at least 5.0 complex MACs a cycle, feeder at full rate | 5.42, two sample buffers, `smp_ready_o` high through the window (estimate 5.56) | bench run `workload`; sign-off goals |
 | Load path at most 6 cycles, bank grant in one cycle | exactly 6; one cycle | crossbar design, bench run `banks` |
-| Skew: port registers within 30 ps of their mean | 6.5 ps at SS (6.1), 4.7 ps at FF (2.7) | own check `make check-skew`; sign-off clocks checks |
-| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and at SRAMs about their planned arrival | 59.1 ps (48.3); boundaries 15.5 ps (24.1) at SS and 16.7 ps (22.6) at FF; SRAMs 23.3 ps (23.2) and 14.2 ps (23.0) | own check `make check-skew` |
-| Flat timing across both levels | setup +25.2 ps (+33.3) at SS, hold +7.1 ps (+10.2) at FF, both modes | own check `make check-flat-timing` |
-| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.14% (0.18%), top 1.60% (1.66%) | sign-off ir checks; own check `make check-ir` |
-| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15; **52.8% (58.9%), a listed miss**; signals M2 to M5 | floorplan check in CI, on the same layout stages |
-| Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.08 to 8.12 um; M2 to M7 signals | top floorplan check in CI |
-| Die area: partition at most 6,100 um2, top at most 97,500 um2 | 6,082.0 um2 and 97,403.7 um2 | sign-off goals |
-| SLVT at most 25% of cells at each level | partition 5.1% (3.1%), top 3.6% (4.5%) | own check `make check-vt` |
-| Cells: 26,000 estimated a partition, 18,000 at the top | partition 17,360 (21,742), top 33,680 (42,433) (limit 54,000) | synthesis, sign-off size checks |
+| Skew: port registers within 30 ps of their mean | 29.0 ps at SS (6.5), 16.7 ps at FF (4.7) | own check `make check-skew`; sign-off clocks checks |
+| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and at SRAMs about their planned arrival | 67.9 ps (59.1); boundaries **25.8 ps at SS, a listed miss** (15.5) and 21.9 ps at FF (16.7); SRAMs 22.5 ps at SS (23.3) and **25.3 ps at FF, a listed miss** (14.2) | own check `make check-skew` |
+| Flat timing across both levels | setup +25.5 ps (+25.2) at SS, hold +10.5 ps (+7.1) at FF, both modes | own check `make check-flat-timing` |
+| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.21% (0.14%), top 1.26% (1.60%) | sign-off ir checks; own check `make check-ir` |
+| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15; 58.0% (52.8%); signals M2 to M5 | floorplan check in CI, on the same layout stages |
+| Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.10 um (8.08 to 8.12); M2 to M7 signals | top floorplan check in CI |
+| Die area: partition at most 6,100 um2, top at most 97,500 um2; goals of 1.2 5,556 and 91,260 um2 | 5,555.9 um2 (6,082.0) and 91,259.9 um2 (97,403.7) | sign-off goals |
+| SLVT at most 25% of cells at each level | partition 4.9% (5.1%), top 6.0% (3.6%) | own check `make check-vt` |
+| Cells: 26,000 estimated a partition, 18,000 at the top | partition 17,360, top 33,255 (33,680) (limit 54,000) | synthesis, sign-off size checks |
 | Coverage 90% of lines and branches; mutants 85% and 70% | partition 99.7% and 99.3%, 96.7% and 100%; top 99.9% and 99.3%, 96.7% and 100% | sign-off coverage and mutant checks |
 
 The top's synthesis is nearly twice its estimate of 18,000 cells, and within
@@ -54,20 +58,46 @@ multiplexers and the response multiplexers) and the stream units. Nothing is
 padded and nothing was cut.
 
 RTL freeze: the RTL is frozen at commit `533cead`, the last commit that
-changes a file under `rtl/`; release 1.1 changes no RTL. The die outlines
-are unchanged (partition 83.43 x 72.90 um, top 293.058 x 332.370 um).
+changes a file under `rtl/`; releases 1.1 and 1.2 change no RTL. Release
+1.2 sets new outlines: partition 79.758 x 69.66 um (83.43 x 72.90 um
+before), top 285.714 x 319.410 um (293.058 x 332.370 um).
 
 Closed: the RTL at full size and frozen, the specification and its review
-table (R1 to R29), the reference model and the two protocol models, the
+table (R1 to R36), the reference model and the two protocol models, the
 testbench (twelve runs, all passing, held to the locked copy), both levels
-signed off with their hand-off views, the skew budgets, the power, hold-cell
-and area targets of release 1.1, and the integration notes.
+signed off with their hand-off views, the partition's starting utilization,
+the power, hold-cell and area targets, IR drop, and the integration notes.
 
-Open: the partition's starting utilization, 52.8% against the 58% of the
-requirements, listed in `tb/pending` with its cause: release 1.1 keeps the
-outline frozen in 1.0 at 58% of that netlist, and the clock gates took the
-cells below it. The floorplan check reports it as a listed miss and ends
+Open: two skew budgets of the own check, listed in `tb/pending` with their
+causes. The boundary budget at SS is 25.8 ps against 25 ps, because the
+re-fitted partition's own clock tree spreads its registers over 27 ps where
+1.1's spread them over 15 ps, and the SRAM budget at FF is 25.3 ps against
+25 ps at bank 9. Five attempts on the clock trees are in the run record
+*Floorplan re-fit*. The skew check reports them as listed misses and ends
 OPEN. Nothing that the sign-off command checks is open.
+
+## Release 1.2
+
+- Release commit: `d0944b6`. Run records: *Release 1.2* and *Floorplan
+  re-fit* in `runs/`, with the figures in `runs/signoff.csv` from the
+  recorded run that the release compared against.
+- What changed: the partition outline is 77.598 x 67.50 um of core (1437
+  sites by 250 rows) at 58% of the 1.1 netlist with scan flops and taps, and
+  the floorplan stage derives it; the top follows with its channel widths
+  kept (checked against each channel's cell use by
+  `scripts/channel_use.tcl`); the top's bump array is 10 x 11 at 28 um; the
+  ECO stage's clock plan also moves whole gated register groups, and counts
+  and repairs slew with the scan enable free; the die areas are goals; the
+  pending list's own rows take keys without colons, read by the floorplan
+  and skew checks; the settings, grid, placement and scan scripts that
+  repeated each other share their code.
+- Known limits: the two skew misses above. The port registers keep 1.0 ps
+  of their 30 ps at SS. The re-fitted partition's tree spreads 27 ps, and
+  the top's new netlist needed about 3,100 more repair buffers. The record
+  of sign-off figures comes from the layouts before the ECO's slew repair
+  and the new bump array (the release bars held the release within 2% of
+  it). Everything under *Known limits* of releases 1.0 and 1.1 below still
+  holds, except the SRAM skew margin, which is now the listed miss.
 
 ## Release 1.1
 
