@@ -41,6 +41,9 @@ $(CX)/1_synth.v: $(CX)/1_synth.inputs
 	@cp $(CX)/synth/synth.v $@
 	@grep -h "^synthesis:" $(CX)/synth/synth.log
 
+# The clock report of the tree stage and the final stage
+CX_CLOCK_REPORT := flow/bct_complex/clock_report.tcl flow/common/boundary_registers.tcl
+
 # Layout stages: $(call complex_stage,STAGE,HASHED_INPUT,SCRIPT,MORE_INPUTS,READ_INPUT)
 define complex_stage
 $(CX)/$(1).inputs: $(2) $(3) $(4) $(CX_OPEN) FORCE
@@ -59,7 +62,7 @@ $(eval $(call complex_stage,2_4_taps,$(CX)/2_3_pins.def,flow/bct_complex/taps.tc
 $(eval $(call complex_stage,2_5_grid,$(CX)/2_4_taps.def,flow/bct_complex/grid.tcl,flow/common/supply_nets.tcl,$(CX)/2_4_taps.odb))
 $(eval $(call complex_stage,3_1_global_place,$(CX)/2_5_grid.def,flow/bct_complex/global_place.tcl,flow/common/scan_stitch.tcl flow/common/scan_links.tcl,$(CX)/2_5_grid.odb))
 $(eval $(call complex_stage,3_2_detail_place,$(CX)/3_1_global_place.def,flow/bct_complex/detail_place.tcl,flow/common/timing_report.tcl,$(CX)/3_1_global_place.odb))
-$(eval $(call complex_stage,4_1_cts,$(CX)/3_2_detail_place.def,flow/bct_complex/cts.tcl,flow/common/timing_report.tcl flow/common/scan_order.tcl,$(CX)/3_2_detail_place.odb))
+$(eval $(call complex_stage,4_1_cts,$(CX)/3_2_detail_place.def,flow/bct_complex/cts.tcl,flow/common/timing_report.tcl flow/common/scan_order.tcl $(CX_CLOCK_REPORT),$(CX)/3_2_detail_place.odb))
 
 .PHONY: complex-synth complex-floorplan complex-global-place complex-place complex-cts
 complex-synth: $(CX)/1_synth.v
@@ -69,11 +72,11 @@ complex-place: $(CX)/3_2_detail_place.def
 complex-cts: $(CX)/4_1_cts.def
 
 # Routing stages, on the settings of the stages after the tree
-CX_ROUTE := flow/bct_complex/route_settings.tcl flow/common/route_report.tcl
+CX_ROUTE := flow/bct_complex/route_settings.tcl flow/common/route_report.tcl $(CX_CLOCK_REPORT)
 $(eval $(call complex_stage,5_1_global_route,$(CX)/4_1_cts.def,flow/common/global_route.tcl,$(CX_ROUTE),$(CX)/4_1_cts.odb))
 $(eval $(call complex_stage,5_2_detail_route,$(CX)/5_1_global_route.def,flow/common/detail_route.tcl,$(CX_ROUTE),$(CX)/5_1_global_route.odb))
 $(eval $(call complex_stage,5_3_fill,$(CX)/5_2_detail_route.def,flow/common/fill.tcl,$(CX_ROUTE),$(CX)/5_2_detail_route.odb))
-$(eval $(call complex_stage,5_4_eco,$(CX)/5_3_fill.def,flow/common/eco.tcl,$(CX_ROUTE) flow/common/eco_round.tcl,$(CX)/5_3_fill.odb))
+$(eval $(call complex_stage,5_4_eco,$(CX)/5_3_fill.def,flow/common/eco.tcl,$(CX_ROUTE) flow/common/eco_round.tcl flow/common/limit_repair.tcl,$(CX)/5_3_fill.odb))
 $(eval $(call complex_stage,6_final,$(CX)/5_4_eco.def,flow/common/final.tcl,$(CX_ROUTE) flow/common/power_estimate.tcl,$(CX)/5_4_eco.odb))
 
 .PHONY: complex-global-route complex-detail-route complex-route complex-eco complex-final

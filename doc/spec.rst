@@ -578,6 +578,64 @@ an SRAM and its planned arrival                25 ps
 a top port register and their mean             30 ps
 =============================================  =========
 
+Each budget is split between the partition's tree and the top's, so that
+each level's flow judges its own share at its tree stage and on its routed
+layout, and stops where the share is exceeded. The top sees a partition only
+through its timing view, which gives the insertion delay from ``clk_i`` to
+the partition's registers as a range. The top models a partition's registers
+at its clock pin's arrival plus the middle of that range. A partition's
+boundary registers are those that end or start a single-hop path at one of
+its ports (every port but ``clk_i`` and ``scan_en_i``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Partition's share
+     - Top's share
+   * - Boundary, top register and partition
+     - Boundary registers within 10 ps of each other, the middle of their
+       range within 3 ps of the middle of the view's range
+     - Each top register within 17 ps of the partition's modelled arrival
+   * - Boundary, two partitions
+     - Boundary registers within 10 ps of each other
+     - The two partitions' modelled arrivals within 15 ps
+   * - SRAM, top registers
+     - None
+     - 25 ps, for the SRAM's offset from its planned arrival and the spread
+       of its registers together
+   * - SRAM, launched from a partition
+     - As for a boundary path
+     - 17 ps about the partition's modelled arrival
+   * - Top port registers
+     - None
+     - 30 ps
+   * - Any two sinks
+     - The range of the timing view
+     - The rest of the 100 ps
+
+Against a top register, a partition's boundary register lies within 5 ps of
+the middle of the boundary registers' range, and that middle within 3 ps of
+the modelled arrival, which leaves 17 ps to the top. Between two partitions
+the offset is the same in both and cancels, and any two boundary registers
+lie within 10 ps, which leaves 15 ps to the partitions' clock pins. The
+partition's tree is built with its skew limited to its share of 10 ps, and
+the top's to its share of 17 ps. The partition's shares follow from what its
+tree builds on the outline of release 1.2: with the limit at 10 ps, the
+1,001 boundary registers spread over 7.4 ps at SS and 6.7 ps at FF on the
+routed partition, with the middle of their range 2.1 ps and 0.5 ps ahead of
+the middle of the view's range (run record *Clock tree budgets*). The top's clock plan aims each SRAM and
+partition 2 ps inside its budget.
+
+Both levels' clock tree stages estimate wires from the kit's extraction
+rules, so that the estimates foretell the extraction. With
+the layer values alone, the tree stage of release 1.2 placed the top's
+registers 29 ps later on average than the routed layout at SS, from 16 to
+47 ps depending on their gated subtree, so that the tree builder balanced
+the subtrees against wrong delays. With the rules, the same tree's routed
+arrivals differ from the tree stage's by 1.0 ps on average, with a standard
+deviation of 2.2 ps.
+
 Each bank SRAM's clock is planned ahead of the registers that launch into its
 inputs, by 20 ps at FF and 35 ps at SS, and a bank SRAM is measured against
 each such register's arrival less that lead. The IMEMs are planned at the

@@ -5,7 +5,9 @@ CL := build/bct_cluster
 CL_SETTINGS := flow/bct_cluster/settings.tcl
 CL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 CL_SDC := constraints/bct_cluster_func.sdc constraints/bct_cluster_shift.sdc constraints/bct_cluster_common.sdc
-CL_OPEN := $(CL_SETTINGS) flow/common/scan_settings.tcl flow/bct_cluster/open.tcl flow/common/open.tcl flow/common/save.tcl $(CL_SDC)
+# The top's settings read the partition's shares of the clock budgets from
+# the partition's settings
+CL_OPEN := $(CL_SETTINGS) flow/bct_complex/settings.tcl flow/common/scan_settings.tcl flow/bct_cluster/open.tcl flow/common/open.tcl flow/common/save.tcl $(CL_SDC)
 CL_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
 
 # Partition views
@@ -82,18 +84,19 @@ CL_SCAN := flow/common/scan_swap.tcl flow/bct_cluster/scan_stitch.tcl flow/commo
 	flow/common/timing_report.tcl
 CL_AFTER_TREE := $(CL_PARTITION_FAST)
 $(eval $(call cluster_stage,3_3_scan,$(CL)/3_2_detail_place.def,flow/bct_cluster/scan.tcl,$(CL_SCAN),$(CL)/3_2_detail_place.odb,$(CL_PARTITION_CHAINS)))
-$(eval $(call cluster_stage,4_1_cts,$(CL)/3_3_scan.def,flow/bct_cluster/cts.tcl,flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl flow/common/route_report.tcl flow/common/scan_order.tcl,$(CL)/3_3_scan.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,4_1_cts,$(CL)/3_3_scan.def,flow/bct_cluster/cts.tcl,flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl flow/common/boundary_registers.tcl flow/common/route_report.tcl flow/common/scan_order.tcl,$(CL)/3_3_scan.odb,$(CL_AFTER_TREE)))
 
 .PHONY: cluster-scan cluster-cts
 cluster-scan: $(CL)/3_3_scan.def
 cluster-cts: $(CL)/4_1_cts.def
 
 # Routing stages, on the settings of the stages after the tree
-CL_ROUTE := flow/bct_cluster/route_settings.tcl flow/common/route_report.tcl flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl
+CL_ROUTE := flow/bct_cluster/route_settings.tcl flow/common/route_report.tcl flow/bct_cluster/clock_report.tcl flow/bct_cluster/clock_common.tcl \
+	flow/common/boundary_registers.tcl
 $(eval $(call cluster_stage,5_1_global_route,$(CL)/4_1_cts.def,flow/common/global_route.tcl,$(CL_ROUTE),$(CL)/4_1_cts.odb,$(CL_AFTER_TREE)))
 $(eval $(call cluster_stage,5_2_detail_route,$(CL)/5_1_global_route.def,flow/common/detail_route.tcl,$(CL_ROUTE),$(CL)/5_1_global_route.odb,$(CL_AFTER_TREE)))
 $(eval $(call cluster_stage,5_3_fill,$(CL)/5_2_detail_route.def,flow/common/fill.tcl,$(CL_ROUTE),$(CL)/5_2_detail_route.odb,$(CL_AFTER_TREE)))
-$(eval $(call cluster_stage,5_4_eco,$(CL)/5_3_fill.def,flow/common/eco.tcl,$(CL_ROUTE) flow/common/eco_round.tcl flow/bct_cluster/supply_patches.tcl flow/bct_cluster/clock_plan.tcl,$(CL)/5_3_fill.odb,$(CL_AFTER_TREE)))
+$(eval $(call cluster_stage,5_4_eco,$(CL)/5_3_fill.def,flow/common/eco.tcl,$(CL_ROUTE) flow/common/eco_round.tcl flow/common/limit_repair.tcl flow/bct_cluster/supply_patches.tcl flow/bct_cluster/clock_plan.tcl,$(CL)/5_3_fill.odb,$(CL_AFTER_TREE)))
 $(eval $(call cluster_stage,6_final,$(CL)/5_4_eco.def,flow/common/final.tcl,$(CL_ROUTE),$(CL)/5_4_eco.odb,$(CL_AFTER_TREE)))
 
 .PHONY: cluster-global-route cluster-detail-route cluster-route cluster-eco cluster-final
@@ -249,3 +252,32 @@ ci-floorplan-cluster:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -j1 cluster-place cluster-floorplan-check cluster-floorplan-check-bad \
 	&& echo "ci-floorplan-cluster: passed in $$(( $$(date +%s) - start )) s"
+
+# Clock tree tables of both levels at the tree stage and routed, read from
+# the layouts in the build as they stand (nothing is rebuilt), for the run
+# record; CLOCK_TABLE_ESTIMATES=layers estimates the tree stages from the
+# layer values alone, as release 1.2's flow did
+CLOCK_TABLES := $(CL)/clock_tables
+CLOCK_TABLE_OUT ?= runs/clock_tree_tables.rst
+CLOCK_TABLE_TITLE ?= Clock tree tables
+CLOCK_TABLE_ESTIMATES ?= rules
+.PHONY: clock-tables
+clock-tables:
+	@mkdir -p $(CLOCK_TABLES)
+	@for stage in $(CX)/4_1_cts:complex_tree:$(CX_SETTINGS) $(CX)/6_final:complex_routed:$(CX_SETTINGS) \
+	    $(CL)/4_1_cts:cluster_tree:$(CL_SETTINGS) $(CL)/5_3_fill:cluster_fill:$(CL_SETTINGS) \
+	    $(CL)/6_final:cluster_routed:$(CL_SETTINGS); do \
+	    IFS=: read layout name settings <<< "$$stage"; \
+	    test -f $$layout.odb || { echo "clock tables: FAIL missing $$layout.odb"; exit 1; }; \
+	    echo "clock tables: $$layout"; \
+	    TABLE_ESTIMATES=$(CLOCK_TABLE_ESTIMATES) $(call pnr_stage,$$layout.odb,$(CLOCK_TABLES)/$$name.odb,scripts/clock_tree_table.tcl,$$settings) || exit 1; \
+	    grep -h "^table:" $(CLOCK_TABLES)/$$name.log; \
+	done
+	@python3 scripts/clock_tree_summary.py \
+	    --pair "Partition:$(CLOCK_TABLES)/complex_tree:$(CLOCK_TABLES)/complex_routed:$(CX)/6_final.def" \
+	    --pair "Top:$(CLOCK_TABLES)/cluster_tree:$(CLOCK_TABLES)/cluster_fill:$(CL)/5_3_fill.def" \
+	    "$(CLOCK_TABLE_TITLE)" "partition, tree stage=$(CLOCK_TABLES)/complex_tree" \
+	    "partition, routed=$(CLOCK_TABLES)/complex_routed" "top, tree stage=$(CLOCK_TABLES)/cluster_tree" \
+	    "top, routed before the ECO=$(CLOCK_TABLES)/cluster_fill" "top, routed=$(CLOCK_TABLES)/cluster_routed" \
+	    > $(CLOCK_TABLE_OUT)
+	@echo "clock tables: wrote $(CLOCK_TABLE_OUT)"

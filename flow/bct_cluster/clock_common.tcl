@@ -48,34 +48,36 @@ proc spread {values} {
     list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $off
 }
 
+# Clock pins beside a block instance: of the registers at the far ends of
+# its single-hop boundary paths, and of the other partitions' clk_i, once
+# for each instance
+source flow/common/boundary_registers.tcl
+set ::beside_cache {}
 proc neighbours {inst} {
-    set found {}
-    set data_in {}
-    set data_out {}
+    set name [get_full_name $inst]
+    if {[dict exists $::beside_cache $name]} {
+        return [dict get $::beside_cache $name]
+    }
+    set pins {}
     foreach pin [get_pins -of_objects $inst] {
-        if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} continue
-        if {[get_property $pin name] eq "scan_en_i"} continue
-        if {[get_property $pin direction] eq "input"} {
-            lappend data_in $pin
+        if {[get_name $pin] ni {clk_i scan_en_i} && ![get_property $pin is_clock]} {
+            lappend pins $pin
+        }
+    }
+    set found {}
+    foreach other [dict keys [boundary_registers $pins]] {
+        if {$other eq $name} continue
+        set cell [get_cells $other]
+        set master [get_property $cell ref_name]
+        if {$master eq $::sram_master} continue
+        if {$master eq $::partition_master} {
+            lappend found [get_pins $other/clk_i]
         } else {
-            lappend data_out $pin
+            lappend found {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
         }
     }
-    if {[llength $data_in]} {
-        foreach pin [get_fanin -to $data_in -startpoints_only] {
-            if {![$pin is_top_level_port] && [get_property $pin is_register_clock] && [$pin instance] ne $inst} {
-                lappend found $pin
-            }
-        }
-    }
-    if {[llength $data_out]} {
-        foreach pin [get_fanout -from $data_out -endpoints_only] {
-            if {![$pin is_top_level_port] && [$pin instance] ne $inst} {
-                lappend found {*}[clock_pin_of $pin]
-            }
-        }
-    }
-    lsort -unique $found
+    dict set ::beside_cache $name $found
+    return $found
 }
 
 # Walks of the clock tree through its buffers

@@ -10,9 +10,10 @@ proc db_term {name} {
 
 # Arrivals at every corner, as a dict of pin name, corner and ps. A
 # partition's registers lie at its pin's arrival plus the insertion delay
-# of its timing view at that corner, taken at its middle, with half its
-# range kept aside.
-set half_range {}
+# of its timing view at that corner, taken at its middle; its boundary
+# registers lie within its shares of the budgets about that (half their
+# spread and the view offset).
+set half_share [expr {[dict get $partition_shares spread] / 2.0 + [dict get $partition_shares offset]}]
 set insertion {}
 foreach corner $timing_corners {
     dict set insertion $corner [insertion_tables [lindex [expr {$corner eq "FF" ? $partition_fast_libs : $partition_libs}] 0]]
@@ -32,7 +33,6 @@ proc arrivals {names} {
                 set low [interpolate [dict get $tables index] [dict get $tables min] $slew]
                 set high [interpolate [dict get $tables index] [dict get $tables max] $slew]
                 set at [expr {$at + ($low + $high) / 2.0}]
-                dict set ::half_range $name $corner [expr {($high - $low) / 2.0}]
             }
             dict set result $name $corner $at
         }
@@ -58,47 +58,12 @@ foreach sram [get_cells -filter "ref_name == $sram_master"] {
     }
     dict set sram_drivers [get_full_name $clock_pin] [lsort -unique $drivers]
 }
-# A top register is beside a partition when it launches into an input port
-# through buffers and inverters only, or captures from an output port
-# through at most one gate, so that the pair's skew is not absorbed by logic
-proc gates_in {cells} {
-    set count 0
-    foreach cell $cells {
-        set master [get_property $cell ref_name]
-        if {![regexp {^(BUF|INV|HB[0-9])} $master] && ![get_property [get_lib_cells -of_objects $cell] is_sequential]} {
-            incr count
-        }
-    }
-    return $count
-}
+# The top registers beside a partition, at the far ends of its single-hop
+# boundary paths, as the clock report and the flat skew check count them
 set partition_beside {}
 foreach partition [get_cells -filter "ref_name == $partition_master"] {
-    set beside {}
-    foreach port [get_pins -of_objects $partition -filter "direction == input"] {
-        if {[get_property $port is_clock] || [get_name $port] in {clk_i scan_en_i}} continue
-        if {[gates_in [get_fanin -to $port -flat -only_cells]]} continue
-        foreach pin [get_fanin -to $port -flat -startpoints_only] {
-            if {![$pin is_top_level_port] && [get_property $pin is_register_clock]} {
-                lappend beside $pin
-            }
-        }
-    }
-    foreach port [get_pins -of_objects $partition -filter "direction == output"] {
-        set after {}
-        foreach cell [get_fanout -from $port -flat -only_cells] {
-            dict set after [get_full_name $cell] 1
-        }
-        foreach pin [get_fanout -from $port -flat -endpoints_only] {
-            if {[$pin is_top_level_port] || [$pin instance] eq ""} continue
-            set between [lmap cell [get_fanin -to $pin -flat -only_cells] {
-                expr {[dict exists $after [get_full_name $cell]] ? $cell : [continue]}
-            }]
-            if {[gates_in $between] > 1} continue
-            lappend beside {*}[clock_pin_of $pin]
-        }
-    }
     set names {}
-    foreach pin $beside {
+    foreach pin [neighbours $partition] {
         if {[get_property [$pin instance] ref_name] ni [list $sram_master $partition_master]} {
             lappend names [get_full_name $pin]
         }
@@ -167,21 +132,19 @@ proc predict {names} {
     }
 }
 
-# Worst gap of an SRAM or partition to its registers over the corners, and
-# the cost of a layout: the gaps above the target, then all gaps a little.
-# An SRAM is measured from its planned arrival, its lead ahead of the
-# registers.
-# A partition that drives an SRAM may do so from a register at either end
-# of its insertion range. Against a partition the gap is taken at the
-# middle of the range, since its registers beside the ports lie near it.
+# Worst gap of an SRAM or partition to its registers over the corners, as
+# the flat design would measure it, and the cost of a layout: the gaps
+# above the target, then all gaps a little. An SRAM is measured from its
+# planned arrival, its lead ahead of the registers. A pair with a
+# partition's registers is charged the partition's shares.
 proc gap {entity} {
     set worst 0.0
     set sram [dict exists $::sram_drivers $entity]
     foreach corner $::timing_corners {
         set at [expr {[dict get $::predicted $entity $corner] + ($sram ? [sram_lead $entity $corner] : 0.0)}]
         foreach other [dict get $::entities $entity] {
-            set range [expr {$sram && [dict exists $::half_range $other $corner] ? [dict get $::half_range $other $corner] : 0.0}]
-            set worst [expr {max($worst, abs([dict get $::predicted $other $corner] - $at) + $range)}]
+            set share [expr {!$sram || [dict exists $::partition_beside $other] ? $::half_share : 0.0}]
+            set worst [expr {max($worst, abs([dict get $::predicted $other $corner] - $at) + $share)}]
         }
     }
     return $worst
@@ -395,7 +358,7 @@ dict for {clock_pin beside} $partition_beside {
             list connect_pin $moving $net
         }]
     if {$buffer ne "NULL"} {
-        keep_best "[$partition getName] by its buffer" $clock_pin [lmap master $clock_buffers {
+        keep_best "[$partition getName] by its buffer" $clock_pin [lmap master $partition_clock_buffers {
             expr {$master eq [[$buffer getMaster] getName] ? [continue] : [list give_master $buffer $master]}
         }]
     }

@@ -30,7 +30,10 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
         lappend port_registers $pin
     }
 }
-set port_registers [lsort -unique $port_registers]
+# Top registers alone, as the skew check counts them
+set port_registers [lmap pin [lsort -unique $port_registers] {
+    expr {$pin in $registers ? $pin : [continue]}
+}]
 
 # Registers that launch into an SRAM's inputs
 proc launchers {inst} {
@@ -49,6 +52,7 @@ proc launchers {inst} {
     lsort -unique $found
 }
 
+set clock_faults {}
 foreach corner $timing_corners {
     set lib [lindex [expr {$corner eq "FF" ? $partition_fast_libs : $partition_libs}] 0]
     set tables [insertion_tables $lib]
@@ -85,31 +89,56 @@ foreach corner $timing_corners {
     puts $clock_report "$corner partitions:\n[join $partition_lines \n]"
 
     # Each SRAM against its launching registers less its planned lead, and
-    # each partition against the registers beside it
-    set worst_sram 0.0
-    set worst_boundary 0.0
+    # each partition against the registers beside it. A pair with a
+    # partition is charged the partition's shares: a partition's registers
+    # lie within half their spread of its modelled arrival, moved by up to
+    # the view offset; between two partitions the offset is the same and
+    # cancels.
+    set half_share [expr {[dict get $partition_shares spread] / 2.0 + [dict get $partition_shares offset]}]
+    set worst [dict create sram {0.0 none} boundary {0.0 none}]
     foreach pin [concat $sram_pins $partition_pins] {
         set inst [$pin instance]
         if {$pin in $sram_pins} {
             set others [lmap other [launchers $inst] { expr {[dict exists $at $other] ? $other : [continue]} }]
             set lead [sram_lead [get_full_name $inst] $corner]
+            set kind sram
         } else {
             set others [neighbours $inst]
             set lead 0.0
+            set kind boundary
         }
-        set gaps [lmap other $others { expr {[dict get $at $other] - $lead - [dict get $at $pin]} }]
+        set gaps {}
+        foreach other $others {
+            # An SRAM's data pins are judged at the SRAM, as the skew check does
+            if {$kind eq "boundary" && $other in $sram_pins} continue
+            set gap [expr {[dict get $at $other] - $lead - [dict get $at $pin]}]
+            lappend gaps $gap
+            set other_partition [expr {$other in $partition_pins}]
+            set cost [expr {abs($gap) + ($kind eq "sram" ? ($other_partition ? $half_share : 0.0)
+                : ($other_partition ? [dict get $partition_shares spread] : $half_share))}]
+            if {$cost > [lindex [dict get $worst $kind] 0]} {
+                dict set worst $kind [list $cost "[get_full_name $other] to [get_full_name $pin]"]
+            }
+        }
         if {![llength $gaps]} continue
-        set gap [tcl::mathfunc::max {*}[lmap value $gaps { expr {abs($value)} }]]
         puts $clock_report [format "%s %-40s %4d registers beside it, %+.1f to %+.1f ps from it" $corner [get_name $inst] \
             [llength $gaps] [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps]]
-        if {$pin in $sram_pins} {
-            set worst_sram [expr {max($worst_sram, $gap)}]
-        } else {
-            set worst_boundary [expr {max($worst_boundary, $gap)}]
+    }
+    set figures [dict create sram [lindex [dict get $worst sram] 0] boundary [lindex [dict get $worst boundary] 0] \
+        ports $port_off sinks $flat]
+    puts [format "flow: %s %s clock: flat spread %.1f ps, top registers %.1f to %.1f ps; budgets with the partition's shares: boundary %.1f ps (%s), SRAM %.1f ps (%s), port registers %.1f ps off their mean" \
+        $stage_name $corner $flat $low $high [dict get $figures boundary] [lindex [dict get $worst boundary] 1] \
+        [dict get $figures sram] [lindex [dict get $worst sram] 1] $port_off]
+    dict for {kind budget} $clock_budgets {
+        if {[dict get $figures $kind] > $budget} {
+            lappend clock_faults [format "%s %s %.1f ps over its budget of %.1f ps" $corner $kind [dict get $figures $kind] $budget]
         }
     }
-    puts [format "flow: %s %s clock: flat spread %.1f ps, top registers %.1f to %.1f ps, port registers %.1f ps off their mean, SRAMs %.1f ps off their planned arrival, partitions %.1f ps from the registers beside them" \
-        $stage_name $corner $flat $low $high $port_off $worst_sram $worst_boundary]
 }
 close $clock_report
 report_clock_skew > $report_dir/${stage_name}_skew.txt
+if {[llength $clock_faults] && $stage_name in $clock_share_stages} {
+    error "clock report: [join $clock_faults {; }]"
+} elseif {[llength $clock_faults]} {
+    puts "flow: $stage_name clock, not judged at this stage: [join $clock_faults {; }]"
+}

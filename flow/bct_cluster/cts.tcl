@@ -1,6 +1,8 @@
 # Cluster top clock tree
 
 set timing_corners {SS FF}
+# The tree is priced with the estimates that foretell extraction
+set estimate_rules 1
 source flow/bct_cluster/settings.tcl
 source flow/bct_cluster/open.tcl
 set block [ord::get_db_block]
@@ -36,10 +38,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $srams] SRAM clock pins taken off the clock"
 
-# Price clock wires on M5, where the trunks run, not by the platform's mean
-# of all layers, which makes the tree twice as slow. The partitions' clock
-# pins are balanced against the insertion delay of their timing views.
-set_wire_rc -clock -layer M5
+# The partitions' clock pins are balanced against the insertion delay of
+# their timing views
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
@@ -123,6 +123,10 @@ estimate_parasitics -placement
 # Arrivals at a driver's pin leave out the wire to the gate or buffer, so
 # each try is measured. Its size then trims the last few ps.
 source flow/bct_cluster/clock_common.tcl
+set insertion {}
+foreach corner $timing_corners {
+    dict set insertion $corner [insertion_tables [lindex [expr {$corner eq "FF" ? $partition_fast_libs : $partition_libs}] 0]]
+}
 proc clock_arrival {pin} {
     arrival $pin SS
 }
@@ -144,18 +148,59 @@ proc place_beside {inst net} {
     $inst setPlacementStatus PLACED
 }
 
-# Middle of the drivers' clock spread of an SRAM
-proc driver_middle {sram} {
+# Clock pins of the registers that drive an SRAM's inputs
+proc sram_drivers {sram} {
     set clock_pin [get_pins $sram/$::sram_clock_pin]
     set inputs [lsearch -all -inline -not -exact [get_pins -filter "direction == input" $sram/*] $clock_pin]
     set drivers {}
     foreach pin [sta::get_fanin -to $inputs -flat -startpoints_only] {
-        if {[string match */CLK [get_full_name $pin]]} {
-            lappend drivers [clock_arrival $pin]
+        if {[string match */CLK [get_full_name $pin]]
+            || ([$pin instance] ne "" && [get_property [$pin instance] ref_name] eq $::partition_master)} {
+            lappend drivers $pin
         }
     }
-    set drivers [lsort -real $drivers]
-    expr {([lindex $drivers 0] + [lindex $drivers end]) / 2.0}
+    return $drivers
+}
+
+# Times at which a driver launches: a register's clock arrival, and for a
+# partition its registers' modelled arrival (its pin's arrival plus the
+# middle of its view's insertion range) less and plus its shares
+proc driver_times {pin corner} {
+    set at [arrival $pin $corner]
+    if {[get_property [$pin instance] ref_name] ne $::partition_master} {
+        return [list $at]
+    }
+    set tables [dict get $::insertion $corner]
+    set slew [get_property $pin slew_max]
+    set middle [expr {$at + ([interpolate [dict get $tables index] [dict get $tables min] $slew]
+        + [interpolate [dict get $tables index] [dict get $tables max] $slew]) / 2.0}]
+    set share [expr {[dict get $::partition_shares spread] / 2.0 + [dict get $::partition_shares offset]}]
+    list [expr {$middle - $share}] [expr {$middle + $share}]
+}
+
+# Offset of an SRAM's clock from its planned arrival at each corner, against
+# the middle of its drivers' clock spread less its lead; the SRAM budget
+# holds at both corners, so a try is judged by the larger offset
+proc sram_offsets {sram drivers} {
+    set offsets {}
+    set ::spread_halves {}
+    set ::pair_floors {}
+    foreach corner $::timing_corners {
+        lappend ::pair_floors 0.0
+        set at [lsort -real [concat {*}[lmap pin $drivers { driver_times $pin $corner }]]]
+        set target [expr {([lindex $at 0] + [lindex $at end]) / 2.0 - [sram_lead $sram $corner]}]
+        lappend offsets [expr {[arrival [get_pins $sram/$::sram_clock_pin] $corner] - $target}]
+        lappend ::spread_halves [expr {([lindex $at end] - [lindex $at 0]) / 2.0}]
+    }
+    return $offsets
+}
+
+# Worst gap over the corners to the registers on either side, from the
+# offsets and the half spreads of the registers that the last call measured
+proc worst_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap offset $offsets half $::spread_halves floor $::pair_floors {
+        expr {max(abs($offset) + $half, $floor)}
+    }]
 }
 
 # Try the nets of the buffer's subtree and keep the best; returns the offset
@@ -163,7 +208,8 @@ proc centre_sram {buffer sram} {
     set clock_pin [get_pins $sram/$::sram_clock_pin]
     set gate [string match ICG* [[$buffer getMaster] getName]]
     set input [$buffer findITerm [expr {$gate ? "CLK" : "A"}]]
-    set target [expr {[driver_middle $sram] - [sram_lead $sram SS]}]
+    set drivers [sram_drivers $sram]
+    set target [expr {[clock_arrival $clock_pin] - [lindex [sram_offsets $sram $drivers] 0]}]
     set stage [expr {[clock_arrival $clock_pin] - [clock_arrival [get_pins [$buffer getName]/[[$input getMTerm] getName]]]}]
     set ranked {}
     foreach net [subtree_nets [subtree_root [$input getNet]]] {
@@ -172,13 +218,13 @@ proc centre_sram {buffer sram} {
         if {![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} continue
         lappend ranked [list $net [expr {abs([driver_arrival $driver] + $stage - $target)}]]
     }
-    set best [list [$input getNet] [expr {[clock_arrival $clock_pin] - $target}] [$buffer getLocation]]
+    set best [list [$input getNet] [sram_offsets $sram $drivers] [$buffer getLocation]]
     foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$::sram_clock_tries - 1}]] {
         place_beside $buffer [lindex $candidate 0]
         move_input $input [lindex $candidate 0]
-        set offset [expr {[clock_arrival $clock_pin] - $target}]
-        if {abs($offset) < abs([lindex $best 1])} {
-            set best [list [lindex $candidate 0] $offset [$buffer getLocation]]
+        set offsets [sram_offsets $sram $drivers]
+        if {[worst_offset $offsets] < [worst_offset [lindex $best 1]]} {
+            set best [list [lindex $candidate 0] $offsets [$buffer getLocation]]
         }
     }
     $buffer setLocation {*}[lindex $best 2]
@@ -189,16 +235,16 @@ proc centre_sram {buffer sram} {
     foreach master [expr {$gate ? $::sram_gate_sizes : $::sram_clock_buffers}] {
         $buffer swapMaster [[ord::get_db] findMaster $master]
         estimate_parasitics -placement
-        set offset [expr {[clock_arrival $clock_pin] - $target}]
-        if {abs($offset) < abs([lindex $best 1])} {
-            set best [list [lindex $best 0] $offset]
+        set offsets [sram_offsets $sram $drivers]
+        if {[worst_offset $offsets] < [worst_offset [lindex $best 1]]} {
+            set best [list [lindex $best 0] $offsets]
             set size $master
         }
     }
     $buffer swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -placement
-    puts [format "cts: %s on %s through %s, %+.1f ps from its planned arrival" $sram [[lindex $best 0] getName] \
-        $size [lindex $best 1]]
+    puts [format "cts: %s on %s through %s, %s ps from its planned arrival at %s" $sram [[lindex $best 0] getName] \
+        $size [join [lmap offset [lindex $best 1] { format %+.1f $offset }] /] [join $::timing_corners /]]
     return [lindex $best 1]
 }
 
@@ -226,35 +272,56 @@ foreach inst [$block getInsts] {
 # the view's insertion delay. An early partition gets a clock buffer of its
 # own, of the size that centres it best, and a late one tries the earlier
 # nets of the free tree within reach.
-set insertion [insertion_tables [lindex $partition_libs 0]]
-proc partition_offset {inst insertion} {
-    set pin [get_pins [$inst getName]/clk_i]
+# Each partition's offset at each corner from the middle of the top
+# registers beside it. A try is judged at both corners by the flat figure
+# that it leaves against them, with the partition's shares.
+proc partition_model {pin corner} {
+    set tables [dict get $::insertion $corner]
     set slew [get_property $pin slew_max]
-    set delay [expr {([interpolate [dict get $insertion index] [dict get $insertion min] $slew]
-        + [interpolate [dict get $insertion index] [dict get $insertion max] $slew]) / 2.0}]
-    set beside {}
+    expr {[arrival $pin $corner] + ([interpolate [dict get $tables index] [dict get $tables min] $slew]
+        + [interpolate [dict get $tables index] [dict get $tables max] $slew]) / 2.0}
+}
+proc partition_offsets {inst} {
+    set pin [get_pins [$inst getName]/clk_i]
+    set neighbours {}
     foreach neighbour [neighbours [get_cells [$inst getName]]] {
-        if {[get_property [$neighbour instance] ref_name] in [list $::sram_master $::partition_master]} continue
-        lappend beside [clock_arrival $neighbour]
+        if {[get_property [$neighbour instance] ref_name] ni [list $::sram_master $::partition_master]} {
+            lappend neighbours $neighbour
+        }
     }
-    set beside [lsort -real $beside]
-    set target [expr {([lindex $beside 0] + [lindex $beside end]) / 2.0}]
-    list [expr {[clock_arrival $pin] + $delay - $target}] $delay $target
+    set share [expr {[dict get $::partition_shares spread] / 2.0 + [dict get $::partition_shares offset]}]
+    set offsets {}
+    set ::spread_halves {}
+    set ::pair_floors {}
+    foreach corner $::timing_corners {
+        set model [partition_model $pin $corner]
+        set beside [lsort -real [lmap neighbour $neighbours { arrival $neighbour $corner }]]
+        set target [expr {([lindex $beside 0] + [lindex $beside end]) / 2.0}]
+        lappend offsets [expr {$model - $target}]
+        lappend ::spread_halves [expr {([lindex $beside end] - [lindex $beside 0]) / 2.0 + $share}]
+        lappend ::pair_floors 0.0
+        if {$corner eq "SS"} {
+            set result [list [expr {$model - [arrival $pin $corner]}] $target]
+        }
+    }
+    list $offsets {*}$result
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} continue
-    lassign [partition_offset $inst $insertion] offset delay target
-    if {abs($offset) < $partition_clock_slack} {
-        puts [format "cts: %s %+.1f ps from the registers beside it, kept" [$inst getName] $offset]
+    lassign [partition_offsets $inst] offsets delay target
+    set offset [lindex $offsets 0]
+    if {[tcl::mathfunc::max {*}[lmap value $offsets { expr {abs($value)} }]] < $partition_clock_slack} {
+        puts [format "cts: %s %s ps from the registers beside it at %s, kept" [$inst getName] \
+            [join [lmap value $offsets { format %+.1f $value }] /] [join $timing_corners /]]
         continue
     }
     set term [$inst findITerm clk_i]
-    set best [list [$term getNet] $offset ""]
+    set best [list [$term getNet] $offsets "" [worst_offset $offsets]]
 
     # Early: a buffer of its own ahead of the pin, of the size that centres it
     if {$offset < 0} {
         set source [$term getNet]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] "partition_clock_buffer_[$inst getName]"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $partition_clock_buffers 0]] "partition_clock_buffer_[$inst getName]"]
         set net [odb::dbNet_create $block "partition_clock_[$inst getName]"]
         $net setSigType CLOCK
         [$buffer findITerm A] connect $source
@@ -262,12 +329,12 @@ foreach inst [$block getInsts] {
         $buffer setLocation {*}[centre [$term getBBox]]
         $buffer setPlacementStatus PLACED
         move_input $term $net
-        foreach master $clock_buffers {
+        foreach master $partition_clock_buffers {
             $buffer swapMaster [[ord::get_db] findMaster $master]
             estimate_parasitics -placement
-            set tried [lindex [partition_offset $inst $insertion] 0]
-            if {abs($tried) < abs([lindex $best 1])} {
-                set best [list $net $tried $master]
+            set tried [lindex [partition_offsets $inst] 0]
+            if {[worst_offset $tried] < [lindex $best 3]} {
+                set best [list $net $tried $master [worst_offset $tried]]
             }
         }
         if {[lindex $best 2] eq ""} {
@@ -291,15 +358,17 @@ foreach inst [$block getInsts] {
         }
         foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$sram_clock_tries - 1}]] {
             move_input $term [lindex $candidate 0]
-            set tried [lindex [partition_offset $inst $insertion] 0]
-            if {abs($tried) < abs([lindex $best 1])} {
-                set best [list [lindex $candidate 0] $tried ""]
+            set tried [lindex [partition_offsets $inst] 0]
+            if {[worst_offset $tried] < [lindex $best 3]} {
+                set best [list [lindex $candidate 0] $tried "" [worst_offset $tried]]
             }
         }
         move_input $term [lindex $best 0]
     }
-    puts [format "cts: %s %+.1f ps from the registers beside it, now %+.1f ps on %s%s" [$inst getName] $offset \
-        [lindex $best 1] [[lindex $best 0] getName] [expr {[lindex $best 2] eq "" ? "" : " through [lindex $best 2]"}]]
+    puts [format "cts: %s %s ps from the registers beside it at %s, now %s ps on %s%s, worst pair %.1f ps" [$inst getName] \
+        [join [lmap value $offsets { format %+.1f $value }] /] [join $timing_corners /] \
+        [join [lmap value [lindex $best 1] { format %+.1f $value }] /] [[lindex $best 0] getName] \
+        [expr {[lindex $best 2] eq "" ? "" : " through [lindex $best 2]"}] [lindex $best 3]]
 }
 
 # Regroup the scan chains by clock leaf

@@ -50,12 +50,16 @@ set fill_prefix FILLER_
 
 # Extraction
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Estimates foretell that extraction from the tree stage on
+set estimate_rules 1
 
 # Clock moves after routing: the plan aims each SRAM and partition within
-# this many ps of its registers, 5 ps inside the budget for the error of
-# its estimates, and a move must gain at least a tenth of a ps
-set clock_plan_target 20.0
-set clock_plan_gain 0.1
+# this many ps of its registers as the flat design counts it, with the
+# partition's shares, 2 ps inside the 25 ps budgets. A move must gain at
+# least 1 ps: each move of a gate shifts up to 180 registers, and the hold
+# repair after it costs hundreds of hold cells.
+set clock_plan_target 23.0
+set clock_plan_gain 1.0
 
 # Registers that hold an SRAM or partition above the target may move to a
 # leaf of their own subtree this near, a few for each

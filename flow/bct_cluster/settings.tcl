@@ -78,7 +78,25 @@ set scan_head_pattern {scan_in_q*}
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set clock_max_skew 25
+# The top's tree is bounded by the top's share of a boundary path, the
+# budget less the partition's shares (5 ps of spread and 3 ps of offset)
+set clock_max_skew 17
+# Skew budgets of the flat design, in ps (specification, Clocks, reset and
+# test), and the partition's shares of them, read from its own settings: its
+# boundary registers within a spread of port_register_spread, the middle of
+# their range within view_offset_limit of the middle of its timing view's
+# insertion range. The top's shares are what is left: the tree stage and
+# the final stage fail where a modelled pair exceeds its budget.
+set clock_budgets {boundary 25.0 sram 25.0 ports 30.0 sinks 100.0}
+set partition_shares [apply {{} {
+    set settings [interp create]
+    $settings eval {source flow/bct_complex/settings.tcl}
+    set shares [dict create spread [$settings eval {set port_register_spread}] \
+        offset [$settings eval {set view_offset_limit}]]
+    interp delete $settings
+    return $shares
+}}]
+set clock_share_stages {4_1_cts 6_final}
 set sram_clock_pin clk
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_reach 60.0
@@ -93,5 +111,10 @@ set sram_gate_master ICGx3_ASAP7_75t_L
 set sram_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set sram_clock_tries 6
 set partition_clock_slack 5.0
+# Sizes that a partition's own clock buffer tries, in steps of a few ps
+set partition_clock_buffers {}
+foreach size {3 4 5 6f 8 10 12 12f 16f} {
+    lappend partition_clock_buffers BUFx${size}_ASAP7_75t_L
+}
 set partition_clock_reach 90.0
 set hold_margin 5

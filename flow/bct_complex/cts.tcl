@@ -1,15 +1,13 @@
 # Core complex clock tree
 
 set timing_corners {SS FF}
+# The tree is priced with the estimates that foretell extraction
+set estimate_rules 1
 source flow/bct_complex/settings.tcl
 source flow/common/open.tcl
 
-# Price clock wires on M5, where the tree is routed, not by the platform's
-# mean of all layers, which makes the tree twice as slow
-set_wire_rc -clock -layer M5
-
-# Build the tree, with its skew bounded so that the port registers stay near
-# the mean arrival that the port budgets count from
+# Build the tree, with its skew bounded by the partition's share of the
+# boundary budget (specification, Clocks, reset and test)
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
@@ -35,4 +33,6 @@ check_placement -verbose
 
 source flow/common/timing_report.tcl
 report_clock_skew > $report_dir/4_1_cts_skew.txt
+estimate_parasitics -placement
+source flow/bct_complex/clock_report.tcl
 source flow/common/save.tcl

@@ -2,7 +2,7 @@
 
 # Layout session, the level's own reports and ECO steps
 set level_open flow/common/open.tcl
-set level_reports {}
+set level_reports {flow/bct_complex/clock_report.tcl}
 set final_reports {flow/common/power_estimate.tcl}
 set eco_clock_plans {}
 set eco_rounds 1
@@ -47,3 +47,5 @@ set fill_prefix FILLER_
 
 # Extraction
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# Estimates foretell that extraction from the tree stage on
+set estimate_rules 1

@@ -64,5 +64,14 @@ set place_density 0.66
 # Clock tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set clock_max_skew 30
+# The partition's share of a single-hop boundary path's 25 ps: its port
+# registers within 10 ps of each other (specification, Clocks, reset and
+# test). The tree stage and the final stage fail above it.
+set clock_max_skew 10
+set port_register_spread 10.0
+# and their mean within 3 ps of the middle of the range that its timing
+# view gives the top
+set view_offset_limit 3.0
+# Stages that fail where a share is exceeded; others report it
+set clock_share_stages {4_1_cts 6_final}
 set hold_margin 5

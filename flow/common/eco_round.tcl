@@ -133,7 +133,7 @@ puts "flow: $stage_name took out $recovered hold cells"
 
 if {$limits_before > 0} {
     free_held_ports
-    repair_design
+    source flow/common/limit_repair.tcl
     hold_ports_again
 }
 repair_timing -setup

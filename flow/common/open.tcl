@@ -58,8 +58,15 @@ foreach sdc $sdc_files {
     read_sdc $sdc
 }
 
-# Wire values for estimates
+# Wire values for estimates. From the clock tree stage on, estimates
+# foretell the extraction from the kit's extraction rules: with the layer values alone, the top's
+# tree stage put its registers 15 to 47 ps later than the routed and
+# extracted layout, by up to 31 ps more in one gated subtree than in another
+# (run record Clock tree budgets).
 source $platform_dir/setRC.tcl
+if {[info exists estimate_rules] && $estimate_rules} {
+    set_extraction_rules_file $platform_dir/rcx_patterns.rules
+}
 if {[file extension $stage_in] ne ".v"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 }
