@@ -150,11 +150,27 @@ check-ir-bad:
 	    grep -q "^ir: VDD FAIL" $(CHECKS)/damaged/ir.log && grep -q "^ir: FAIL, VDD" $(CHECKS)/damaged/ir.log \
 	    && echo "ir: the damaged copy failed on the sum at the partitions, as it must"
 
+# The partition's clock report, which stops the tree stage and the final
+# stage above the partition's shares, seen to stop the routed partition at a
+# share of 1 ps
+.PHONY: check-clock-share-bad
+check-clock-share-bad:
+	@mkdir -p $(CHECKS)/damaged
+	@[ -f build/bct_complex/6_final.odb ] || { echo "clock share: FAIL missing input build/bct_complex/6_final.odb"; exit 1; }
+	@STAGE_IN=build/bct_complex/6_final.odb STAGE_OUT=$(CHECKS)/damaged/clock_share.odb \
+	    LEVEL_SETTINGS=flow/bct_complex/settings.tcl SHARE_SPEF=build/bct_complex/bct_complex.spef \
+	    tools/timing_session.sh scripts/clock_share_damaged.tcl $(CHECKS)/damaged/clock_share.log; \
+	    status=$$?; grep "^flow:" $(CHECKS)/damaged/clock_share.log; \
+	    if [ $$status -eq 0 ]; then echo "clock share: the damaged share passed"; exit 1; fi; \
+	    grep -q "clock report: SS boundary registers spread .* above the partition's share of 1.0 ps" \
+	        $(CHECKS)/damaged/clock_share.log \
+	    && echo "clock share: the damaged share stopped the report, as it must"
+
 # Every check, and every check seen to fail on its damaged input
 .PHONY: checks checks-bad
 checks:
 	@status=0; for check in vt x-reset scan-shift flat-timing skew ir; do \
 	    $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
 checks-bad:
-	@status=0; for check in vt x-reset scan-shift flat-timing skew skew-pending ir; do \
+	@status=0; for check in vt x-reset scan-shift flat-timing skew skew-pending ir clock-share; do \
 	    $(MAKE) --no-print-directory check-$$check-bad || status=1; done; exit $$status
