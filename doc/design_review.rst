@@ -17,7 +17,13 @@ outline to 58% starting utilization and lets the top follow it, was
 reviewed in the same way, given also the floorplan guide and the new
 floorplans, through cases of pins across the channels, the IMEMs at the
 new pitch, the bank array height, the strap pitch, the bumps and the
-planned SRAM lead: rows R30 to R36.
+planned SRAM lead: rows R30 to R36. The split of the clock skew budgets
+between the partition's tree and the top's in release 1.3 was reviewed in
+the same way, given the requirements, the specification and the change,
+through the configuration decoder's path to core 4, bank 9's merge
+registers and SRAM at FF, a port register against the mean, a partition's
+pin arrival against its timing view, the hold cells of a tighter tree and a
+path between two partitions: rows R37 to R43.
 
 .. list-table::
    :header-rows: 1
@@ -384,3 +390,75 @@ planned SRAM lead: rows R30 to R36.
        about 100 ps of setup slack at placement.
      - Report ``3_2_detail_place_fifo_sram.txt`` of the top's placement;
        sign-off slack of the top.
+   * - R37
+     - The partition's boundary check counted the partition's own cell,
+       which the timer returns among the cells at its ports, as a logic
+       cell. It found 213 of the 1,001 boundary registers and none that
+       drive an output, so core 1's outbound queue registers and core 2's
+       inbound queue registers (a single-hop path of 24.9 ps at SS in
+       release 1.2) were outside the partition's share.
+     - high
+     - The search for boundary registers passes over the level's own cell.
+       The partition's tree stage and final stage count 1,001.
+     - Partition clock report of the tree stage and the final stage; own
+       check ``make check-skew`` (boundary rows).
+   * - R38
+     - On the first routed top of the change, the registers' clock came
+       10 ps later on average than the tree stage had estimated (3.2 ps
+       standard deviation, 5 to 21 ps at SS), and the partitions' clock pins
+       only 2 to 5 ps later. The top's check passed at the tree stage and
+       failed on the routed layout, and the specification quoted the
+       estimate error of release 1.2's tree, not of this one.
+     - high
+     - The specification gives the estimate error measured on the tree of
+       release 1.3. The ECO stage's clock plan works on the extracted
+       arrivals and aims every SRAM and partition 2 ps inside its budget,
+       with the partition's shares, and the final stage judges the routed
+       layout.
+     - Top clock report of the final stage; own check ``make check-skew``;
+       run record *Clock tree budgets*.
+   * - R39
+     - The top's clock report and the tree stage's centring of the
+       partitions took as a partition's neighbours every register in its
+       fan-in and fan-out at any depth of logic, so the flow could stop on
+       pairs that no budget counts (``u_cfg_decoder.quiet_q[2]`` against
+       core 7, through 13 gates).
+     - medium
+     - Both take the registers at the far end of single-hop paths, found
+       by the same search as the partition's check, to the rule of the flat
+       skew check.
+     - Top clock report of the tree stage and the final stage.
+   * - R40
+     - The partition's global routing stage ran the clock report without
+       naming it among its inputs, and stopped on a share that the
+       specification judges at the tree and final stages only.
+     - low
+     - The report is an input of every routing stage of the partition and
+       stops the flow only at the tree stage and the final stage.
+     - Partition routing stages' input lists.
+   * - R41
+     - The ECO stage's clock plan prices no pair between two partitions,
+       so a move of a partition's clock against the top's registers can
+       widen a partition-to-partition path unseen.
+     - low
+     - Not changed. The top's clock report judges these pairs at the tree
+       stage and the final stage, and the flat skew check measures them.
+     - Top clock report; own check ``make check-skew``.
+   * - R42
+     - The partition took its view offset against the middle of its
+       registers' derated arrivals, where the timing view gives the range
+       of the latency without derates, 0.85 ps apart at FF.
+     - low
+     - The report takes the view's range as the view does, from the clock
+       latency with the derates unset.
+     - Partition clock report.
+   * - R43
+     - The tree stage's centring of the SRAM clocks took only registers as
+       an SRAM's drivers, so the IMEM fetch address, launched from a
+       partition, was left out, and that pair was the top's worst SRAM
+       figure on the routed layout (26.7 ps at SS).
+     - low
+     - A partition driver counts with its registers' modelled arrival, less
+       and plus the partition's shares.
+     - Top clock report (SRAM figure); own check ``make check-skew`` (SRAM
+       rows).

@@ -253,8 +253,10 @@ has three parts:
 Part               Layer   Width, um   Pitch, um    Joins
 =================  ======  ==========  ===========  ===============================
 Rails              M1, M2  0.018       0.27 (rows)  cell supply pins
-Vertical straps    M9      0.8         3.24 a pair  rails, SRAM M4 pins, M8
-Horizontal straps  M8      0.36        1.62 a pair  M9, partition M5 straps
+Vertical straps    M9      0.8         3.24 a pair  rails, M8
+Horizontal straps  M8      0.36        1.62 a pair  M9, partition M5 straps,
+                                                    SRAM M5 straps
+SRAM straps        M5      0.12        2.7 a pair   SRAM M4 pins, M8
 =================  ======  ==========  ===========  ===============================
 
 Each rail joins every M9 strap of its net that crosses it through a stack of
@@ -262,14 +264,24 @@ single cuts, which blocks only a track or two on each of M3 to M7. Each M8
 strap is centred on a rail of its own net (VSS on even rows, VDD three rows
 higher), so a rail's stack never passes through a strap of the other net. M8
 crosses the partitions' M5 straps, and stacks through M6 and M7 join them.
-M9 crosses the SRAMs' M4 pins, and stacks of single cuts through M5 to M8
-join them: a window of 8.36 um always holds a whole M9 strap of each net,
-because 3.24 + 0.8 um is less than the SRAM width. Of the 3,740 VDD stacks on
-SRAM pins, 220 would pass through an M8 strap of the other net and are left
-out. Full via arrays under the 0.8 um M9 straps would draw M7 landings wider
-than M7's 0.64 um limit. The stacks onto the partitions' straps keep their
-arrays, at a cut pitch of 80 nm, because the deck wants 45 nm between V6
-cuts.
+Each SRAM carries three pairs of M5 straps of its own, clear of the signal
+pins on either edge in both orientations, joined to its M4 supply pins
+below and to every M8 strap of their net above through stacks of single
+cuts. The SRAMs are thus fed from the mesh, as the partitions are, however
+they fall against the M9 pitch. The stacks onto the partitions' straps keep
+their arrays, at a cut pitch of 80 nm, because the deck wants 45 nm between
+V6 cuts. Arrays of four cuts on the SRAM stacks left some 6,000 violations
+after the ECO stage's routing.
+
+Up to release 1.2 the SRAMs' M4 pins were joined straight to the M9 straps
+that crossed them, and those stacks kept M8 off the macros. Each bank SRAM
+was then fed mainly through the one M9 strap that lay over a pin end and
+reached past the macro's edge to the mesh beside it. The re-fit of release
+1.2 moved the bank array by 0.432 um against the M9 pitch, and the VSS
+straps of bank columns B and D then missed both pin ends: those SRAMs had
+two VSS stacks a pin where they had had three, and no VSS strap joined to
+the mesh. That, and not the bump array, raised the VSS drop at bank 7 from
+1.31% to 2.22% (run record *Clock tree budgets*).
 
 Each net covers 25% of M9 and 22% of M8.
 
@@ -284,23 +296,31 @@ feeds every M9 strap of its net whose centre lies under the pad, five
 straps a bump.
 
 The bank SRAMs draw the most current for their area (1.2 mW each), and the
-worst drop of the top lies at their supply pins. Releases 1.0 and 1.1 used
-a pitch of 35 um (8 by 9 bumps). On the die of release 1.2 that array gave
-a VSS drop of 2.22% at bank 7, against the top's 2.0%, with the bump columns
-14 um beside the bank columns A and D. At 28 um a bump column stands over
-each of the bank columns B (x = 128.86 um) and C (x = 156.86 um), and the
-pads of the columns at 100.86 and 184.86 um reach over the outer edges of
-A and D. Sign-off's IR check on the first signed-off layout of release 1.2
-(run record *Floorplan re-fit*) gave:
+worst drop of the top lay at their supply pins. Releases 1.0 and 1.1 used a
+pitch of 35 um (8 by 9 bumps). On the die of release 1.2 that array gave a
+VSS drop of 2.22% at bank 7, against the top's 2.0%, and release 1.2 took
+the pitch of 28 um, which stands a bump column over each of the bank
+columns B (x = 128.86 um) and C (x = 156.86 um). The cause was the SRAM
+grid (see Power grid), and with the SRAM straps of release 1.3 the drop no
+longer hangs on the bumps over the banks. Sign-off's IR check gave:
 
-============  ==============  ===========  ===========================
-Pitch         Bumps           VDD drop     VSS drop, worst place
-============  ==============  ===========  ===========================
-35 um         8 x 9           1.60%        2.22%, bank 7
-30 um         9 x 10          1.68%        2.05%, bank 5
-25 um         11 x 12         1.06%        1.99%, bank 5
-28 um         10 x 11         1.26%        1.15%, bank 7
-============  ==============  ===========  ===========================
+=============================  ==============  ===========  ===========================
+Layout                         Pitch           VDD drop     VSS drop, worst place
+=============================  ==============  ===========  ===========================
+1.2                            35 um, 8 x 9    1.60%        2.22%, bank 7
+1.2                            30 um, 9 x 10   1.68%        2.05%, bank 5
+1.2                            25 um, 11 x 12  1.06%        1.99%, bank 5
+1.2                            28 um, 10 x 11  1.26%        1.15%, bank 7
+1.2 with the 1.3 SRAM grid     35 um, 8 x 9    0.85%        0.83%, IMEM 6
+1.2 with the 1.3 SRAM grid     28 um, 10 x 11  0.61%        0.60%
+=============================  ==============  ===========  ===========================
+
+The chip must provide the array of 28 um, 10 columns by 11 rows, with the
+pads of 16 um on M9 at the positions above: it is the array that the
+release is signed off with, and its figures on the release's own layout
+are in the run record *Release 1.3*. The array of 35 um met the limit with
+the new grid on the layout of 1.2, but no release is signed off with it, and
+a package that provides it needs a sign-off run of its own.
 
 ``make cluster-bumps`` derives these feed points from the grid and prints
 them for the sign-off configuration, where they stand under
@@ -396,28 +416,42 @@ The layout is timed and repaired in the functional mode alone, with
 ``scan_en_i`` held at 0, so the shift paths get no hold repair of their own.
 Sign-off times the shift mode at 10 ns, and its hold passed at SS and FF on
 the routed layout. The scan enable gets a buffer tree from the slew and load
-repair of the scan stage.
+repair of the scan stage, and the ECO stage sizes up the buffers of that
+tree where the routed layout breaks the slew limit with the enable free
+(two buffers in release 1.3, for 70 pins).
 
 Clock tree
 ----------
 
 The tree stage takes the 24 SRAM clock pins off the clock, builds one tree
-for ``core_clk`` with its skew bounded at 25 ps, and then gives each SRAM a
-clock of its own. A bank SRAM gets a copy of its bank group's clock gate,
-placed at the SRAM's clock pin, with the group gate's enable and test enable
-and its clock taken from the free tree. An IMEM gets a clock buffer on the free tree. Each SRAM's gate or buffer
-then tries the free-tree nets within 60 um and its own sizes, and keeps the
-one at which the SRAM's clock lands nearest its planned arrival. For a bank
-SRAM that is 35 ps at SS ahead of the middle of the registers that launch
-into it (20 ps at FF, as the specification derives it), and for an IMEM the
-middle itself. Behind the group's gate itself, a bank SRAM could come no
-earlier than the top of the gate's subtree, 8 to 20 ps after its launching
-registers. The gate or buffer stands beside the driver of the net it taps,
-so that its own output carries the wire to the SRAM: hung at the SRAM's pin,
-its stub on a trunk net made every register below that trunk up to 15 ps
-later. Clock wires are priced on M5 while the tree is built. The
-partitions' clock pins are balanced against the insertion delay of their
-timing views, about 220 ps at SS and 125 ps at FF.
+for ``core_clk`` with its skew bounded at the top's share of 17 ps, and then
+gives each SRAM a clock of its own. A bank SRAM gets a copy of its bank
+group's clock gate, placed at the SRAM's clock pin, with the group gate's
+enable and test enable and its clock taken from the free tree. An IMEM gets
+a clock buffer on the free tree. Each SRAM's gate or buffer then tries the
+free-tree nets within 60 um and its own sizes, and keeps the one that leaves
+the smallest flat figure at SS and FF together: the SRAM's offset from its
+planned arrival plus half the spread of its launching registers. For a bank
+SRAM the planned arrival is 35 ps at SS ahead of the middle of the
+registers that launch into it (20 ps at FF, as the specification derives
+it), and for an IMEM the middle itself. A partition that launches into an
+IMEM counts with its registers' modelled arrival, less and plus the
+partition's shares. Behind the group's gate itself, a bank SRAM could come
+no earlier than the top of the gate's subtree, 8 to 20 ps after its
+launching registers. The gate or buffer stands beside the driver of the net
+it taps, so that its own output carries the wire to the SRAM: hung at the
+SRAM's pin, its stub on a trunk net made every register below that trunk up
+to 15 ps later.
+
+The tree stage estimates wires from the kit's extraction rules. With the
+layer values alone, the routed registers of release 1.2 came 15 to 47 ps
+earlier than the tree stage had estimated, by as much as 31 ps more in one
+gated subtree than in another, and the tree was balanced against those
+errors. The partitions' clock pins are balanced against the insertion delay
+of their timing views, about 246 ps at SS and 141 ps at FF, and each
+partition then gets a clock buffer of its own, in one of nine sizes, or an
+earlier net of the free tree, whichever leaves the smallest flat figure
+against the top registers beside it at both corners.
 
 The 314 clock gates that synthesis adds are nodes of the tree like the
 RTL's gates, and their registers are balanced with the rest by the tree
@@ -429,33 +463,34 @@ the port budgets count from the tree's mean arrival, and setup is repaired at
 SS and hold at FF. Setup repair leaves the tree as it is, so that the
 registers beside the partitions keep to the partitions' clock.
 
-After routing, the ECO stage's clock plan moves the SRAMs' gates and
-buffers, the partitions' clock buffers, whole gated register groups and a
-few single registers to other nets of the free tree, on the arrivals of the
-extracted layout, where that brings an SRAM or a partition nearer its
-registers (see Routing).
+The specification splits each skew budget between the partition's tree and
+the top's. The tree stage and the final stage measure each budget as the
+flat design would, with the partition's shares in place of its registers
+(``reports/4_1_cts_clock.txt``, ``reports/6_final_clock.txt``), and stop
+the flow where one is exceeded. After routing, the ECO stage's clock plan
+moves the SRAMs' gates and buffers, the partitions' clock buffers, whole
+gated register groups and a few single registers to other nets of the free
+tree, on the arrivals of the extracted layout, where that brings an SRAM or
+a partition within 23 ps of its registers by the same measure and gains at
+least 1 ps (see Routing).
 
-The final stage reports the arrivals of the extracted tree, midway between
-early and late, in ``reports/6_final_clock.txt``. In the layout of release
-1.2:
+The final stage's figures, midway between early and late, in the layout of
+release 1.3:
 
 =========================================  ==========  ==========  ======
-Figure                                     SS          FF          Limit
+Figure                                     SS          FF          Budget
 =========================================  ==========  ==========  ======
-Top registers                              439-476 ps  261-285 ps
-Every sink of the flat design (spread)     69.2 ps     53.0 ps     100 ps
-Port registers, off their mean             26.5 ps     15.4 ps     30 ps
-Partition registers to those beside them   20.2 ps     16.4 ps     25 ps
-SRAMs to their planned arrival             24.9 ps     25.1 ps     25 ps
+Top registers                              497-523 ps  293-314 ps
+Every sink of the flat design (spread)     57.1 ps     37.4 ps     100 ps
+Port registers, off their mean             5.7 ps      4.7 ps      30 ps
+Boundary pairs, with the partition shares  23.7 ps     20.1 ps     25 ps
+SRAMs, with their launching registers      22.6 ps     17.6 ps     25 ps
 =========================================  ==========  ==========  ======
 
-A partition's registers are taken here at its pin arrival plus the middle of
-the clock tree path of its timing view, and the own skew check
-(``make check-skew``) measures the flat design with the partition's own
-netlist and parasitics instead. There the boundary pairs reach 27.0 ps at
-SS, because the partition's registers spread over 27 ps by themselves, and
-the bank SRAMs 24.9 ps at SS and 25.1 ps at FF. Both misses are listed in
-``tb/pending``, and the run record *Floorplan re-fit* gives their causes.
+The own skew check (``make check-skew``) measures the flat design with the
+partition's own netlist and parasitics instead: 17.2 ps and 12.0 ps on the
+boundary pairs, 19.2 ps and 17.6 ps at the SRAMs, 5.7 ps and 4.7 ps at the
+port registers and 53.3 ps and 34.6 ps over every sink, at SS and FF.
 
 Routing
 -------
@@ -472,30 +507,33 @@ overflowed.
 Detailed routing runs on the global routes' guides. Plain fillers of all
 three threshold flavours fill the rows afterwards. The ECO stage moves the
 grid patches described below, then extracts the routed layout and repairs
-only what misses. ASAP7 has no antenna rules,
+only what misses. A net over a slew or load limit gets a larger driver,
+not the whole slew and load repair, which buffered some 1,600 nets into or
+over the partitions for sharper edges and overflowed the incremental
+route. ASAP7 has no antenna rules,
 so the final stage only checks that ``check_antennas`` finds nothing.
 
 =====================  ==========  ==========  ==========  ========  =======
 Stage                  Setup SS    Hold FF     Overflow    Markers   Cells
 =====================  ==========  ==========  ==========  ========  =======
-Scan                   +86.2 ps    --          --          --        44,023
-Clock tree             +17.7 ps    +5.6 ps     --          --        46,306
-Global route           +42.1 ps    +10.0 ps    0           --        48,709
-Detailed route         --          --          --          0         48,709
-Final, extracted       +51.7 ps    +10.5 ps    --          0         48,054
+Scan                   +74.2 ps    --          --          --        44,119
+Clock tree             +51.7 ps    +5.9 ps     --          --        43,490
+Global route           +53.3 ps    +10.0 ps    0           --        44,370
+Detailed route         --          --          --          0         44,370
+Final, extracted       +60.5 ps    +10.5 ps    --          0         44,600
 =====================  ==========  ==========  ==========  ========  =======
 
-The figures are those of the release 1.2 layout. Setup and hold are flow
+The figures are those of the release 1.3 layout. Setup and hold are flow
 figures with both corners loaded, and the scan stage is timed on an ideal
-clock. Cells exclude taps and fillers. The global route left 1,129 gcell
+clock. Cells exclude taps and fillers. The global route left 593 gcell
 edges above their adjusted capacity, all with free tracks. In release 1.0
 the detailed route left 20 markers in the supply grid, on M8 beside the east
-edge of bank column B, where the grid lengthens the M8 landing of an SRAM
+edge of bank column B, where the grid lengthened the M8 landing of an SRAM
 via stack to its minimum area, into the end of an M8 strap whose edge it
-misses by less than one width. The ECO stage moves such patches to the other
-side of their landings, one spacing short of the strap. In the 1.2 layout
-the router's checker finds no marker and the ECO stage finds no patch to
-move.
+missed by less than one width. The ECO stage moves such patches to the other
+side of their landings, one spacing short of the strap. In the layouts of
+1.2 and 1.3 the router's checker finds no marker and the ECO stage finds no
+patch to move.
 
 The GDS merges the routed DEF with the cells' layouts and the partition's
 GDS in KLayout (``flow/bct_cluster/gds_merge.py``). The SRAMs have no layout

@@ -318,6 +318,92 @@ reports and the causes.
      - 0 router markers, no deck rule beyond stock blocks
      - 3,292 um2, 7,783 um2; 4.98 mW and 117.8 mW; top drop 1.26%
      - *Release 1.2*
+   * - ``baccc33`` with the new SRAM grid, on the 1.2 netlists
+     - top, GDS; sign-off IR check alone at 35 and 28 um, deck alone
+     - +111.3 ps (flow)
+     - 0
+     - +10.7 ps (flow)
+     - 0
+     - 0 router markers; deck 0 violations
+     - VSS drop 0.83% (35 um) and 0.60% (28 um), from 2.22% and 1.15%
+     - *Clock tree budgets*
+   * - working tree on ``baccc33``, partition tree at 10 ps (run 1)
+     - partition, GDS and views; top, tree stage, stopped by its clock check
+     - +24.1 ps (flow)
+     - 0
+     - +11.6 ps (flow)
+     - 0
+     - 0 router markers
+     - partition 3,318 um2 (flow), 593 hold cells; boundary registers 7.3 ps
+       (27 ps of all registers in 1.2)
+     - *Clock tree budgets*
+   * - working tree, top tree at 17 ps, centring at both corners (run 2)
+     - top, ECO stage, stopped
+     - -45.6 ps after the ECO's first round (flow)
+     - --
+     - +10.4 ps (flow)
+     - --
+     - 9,347 router violations in the second round
+     - whole slew repair buffered 1,577 nets; extraction stopped
+       (``RCX-0577``)
+     - *Clock tree budgets*
+   * - working tree, review faults mended (run 3)
+     - top, ECO stage, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - the ECO's slew repair again buffered 1,589 nets
+     - *Clock tree budgets*
+   * - working tree, limit repair by driver sizing (run 4)
+     - top, final stage, stopped by its clock check
+     - +58.9 ps (flow)
+     - 0
+     - +10.4 ps (flow)
+     - 0
+     - 0 router markers
+     - boundary 25.9 and 25.3 ps with the partition's shares
+     - *Clock tree budgets*
+   * - working tree, clock plan on the common neighbour search (run 5)
+     - top, GDS and views
+     - +58.9 ps (flow)
+     - 0
+     - +10.4 ps (flow)
+     - 0
+     - 0 router markers
+     - 2,824 hold cells; boundary 22.9 and 21.8 ps, SRAM 22.8 and 19.5 ps
+       with the shares
+     - *Clock tree budgets*
+   * - working tree, rules at the tree stage alone, new SRAM grid (run 6)
+     - both levels; top stopped at its tree stage
+     - partition +25.8 ps (flow)
+     - 0
+     - +10.3 ps (flow)
+     - --
+     - --
+     - partition 622 hold cells; top 25.9 ps between cores 1 and 2, 27.4 ps
+       at bank 10
+     - *Clock tree budgets*
+   * - working tree, partition pairs in the tree stage's centring (run 7)
+     - top, tree stage, stopped by its clock check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - boundary 33.2 ps at SS
+     - *Clock tree budgets*
+   * - ``88d6b6b`` (run 8), with and without the new SRAM grid
+     - both levels, GDS, views and own checks
+     - partition +24.1 ps, top +60.5 ps (flow)
+     - 0
+     - +11.6 ps, +10.5 ps (flow)
+     - 0
+     - 0 router markers
+     - 593 and 1,836 hold cells (2,736 without the new grid); skew check
+       PASS, boundary 17.2 ps, SRAM 19.2 ps at SS
+     - *Clock tree budgets*
 
 Outline
 -------
@@ -333,7 +419,10 @@ Level             Die (width x height)   Die area        Core area
 ``bct_cluster``   285.714 x 319.410 um   91,259.9 um2    90,642.8 um2
 ================  =====================  ==============  =============
 
-Other records: *Floorplan re-fit* (the outlines of release 1.2 and the
+Other records: *Clock tree budgets* (the split of the skew budgets between
+the levels, the reading of both trees, with the generated tables
+``clock_tree_tables.rst`` and ``clock_tree_tables_1_2.rst``, and the SRAM
+grid), *Floorplan re-fit* (the outlines of release 1.2 and the
 clock skew after them), *Power and area recovery* (clock gates, hold cells and the
 planned lead of the bank SRAM clocks), *Queue hop rate* (the four-cycle hop loop),
 *Feeder at full rate* (feeder priority and its eight-beat buffer) and
