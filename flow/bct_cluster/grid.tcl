@@ -29,18 +29,11 @@ add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE
 add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch {0.08 0.08}
 
-# Join the SRAMs' M4 pins to the M8 mesh through three pairs of M5 straps
-# over each macro, as the partitions are joined. Stacks from M4 straight to
-# M9 kept the mesh off the SRAMs and left each one fed by the M9 straps that
-# happened to lie over its pins, so the re-fit's shift of 0.43 um against
-# the M9 pitch raised the VSS drop at the banks from 1.31% to 2.22%. The
-# straps keep clear of the signal pins on either edge in both orientations.
-# The stacks up to M8 are single cuts: with arrays of four cuts the ECO
-# stage's routing ended with some 6,000 violations.
+# Join the SRAMs' M4 pins from M9 through stacks of single cuts. Full arrays
+# under the 0.8 um M9 straps drew M7 landings wider than M7's 0.64 um limit
+# and V6 cuts closer than 45 nm.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -max_rows 1 -max_columns 1
+add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 1
 
 pdngen
 
