@@ -253,10 +253,8 @@ has three parts:
 Part               Layer   Width, um   Pitch, um    Joins
 =================  ======  ==========  ===========  ===============================
 Rails              M1, M2  0.018       0.27 (rows)  cell supply pins
-Vertical straps    M9      0.8         3.24 a pair  rails, M8
-Horizontal straps  M8      0.36        1.62 a pair  M9, partition M5 straps,
-                                                    SRAM M5 straps
-SRAM straps        M5      0.12        2.7 a pair   SRAM M4 pins, M8
+Vertical straps    M9      0.8         3.24 a pair  rails, SRAM M4 pins, M8
+Horizontal straps  M8      0.36        1.62 a pair  M9, partition M5 straps
 =================  ======  ==========  ===========  ===============================
 
 Each rail joins every M9 strap of its net that crosses it through a stack of
@@ -264,24 +262,29 @@ single cuts, which blocks only a track or two on each of M3 to M7. Each M8
 strap is centred on a rail of its own net (VSS on even rows, VDD three rows
 higher), so a rail's stack never passes through a strap of the other net. M8
 crosses the partitions' M5 straps, and stacks through M6 and M7 join them.
-Each SRAM carries three pairs of M5 straps of its own, clear of the signal
-pins on either edge in both orientations, joined to its M4 supply pins
-below and to every M8 strap of their net above through stacks of single
-cuts. The SRAMs are thus fed from the mesh, as the partitions are, however
-they fall against the M9 pitch. The stacks onto the partitions' straps keep
-their arrays, at a cut pitch of 80 nm, because the deck wants 45 nm between
-V6 cuts. Arrays of four cuts on the SRAM stacks left some 6,000 violations
-after the ECO stage's routing.
+M9 crosses the SRAMs' M4 pins, and stacks of single cuts through M5 to M8
+join them: a window of 8.36 um always holds a whole M9 strap of each net,
+because 3.24 + 0.8 um is less than the SRAM width. Of the 3,740 VDD stacks on
+SRAM pins, 220 would pass through an M8 strap of the other net and are left
+out. Full via arrays under the 0.8 um M9 straps would draw M7 landings wider
+than M7's 0.64 um limit. The stacks onto the partitions' straps keep their
+arrays, at a cut pitch of 80 nm, because the deck wants 45 nm between V6
+cuts.
 
-Up to release 1.2 the SRAMs' M4 pins were joined straight to the M9 straps
-that crossed them, and those stacks kept M8 off the macros. Each bank SRAM
-was then fed mainly through the one M9 strap that lay over a pin end and
-reached past the macro's edge to the mesh beside it. The re-fit of release
-1.2 moved the bank array by 0.432 um against the M9 pitch, and the VSS
-straps of bank columns B and D then missed both pin ends: those SRAMs had
-two VSS stacks a pin where they had had three, and no VSS strap joined to
-the mesh. That, and not the bump array, raised the VSS drop at bank 7 from
-1.31% to 2.22% (run record *Clock tree budgets*).
+The SRAMs' supply hangs on where the M9 straps fall against the macros,
+since only M9 crosses their M4 pins (M4 and M8 both run east to west). The
+M9 straps stand at a quarter pitch from the core's west edge. The re-fit of
+release 1.2 moved the bank array by 3.672 um, a pitch and 0.432 um, against
+them, and the VSS straps of bank columns B and D now miss both ends of the
+pins: those SRAMs have two VSS stacks a pin where release 1.1 had three, and
+no VSS strap that reaches past the macro to the mesh beside it. That, and
+not the bump array, raised the VSS drop at bank 7 from 1.31% to 2.22% with
+bumps at 35 um. Two fixes were tried and not kept (run record *Clock tree
+budgets*): M5 straps over each SRAM joined to the M8 mesh put supply
+straps on M5, where the requirements keep M8 and M9 for power, and an M9
+offset set against the SRAMs (0.432 um, three straps of each net on every
+bank) gave a top whose hold cells and boundary skew missed their targets.
+The release keeps the grid of 1.2 and the bump array of 28 um.
 
 Each net covers 25% of M9 and 22% of M8.
 
@@ -301,8 +304,7 @@ pitch of 35 um (8 by 9 bumps). On the die of release 1.2 that array gave a
 VSS drop of 2.22% at bank 7, against the top's 2.0%, and release 1.2 took
 the pitch of 28 um, which stands a bump column over each of the bank
 columns B (x = 128.86 um) and C (x = 156.86 um). The cause was the SRAM
-grid (see Power grid), and with the SRAM straps of release 1.3 the drop no
-longer hangs on the bumps over the banks. Sign-off's IR check gave:
+grid (see Power grid), which the release keeps. Sign-off's IR check gave:
 
 =============================  ==============  ===========  ===========================
 Layout                         Pitch           VDD drop     VSS drop, worst place
@@ -311,16 +313,13 @@ Layout                         Pitch           VDD drop     VSS drop, worst plac
 1.2                            30 um, 9 x 10   1.68%        2.05%, bank 5
 1.2                            25 um, 11 x 12  1.06%        1.99%, bank 5
 1.2                            28 um, 10 x 11  1.26%        1.15%, bank 7
-1.2 with the 1.3 SRAM grid     35 um, 8 x 9    0.85%        0.83%, IMEM 6
-1.2 with the 1.3 SRAM grid     28 um, 10 x 11  0.61%        0.60%
 =============================  ==============  ===========  ===========================
 
 The chip must provide the array of 28 um, 10 columns by 11 rows, with the
 pads of 16 um on M9 at the positions above: it is the array that the
 release is signed off with, and its figures on the release's own layout
-are in the run record *Release 1.3*. The array of 35 um met the limit with
-the new grid on the layout of 1.2, but no release is signed off with it, and
-a package that provides it needs a sign-off run of its own.
+are in the run record *Release 1.3*. The array of 35 um misses the top's
+limit at bank 7 on this grid.
 
 ``make cluster-bumps`` derives these feed points from the grid and prints
 them for the sign-off configuration, where they stand under
@@ -480,17 +479,17 @@ release 1.3:
 =========================================  ==========  ==========  ======
 Figure                                     SS          FF          Budget
 =========================================  ==========  ==========  ======
-Top registers                              497-523 ps  293-314 ps
-Every sink of the flat design (spread)     57.1 ps     37.4 ps     100 ps
-Port registers, off their mean             5.7 ps      4.7 ps      30 ps
-Boundary pairs, with the partition shares  23.7 ps     20.1 ps     25 ps
-SRAMs, with their launching registers      22.6 ps     17.6 ps     25 ps
+Top registers                              458-480 ps  270-292 ps
+Every sink of the flat design (spread)     57.7 ps     40.5 ps     100 ps
+Port registers, off their mean             7.6 ps      5.2 ps      30 ps
+Boundary pairs, with the partition shares  22.9 ps     21.7 ps     25 ps
+SRAMs, with their launching registers      22.8 ps     19.0 ps     25 ps
 =========================================  ==========  ==========  ======
 
 The own skew check (``make check-skew``) measures the flat design with the
-partition's own netlist and parasitics instead: 17.2 ps and 12.0 ps on the
-boundary pairs, 19.2 ps and 17.6 ps at the SRAMs, 5.7 ps and 4.7 ps at the
-port registers and 53.3 ps and 34.6 ps over every sink, at SS and FF.
+partition's own netlist and parasitics instead: 17.7 ps and 16.0 ps on the
+boundary pairs, 22.8 ps and 19.0 ps at the SRAMs, 7.6 ps and 5.2 ps at the
+port registers and 54.5 ps and 40.5 ps over every sink, at SS and FF.
 
 Routing
 -------
@@ -516,16 +515,16 @@ so the final stage only checks that ``check_antennas`` finds nothing.
 =====================  ==========  ==========  ==========  ========  =======
 Stage                  Setup SS    Hold FF     Overflow    Markers   Cells
 =====================  ==========  ==========  ==========  ========  =======
-Scan                   +74.2 ps    --          --          --        44,119
-Clock tree             +51.7 ps    +5.9 ps     --          --        43,490
-Global route           +53.3 ps    +10.0 ps    0           --        44,370
-Detailed route         --          --          --          0         44,370
-Final, extracted       +60.5 ps    +10.5 ps    --          0         44,600
+Scan                   +113.0 ps   --          --          --        44,150
+Clock tree             +44.8 ps    +5.5 ps     --          --        44,283
+Global route           +47.1 ps    +10.0 ps    0           --        45,595
+Detailed route         --          --          --          0         45,595
+Final, extracted       +59.7 ps    +10.4 ps    --          0         45,872
 =====================  ==========  ==========  ==========  ========  =======
 
 The figures are those of the release 1.3 layout. Setup and hold are flow
 figures with both corners loaded, and the scan stage is timed on an ideal
-clock. Cells exclude taps and fillers. The global route left 593 gcell
+clock. Cells exclude taps and fillers. The global route left 757 gcell
 edges above their adjusted capacity, all with free tracks. In release 1.0
 the detailed route left 20 markers in the supply grid, on M8 beside the east
 edge of bank column B, where the grid lengthened the M8 landing of an SRAM

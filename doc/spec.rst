@@ -627,14 +627,16 @@ routed partition, with the middle of their range 2.1 ps and 0.5 ps ahead of
 the middle of the view's range (run record *Clock tree budgets*). The top's clock plan aims each SRAM and
 partition 2 ps inside its budget.
 
-Both levels' clock tree stages estimate wires from the kit's extraction
-rules, so that the estimates foretell the extraction. With
-the layer values alone, the tree stage of release 1.2 placed the top's
+From the clock tree stage on, both levels estimate wires from the kit's
+extraction rules, so that the estimates foretell the extraction. With the
+layer values alone, the tree stage of release 1.2 placed the top's
 registers 29 ps later on average than the routed layout at SS, from 16 to
 47 ps depending on their gated subtree, so that the tree builder balanced
-the subtrees against wrong delays. With the rules, the same tree's routed
-arrivals differ from the tree stage's by 1.0 ps on average, with a standard
-deviation of 2.2 ps.
+the subtrees against wrong delays. With the rules, the routed registers of
+release 1.3's top arrive 7.6 ps later than its tree stage estimated, with a
+standard deviation of 2.4 ps at SS, and the partition's 1.4 ps earlier with
+a deviation of 1.0 ps. The top's ECO stage, which works on the extracted
+layout, moves clock pins where a budget needs it.
 
 Each bank SRAM's clock is planned ahead of the registers that launch into its
 inputs, by 20 ps at FF and 35 ps at SS, and a bank SRAM is measured against

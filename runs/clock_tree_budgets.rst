@@ -70,7 +70,7 @@ Changes
    each SRAM and each partition at both corners, judging a try by the flat
    figure it leaves rather than by the SS offset, with a partition's own
    clock buffer in nine sizes, and counts a partition that launches into an
-   IMEM and the pairs between partitions.
+   IMEM.
 4. The ECO stage's clock plan charges the partition's shares in place of
    half its view's range, and takes the partitions' neighbours from the
    same single-hop search (it had taken in no register that launches into
@@ -83,8 +83,6 @@ Changes
    over the partitions for sharper edges, whose incremental route
    overflowed and left 9,347 router violations; the extraction then
    stopped (``RCX-0577``). Sizing two buffers cleared all 70.
-6. The bank SRAMs' supply pins join the M8 mesh through M5 straps over
-   each macro (section VSS drop at the bank SRAMs).
 
 Runs
 ----
@@ -120,17 +118,32 @@ R43 of the review table) worked its cases on the data of run 2.
    routed layout. The same ECO on the layer values gave the same layout; an
    ECO without the removal of surplus hold cells inserted 1,352 and was not
    kept.
-6. Estimates from the rules at the tree stage alone, the SRAM grid of this
-   release: the partition came out with 622 hold cells and another timing
+6. Estimates from the rules at the tree stage alone, with the M5 straps
+   over the SRAMs of run 8: the partition came out with 622 hold cells and another timing
    view, and the top's netlist that followed stopped at its tree stage
    (25.9 ps between cores 1 and 2, 27.4 ps at bank 10's SRAM at SS).
 7. Partition pairs in the tree stage's centring: worse (33.2 ps at SS),
    withdrawn.
-8. The release: estimates from the rules from the tree stage on, the SRAM
-   grid of this release, and a clock move kept only where it gains 1 ps.
-   The tree stage judged 23.6 and 22.5 ps on a boundary, and the ECO made
-   two moves. The same run without the new grid gave 2,736 hold cells, and
-   with a gain of 2 ps the same layout.
+8. Estimates from the rules from the tree stage on, a clock move kept only
+   where it gains 1 ps, and M5 straps over the SRAMs (section VSS drop at
+   the bank SRAMs): every budget met at the final stage (23.7 and 20.1 ps
+   boundary, 22.6 and 17.6 ps SRAM with the shares; flat 17.2 and 12.0 ps,
+   19.2 and 17.6 ps), with 1,836 hold cells. Not the release: the floorplan
+   check refused its supply straps on M5 in CI. With a gain of 2 ps the
+   same layout.
+9. The same with the grid of 1.2, built beside run 8: the release's
+   layout. The tree stage judged 22.6 and 24.0 ps on a boundary and 20.7
+   and 19.2 ps at the SRAMs; the ECO made four, one and two moves in its
+   three rounds.
+10. The M9 straps set against the SRAMs, in place of the M5 straps. The tree
+    stage stopped at bank 11's SRAM (27.5 ps at SS): the moves made after
+    it had been centred, for the other SRAMs and the partitions, had moved
+    it by 17 ps. With the SRAMs centred a second time after the partitions,
+    the tree stage passed (20.0 and 22.3 ps boundary, 18.9 and 19.6 ps
+    SRAM), but the final stage stopped at 25.2 ps on a boundary at SS (core
+    2 against its reset register, which no move of the ECO brought 1 ps
+    nearer), and the routed layout held 3,181 hold cells (3,058 before the
+    ECO). Not kept.
 
 The figures of the release's layout, from the flow's reports and the own
 skew check (``make check-skew``, the flat design with the partition's
@@ -159,49 +172,50 @@ netlist and parasitics), against those of release 1.2:
      - -2.1 / -0.5 ps
    * - Top registers, spread at the tree stage, SS / FF
      - 33.7 / 19.1 ps
-     - 26.3 / 16.6 ps
+     - 23.9 / 23.6 ps
    * - Top registers, spread routed, SS / FF
      - 39.2 / 24.7 ps
-     - 25.7 / 20.6 ps
+     - 22.8 / 22.3 ps
    * - Routed less tree stage, top registers, mean and deviation at SS
      - -29.4 and 5.0 ps
-     - +7.0 and 2.5 ps
+     - +7.6 and 2.4 ps
    * - Boundary budget (25 ps), flat, SS / FF
      - 25.8 / 21.9 ps
-     - 17.2 / 12.0 ps (7.8 / 13.0 to spare)
+     - 17.7 / 16.0 ps (7.3 / 9.0 to spare)
    * - SRAM budget (25 ps), flat, SS / FF
      - 22.5 / 25.3 ps
-     - 19.2 / 17.6 ps (5.8 / 7.4 to spare)
+     - 22.8 / 19.0 ps (2.2 / 6.0 to spare)
    * - Port registers (30 ps), flat, SS / FF
      - 29.0 / 16.7 ps
-     - 5.7 / 4.7 ps (24.3 / 25.3 to spare)
+     - 7.6 / 5.2 ps (22.4 / 24.8 to spare)
    * - Every sink (100 ps), flat, SS / FF
      - 67.9 / 51.1 ps
-     - 53.3 / 34.6 ps
+     - 54.5 / 40.5 ps
    * - Top's final stage, boundary and SRAM with the shares, SS / FF
      - --
-     - 23.7 / 20.1 ps, 22.6 / 17.6 ps
+     - 22.9 / 21.7 ps, 22.8 / 19.0 ps
    * - Hold cells, partition and top (at most 2,500)
      - 507 and 2,405
-     - 593 and 1,836
+     - 593 and **2,736**
    * - Top repair buffers, load and slew, rebuffer
      - 4,745 and 6,006
-     - 3,537 and 4,183
+     - 3,615 and 4,207
    * - Setup at SS, hold at FF (flow, final), partition
      - +25.5 / +10.7 ps
      - +24.1 / +11.6 ps
    * - Setup at SS, hold at FF (flow, final), top
      - +51.6 / +10.5 ps
-     - +60.5 / +10.5 ps
+     - +59.7 / +10.4 ps
    * - Flat timing, setup at SS, hold at FF
      - +25.5 / +10.5 ps
-     - +24.1 / +10.5 ps
+     - +24.1 / +10.3 ps
 
 The repair buffers are counted by name in the final DEF; the record
 *Floorplan re-fit* gave 4,569 load and slew buffers for 1.2, counted before
 the ECO's repair of the scan enable. They fell with the new netlist and its
 tree, and where the fall arises was not read. The partition's hold cells
-rose by 86 with its tighter tree; they have no limit. Sign-off's figures are
+rose by 86 with its tighter tree; they have no limit. The top's hold cells
+are 2,736, over the 2,500 that the earlier releases kept (see below). Sign-off's figures are
 in the record *Release 1.3*.
 
 VSS drop at the bank SRAMs
@@ -225,65 +239,60 @@ moved back by 0.432 um on the 1.2 layout gave bank 7 the 1.31% of 1.1, and
 sweeping the M9 offset across its pitch moved the drop between 1.50% and
 2.64% at 35 um.
 
-The SRAM grid now has three pairs of M5 straps over each macro, joined to
-the M4 pins below and to the M8 mesh above through single-cut stacks, as
-the partitions are joined, so the SRAMs no longer depend on where they fall
-against the M9 pitch. Arrays of four cuts up to M8 left some 6,000
-violations after the ECO stage's routing and were not kept. On the 1.2
-layout with the new grid, sign-off's IR check gave:
+Only M9 crosses the SRAMs' M4 supply pins, since M4 and M8 both run east
+to west. Two fixes were tried, and neither is in the release:
 
-.. list-table::
-   :header-rows: 1
+* Three pairs of M5 straps over each SRAM, joined to its pins below and to
+  the M8 mesh above, as the partitions are joined. On the 1.2 layout,
+  sign-off's IR check gave 0.85% (VDD) and 0.83% (VSS) with bumps at 35 um
+  and 0.61% and 0.60% at 28 um, from 1.59% and 2.22% and from 1.26% and
+  1.15%, and the deck passed it. It puts supply straps on M5 at the top,
+  where the requirements keep M1 to M7 for signals and M8 and M9 for power,
+  and the floorplan check's routing layers item refused it in CI.
+* The M9 offset set, on the site grid, to give every SRAM the most straps
+  of each net across its pins: 0.432 um, three straps of each net on every
+  bank SRAM as in 1.1, 140 in all against 132 at the quarter pitch. The top
+  built on it (run 10) missed the hold cell target and stopped at its final
+  stage, and there was no time for another run.
 
-   * - Layout, bump array
-     - VDD
-     - VSS
-   * - 1.2, 35 um
-     - 1.59% (bank 7)
-     - 2.22% (bank 7)
-   * - 1.2, 28 um (release)
-     - 1.26% (IMEM 7)
-     - 1.15% (bank 7)
-   * - 1.2 with the new SRAM grid, 35 um
-     - 0.85% (IMEM 1)
-     - 0.83% (IMEM 6)
-   * - 1.2 with the new SRAM grid, 28 um
-     - 0.61% (IMEM 1)
-     - 0.60%
-
-Sign-off's deck passed the top with the new grid on that layout (0
-violations, 186 of 928 windows, as the command samples them). The release
-keeps the bump array of 28 um; the figures of 1.3's own layout are in the
-record *Release 1.3*.
+The release keeps the grid of 1.2 and the bump array of 28 um, and the
+fault stands: the banks of columns B and D keep two VSS stacks a pin. The
+drop on the release's layout is in the record *Release 1.3*.
 
 Not done or not met
 -------------------
 
-* The ECO stage's clock plan prices no pair between two partitions
-  (review row R41). The top's clock report judges such pairs at the tree
-  stage and the final stage, and the flat check measures them.
-* The top's final stage judged the boundary at 23.7 ps at SS with the
-  partition's shares, 1.3 ps inside the figure at which the flow stops. The
+* The top's hold cells are 2,736, over the 2,500 that releases 1.1 and 1.2
+  kept (2,405 in 1.2). They depend on the layout more than on any setting
+  tried here: 2,459 before the ECO stage in the release's layout, 1,606 with
+  the M5 straps and 3,058 with the M9 offset, and the ECO's clock moves and
+  the hold repair after them add 300 to 400. The cause was not read further.
+* The grid fault at the bank SRAMs stands (section VSS drop at the bank
+  SRAMs): neither fix is in the release, and the array of 28 um stays.
+* The top's final stage judged the boundary at 22.9 ps at SS with the
+  partition's shares, 2.1 ps inside the figure at which the flow stops. The
   flat design, with the partition's real registers in place of its shares,
-  has 7.8 ps to spare. A new netlist of the top (any change to the
-  partition's view) moves these figures by several ps, as runs 5, 6 and 8
-  show, and can stop the top's flow at its tree stage or its final stage.
-* With the rules, the routed top's registers still come 7.0 ps later on
-  average than the tree stage estimates (2.5 ps deviation, 2.8 to 14.7 ps),
+  has 7.3 ps to spare. The SRAM budget keeps 2.2 ps at SS in the flat
+  design. A new netlist of the top (any change to the partition's view)
+  moves these figures by several ps, as runs 5, 6, 8 and 10 show, and can
+  stop the top's flow at its tree stage or its final stage.
+* The tree stage centres each SRAM once, and the moves made after it, for
+  the other SRAMs and the partitions, can move an SRAM centred earlier
+  (bank 11 by 17 ps in run 10). A second pass, tried in run 10, is not in
+  the release.
+* With the rules, the routed top's registers still come 7.6 ps later on
+  average than the tree stage estimates (2.4 ps deviation, 3.0 to 18.7 ps),
   most of it on the trunks of depth 2 to 4, and the partitions' clock pins
   less; the ECO's clock plan makes up the difference with a few moves.
-* The tree builder reported 17.8 ps of skew against its limit of 17 ps at
-  the top and passed it (``CTS-0912``); its own measure is not the flat
-  check's.
+* The tree builder's own measure of skew is not the flat check's: it
+  reported 14.8 ps at the top in the release's run, and 17.8 ps in run 8,
+  over its limit of 17 ps, which it passed (``CTS-0912``).
 * ``repair_clock_tree`` was tried on both levels' tree stages: it counts the
   clock gates' pins as sinks (27.3 ps in the partition, 71.6 ps at the top),
   and it undid its own rounds. Not kept.
-* The top's hold cells depend on the netlist: 2,824 and 2,736 in runs 5
-  and 8 without the new SRAM grid, 1,836 with it. The cause of the
-  difference was not read further than the ECO's clock moves.
-* The IR drop with the new SRAM grid at 35 um was measured on 1.2's layout
-  only. The release's own drop with the 28 um array is in the record
-  *Release 1.3*.
+* The ECO stage's clock plan prices no pair between two partitions
+  (review row R41). The top's clock report judges such pairs at the tree
+  stage and the final stage, and the flat check measures them.
 * The partition's view offset is -2.1 ps at SS against its share of 3 ps,
   0.9 ps to spare.
 * ``flow/bct_cluster/supply_patches.tcl`` moved no patch in 1.2 or 1.3 and
