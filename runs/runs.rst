@@ -318,7 +318,7 @@ reports and the causes.
      - 0 router markers, no deck rule beyond stock blocks
      - 3,292 um2, 7,783 um2; 4.98 mW and 117.8 mW; top drop 1.26%
      - *Release 1.2*
-   * - ``baccc33`` with the new SRAM grid, on the 1.2 netlists
+   * - ``baccc33`` with M5 straps over the SRAMs, on the 1.2 netlists
      - top, GDS; sign-off IR check alone at 35 and 28 um, deck alone
      - +111.3 ps (flow)
      - 0
@@ -394,15 +394,34 @@ reports and the causes.
      - --
      - boundary 33.2 ps at SS
      - *Clock tree budgets*
-   * - ``88d6b6b`` (run 8), with and without the new SRAM grid
+   * - ``88d6b6b`` with the M5 straps over the SRAMs (run 8)
      - both levels, GDS, views and own checks
      - partition +24.1 ps, top +60.5 ps (flow)
      - 0
      - +11.6 ps, +10.5 ps (flow)
      - 0
      - 0 router markers
-     - 593 and 1,836 hold cells (2,736 without the new grid); skew check
-       PASS, boundary 17.2 ps, SRAM 19.2 ps at SS
+     - 593 and 1,836 hold cells; skew check PASS; not kept (supply straps on
+       M5, refused by the floorplan check in CI)
+     - *Clock tree budgets*
+   * - ``341a75c``, the grid of 1.2 (run 9, the release's layout)
+     - both levels, GDS, views, own checks and the recorded sign-off run
+     - partition +24.1 ps, top +59.7 ps (flow)
+     - 0
+     - +11.6 ps, +10.4 ps (flow)
+     - 0
+     - 0 router markers
+     - 593 and 2,736 hold cells; skew check PASS, boundary 17.7 ps, SRAM
+       22.8 ps at SS
+     - *Clock tree budgets*
+   * - working tree, M9 straps set against the SRAMs (run 10)
+     - top, final stage, stopped by its clock check
+     - +94.9 ps after the ECO (flow)
+     - 0
+     - +10.5 ps (flow)
+     - 0
+     - 0 router markers
+     - 3,181 hold cells; boundary 25.2 ps at SS with the shares
      - *Clock tree budgets*
 
 Outline
