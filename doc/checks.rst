@@ -32,7 +32,15 @@ check-ir            1.0% in the partition, 2.0% at the top,      Tcl, on sign-of
 ==================  ===========================================  ==========================
 
 ``make checks`` runs all six and ``make checks-bad`` runs their damaged twins.
-Two more own checks sit beside them. ``make cluster-scan-check`` traces every
+Three more own checks sit beside them. The flows' clock reports
+(``flow/bct_complex/clock_report.tcl`` and
+``flow/bct_cluster/clock_report.tcl``) judge each level's share of the
+skew budgets at the tree stage and the final stage and stop the flow where
+one is exceeded (specification, section Clocks, reset and test), and ``make
+check-clock-share-bad``, part of ``make checks-bad``, runs the partition's
+report on the routed partition with a share of 1 ps, which must stop it.
+The top's report was seen to stop the top's flow in the runs of the record
+*Clock tree budgets*. ``make cluster-scan-check`` traces every
 scan chain of the top's final layout, from ``scan_in_i[k]`` through its
 scan-in register and the partition's chain to ``scan_out_o[k]``, against the
 chain record that the stitch wrote, and ``make cluster-scan-check-bad`` runs
@@ -205,53 +213,54 @@ Results
 -------
 
 The checks last ran at the end of the release run, ``make signoff`` in a
-clean checkout of commit ``d0944b6`` (the run record *Release 1.2*).
+clean checkout of commit ``49cca71`` (the run record *Release 1.3*).
 
 ==================  ===============================================
 Check               Result
 ==================  ===============================================
-check-vt            pass: partition 4.9% SLVT, top 6.0%
+check-vt            pass: partition 3.5% SLVT, top 1.8%
 check-x-reset       pass: 0 of 107 signals unknown after edge 4
                     (98 unknown at edge 0)
 check-scan-shift    pass: partition 2 chains (1,959 and 1,960
                     flops), top 16 chains (2,628 to 2,630 flops), no
                     bit wrong
-check-flat-timing   pass: ``func`` SS setup +25.5 ps, hold +27.3 ps;
-                    FF setup +427.7 ps, hold +10.5 ps; ``shift`` hold
+check-flat-timing   pass: ``func`` SS setup +24.1 ps, hold +26.7 ps;
+                    FF setup +419.2 ps, hold +10.3 ps; ``shift`` hold
                     the same
-check-skew          open, two listed misses: SS sinks 67.9 ps,
-                    boundary 25.8 ps (miss), SRAM 22.5 ps, ports
-                    29.0 ps; FF 51.1, 21.9, 25.3 (miss) and 16.7 ps
-check-ir            pass: VDD 0.21% + 0.32% = 0.53%, VSS 0.16% +
-                    0.30% = 0.46% of 0.70 V; top 1.26% and 1.15%
+check-skew          pass: SS sinks 54.5 ps, boundary 17.7 ps, SRAM
+                    22.8 ps, ports 7.6 ps; FF 40.5, 16.0, 19.0 and
+                    5.2 ps
+check-ir            pass: VDD 0.19% + 0.33% = 0.52%, VSS 0.19% +
+                    0.31% = 0.50% of 0.70 V; top 1.26% and 1.15%
 cluster-scan-check  pass: 16 of 16 chains match their record
 mutant-proofs       pass: 2 of 2 mutants proved equal to the design
 ==================  ===============================================
 
-The boundary budget at SS and the SRAM budget at FF are missed by 0.8 and
-0.3 ps, and both stand in ``tb/pending`` with their causes. The port
-registers keep 1.0 ps of their 30 ps at SS. The tree stage places each
-SRAM and partition on placement estimates, and the top's ECO stage moves
-clock pins and gated register groups on the extracted arrivals (run records
-*Floorplan re-fit* and *Power and area recovery*).
+Every skew budget is met with no listed miss, the SRAM budget at SS with
+2.2 ps to spare and the boundary budget with 7.3 ps. The split of the
+budgets between the levels, and the flows' own reports of it, are in the
+specification (section Clocks, reset and test) and the run record *Clock
+tree budgets*.
 
 Each damaged twin failed for its expected reason:
 
 =======================  =====================================================
 Target                   Damage and result
 =======================  =====================================================
-check-vt-bad             every RVT cell of the partition named SLVT: 71.0%
+check-vt-bad             every RVT cell of the partition named SLVT: 69.2%
 check-x-reset-bad        the feeder's held flag never reset: ``smp_ready_o``
                          unknown after reset
-check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,045 of
+check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,172 of
                          2,217 bits wrong
 check-flat-timing-bad    the partition's SPEF at ten times its capacitance:
-                         ``func`` SS setup -2,167.9 ps
-check-skew-bad           the same SPEF: SS sinks 483.8 ps
+                         ``func`` SS setup -2,172.4 ps
+check-skew-bad           the same SPEF: SS sinks 468.9 ps
 check-skew-pending-bad   a pending row for a budget that passes, and one keyed
                          with colons: each fails the check
 check-ir-bad             the top's VDD at the partitions lowered by 30 mV:
                          both levels 4.81%
+check-clock-share-bad    the partition's boundary registers held to a share
+                         of 1 ps: the report stops on 7.4 ps at SS
 cluster-scan-check-bad   two top flops of chain 0 swapped in the record:
                          chain 0 differs
 mutant-proofs-bad        a count bit and a topology clear that do change the

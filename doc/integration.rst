@@ -142,11 +142,15 @@ each level against its share, and ``make check-ir`` judges the partition's drop
 on top of the top's drop at the partitions against the 3%. The two shares take
 all of the 3%, so none of it is left to the chip. Deliver the nominal supply at
 the bumps, and keep the drop of the package and of the chip's own bump
-connections within the chip's budget. In the release run of release 1.2
-(commit ``d0944b6``) the worst drop was 0.21% of VDD in the partition and
-1.26% of VDD (1.15% of VSS) in the top, on the workload's power. The top's worst drop lies
-at the bank SRAMs' supply pins, which is why the bump array stands a bump
-column over the bank columns.
+connections within the chip's budget. In the release run of release 1.3
+(commit ``49cca71``) the worst drop was 0.19% of VDD in the partition and
+1.26% of VDD (1.15% of VSS) in the top, on the workload's power. The top's
+worst drop lies at the bank SRAMs' supply pins. The chip must provide the
+bump array of 28 um, 10 x 11 bumps, which stands a bump column over the
+bank columns B and C: with the array of 35 um of releases 1.0 and 1.1 the
+VSS drop at bank 7 is 2.22%, over the top's 2.0%, because the top's M9
+straps miss the VSS pin ends of bank columns B and D on this outline
+(floorplan guide, section Power grid).
 
 A cluster draws 117.8 mW on the bench workload at the typical corner:
 4.98 mW for each partition, 49.2 mW for the top's own cells and
@@ -300,33 +304,32 @@ runs of both levels.
 State of sign-off
 -----------------
 
-Release 1.2 is commit ``d0944b6``. Its release run, a clean-checkout ``make
+Release 1.3 is commit ``49cca71``. Its release run, a clean-checkout ``make
 signoff`` with the sign-off command's release bars, is described in the run
-record *Release 1.2*, and every figure in this section comes from it. It
-keeps the ports and the function of releases 1.0 (commit ``9536901``) and
-1.1 (commit ``a3613c8``), and sets new outlines: the cluster is 285.714 x
-319.410 um (293.058 x 332.370 um before), and its bump array is 10 x 11 at
-28 um (8 x 9 at 35 um before).
+record *Release 1.3*, and every figure in this section comes from it. It
+keeps the ports, the function and the outlines of release 1.2 (commit
+``d0944b6``; 1.1 is ``a3613c8`` and 1.0 ``9536901``): the cluster is
+285.714 x 319.410 um, and its bump array is 10 x 11 at 28 um. It splits the
+clock skew budgets between the partition's tree and the top's (run record
+*Clock tree budgets*).
 
 ================================  ===========================================
 Item                              State in the release run
 ================================  ===========================================
 Partition ``bct_complex``         signed off: SIGNOFF PASS
 Top ``bct_cluster``               signed off: SIGNOFF PASS
-Setup at SS                       partition +31.9 ps, top +63.2 ps
-Hold at FF                        partition +9.1 ps, top +10.3 ps
-Flat timing across both levels    setup +25.5 ps (SS), hold +10.5 ps (FF)
-Skew of SRAMs to their drivers    22.5 ps at SS, 25.3 ps at FF (a listed
-                                  miss), about the bank SRAMs' planned lead
-Skew at partition boundaries      25.8 ps at SS (a listed miss), 21.9 ps at
-                                  FF
-Static drop                       partition 0.21%, top 1.26% of the supply
-Power on the workload             partition 4.98 mW, cluster 117.8 mW
+Setup at SS                       partition +32.0 ps, top +66.4 ps
+Hold at FF                        partition +11.7 ps, top +10.1 ps
+Flat timing across both levels    setup +24.1 ps (SS), hold +10.3 ps (FF)
+Skew of SRAMs to their drivers    22.8 ps at SS, 19.0 ps at FF, about the
+                                  bank SRAMs' planned lead
+Skew at partition boundaries      17.7 ps at SS, 16.0 ps at FF
+Static drop                       partition 0.19%, top 1.26% of the supply
+Power on the workload             partition 5.05 mW, cluster 118.2 mW
 Workload                          5.42 complex MACs a cycle
 ================================  ===========================================
 
 Figures that rest on the SRAM's typical-only view are estimates: the SRAM
-paths, the power and the drop. Two skew budgets of the own check are missed
-by 0.8 and 0.3 ps, and the port registers keep 1.0 ps of their 30 ps at SS,
-so measure the skew again if you rebuild the top (run record *Floorplan
-re-fit*).
+paths, the power and the drop. Every skew budget of the own check is met,
+the SRAM budget with 2.2 ps to spare at SS, so measure the skew again if
+you rebuild the top (run record *Clock tree budgets*).

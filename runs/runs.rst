@@ -423,6 +423,16 @@ reports and the causes.
      - 0 router markers
      - 3,181 hold cells; boundary 25.2 ps at SS with the shares
      - *Clock tree budgets*
+   * - ``49cca71``, clean checkout
+     - both levels, release run with the release bars (PASS, PASS), hand-off
+     - partition +32.0 ps, top +66.4 ps
+     - 0
+     - +11.7 ps, +10.1 ps
+     - 0
+     - 0 router markers, no deck rule beyond stock blocks
+     - 3,293 um2, 7,477 um2; 5.05 mW and 118.2 mW; top drop 1.26%; skew
+       check PASS
+     - *Release 1.3*
 
 Outline
 -------

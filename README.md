@@ -14,41 +14,43 @@ macros.
 
 ## State
 
-Release 1.2 is commit `d0944b6`, the floorplan re-fit of the block: the
-partition outline set again at 58% starting utilization from the netlist of
-release 1.1, and the top's floorplan following it. In a fresh clone of it
-with an empty build folder, `make signoff SIGNOFF_RECORD=--release` rebuilt
-both levels to GDS, ran the sign-off command with its release bars on each,
-built the hand-off views (`make handoff`) and ran every own check. Both
-levels ended **SIGNOFF PASS** with nothing open to the sign-off command,
-with the die areas of 1.2 as goals in their configurations. The own skew
-check ends OPEN with two listed misses (see Open). The run record *Release
-1.2* gives the report lines and the duration, and *Floorplan re-fit* the
-causes and the attempts. Release 1.1 is commit `a3613c8` and release 1.0
-is commit `9536901`.
+Release 1.3 is commit `49cca71`: the clock skew budgets split between the
+partition's tree and the top's, each tree built to its share, and each
+level's flow stopped at its tree stage and on its routed layout where a
+share is exceeded. In a fresh clone of it with an empty build folder, `make
+signoff SIGNOFF_RECORD=--release` rebuilt both levels to GDS, ran the
+sign-off command with its release bars on each, built the hand-off views
+(`make handoff`) and ran every own check. Both levels ended **SIGNOFF PASS**
+with nothing open to the sign-off command, and every own check passed, the
+skew check with no listed miss. One project target is missed: the top holds
+2,736 hold cells against 2,500 (see Open). The run record *Release 1.3* gives
+the report lines and the duration, and *Clock tree budgets* the reading of
+both trees, the split, the runs and the causes. Release 1.2 is commit
+`d0944b6`, release 1.1 `a3613c8` and release 1.0 `9536901`.
 
-Every figure below comes from the release run of 1.2, except where the last
-column says otherwise. Where a figure moved, 1.1's stands beside it in
+Every figure below comes from the release run of 1.3, except where the last
+column says otherwise. Where a figure moved, 1.2's stands beside it in
 parentheses.
 
-| Target (specification) | Measured in the release run of 1.2 (release 1.1) | Run |
+| Target (specification) | Measured in the release run of 1.3 (release 1.2) | Run |
 |---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +31.9 ps (+31.0), top +63.2 ps (+146.0) worst setup slack | sign-off slack checks |
-| Hold at FF with 10 ps uncertainty | partition +9.1 ps (+11.2), top +10.3 ps (+10.0) | sign-off slack checks |
-| Power on the workload: partition at most 6.0 mW, top at most 130 mW | partition 4.98 mW (4.97), top 117.8 mW (117.5) with the eight partitions (estimate: SRAM power from Liberty and 1.2 mW each) | sign-off power checks and goals |
-| Top hold cells at most 2,500 | 2,405 (2,433) | final stage of the top's flow |
-| Cell area no larger than 1.0's (3,658.6 and 8,792.7 um2) | partition 3,292.3 um2 (3,275.9), top 7,782.6 um2 (7,552.2) | sign-off goals |
+| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +32.0 ps (+31.9), top +66.4 ps (+63.2) worst setup slack | sign-off slack checks |
+| Hold at FF with 10 ps uncertainty | partition +11.7 ps (+9.1), top +10.1 ps (+10.3) | sign-off slack checks |
+| Power on the workload: partition at most 6.0 mW, top at most 130 mW | partition 5.05 mW (4.98), top 118.2 mW (117.8) with the eight partitions (estimate: SRAM power from Liberty and 1.2 mW each) | sign-off power checks and goals |
+| Top hold cells at most 2,500 | **2,736 (2,405), missed** | final stage of the top's flow |
+| Cell area no larger than 1.0's (3,658.6 and 8,792.7 um2) | partition 3,292.7 um2 (3,292.3), top 7,477.1 um2 (7,782.6) | sign-off goals |
 | Beamforming workload at least 5.0 complex MACs a cycle, feeder at full rate | 5.42, two sample buffers, `smp_ready_o` high through the window (estimate 5.56) | bench run `workload`; sign-off goals |
 | Load path at most 6 cycles, bank grant in one cycle | exactly 6; one cycle | crossbar design, bench run `banks` |
-| Skew: port registers within 30 ps of their mean | 29.0 ps at SS (6.5), 16.7 ps at FF (4.7) | own check `make check-skew`; sign-off clocks checks |
-| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and at SRAMs about their planned arrival | 67.9 ps (59.1); boundaries **25.8 ps at SS, a listed miss** (15.5) and 21.9 ps at FF (16.7); SRAMs 22.5 ps at SS (23.3) and **25.3 ps at FF, a listed miss** (14.2) | own check `make check-skew` |
-| Flat timing across both levels | setup +25.5 ps (+25.2) at SS, hold +10.5 ps (+7.1) at FF, both modes | own check `make check-flat-timing` |
-| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.21% (0.14%), top 1.26% (1.60%) | sign-off ir checks; own check `make check-ir` |
-| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15; 58.0% (52.8%); signals M2 to M5 | floorplan check in CI, on the same layout stages |
-| Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.10 um (8.08 to 8.12); M2 to M7 signals | top floorplan check in CI |
-| Die area: partition at most 6,100 um2, top at most 97,500 um2; goals of 1.2 5,556 and 91,260 um2 | 5,555.9 um2 (6,082.0) and 91,259.9 um2 (97,403.7) | sign-off goals |
-| SLVT at most 25% of cells at each level | partition 4.9% (5.1%), top 6.0% (3.6%) | own check `make check-vt` |
-| Cells: 26,000 estimated a partition, 18,000 at the top | partition 17,360, top 33,255 (33,680) (limit 54,000) | synthesis, sign-off size checks |
+| Skew: port registers within 30 ps of their mean | 7.6 ps at SS (29.0), 5.2 ps at FF (16.7) | own check `make check-skew`; sign-off clocks checks |
+| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and at SRAMs about their planned arrival | 54.5 ps (67.9); boundaries 17.7 ps at SS (25.8) and 16.0 ps at FF (21.9); SRAMs 22.8 ps at SS (22.5) and 19.0 ps at FF (25.3); no listed miss | own check `make check-skew` |
+| The skew budgets split between the levels (specification, Clocks, reset and test) | partition boundary registers 7.4 and 6.7 ps against 10 ps, view offset 2.1 and 0.5 ps against 3 ps; top 22.9 and 21.7 ps (boundary), 22.8 and 19.0 ps (SRAM) against 25 ps with the partition's shares | clock reports of the tree and final stages of both flows |
+| Flat timing across both levels | setup +24.1 ps (+25.5) at SS, hold +10.3 ps (+10.5) at FF, both modes | own check `make check-flat-timing` |
+| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.19% (0.21%), top 1.26% (1.26%) | sign-off ir checks; own check `make check-ir` |
+| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15; 58.0%; signals M2 to M5 | floorplan check in CI, on the same layout stages |
+| Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.10 um; M2 to M7 signals | top floorplan check in CI |
+| Die area: partition at most 6,100 um2, top at most 97,500 um2; goals of 1.2 5,556 and 91,260 um2 | 5,555.9 um2 and 91,259.9 um2 | sign-off goals |
+| SLVT at most 25% of cells at each level | partition 3.5% (4.9%), top 1.8% (6.0%) | own check `make check-vt` |
+| Cells: 26,000 estimated a partition, 18,000 at the top | partition 17,360, top 33,356 (33,255) (limit 54,000) | synthesis, sign-off size checks |
 | Coverage 90% of lines and branches; mutants 85% and 70% | partition 99.7% and 99.3%, 96.7% and 100%; top 99.9% and 99.3%, 96.7% and 100% | sign-off coverage and mutant checks |
 
 The top's synthesis is nearly twice its estimate of 18,000 cells, and within
@@ -58,23 +60,54 @@ multiplexers and the response multiplexers) and the stream units. Nothing is
 padded and nothing was cut.
 
 RTL freeze: the RTL is frozen at commit `533cead`, the last commit that
-changes a file under `rtl/`; releases 1.1 and 1.2 change no RTL. Release
-1.2 sets new outlines: partition 79.758 x 69.66 um (83.43 x 72.90 um
-before), top 285.714 x 319.410 um (293.058 x 332.370 um).
+changes a file under `rtl/`; releases 1.1, 1.2 and 1.3 change no RTL.
+Release 1.3 keeps the outlines of 1.2: partition 79.758 x 69.66 um, top
+285.714 x 319.410 um.
 
 Closed: the RTL at full size and frozen, the specification and its review
-table (R1 to R36), the reference model and the two protocol models, the
+table (R1 to R43), the reference model and the two protocol models, the
 testbench (twelve runs, all passing, held to the locked copy), both levels
-signed off with their hand-off views, the partition's starting utilization,
-the power, hold-cell and area targets, IR drop, and the integration notes.
+signed off with their hand-off views, the clock skew budgets of the own
+check and their split between the levels, the partition's starting
+utilization, the power and area targets, IR drop, and the integration notes.
 
-Open: two skew budgets of the own check, listed in `tb/pending` with their
-causes. The boundary budget at SS is 25.8 ps against 25 ps, because the
-re-fitted partition's own clock tree spreads its registers over 27 ps where
-1.1's spread them over 15 ps, and the SRAM budget at FF is 25.3 ps against
-25 ps at bank 9. Five attempts on the clock trees are in the run record
-*Floorplan re-fit*. The skew check reports them as listed misses and ends
-OPEN. Nothing that the sign-off command checks is open.
+Open: the top's hold cells, 2,736 against the target of 2,500 (2,405 in
+1.2). The count depends on the layout more than on any setting tried: the
+same flow gave 1,606 to 3,058 before the ECO stage on the three grids tried,
+and the ECO's clock moves add 300 to 400 (run record *Clock tree budgets*).
+The grid fault that raised the VSS drop at the bank SRAMs in 1.2 was found
+(the M9 straps miss the VSS pin ends of bank columns B and D since the
+re-fit) and is not fixed: M5 straps over the SRAMs break the layer rule of
+the requirements, and the M9 offset set against the SRAMs gave a top that
+stopped at its final stage; the bump array of 28 um covers it, as in 1.2.
+Nothing that the sign-off command checks is open.
+
+## Release 1.3
+
+- Release commit: `49cca71`. Run records: *Release 1.3* and *Clock tree
+  budgets* in `runs/`, with the figures in `runs/signoff.csv` from the
+  recorded runs of the release's layouts, which the release compared
+  against.
+- What changed: the specification splits each skew budget between the
+  partition's tree (boundary registers within 10 ps, their middle within
+  3 ps of the timing view's) and the top's (the rest of 25 ps, as the flat
+  design measures it with the partition's shares); the partition's tree is
+  limited to 10 ps and the top's to 17 ps; both levels' tree stages and
+  final stages report the split and stop where a share is exceeded; the
+  tree stage and the routing stages estimate wires from the extraction
+  rules; the top's tree stage centres the SRAMs and partitions at both
+  corners, and its ECO clock plan counts the partition's shares and keeps
+  moves that gain 1 ps; the ECO sizes up the drivers of limit faults
+  instead of a whole slew repair; the boundary registers are found by one
+  search for the flow and the tables (`make clock-tables`).
+- Known limits: the top's 2,736 hold cells and the SRAM grid fault above.
+  The SRAM budget keeps 2.2 ps at SS in the flat check, and the top's final
+  stage judged the boundary 2.1 ps inside its stop, so a new top netlist
+  (any change to the partition's view) can stop the top's flow; measure
+  again after a change. The ECO's clock plan prices no pair between two
+  partitions (review row R41). Everything under *Known limits* of the
+  earlier releases below still holds, except the skew misses of 1.2, which
+  are closed.
 
 ## Release 1.2
 
@@ -178,6 +211,8 @@ make cluster-views              # top GDS, LEF, SS/FF Liberty, netlist, SPEF
 make signoff                    # both levels to GDS, the sign-off command, hand-off, own checks
 make handoff                    # both levels' views, SDC and SPEF in build/handoff, with a manifest
 make handoff-tables             # the integration notes' generated tables, from the built top
+make clock-tables               # both levels' clock trees at the tree stage and routed, runs/clock_tree_tables.rst
+make checks checks-bad          # own checks, and each seen to fail on its damaged input
 make mutant-proofs              # proofs of the mutants that no port can show
 make -f model/model.mk model    # protocol models (outside CI)
 ```
