@@ -22,9 +22,8 @@ those of release 1.3 in ``clock_tree_tables.rst`` (both generated, with the
 1.2 tree stages estimated from the layer values, as its flow did).
 
 In release 1.2 the partition's tree was built with a skew limit of 30 ps,
-and the tree builder used the limit: ``CTS-0912 The tree of core_clk has a
-skew of 25.1 ps``, 23.6 ps over the registers at the tree stage and 26.9 ps
-routed at SS. Whole gated subtrees sat 10 to 12 ps early or late, each
+and the tree builder used the limit: it reported a skew of 25.1 ps, and the
+registers spread over 23.6 ps at the tree stage and 26.9 ps routed at SS. Whole gated subtrees sat 10 to 12 ps early or late, each
 within 2 ps of itself, and the 1,001 boundary registers spread over 17.4 ps
 at SS on the routed partition. That alone took 8.7 ps of a boundary path's
 25 ps, where 1.1's tree had spread its registers over 15 ps.
@@ -40,8 +39,8 @@ inputs of depth-10 drivers is 30 ps early against the tree stage. The tree
 builder had balanced subtrees of different depth and trunk length against
 these wrong delays. The stage's ``set_wire_rc -clock -layer M5`` changed
 nothing: the tables with and without it are identical, since the estimate
-prices trunks by the layers they will be routed on (``EST-0326`` in the
-stage's log). Estimated from the kit's extraction rules instead
+prices trunks by the layers they will be routed on, as the stage's log says
+(the tools folder's README quotes the lines). Estimated from the kit's extraction rules instead
 (``set_extraction_rules_file``), the same 1.2 tree's arrivals differ from the
 routed ones by +1.0 ps on average with a standard deviation of 2.2 ps at SS
 (range 13.2 ps), against -29.4 ps and 5.0 ps (range 31.0 ps); in the
@@ -53,7 +52,7 @@ Changes
 1. The clock tree stage of both levels estimates wires from the kit's
    extraction rules, and the partition's tree is limited to its share of
    10 ps. At the partition's tree stage the limit of 10 ps gave a skew of
-   10.6 ps (``CTS-0912``), against 19.3 ps at 30 ps with the same
+   10.6 ps by the tree builder's report, against 19.3 ps at 30 ps with the same
    estimates; 15 and 5 ps gave the same tree as 10 ps.
 2. The budgets are split between the levels (specification). The
    partition's tree stage and final stage fail where its boundary
@@ -82,7 +81,7 @@ Changes
    over 266 um), and ``repair_design`` also buffered 1,577 nets into or
    over the partitions for sharper edges, whose incremental route
    overflowed and left 9,347 router violations; the extraction then
-   stopped (``RCX-0577``). Sizing two buffers cleared all 70.
+   refused the layout. Sizing two buffers cleared all 70.
 
 Runs
 ----
@@ -97,10 +96,10 @@ R43 of the review table) worked its cases on the data of run 2.
 2. The top's tree limited to 17 ps and centred at both corners: the tree
    stage passed (21.6 and 24.5 ps), and global routing left 26.2 ps. The
    ECO stage's first round set 74 slew faults right with ``repair_design``,
-   which buffered 1,577 nets into or over the partitions (``RSZ-9972``); 7,153
-   nets were rerouted and setup fell to -45.6 ps, and in the second round
-   the router left 9,347 violations and the extraction stopped
-   (``RCX-0577``).
+   which buffered 1,577 nets into or over the partitions for sharper
+   edges; 7,153 nets were rerouted and setup fell to -45.6 ps, and in the
+   second round the router left 9,347 violations and the extraction
+   refused the layout.
 3. The review's faults mended, and the ECO on the layer values: the ECO's
    first round again buffered 1,589 nets, so the estimates were not the
    cause. Stopped.
@@ -155,7 +154,7 @@ netlist and parasitics), against those of release 1.2:
    * - Figure
      - 1.2
      - 1.3
-   * - Partition tree, skew at the tree stage (``CTS-0912``)
+   * - Partition tree, skew at the tree stage (tree builder's report)
      - 25.1 ps
      - 10.6 ps
    * - Partition registers, spread at the tree stage, SS / FF
@@ -286,9 +285,9 @@ Not done or not met
   less; the ECO's clock plan makes up the difference with a few moves.
 * The tree builder's own measure of skew is not the flat check's: it
   reported 14.8 ps at the top in the release's run, and 17.8 ps in run 8,
-  over its limit of 17 ps, which it passed (``CTS-0912``).
-* ``repair_clock_tree`` was tried on both levels' tree stages: it counts the
-  clock gates' pins as sinks (27.3 ps in the partition, 71.6 ps at the top),
+  over its limit of 17 ps, which it passed.
+* The router's own command for evening out a built tree was tried on both
+  levels' tree stages: it counts the clock gates' pins as sinks (27.3 ps in the partition, 71.6 ps at the top),
   and it undid its own rounds. Not kept.
 * The ECO stage's clock plan prices no pair between two partitions
   (review row R41). The top's clock report judges such pairs at the tree

@@ -344,8 +344,8 @@ reports and the causes.
      - +10.4 ps (flow)
      - --
      - 9,347 router violations in the second round
-     - whole slew repair buffered 1,577 nets; extraction stopped
-       (``RCX-0577``)
+     - whole slew repair buffered 1,577 nets; the extraction refused the
+       layout
      - *Clock tree budgets*
    * - working tree, review faults mended (run 3)
      - top, ECO stage, stopped
