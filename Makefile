@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include flow/bct_cluster.mk
 include flow/handoff.mk
+include flow/eco.mk
 include scripts/checks.mk
 include scripts/mutants.mk
 
