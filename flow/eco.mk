@@ -21,3 +21,76 @@ $(ECO)/src/applied: $(ECO)/src.inputs
 
 .PHONY: eco-src
 eco-src: $(ECO)/src/applied
+
+# Synthesis of the patched copy, as the base top's
+ECO_RTL := $(addprefix $(ECO)/src/,$(CL_RTL))
+$(ECO)/1_synth.inputs: $(ECO)/src/applied $(CL_SDC) tools/synth.tcl FORCE
+	$(call cluster_stamp,$(ECO_RTL) $(CL_PARTITION_LIBS))
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.inputs
+	@echo "make: ECO synthesis"
+	@mkdir -p $(ECO)/synth
+	@SYNTH_BLACKBOXES=bct_complex SYNTH_MACRO_LIBS="$(CL_SRAM_LIB) $(PARTITION_LIBS)" \
+	    $(call synthesize,bct_cluster,$(ECO)/synth,constraints/bct_cluster_func.sdc,$(ECO_RTL))
+	@cp $(ECO)/synth/synth.v $@
+	@grep -h "^synthesis:" $(ECO)/synth/synth.log
+
+.PHONY: eco-synth
+eco-synth: $(ECO)/1_synth.v
+
+# Registers whose inputs differ between the base and the patched netlist
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+$(ECO)/points.inputs: $(CL)/1_synth.v $(ECO)/1_synth.v tools/eco_equivalence.sh FORCE
+	$(stamp)
+$(ECO)/points.txt: $(ECO)/points.inputs
+	@echo "make: ECO points"
+	@status=0; THREADS=$(THREADS) tools/eco_equivalence.sh $(CL)/1_synth.v $(ECO)/1_synth.v $(ECO)/points $(ECO_RTL) \
+	    > $(ECO)/points.log 2>&1 || status=$$?; cat $(ECO)/points.log; \
+	    [ $$status -eq 1 ] || { echo "eco: the netlists do not differ by a listed set of points"; exit 1; }
+	@cp $(ECO)/points/points.txt $@
+
+# The patch: the cones of those inputs, down to nets that the layout has
+$(ECO)/patch.inputs: $(ECO)/points.txt $(CL)/1_synth.v $(ECO)/1_synth.v $(ECO_BASE).def flow/eco/netlist_diff.py FORCE
+	$(stamp)
+$(ECO)/patch.tcl: $(ECO)/patch.inputs
+	@echo "make: ECO patch"
+	@python3 flow/eco/netlist_diff.py $(CL)/1_synth.v $(ECO)/1_synth.v $(ECO)/points.txt $(ECO_BASE).def $@ \
+	    --lib-dir $(ECO_LIB_DIR) > $(ECO)/patch.log 2>&1 || { tail -5 $(ECO)/patch.log; exit 1; }
+	@grep "^eco:" $(ECO)/patch.log | grep -v "^eco: add"
+
+# The patch applied to the routed base, only new and touched nets routed
+$(ECO)/5_1_apply.inputs: $(ECO)/patch.tcl $(ECO_BASE).def flow/eco/apply.tcl $(CL_ROUTE) $(CL_OPEN) FORCE
+	$(call cluster_stamp,$(CL_PARTITION_LEF) $(CL_PARTITION_LIBS) $(CL_AFTER_TREE))
+$(ECO)/5_1_apply.odb $(ECO)/5_1_apply.def &: $(ECO)/5_1_apply.inputs
+	@echo "make: ECO apply"
+	@ECO_PATCH=$(ECO)/patch.tcl $(call pnr_stage,$(ECO_BASE).odb,$(ECO)/5_1_apply.odb,flow/eco/apply.tcl,$(CL_SETTINGS))
+	@grep -h "^eco: \(added\|remove\|place\)" $(ECO)/5_1_apply.log
+
+.PHONY: eco-points eco-patch eco-apply
+eco-points: $(ECO)/points.txt
+eco-patch: $(ECO)/patch.tcl
+eco-apply: $(ECO)/5_1_apply.def
+
+# Final reports, netlist and parasitics of the ECO'd top
+$(ECO)/6_final.inputs: $(ECO)/5_1_apply.def flow/common/final.tcl $(CL_ROUTE) $(CL_OPEN) FORCE
+	$(call cluster_stamp,$(CL_PARTITION_LEF) $(CL_PARTITION_LIBS) $(CL_AFTER_TREE))
+$(ECO)/6_final.odb $(ECO)/6_final.def &: $(ECO)/6_final.inputs
+	@echo "make: ECO final"
+	@$(call pnr_stage,$(ECO)/5_1_apply.odb,$(ECO)/6_final.odb,flow/common/final.tcl,$(CL_SETTINGS))
+	@grep -h "^flow:" $(ECO)/6_final.log | grep -v "flow: saved\|flow: [^ ]* from " || true
+
+# GDS, as the base top's
+$(ECO)/6_final_gds.inputs: $(ECO)/6_final.def flow/common/gds_merge.py FORCE
+	$(call cluster_stamp,$(CL_PARTITION_GDS) $(CL_PARTITION_LEF))
+$(ECO)/6_final.gds: $(ECO)/6_final_gds.inputs
+	@echo "make: ECO GDS"
+	@[ -n "$(CL_PARTITION_GDS)" ] || { echo "gds: no partition GDS in $(CL_PARTITION_DIR)"; exit 1; }
+	@klayout -zz -rd def_file=$(ECO)/6_final.def -rd tech_file=$(CL_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(CL_LEFS)" \
+	    -rd gds_files="$(CL_GDS_CELLS)" -rd partition_gds=$(abspath $(CL_PARTITION_GDS)) -rd partition=bct_complex \
+	    -rd sram_cells=fakeram7_256x32 -rd top=bct_cluster -rd out_file=$@ -r flow/common/gds_merge.py \
+	    > $(ECO)/6_final_gds.log 2>&1 || { tail -20 $(ECO)/6_final_gds.log; exit 1; }
+	@grep -h "^gds:" $(ECO)/6_final_gds.log
+
+.PHONY: eco-final eco-gds
+eco-final: $(ECO)/6_final.def
+eco-gds: $(ECO)/6_final.gds

@@ -54,16 +54,43 @@ max = 130.0  # release 1.0: 148.7 mW
 figure = "cell_area_um2"
 max = 8792.7  # release 1.0: 8792.7 um2
 
+# ECO size: the patch's cone has 10 gates and 10 new nets. Those nets and
+# the loads that they add to base nets span up to 120 um, and a BUFx2 at SS
+# drives about 60 um within the slew limit, so at most two buffers a net:
+# 10 + 2 x 10 = 30 cells
+[[goal]]
+figure = "cells_added"
+max = 30
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "cells_moved"
+
+[[goal]]
+figure = "nets_rerouted"
+
 [files]
 synth = "build/bct_cluster_eco/1_synth.v"
 def = "build/bct_cluster_eco/6_final.def"
 gds = "build/bct_cluster_eco/6_final.gds"
 
+# The routed top of release 1.3 is the start. Its ports, pins, pin order,
+# outline, placement and clock tree stay. The ECO takes out only the gates
+# that its new cones leave without a load: the four NOR2 gates that gave the
+# drain's skid entries a 0 in word 0 bit 16 (_46093_, _46221_, _46349_,
+# _46477_), the AO332 gate of the STATUS read's bit 16 (_53428_), and the
+# repair buffer that drove that gate's input (rebuffer5705). It resizes no
+# cell; the fillers taken out under the new cells are not counted.
 [frozen]
 start = "build/bct_cluster/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the status topology ECO adds the cone of bit 16 and removes only the gates that it leaves dead"
+except = ["_46093_", "_46221_", "_46349_", "_46477_", "_53428_", "rebuffer5705"]
+reason = "gates that the status topology ECO leaves without a load and removes"
 
 # Bump array of the power grid: 10 x 11 bumps at 28 um, VDD and VSS in a
 # checkerboard, each a 16 um pad on the M9 straps of its net beneath it
