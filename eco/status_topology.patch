@@ -124,3 +124,274 @@ diff -ruN a/rtl/bct_qlink.sv b/rtl/bct_qlink.sv
    // Hold back credits until the senders are out of reset
    always_ff @(posedge clk_i) begin
      if (!rst_ni) begin
+diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
+--- a/tb/bct_tb_pkg.sv
++++ b/tb/bct_tb_pkg.sv
+@@ -391,6 +391,10 @@
+     logic [7:0] expect_running;
+     logic [7:0] expect_errors;
+     beat_t  status_care;
++    bit     two_rings;
++    bit     topology_rings;
++    bit     planned_rings;
++    int     ring_checks;
+     int     data_word_log[$];
+     longint data_cycle_log[$];
+     bct_start_group pending;
+@@ -433,6 +437,7 @@
+       closed_to = -1;
+       reset_flushed = 1;
+       ready_back_cycle = 0;
++      ring_checks = 0;
+       for (int i = 0; i < L1_WORDS; i++) begin
+         l1_value[i] = 0;
+         l1_care[i] = 0;
+@@ -487,6 +492,8 @@
+         error($sformatf("the reference model expects %0d more result beats", model.result_count()));
+       if (model.errors != 0)
+         error($sformatf("the reference model reported %0d errors", model.errors));
++      if (ring_checks > 0)
++        $display("[cycle %0d] %0d ring selection checks made", cycle, ring_checks);
+       if (errors == 0) begin
+         $display("[cycle %0d] %0d sample beats accepted, %0d result beats checked", cycle,
+                  beats_accepted, beats_received);
+@@ -513,6 +520,9 @@
+       header_rejects = 0;
+       expect_running = 0;
+       expect_errors = 0;
++      two_rings = 0;
++      topology_rings = 0;
++      planned_rings = 0;
+     endfunction
+ 
+     function bit header_valid(beat_t beat);
+@@ -590,6 +600,8 @@
+           end
+           payload_beat++;
+         end
++        if (payload_kind == PKT_TOPOLOGY)
++          two_rings = topology_rings;
+         payload_left--;
+         return;
+       end
+@@ -613,10 +625,15 @@
+           payload_left = length;
+           payload_beat = address;
+         end
+-        PKT_PROGRAM, PKT_TOPOLOGY: begin
++        PKT_PROGRAM: begin
+           payload_kind = kind;
+           payload_left = length;
+         end
++        PKT_TOPOLOGY: begin
++          payload_kind = kind;
++          payload_left = length;
++          topology_rings = beat[80];
++        end
+         PKT_DRAIN:
+           expect_l1(address, length, "DRAIN packet");
+         PKT_START:
+@@ -624,7 +641,7 @@
+             start_effects(on_start.pop_front());
+         PKT_STATUS:
+           expect_beat({STATUS_TAG, 32'(header_accepts), 32'(header_rejects),
+-                       16'h0, expect_errors, expect_running},
++                       15'h0, two_rings, expect_errors, expect_running},
+                       status_care, "STATUS packet");
+         default: ;
+       endcase
+@@ -934,10 +951,27 @@
+       send(pkt_start(mask, address));
+     endtask
+ 
++    // Programs built before the TOPOLOGY is taken expect the planned selection
+     task automatic topology(bit two_rings, logic [63:0] config_bytes, logic [63:0] closed = '0);
++      planned_rings = two_rings;
+       send(pkt_topology(two_rings, config_bytes, closed));
+     endtask
+ 
++    // Judge bits 31:16 of a STATUS word against the ring selection of the case
++    function void check_ring_bit(word_t word, bit expected, string what);
++      string text;
++      ring_checks++;
++      text = $sformatf("%s: word bits 31:16 are %h, expected %h (%s)", what, word[31:16],
++                       {15'h0, expected}, expected ? "two rings of four" : "one ring of eight");
++      if (word[31:16] !== {15'h0, expected})
++        error({"ring selection ", text});
++      else
++        note({"ring selection checked, ", text});
++      if (two_rings != expected)
++        error($sformatf("%s: the bench tracks %s in effect, the case expects %s", what,
++                        two_rings ? "two rings" : "one ring", expected ? "two rings" : "one ring"));
++    endfunction
++
+     // Record what the program stores, without a drain, once its START is taken
+     function void mirror_program(bct_program code);
+       foreach (code.result_value[i])
+@@ -1674,7 +1708,7 @@
+         running.begin_results();
+         running.li(5, REG_BASE);
+         running.op(rv_lw(6, 5, 4));
+-        running.check(6, 32'h0000_00FF);
++        running.check(6, {15'h0, bench.planned_rings, 16'h00FF});
+       end
+       running.drain_in_turn(c == 0, c == NUM_CORES - 1);
+       running.op(rv_ecall());
+@@ -2536,7 +2570,7 @@
+     code.op(rv_lw(6, 5, 0));
+     code.check(6, 4);
+     code.op(rv_lw(6, 5, 4));
+-    code.check(6, 32'h0000_0008);
++    code.check(6, {15'h0, bench.planned_rings, 16'h0008});
+     code.op(rv_lw(6, 5, 8));
+     code.check(6, 32'(bench.beats_received));
+     code.op(rv_lw(6, 5, 12));
+@@ -2940,6 +2974,7 @@
+     bench.wait_sent("error");
+     bench.cycles(40);
+     bench.status(8'h00, 8'h80, "STATUS with core 7 failed");
++    bench.check_ring_bit(bench.last_result[31:0], 0, "STATUS after the reset at the start");
+ 
+     // Traffic on every port when the reset comes
+     bench.phase("ring counter, feeder and drain running");
+@@ -2961,6 +2996,7 @@
+     bench.ready_percent = 100;
+     bench.wait_results("drain after the reset");
+     bench.status(8'h00, 8'h00, "STATUS after the reset");
++    bench.check_ring_bit(bench.last_result[31:0], 0, "STATUS after a reset in two rings");
+ 
+     // Queues disabled, IMEM and L1 kept
+     plain = new("x28 to x31 are plain registers after reset, core 0", RESULTS_AT);
+@@ -3913,6 +3949,110 @@
+   endtask
+ 
+   // ---------------------------------------------------------------------
++  // Ring selection in the STATUS beat and the STATUS cluster register
++
++  // Queue 0 of every core carries a ring counter
++  localparam logic [63:0] COUNTER_QUEUES = 64'h0101_0101_0101_0101;
++
++  task automatic status_ring(bct_bench bench, bit expected, string what);
++    bench.status(8'h00, 8'h00, what);
++    bench.check_ring_bit(bench.last_result[31:0], expected, what);
++  endtask
++
++  // The core is started after every TOPOLOGY before it, so it must read the
++  // selection that the last one made
++  task automatic core_status_ring(bct_bench bench, int core, bit expected, string what);
++    bct_program code;
++    code = new(what, RESULTS_AT + 'h300);
++    code.begin_results();
++    code.li(5, REG_BASE);
++    code.op(rv_lw(6, 5, 4));
++    code.check(6, {15'h0, expected, 8'h00, 8'(1 << core)});
++    code.finish_and_drain();
++    bench.run_program(core, code);
++    bench.check_ring_bit(bench.last_result[31:0], expected, what);
++  endtask
++
++  // STATUS header right behind the TOPOLOGY payload, with no beat between
++  task automatic status_behind_topology(bct_bench bench, bit two_rings, string what);
++    longint offered;
++    longint payload_cycle;
++    longint status_cycle;
++    bench.settle(what);
++    if (bench.two_rings == two_rings)
++      bench.error($sformatf("%s: %s is already in effect, so the case changes nothing", what,
++                            two_rings ? "two rings" : "one ring"));
++    bench.phase(what);
++    offered = bench.beats_accepted;
++    bench.expect_running = 8'h00;
++    bench.expect_errors = 8'h00;
++    bench.topology(two_rings, same_config(8'h0F));
++    bench.send(pkt_status());
++    bench.wait_results(what, 2000);
++    payload_cycle = bench.accept_cycle[offered + 1];
++    status_cycle = bench.accept_cycle[offered + 2];
++    bench.note($sformatf("TOPOLOGY payload taken at cycle %0d, STATUS header at cycle %0d",
++                         payload_cycle, status_cycle));
++    if (status_cycle != payload_cycle + 1)
++      bench.error($sformatf("%s: the STATUS header was taken %0d cycles after the TOPOLOGY payload, not in the next cycle",
++                            what, status_cycle - payload_cycle));
++    bench.check_ring_bit(bench.last_result[31:0], two_rings, what);
++  endtask
++
++  // Queues run, third part: both directions of a change, each with a STATUS
++  // beat and a core's read under the new selection
++  task automatic test_ring_status(bct_bench bench);
++    bench.valid_percent = 100;
++    bench.ready_percent = 100;
++    status_behind_topology(bench, 1, "STATUS directly behind a TOPOLOGY from one ring to two");
++    status_ring(bench, 1, "STATUS under two rings of four");
++    core_status_ring(bench, 5, 1, "STATUS read under two rings, core 5");
++    status_behind_topology(bench, 0, "STATUS directly behind a TOPOLOGY from two rings to one");
++    status_ring(bench, 0, "STATUS under one ring of eight");
++    core_status_ring(bench, 2, 0, "STATUS read under one ring, core 2");
++  endtask
++
++  // Reset run, second part: a reset of the cluster alone while two rings
++  // carry traffic, and a STATUS offered in the first open cycle after it
++  task automatic test_reset_rings(bct_bench bench);
++    bct_program counter;
++    longint offered;
++    longint received;
++
++    status_ring(bench, 0, "STATUS after the resets in divides");
++    core_status_ring(bench, 3, 0, "STATUS read after the resets in divides, core 3");
++
++    bench.phase("two rings of four with ring counters, feeder and drain running");
++    bench.topology(1, COUNTER_QUEUES);
++    status_ring(bench, 1, "STATUS under two rings before the reset");
++    counter = ring_counter(40, 1, 4, "ring counter cut by reset, cores 0 and 4", 0);
++    bench.load(8'h11, counter);
++    counter = ring_counter(40, 0, 4, "ring counter cut by reset, cores 1 to 3 and 5 to 7");
++    bench.load(8'hEE, counter);
++    bench.wait_sent("ring counter programs");
++    offered = bench.beats_accepted;
++    bench.start(8'hFF);
++    bench.ready_percent = 50;
++    bench.drain(0, 32);
++    bench.data_random(512, 64);
++    received = bench.beats_received;
++    while (bench.beats_received == received)
++      bench.cycles(1);
++    bench.cycles(bench.random_range(1, 20));
++    bench.note($sformatf("reset %0d cycles after the START, with %0d sample beats unsent and %0d result beats due",
++                         bench.cycle - bench.accept_cycle[offered], bench.send_q.size(),
++                         bench.expect_q.size()));
++    if (bench.send_q.size() == 0 || bench.expect_q.size() == 0)
++      bench.error("the reset in two rings did not meet traffic on both streams");
++    reset_then_offer(bench, bench.random_range(1, 8), pkt_status());
++    bench.ready_percent = 100;
++    bench.wait_results("STATUS offered in the first cycle after the reset");
++    bench.check_ring_bit(bench.last_result[31:0], 0,
++                         "STATUS offered in the first cycle after a reset in two rings");
++    core_status_ring(bench, 6, 0, "STATUS read after a reset in two rings, core 6");
++  endtask
++
++  // ---------------------------------------------------------------------
+   // Test selection
+ 
+   // Wait until every core has halted cleanly before the next part of a run
+@@ -3931,6 +4071,8 @@
+         test_queues(bench);
+         next_part(bench, "reader and link on one queue");
+         test_reader_link(bench);
++        next_part(bench, "ring selection in STATUS");
++        test_ring_status(bench);
+       end
+       "streams":      test_streams(bench);
+       "banks": begin
+@@ -3943,7 +4085,11 @@
+         next_part(bench, "halt on error");
+         test_abort(bench);
+       end
+-      "reset":        test_reset(bench);
++      "reset": begin
++        test_reset(bench);
++        next_part(bench, "ring selection through a reset");
++        test_reset_rings(bench);
++      end
+       "malformed":    test_malformed(bench);
+       "workload":     test_workload(bench);
+       "random":       test_random(bench);
