@@ -4,6 +4,8 @@
 ECO := build/bct_cluster_eco
 ECO_PATCH := eco/status_topology.patch
 ECO_BASE := $(CL)/6_final
+# The release whose routed top the ECO starts from
+ECO_BASE_COMMIT := 49cca71
 
 # Patched copy of the frozen RTL, bench and model
 ECO_COPIED := $(CL_RTL) $(wildcard tb/*.sv tb/models/*.sv) model/bct_asm_pkg.sv model/bct_model_pkg.sv model/bct_kernels_pkg.sv
@@ -94,3 +96,46 @@ $(ECO)/6_final.gds: $(ECO)/6_final_gds.inputs
 .PHONY: eco-final eco-gds
 eco-final: $(ECO)/6_final.def
 eco-gds: $(ECO)/6_final.gds
+
+# Hand-off views of the ECO'd top, as the base top's: abstract and a timing
+# view for each corner, each in a session of its own; the scan chains are
+# the base's, which the ECO leaves as they are
+$(ECO)/bct_cluster.lef: $(ECO)/6_final.def flow/common/abstract.tcl
+	@echo "make: ECO abstract"
+	@$(CL_VIEW_OPEN) $(call pnr_stage,$(ECO)/6_final.odb,$@,flow/common/abstract.tcl,$(CL_SETTINGS))
+$(ECO)/bct_cluster_%.lib: $(ECO)/6_final.def $(CL)/views/bct_cluster_view.sdc flow/common/timing_view.tcl
+	@echo "make: ECO timing view $*"
+	@$(CL_VIEW_OPEN) VIEW_CORNER=$* VIEW_SDC=$(CL)/views/bct_cluster_view.sdc VIEW_SPEF=$(ECO)/bct_cluster.spef \
+	    $(call pnr_stage,$(ECO)/6_final.odb,$@,flow/common/timing_view.tcl,$(CL_SETTINGS))
+	@grep -h "^flow: $*" $(ECO)/bct_cluster_$*.log
+$(ECO)/scan_chains.txt: $(CL)/scan_chains.txt
+	@cp $< $@
+
+ECO_VIEWS := $(ECO)/6_final.gds $(ECO)/bct_cluster.lef $(ECO)/bct_cluster_SS.lib $(ECO)/bct_cluster_FF.lib $(ECO)/scan_chains.txt
+.PHONY: eco-views
+eco-views: $(ECO_VIEWS)
+	@ls -s --block-size=K $(ECO_VIEWS) $(ECO)/bct_cluster.v $(ECO)/bct_cluster.spef
+
+# Whole sign-off of the ECO'd top
+.PHONY: eco-signoff
+eco-signoff: $(ECO_VIEWS)
+	@signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) signoff/bct_cluster_eco.toml --out build/signoff/bct_cluster_eco \
+	    > $(ECO)/signoff.log 2>&1; status=$$?; tail -3 $(ECO)/signoff.log; exit $$status
+
+# Trace of every scan chain in the ECO'd layout against the base's record
+.PHONY: eco-scan-check
+eco-scan-check: $(ECO)/6_final.def $(ECO)/scan_chains.txt flow/bct_cluster/scan_check.tcl
+	@mkdir -p $(ECO)/checks
+	@SCAN_RECORD=$(ECO)/scan_chains.txt \
+	    $(call pnr_stage,$(ECO)/6_final.odb,$(ECO)/checks/scan_check.odb,flow/bct_cluster/scan_check.tcl,$(CL_SETTINGS)); \
+	    status=$$?; grep -h "^scan:" $(ECO)/checks/scan_check.log; exit $$status
+
+# Pictures of the ECO'd top with the added cells and their nets marked
+.PHONY: eco-pictures
+eco-pictures: runs/bct_cluster_eco.png
+runs/bct_cluster_eco.png: $(ECO)/6_final.def $(ECO)/5_1_apply.changes flow/eco/picture.tcl
+	@PARTITION_LEF=$(abspath $(CL_PARTITION_LEF)) QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_CHANGES=$(ECO)/5_1_apply.changes \
+	    PICTURE_PNG=$@ PICTURE_ZOOM_PNG=runs/bct_cluster_eco_cells.png \
+	    openroad -exit -no_splash flow/eco/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -5 $(ECO)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO)/picture.log
+	@ls -s --block-size=K $@ runs/bct_cluster_eco_cells.png
