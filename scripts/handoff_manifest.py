@@ -50,6 +50,8 @@ def main():
     parser = argparse.ArgumentParser(description="List the hand-off views with their sizes and sums")
     parser.add_argument("folder")
     parser.add_argument("levels", nargs="+", metavar="LEVEL:SIGNOFF")
+    parser.add_argument("--eco", nargs=3, metavar=("LEVEL", "NAME", "BASE_COMMIT"),
+                        help="a level built as an ECO: its name and the commit of the base that it starts from")
     args = parser.parse_args()
     folder = Path(args.folder)
 
@@ -91,7 +93,11 @@ def main():
     # Write the manifest
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     width = max(len(row[0]) for row in rows)
-    lines = ["Lechwe-BCT hand-off views", "", f"commit    {commit}", f"tree      {state}", f"written   {written}", *verdicts, ""]
+    lines = ["Lechwe-BCT hand-off views", "", f"commit    {commit}", f"tree      {state}", f"written   {written}", *verdicts]
+    if args.eco:
+        level, name, base = args.eco
+        lines.append(f"eco       {level}: {name}, on the routed {level} of commit {base}")
+    lines.append("")
     if changed:
         lines += [f"changed   {path}" for path in changed] + [""]
     lines.append(f"{'file':<{width}}  {'bytes':>11}  {'sha256':<64}  {'corner/mode':<11}  view")
