@@ -136,13 +136,17 @@ Address  Name         Access  Meaning
 0x4000   DRAIN        W       bits 9:0 first beat, bits 26:16 beat count; queues
                               a drain descriptor (count 0 does nothing)
 0x4000   DRAIN        R       free descriptor slots, 0 to 4
-0x4004   STATUS       R       bits 7:0 running mask, bits 15:8 error mask
+0x4004   STATUS       R       bits 7:0 running mask, bits 15:8 error mask,
+                              bit 16 ring selection (1 two rings of four,
+                              0 one ring of eight); bits 31:17 read 0
 0x4008   DRAIN_DONE   R       result beats sent since reset, modulo 2^32
 0x400C   REJECTS      R       rejected headers since reset
 =======  ===========  ======  ================================================
 
 The sample stream's packet formats are given in the specification's Packets
-section.
+section. Word 0 of a STATUS beat holds the same bits as the STATUS register.
+Bit 16 comes from release 1.4 (status topology ECO). Release 1.3 returns 0 in
+bit 16 of both, whatever the ring.
 
 Where requests meet
 -------------------
@@ -193,6 +197,22 @@ Where requests meet
    * - A topology, program or start packet while a targeted core runs
      - The packet is held, with ``smp_ready_o`` low, until its condition in
        the specification's Decoder section holds.
+   * - A STATUS packet right behind a TOPOLOGY packet on the sample stream
+     - The STATUS beat reports the ring that the TOPOLOGY packet selected.
+       The selection takes effect two edges after the edge that takes the
+       TOPOLOGY payload beat, and the STATUS beat samples its word when the
+       drain reserves room for it, which is four edges after that edge at
+       the earliest.
+   * - A core's STATUS read and a TOPOLOGY packet
+     - Cannot meet: the TOPOLOGY packet acts only after every core has been
+       halted, with no load outstanding, for eight cycles. A core started
+       after it reads the new selection.
+   * - A STATUS packet or a core's STATUS read and a reset of the cluster
+     - While the cluster is in reset no STATUS beat is sent, no header is
+       taken and no core runs. The reset clears the selection to one ring of
+       eight, so a STATUS packet taken in the first cycle after the reset
+       ends reports 0 in bit 16, as does any core's STATUS read until a
+       TOPOLOGY packet selects two rings.
    * - A program load and a fetch of one IMEM
      - Cannot happen: the load waits until the core is halted. If it did, the
        load would win.

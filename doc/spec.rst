@@ -137,9 +137,12 @@ reader can use all four entries. A queue fed by its stream reader must be
 closed, because an open queue promises every free entry to its link, and its
 reader then waits until link words have used up those promises.
 
-STATUS sends one result beat. Word 0 holds the running mask (bits 7:0) and the
-error mask (bits 15:8), word 1 the count of rejected headers, word 2 the count
-of accepted headers, and word 3 the constant ``32'h5354_4154``. Both counts
+STATUS sends one result beat. Word 0 holds the running mask (bits 7:0), the
+error mask (bits 15:8) and the ring selection (bit 16: 1 for two rings of
+four, 0 for one ring of eight), word 1 the count of rejected headers, word 2
+the count of accepted headers, and word 3 the constant ``32'h5354_4154``.
+Bits 31:17 of word 0 are 0. Bit 16 was added in release 1.4 by the status
+topology ECO; release 1.3 returns 0 there whatever the ring. Both counts
 saturate at ``32'hFFFF_FFFF`` and clear at reset. The beat is sent in order
 with the drain descriptors, after every beat described before it.
 
@@ -185,6 +188,20 @@ follows a reset is counted, so a reset in mid-packet adds one to the rejected
 count. The accepted count includes DATA headers, and a STATUS beat counts its
 own header. A STATUS beat samples its values when the drain reserves room for
 it.
+
+The ring selection in bit 16 of a STATUS beat and of the STATUS register is
+the register that the queue links between the quads use (``two_rings_q`` in
+``bct_qlink``), never the decoder's copy, so it reads what the slices route
+by. It takes a TOPOLOGY packet's selection at the second rising edge after
+the edge that takes the packet's payload beat, the edge at which the
+partitions apply their queue configuration. A STATUS header right behind the
+TOPOLOGY packet is taken at the next edge at the earliest, and its beat
+reserves room in the drain in the cycle after three more edges (descriptor
+registered, slot written, descriptor loaded), one cycle after the new
+selection is in effect, so the beat always reports the new selection. A
+reset of the cluster clears the selection to one ring of eight with the queue
+links' other registers, and no STATUS beat leaves and no core runs while the
+cluster is in reset.
 
 Feeder
 ~~~~~~
@@ -435,7 +452,8 @@ Address  Name         Access  Meaning
 0x4000   DRAIN        W       bits 9:0 first beat, bits 26:16 beat count
                               (1 to 1024; 0 does nothing); queues a descriptor
 0x4000   DRAIN        R       free descriptor slots (0 to 4)
-0x4004   STATUS       R       running mask (7:0), error mask (15:8)
+0x4004   STATUS       R       running mask (7:0), error mask (15:8), ring
+                              selection (16), as word 0 of a STATUS beat
 0x4008   DRAIN_DONE   R       result beats sent since reset, modulo 2^32
 0x400C   REJECTS      R       rejected header count
 =======  ===========  ======  ================================================
