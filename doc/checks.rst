@@ -1,7 +1,7 @@
 Own checks
 ==========
 
-Sign-off judges each level on its own. Six short scripts of the project's own
+Sign-off judges each level on its own. Short scripts of the project's own
 judge what it does not: timing and clock skew of the flat design across both
 levels, the threshold voltage mix, unknown control outputs after reset, the
 scan chains and the static drop of both levels together. Each script prints
@@ -31,7 +31,19 @@ check-ir            1.0% in the partition, 2.0% at the top,      Tcl, on sign-of
                     3% together, for each rail                   voltage files
 ==================  ===========================================  ==========================
 
-``make checks`` runs all six and ``make checks-bad`` runs their damaged twins.
+From release 1.4 the checks judge the ECO'd top (run record *Status topology
+ECO*), with the patched RTL of the ECO's copy for the reset check. Two checks
+of the ECO join them. ``check-eco-points`` compares the ECO'd top's routed
+netlist with 1.3's, registers paired by name, and passes only when they
+differ at exactly the five register inputs that the change names
+(``eco/status_topology.points``). Its damaged twin also drives bit 17 of a
+skid entry from the new cone. ``check-eco-bench-base`` runs the patched bench
+on 1.3's synthesized and routed netlists in the sign-off command's gate
+simulation, and passes only when the bench fails and every error is a
+difference in bit 16 alone (``scripts/check_bit16_only.py``). Its damaged
+twin gives the checker a log whose first compare also differs in bit 17.
+
+``make checks`` runs all eight and ``make checks-bad`` runs their damaged twins.
 Three more own checks sit beside them. The flows' clock reports
 (``flow/bct_complex/clock_report.tcl`` and
 ``flow/bct_cluster/clock_report.tcl``) judge each level's share of the
@@ -78,11 +90,13 @@ Variable                     Default                                      Used b
 ``CHECK_PARTITION_SPEF``     ``build/bct_complex/bct_complex.spef``       flat timing, skew
 ``CHECK_PARTITION_IR``       ``build/signoff/bct_complex/ir``             ir
 ``CHECK_PARTITION_CHAINS``   ``build/bct_complex/scan_chains.txt``        scan shift
-``CHECK_TOP_NETLIST``        ``build/bct_cluster/bct_cluster.v``          flat timing, skew,
+``CHECK_TOP_NETLIST``        ``build/bct_cluster_eco/bct_cluster.v``      flat timing, skew,
                                                                           vt, scan shift
-``CHECK_TOP_SPEF``           ``build/bct_cluster/bct_cluster.spef``       flat timing, skew
-``CHECK_TOP_IR``             ``build/signoff/bct_cluster/ir``             ir
-``CHECK_TOP_CHAINS``         ``build/bct_cluster/scan_chains.txt``        scan shift
+``CHECK_TOP_SPEF``           ``build/bct_cluster_eco/bct_cluster.spef``   flat timing, skew
+``CHECK_TOP_IR``             ``build/signoff/bct_cluster_eco/ir``         ir
+``CHECK_TOP_CHAINS``         ``build/bct_cluster_eco/scan_chains.txt``    scan shift
+``CHECK_DESIGN``             ``designs/bct_cluster_eco.json``             x-reset
+``ECO_CHECK_BASE``           ``build/bct_cluster/bct_cluster.v``          eco-points
 ===========================  ===========================================  =====================
 
 Before a flow reaches its final stage, you can try a check on interim files by

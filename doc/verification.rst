@@ -262,6 +262,48 @@ The counterexamples of the Protocol models guide (section Counterexamples) are
 replayed as named above. B2 needs ``NUM_BANKS`` = 8, and the bench builds the
 cluster only with its default of 16 banks, so it is not replayed.
 
+Release 1.4 bench
+-----------------
+
+The bench of release 1.4 is the locked bench with the bench part of the
+status topology patch applied (run record *Status topology ECO*), so it runs
+only on the ECO's patched copy (``build/bct_cluster_eco/src``). It tracks
+the ring in effect (argument bit 0 of a TOPOLOGY header, taken with the
+packet's payload beat, cleared by a reset) and expects it in bit 16 of every
+STATUS beat and of every core's STATUS read, the running-mask read of the
+``instructions`` run and the register read of the ``streams`` run included.
+Two runs gain a part:
+
+=============  =================================================================
+Run            New checks of bit 16
+=============  =================================================================
+``queues``     A STATUS packet directly behind a TOPOLOGY packet, from one ring
+               to two and from two to one, taken in the cycle after the payload
+               beat. Under each ring a STATUS beat, and a STATUS read by a core
+               started after the TOPOLOGY packet.
+``reset``      The STATUS beats after the start-up reset and after the existing
+               reset under two rings. A STATUS beat and a core's read after the
+               divide resets. Under two rings, ring counters on both rings with
+               the feeder and the drain busy, then a reset of the cluster alone
+               30 cycles after the START (the bench stops if either stream is
+               idle then), a STATUS offered in the first open cycle after it,
+               and a core's read after it, each expecting 0.
+=============  =================================================================
+
+Each check prints the bits 31:16 that it compared and the ring it expected,
+and the run prints how many ring checks it made. On the 1.3 RTL the patched
+bench fails in ``queues``, ``held`` and ``reset`` (34 errors, each a
+difference in bit 16 alone), and on a copy of the 1.3 RTL with bit 16 held
+at 1 every check that expects 0 fails, so each new check was seen to fail
+once. ``make check-eco-bench-base`` repeats the first on 1.3's netlists
+(guide Own checks).
+
+A weakness of the locked bench was seen while the new reset case was
+written: the existing mid-traffic reset of the ``reset`` run (30 to 200
+cycles after the first result beat) can fall after both streams have gone
+idle, so that case does not always reset in mid-traffic. The new case checks
+that both streams are busy at its reset. The locked bench is left as it is.
+
 Mutants
 -------
 

@@ -174,10 +174,10 @@ check-clock-share-bad:
 # Every check, and every check seen to fail on its damaged input
 .PHONY: checks checks-bad
 checks:
-	@status=0; for check in vt x-reset scan-shift flat-timing skew ir eco-points; do \
+	@status=0; for check in vt x-reset scan-shift flat-timing skew ir eco-points eco-bench-base; do \
 	    $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
 checks-bad:
-	@status=0; for check in vt x-reset scan-shift flat-timing skew skew-pending ir clock-share eco-points; do \
+	@status=0; for check in vt x-reset scan-shift flat-timing skew skew-pending ir clock-share eco-points eco-bench-base; do \
 	    $(MAKE) --no-print-directory check-$$check-bad || status=1; done; exit $$status
 
 # The ECO'd top's netlist against the base top's, registers paired by name:
