@@ -246,10 +246,18 @@ check-eco-bench-base-bad:
 	@mkdir -p $(CHECKS)/damaged/bit16
 	@log=$$(find $(ECO_BENCH_BASE)/signoff -name "*.log" -path "*gatesim*" | xargs grep -l "BENCH FAIL" | head -1); \
 	    [ -n "$$log" ] || { echo "bit16: FAIL missing input, run make check-eco-bench-base first"; exit 1; }; \
-	    awk '!done && /ERROR .*expected [0-9a-f]+ \(care/ { sub(/0001([0-9a-f]{4}) \(care/, "0003\\1 (care"); done = 1 } { print }' \
-	        $$log > $(CHECKS)/damaged/bit16/run.log; \
+	    sed -E '0,/(expected [0-9a-f]*)0001([0-9a-f]{4} \(care)/s//\10003\2/' $$log > $(CHECKS)/damaged/bit16/run.log; \
 	    ! cmp -s $$log $(CHECKS)/damaged/bit16/run.log || { echo "bit16: the damaged copy is not damaged"; exit 1; }
 	@python3 scripts/check_bit16_only.py $(CHECKS)/damaged/bit16/run.log > $(CHECKS)/damaged/bit16.log 2>&1; status=$$?; \
 	    grep "FAIL" $(CHECKS)/damaged/bit16.log | head -2 | cut -c1-160; \
 	    if [ $$status -eq 0 ]; then echo "bit16: the damaged copy passed"; exit 1; fi; \
 	    grep -q "differs beyond bit 16" $(CHECKS)/damaged/bit16.log && echo "bit16: the damaged copy failed on bit 17, as it must"
+
+# Where the base top's hold cells sit, by the path that each guards, with the
+# clock arrivals of those paths at FF (generated into runs/)
+.PHONY: hold-table
+hold-table: build/bct_cluster/6_final.def scripts/hold_cell_table.tcl
+	@mkdir -p $(CHECKS)/hold_table
+	@HOLD_TABLE=runs/hold_cells_1_3.rst \
+	    $(call pnr_stage,build/bct_cluster/6_final.odb,$(CHECKS)/hold_table/hold.odb,scripts/hold_cell_table.tcl,$(CL_SETTINGS))
+	@grep -h "^hold cells:" $(CHECKS)/hold_table/hold.log | tail -3
