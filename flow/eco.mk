@@ -61,12 +61,12 @@ $(ECO)/patch.tcl: $(ECO)/patch.inputs
 	@grep "^eco:" $(ECO)/patch.log | grep -v "^eco: add"
 
 # The patch applied to the routed base, only new and touched nets routed
-$(ECO)/5_1_apply.inputs: $(ECO)/patch.tcl $(ECO_BASE).def flow/eco/apply.tcl $(CL_ROUTE) $(CL_OPEN) FORCE
+$(ECO)/5_1_apply.inputs: $(ECO)/patch.tcl $(ECO_BASE).def $(CL)/bct_cluster.spef flow/eco/apply.tcl $(CL_ROUTE) $(CL_OPEN) FORCE
 	$(call cluster_stamp,$(CL_PARTITION_LEF) $(CL_PARTITION_LIBS) $(CL_AFTER_TREE))
 $(ECO)/5_1_apply.odb $(ECO)/5_1_apply.def &: $(ECO)/5_1_apply.inputs
 	@echo "make: ECO apply"
-	@ECO_PATCH=$(ECO)/patch.tcl $(call pnr_stage,$(ECO_BASE).odb,$(ECO)/5_1_apply.odb,flow/eco/apply.tcl,$(CL_SETTINGS))
-	@grep -h "^eco: \(added\|remove\|place\)" $(ECO)/5_1_apply.log
+	@ECO_PATCH=$(ECO)/patch.tcl ECO_BASE_SPEF=$(CL)/bct_cluster.spef $(call pnr_stage,$(ECO_BASE).odb,$(ECO)/5_1_apply.odb,flow/eco/apply.tcl,$(CL_SETTINGS))
+	@grep -h "^eco: \(added\|remove\|place\|tap\|repair\|base nets\|worst\)" $(ECO)/5_1_apply.log
 
 .PHONY: eco-points eco-patch eco-apply
 eco-points: $(ECO)/points.txt

@@ -54,13 +54,15 @@ max = 130.0  # release 1.0: 148.7 mW
 figure = "cell_area_um2"
 max = 8792.7  # release 1.0: 8792.7 um2
 
-# ECO size: the patch's cone has 10 gates and 10 new nets. Those nets and
-# the loads that they add to base nets span up to 120 um, and a BUFx2 at SS
-# drives about 60 um within the slew limit, so at most two buffers a net:
-# 10 + 2 x 10 = 30 cells
+# ECO size: the patch's cone has 11 gates and reads 19 base nets. Each base
+# net whose new loads lie more than 20 um from its driver gets a buffer of its
+# own beside the driver, at most 19. The five new nets longer than 60 um (67
+# to 146 um at their aims) take a repair buffer for each 60 um beyond the
+# first, the spacing at which the repair buffered the first trial's long
+# nets, 6 in all: 11 + 19 + 6 = 36 cells
 [[goal]]
 figure = "cells_added"
-max = 30
+max = 36
 
 [[goal]]
 figure = "cells_removed"

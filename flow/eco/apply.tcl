@@ -45,6 +45,30 @@ proc reference_net {reference} {
     }
 }
 
+# Time the base on its own parasitics, to compare the touched base nets
+# after the ECO
+foreach corner $timing_corners {
+    read_spef -corner $corner $::env(ECO_BASE_SPEF)
+}
+proc driver_slacks {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+            return [list [get_property $pin slack_max] [get_property $pin slack_min]]
+        }
+    }
+    return {}
+}
+set base_slacks [dict create]
+foreach cell $eco_cells {
+    foreach input [lindex $cell 4] {
+        lassign [lindex $input 1] kind name pin
+        if {$kind ne "driver"} continue
+        set net [[[$block findInst $name] findITerm $pin] getNet]
+        dict set base_slacks [$net getName] [driver_slacks $net]
+    }
+}
+
 # Create the new cells and their nets, unplaced
 foreach cell $eco_cells {
     lassign $cell name master_name output_pin output_net inputs
@@ -115,57 +139,132 @@ while {[llength $dead_nets]} {
     odb::dbNet_destroy $net
 }
 
-# Aim each new cell at the centre of its pins, the new cells' aims counted
-# too, over a few rounds
-proc pin_centre {inst aims} {
-    set x 0
-    set y 0
-    set count 0
+# Aim each new cell at the centre of what it connects to: the driver of
+# each base net that it reads, the aims of the new cells on its other nets,
+# and the loads of its output. A base net counts once, at its driver, so that
+# a net with many loads elsewhere does not pull the cell away from its
+# register.
+proc location_of {inst aims} {
+    set name [$inst getName]
+    if {[dict exists $aims $name]} {
+        return [dict get $aims $name]
+    }
+    if {[$inst isPlaced]} {
+        return [$inst getLocation]
+    }
+    return {}
+}
+proc connection_centre {inst aims} {
+    set points {}
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
         foreach other [$net getITerms] {
             set other_inst [$other getInst]
-            set other_name [$other_inst getName]
             if {$other_inst eq $inst} continue
-            if {[dict exists $aims $other_name]} {
-                lassign [dict get $aims $other_name] other_x other_y
-            } elseif {[$other_inst isPlaced]} {
-                lassign [$other_inst getLocation] other_x other_y
-            } else {
-                continue
+            if {[$term isInputSignal] && ![$other isOutputSignal]} continue
+            set point [location_of $other_inst $aims]
+            if {[llength $point]} {
+                lappend points $point
             }
-            incr x $other_x
-            incr y $other_y
-            incr count
         }
     }
-    if {$count == 0} { return {} }
-    return [list [expr {$x / $count}] [expr {$y / $count}]]
+    if {![llength $points]} { return {} }
+    set x 0
+    set y 0
+    foreach point $points {
+        lassign $point point_x point_y
+        incr x $point_x
+        incr y $point_y
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
-set aims [dict create]
-for {set round 0} {$round < 8} {incr round} {
-    foreach name $added {
-        set aim [pin_centre [$block findInst $name] $aims]
-        if {[llength $aim]} {
-            dict set aims $name $aim
+proc aim_cells {names} {
+    set aims [dict create]
+    for {set round 0} {$round < 8} {incr round} {
+        foreach name $names {
+            set aim [connection_centre [$::block findInst $name] $aims]
+            if {[llength $aim]} {
+                dict set aims $name $aim
+            }
         }
     }
+    foreach name $names {
+        if {![dict exists $aims $name]} { error "eco: $name has no placed neighbour" }
+    }
+    return $aims
 }
+set aims [aim_cells $added]
+
+# Give a base net whose new loads lie far from its driver a buffer of its
+# own beside the driver, so that the base net keeps its length and the long
+# new wire is a new net that repair may buffer
+set tap_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set tap_reach [expr {20.0 * [$block getDbUnitsPerMicron]}]
+set taps 0
+foreach net_name [lsort [dict keys $base_slacks]] {
+    set net [$block findNet $net_name]
+    set driver {}
+    set new_loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set driver [$term getInst]
+        } elseif {[lsearch -exact $added [[$term getInst] getName]] >= 0} {
+            lappend new_loads $term
+        }
+    }
+    if {$driver eq "" || ![llength $new_loads]} continue
+    lassign [$driver getLocation] driver_x driver_y
+    set x 0
+    set y 0
+    foreach term $new_loads {
+        lassign [dict get $aims [[$term getInst] getName]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set distance [expr {abs($x / [llength $new_loads] - $driver_x) + abs($y / [llength $new_loads] - $driver_y)}]
+    if {$distance <= $tap_reach} continue
+    set name eco_tap_$taps
+    set tap [odb::dbInst_create $block $tap_master $name]
+    set tap_net [odb::dbNet_create $block eco_tap_net_$taps]
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    foreach term $new_loads {
+        $term disconnect
+        $term connect $tap_net
+    }
+    touch $tap_net
+    lappend added $name
+    lappend tap_nets [$tap_net getName]
+    dict set aims $name [list $driver_x $driver_y]
+    puts [format "eco: tap %s on %s for %d new loads %.1f um from its driver" $name $net_name [llength $new_loads] \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    incr taps
+}
+set aims [dict merge $aims [aim_cells [lsearch -all -inline -not -glob $added eco_tap_*]]]
 foreach name $added {
-    if {![dict exists $aims $name]} { error "eco: $name has no placed neighbour" }
     set inst [$block findInst $name]
     $inst setLocation {*}[dict get $aims $name]
     $inst setPlacementStatus PLACED
 }
 
-# Repair slew and load on the new nets alone, at their aims: the base is
-# held by dont_touch, so only the new cells are sized or buffered
+# Repair slew and load on the new nets alone, at their aims: every base cell
+# and net is held by dont_touch and every base cell locked in place, so
+# only the new cells are sized, buffered or moved
+set base_status [dict create]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $added [$inst getName]] >= 0} continue
+    dict set base_status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+}
 set_dont_touch [get_cells *]
 set_dont_touch [get_nets *]
 unset_dont_touch [get_cells $added]
 foreach cell $eco_cells {
     unset_dont_touch [get_nets [lindex $cell 3]]
+}
+if {$taps} {
+    unset_dont_touch [get_nets $tap_nets]
 }
 estimate_parasitics -placement
 set cells_before [dict create]
@@ -175,7 +274,7 @@ foreach name $added {
 repair_design
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst isDoNotTouch]} continue
+    if {[dict exists $base_status $name]} continue
     if {![dict exists $cells_before $name]} {
         lappend added $name
         puts "eco: repair added $name [[$inst getMaster] getName]"
@@ -193,6 +292,9 @@ foreach net [$block getNets] {
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
+dict for {name status} $base_status {
+    [$block findInst $name] setPlacementStatus $status
+}
 
 # Place each new cell in the nearest run of fillers to its aim, taking out
 # only those fillers, so that no other cell moves
@@ -260,6 +362,9 @@ foreach name $added {
     puts [format "eco: place %s %s at (%.3f, %.3f), %.1f um from its aim" $name [[$inst getMaster] getName] \
         [expr {$run_x / 1000.0}] [expr {$row / 1000.0}] [expr {$best_cost / 1000.0}]]
 }
+
+# Fill the sites of the swept gates, which no new cell took
+filler_placement -prefix ECO_FILLER_ $filler_cells
 check_placement -verbose
 
 # Route the touched nets again from fresh guides
@@ -296,9 +401,24 @@ foreach name $added {
 }
 puts [format "eco: worst setup slack %.1f ps, hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# Compare the paths through each base net that the new cells read
+set needs_repair {}
+set worst_loss 0.0
+dict for {net_name before} $base_slacks {
+    lassign $before setup_before hold_before
+    lassign [driver_slacks [$block findNet $net_name]] setup_after hold_after
+    set loss [expr {$setup_before - $setup_after}]
+    set worst_loss [expr {max($worst_loss, $loss)}]
+    puts [format "eco: base net %s setup slack %.1f to %.1f ps, hold slack %.1f to %.1f ps" \
+        $net_name $setup_before $setup_after $hold_before $hold_after]
+    if {$setup_after < 0 || $hold_after < $routed_hold_margin} {
+        lappend needs_repair "$net_name"
+    }
+}
+puts [format "eco: the worst setup slack through a base net that the new cells read fell by at most %.1f ps" $worst_loss]
+
 # Stop where the new nets need repair: each new path must meet setup and
 # the routed hold margin, and no slew or load limit may fail
-set needs_repair {}
 foreach point $eco_points {
     lassign $point inst_name pin
     set endpoint [get_pins "$inst_name/$pin"]

@@ -9,7 +9,9 @@ import json
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 
 OUTPUT_PINS = {"Y", "QN", "Q", "SN", "CON", "GCLK", "L", "H", "rd_out"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|fakeram|bct_complex)")
@@ -269,6 +271,103 @@ class Simulation:
         return self.values[net]
 
 
+def smt_of(expression, inputs):
+    """The SMT-LIB form of a cell function, with Python's precedence."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[~&|^()]", expression)
+    position = 0
+
+    def parse(level):
+        nonlocal position
+        operators = ["|", "^", "&"]
+        if level == len(operators):
+            token = tokens[position]
+            position += 1
+            if token == "~":
+                return f"(not {parse(level)})"
+            if token == "(":
+                inner = parse(0)
+                position += 1
+                return inner
+            return inputs[token]
+        left = parse(level + 1)
+        while position < len(tokens) and tokens[position] == operators[level]:
+            position += 1
+            right = parse(level + 1)
+            name = {"|": "or", "^": "xor", "&": "and"}[operators[level]]
+            left = f"({name} {left} {right})"
+        return left
+
+    result = parse(0)
+    if position != len(tokens):
+        sys.exit(f"eco: unparsed function {expression}")
+    return result
+
+
+def boundary_name(text):
+    return "b_" + re.sub(r"[^A-Za-z0-9_]", lambda match: f"_{ord(match.group(0)):x}_", text)
+
+
+def smt_cone(netlist, functions, bit, prefix, lines, declared, memo):
+    """Define a net's function over register outputs, ports and macro outputs."""
+    bit = netlist.resolve(bit)
+    if bit[0] == "const":
+        return "true" if bit[1] else "false"
+    stack = [bit[1]]
+    while stack:
+        net = stack[-1]
+        if net in memo:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None:
+            memo[net] = "false"
+            stack.pop()
+            continue
+        inst, pin = driver
+        if inst == "port" or SEQUENTIAL.match(netlist.instances[inst][0]):
+            name = boundary_name(f"port:{pin}" if inst == "port" else f"seq:{inst}/{pin}")
+            if name not in declared:
+                declared.add(name)
+                lines.append(f"(declare-const {name} Bool)")
+            memo[net] = name
+            stack.pop()
+            continue
+        master, pins = netlist.instances[inst]
+        inputs = {}
+        pending = False
+        for input_pin, source in pins.items():
+            if is_output(master, input_pin.split("[")[0]):
+                continue
+            source = netlist.resolve(source)
+            if source[0] == "const":
+                inputs[input_pin] = "true" if source[1] else "false"
+            elif source[1] in memo:
+                inputs[input_pin] = memo[source[1]]
+            else:
+                stack.append(source[1])
+                pending = True
+        if pending:
+            continue
+        name = f"{prefix}{len(memo)}"
+        lines.append(f"(define-fun {name} () Bool {smt_of(functions[(function_of(master), pin)], inputs)})")
+        memo[net] = name
+        stack.pop()
+    return memo[bit[1]]
+
+
+def proved_equal(base, patched, functions, base_net, patched_bit, work):
+    """Prove two nets equal with the SMT solver; no answer counts as unequal."""
+    lines, declared = [], set()
+    left = smt_cone(base, functions, ("net", base_net), "g", lines, declared, {})
+    right = smt_cone(patched, functions, patched_bit, "n", lines, declared, {})
+    lines += [f"(assert (not (= {left} {right})))", "(check-sat)"]
+    path = os.path.join(work, "match.smt2")
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+    result = subprocess.run(["z3", "-T:60", "-smt2", path], capture_output=True, text=True)
+    return result.stdout.strip() == "unsat"
+
+
 def split_top(text):
     parts, depth, start = [], 0, 0
     for k, char in enumerate(text):
@@ -354,14 +453,12 @@ def main():
     base_sim = Simulation(base, functions, 4096, 1)
     patched_sim = Simulation(patched, functions, 4096, 1)
 
-    # Map each base net's value to a layout pin that still drives it
+    # Map each base net's value to the layout pins that still drive it
     known = {}
     for net, (inst, pin) in sorted(base.driver.items()):
         signature = base_sim.value(("net", net))
-        if signature in known:
-            continue
         if inst == "port":
-            known[signature] = {"port": pin}
+            known.setdefault(signature, []).append(({"port": pin}, net))
             continue
         master = base.instances[inst][0]
         layout_master = layout.get(inst)
@@ -369,19 +466,28 @@ def main():
             continue
         if function_of(layout_master) != function_of(master) and not SEQUENTIAL.match(master):
             continue
-        known[signature] = {"driver": [inst, pin]}
+        known.setdefault(signature, []).append(({"driver": [inst, pin]}, net))
 
-    # Copy the cone of each changed endpoint down to nets that the layout has
+    # Copy the cone of each changed endpoint down to nets that the layout has.
+    # A net stands on a base net only where the solver proves them equal.
     cells = {}
     nets = {}
+    matched = {}
+    rejected = []
+    work = tempfile.mkdtemp(prefix="eco_match_")
 
     def reference(bit):
         bit = patched.resolve(bit)
         if bit[0] == "const":
             return {"const": bit[1]}
         signature = patched_sim.value(bit)
-        if signature in known:
-            return known[signature]
+        if bit[1] in matched:
+            return matched[bit[1]]
+        for candidate, base_net in known.get(signature, [])[:8]:
+            if proved_equal(base, patched, functions, base_net, bit, work):
+                matched[bit[1]] = candidate
+                return candidate
+            rejected.append(bit[1])
         driver = patched.driver.get(bit[1])
         if driver is None or driver[0] == "port" or SEQUENTIAL.match(patched.instances[driver[0]][0]):
             sys.exit(f"eco: no layout pin drives {bit[1]} ({driver})")
@@ -403,6 +509,7 @@ def main():
             sys.exit(f"eco: output port {pin} changed; the patch handles registers and macros only")
         connections.append({"inst": inst, "pin": pin, "net": reference(patched_ends[(inst, pin)])})
 
+    print(f"eco: {len(matched)} nets proved equal to base nets, {len(rejected)} matches on patterns refuted", flush=True)
     print(f"eco: {len(cells)} cells to add, {len(connections)} endpoint pins to reconnect", flush=True)
     for name, cell in cells.items():
         print(f"eco: add {name} {cell['master']}")
