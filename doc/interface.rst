@@ -199,10 +199,17 @@ Where requests meet
        the specification's Decoder section holds.
    * - A STATUS packet right behind a TOPOLOGY packet on the sample stream
      - The STATUS beat reports the ring that the TOPOLOGY packet selected.
-       The selection takes effect two edges after the edge that takes the
-       TOPOLOGY payload beat, and the STATUS beat samples its word when the
-       drain reserves room for it, which is four edges after that edge at
-       the earliest.
+       The selection takes effect two edges after the edge at which the
+       decoder takes the TOPOLOGY payload beat (four after the sample port
+       takes it), and the STATUS beat samples its word when the drain
+       reserves room for it, in the cycle after the third edge at the
+       earliest, one cycle after the selection has changed.
+   * - A STATUS packet ahead of a TOPOLOGY packet while the drain still
+       serves earlier descriptors
+     - The STATUS beat reports the ring, and the counts, in effect when the
+       drain reserves room for it, which can be after the TOPOLOGY packet has
+       acted. To read the ring of a known point in the stream, wait for the
+       STATUS beat before you send the TOPOLOGY packet.
    * - A core's STATUS read and a TOPOLOGY packet
      - Cannot meet: the TOPOLOGY packet acts only after every core has been
        halted, with no load outstanding, for eight cycles. A core started

@@ -193,15 +193,19 @@ The ring selection in bit 16 of a STATUS beat and of the STATUS register is
 the register that the queue links between the quads use (``two_rings_q`` in
 ``bct_qlink``), never the decoder's copy, so it reads what the slices route
 by. It takes a TOPOLOGY packet's selection at the second rising edge after
-the edge that takes the packet's payload beat, the edge at which the
-partitions apply their queue configuration. A STATUS header right behind the
-TOPOLOGY packet is taken at the next edge at the earliest, and its beat
-reserves room in the drain in the cycle after three more edges (descriptor
-registered, slot written, descriptor loaded), one cycle after the new
-selection is in effect, so the beat always reports the new selection. A
-reset of the cluster clears the selection to one ring of eight with the queue
-links' other registers, and no STATUS beat leaves and no core runs while the
-cluster is in reset.
+the edge at which the decoder takes the packet's payload beat (the sample
+port takes that beat two edges earlier), the edge at which the partitions
+apply their queue configuration. A STATUS header right behind the TOPOLOGY
+packet is taken by the decoder at the next edge at the earliest, which also
+registers its descriptor. The descriptor's slot is written at the edge after
+and the descriptor is loaded at the one after that, so the beat reserves room
+in the drain one cycle after the new selection is in effect, and always
+reports it. A STATUS packet sent ahead of a TOPOLOGY packet samples when the
+drain reserves room for it too, which is later than the TOPOLOGY packet when
+earlier descriptors are still being served, so it can report the new
+selection (and the counts as they are then). A reset of the cluster clears
+the selection to one ring of eight with the queue links' other registers,
+and no STATUS beat leaves and no core runs while the cluster is in reset.
 
 Feeder
 ~~~~~~
