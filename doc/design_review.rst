@@ -23,7 +23,14 @@ the same way, given the requirements, the specification and the change,
 through the configuration decoder's path to core 4, bank 9's merge
 registers and SRAM at FF, a port register against the mean, a partition's
 pin arrival against its timing view, the hold cells of a tighter tree and a
-path between two partitions: rows R37 to R43.
+path between two partitions: rows R37 to R43. The status topology ECO of
+release 1.4 was reviewed in the same way, given the requirements, the
+specification, the interface guide and the ECO plan (run record *Status
+topology ECO*), through a STATUS packet directly behind a TOPOLOGY packet, a
+core's STATUS read in the cycle the ring changes, a reset in mid-packet with
+a STATUS read in the first cycle after it, the new wire from the queue links
+to the drain and the cluster registers at SS and FF, scan shift with the new
+cells, and what the ``[frozen]`` table lets change: rows R44 to R50.
 
 .. list-table::
    :header-rows: 1
@@ -462,3 +469,80 @@ path between two partitions: rows R37 to R43.
        and plus the partition's shares.
      - Top clock report (SRAM figure); own check ``make check-skew`` (SRAM
        rows).
+   * - R44
+     - The ECO aimed each new cell at the centre of every pin on its nets, so
+       the ring selection net's twelve loads near the queue links pulled the
+       skid entries' AO32 gates to y = 175 to 184 um, 110 um from their
+       registers. The select nets that they read, base nets that the repair
+       may not buffer, grew from 26 to 41 um to 115 to 151 um, the slew at
+       ``_45553_/Y`` rose from 60.8 to 222.6 ps, and 1,260 base endpoints lost
+       setup slack (868 by more than 10 ps), unseen by the stage's check of
+       the five new endpoints.
+     - medium
+     - A new cell is aimed at the driver of each base net that it reads and
+       at its loads; a base net whose new loads lie more than 20 um from its
+       driver gets a buffer of its own beside the driver, so the long wire is
+       a new net that the repair buffers. The stage reports the slack
+       through every base net that the cones read before and after, and
+       stops on a miss.
+     - ECO stage log (``eco: base net``); sign-off slack of the ECO'd top.
+   * - R45
+     - The six swept gates left six gaps in their rows with no filler, which
+       the base never has, and two base fillers moved 0.324 um during the
+       repair of the new nets, where the plan says that no other cell moves.
+       The ``[frozen]`` placement check does not count fillers.
+     - medium
+     - Every base cell is locked while the new nets are repaired, the sites
+       of the swept gates are filled again, and the stage stops if any base
+       cell, filler included, moved or changed its master.
+     - ECO stage log (``eco: no base cell moved``); sign-off DRC of the
+       ECO'd top.
+   * - R46
+     - A STATUS packet sent ahead of a TOPOLOGY packet while the drain still
+       serves earlier descriptors samples when the drain reserves room for
+       it, after the TOPOLOGY packet has acted, so it reports the new ring.
+       The bench and the model expect the beat in stream order and fail on
+       bit 16, and on the accepted count, which already differs in 1.3.
+     - medium
+     - The specification (Decoder) and the interface guide state the case;
+       the RTL keeps its sampling point. The bench and the model keep the
+       stream order and leave the stream idle until a STATUS beat arrives,
+       as the model's guide says.
+     - Not covered by a bench run; listed under the verification guide's
+       known limits.
+   * - R47
+     - The specification counted the ring change from the TOPOLOGY payload
+       without saying whose take of it, and gave three edges from the
+       STATUS header to the drain's reservation where there are two (the
+       descriptor is registered at the edge that takes the header).
+     - low
+     - The rule counts from the decoder's take of the payload (the sample
+       port takes it two edges earlier) and names each edge.
+     - Bench run ``queues`` (STATUS directly behind TOPOLOGY both ways).
+   * - R48
+     - The ``cells_added`` goal of 30 did not follow from its own numbers
+       and counted buffers on base nets that the stage can never add.
+     - low
+     - The goal is derived again from the cone (11 gates), one buffer for
+       each base net read (19) and the repair buffers of the new nets over
+       60 um (6): 36.
+     - Sign-off goals of the ECO's configuration.
+   * - R49
+     - The stage's record said 47 nets were rerouted, where the DEFs show
+       231 base nets with changed wiring.
+     - low
+     - The record gives both: the nets whose wires the stage destroyed, and
+       sign-off's ``nets_rerouted``, which also counts the neighbours that
+       the detailed router ripped up and laid again. No clock or scan net is
+       among them.
+     - Sign-off ``frozen`` figures (``nets_rerouted``); run record *Status
+       topology ECO*.
+   * - R50
+     - The patched bench checked no rejected TOPOLOGY header with argument
+       bit 0 set, no argument bits 15:1, no reset between the decoder's take
+       of the payload and the ring change, and no two-ring STATUS beat held
+       at the result port through a reset.
+     - low
+     - The bench gains these cases (verification guide, section Release 1.4
+       bench).
+     - Bench runs ``malformed`` and ``reset``.

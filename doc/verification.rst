@@ -504,6 +504,13 @@ What stays unshown
 Known limits
 ------------
 
+A STATUS packet sent ahead of a TOPOLOGY packet while the drain still serves
+earlier descriptors samples the ring and the counts when the drain reserves
+room for it (specification, section Decoder), which the bench and the model,
+predicting beats in stream order, do not follow. The bench therefore leaves
+the stream idle until each STATUS beat arrives, and that case is not run
+(design review, row R46).
+
 The credit counts of the internal queue links are not checked directly,
 because the bench may not reach inside the design, and a credit error shows
 only as a lost, repeated or reordered word or as a hang in the runs that pass
