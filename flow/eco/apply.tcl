@@ -69,6 +69,12 @@ foreach cell $eco_cells {
     }
 }
 
+# Note where every base cell stands
+set base_places [dict create]
+foreach inst [$block getInsts] {
+    dict set base_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
 # Create the new cells and their nets, unplaced
 foreach cell $eco_cells {
     lassign $cell name master_name output_pin output_net inputs
@@ -366,6 +372,20 @@ foreach name $added {
 # Fill the sites of the swept gates, which no new cell took
 filler_placement -prefix ECO_FILLER_ $filler_cells
 check_placement -verbose
+
+# Stop if any base cell that stays has moved or changed its master, fillers
+# included
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_places $name]} continue
+    if {[dict get $base_places $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        puts "eco: base cell $name moved or changed"
+        incr moved
+    }
+}
+if {$moved} { error "eco: $moved base cells moved or changed" }
+puts "eco: no base cell moved or changed, fillers included"
 
 # Route the touched nets again from fresh guides
 global_route -start_incremental
