@@ -4,8 +4,6 @@
 import argparse
 import glob
 import gzip
-import hashlib
-import json
 import os
 import random
 import re
@@ -158,53 +156,48 @@ class Netlist:
             seen += 1
         return bit
 
-    def signature(self, bit, memo):
-        bit = self.resolve(bit)
-        if bit[0] == "const":
-            return f"const{bit[1]}"
-        net = bit[1]
+
+def evaluate(netlist, bit, memo, boundary, constant, gate):
+    """Value of a net from the values of its cone's cells, register outputs,
+    ports and macro outputs, as the three functions give them."""
+    bit = netlist.resolve(bit)
+    if bit[0] == "const":
+        return constant(bit[1])
+    stack = [bit[1]]
+    while stack:
+        net = stack[-1]
         if net in memo:
-            return memo[net]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in memo:
-                stack.pop()
-                continue
-            driver = self.driver.get(current)
-            if driver is None:
-                memo[current] = f"undriven:{current}"
-                stack.pop()
-                continue
-            inst, pin = driver
-            if inst == "port":
-                memo[current] = f"port:{pin}"
-                stack.pop()
-                continue
-            master, pins = self.instances[inst]
-            if SEQUENTIAL.match(master):
-                memo[current] = f"seq:{inst}/{pin}"
-                stack.pop()
-                continue
-            inputs = []
-            pending = False
-            for input_pin in sorted(pins):
-                if is_output(master, input_pin.split("[")[0]):
-                    continue
-                source = self.resolve(pins[input_pin])
-                if source[0] == "const":
-                    inputs.append((input_pin, f"const{source[1]}"))
-                elif source[1] in memo:
-                    inputs.append((input_pin, memo[source[1]]))
-                else:
-                    stack.append(source[1])
-                    pending = True
-            if pending:
-                continue
-            text = function_of(master) + "/" + pin + "(" + ",".join(f"{p}={s}" for p, s in inputs) + ")"
-            memo[current] = hashlib.sha1(text.encode()).hexdigest()
             stack.pop()
-        return memo[net]
+            continue
+        driver = netlist.driver.get(net)
+        if driver is None:
+            memo[net] = constant(0)
+            stack.pop()
+            continue
+        inst, pin = driver
+        if inst == "port" or SEQUENTIAL.match(netlist.instances[inst][0]):
+            memo[net] = boundary(f"port:{pin}" if inst == "port" else f"seq:{inst}/{pin}")
+            stack.pop()
+            continue
+        master, pins = netlist.instances[inst]
+        inputs = {}
+        pending = False
+        for input_pin, source in pins.items():
+            if is_output(master, input_pin.split("[")[0]):
+                continue
+            source = netlist.resolve(source)
+            if source[0] == "const":
+                inputs[input_pin] = constant(source[1])
+            elif source[1] in memo:
+                inputs[input_pin] = memo[source[1]]
+            else:
+                stack.append(source[1])
+                pending = True
+        if pending:
+            continue
+        memo[net] = gate(master, pin, inputs)
+        stack.pop()
+    return memo[bit[1]]
 
 
 class Simulation:
@@ -213,62 +206,23 @@ class Simulation:
     def __init__(self, netlist, functions, width, seed):
         self.netlist = netlist
         self.functions = functions
-        self.width = width
         self.mask = (1 << width) - 1
+        self.width = width
         self.seed = seed
         self.values = {}
 
     def source(self, name):
-        generator = random.Random(f"{self.seed}:{name}")
-        return generator.getrandbits(self.width)
+        return random.Random(f"{self.seed}:{name}").getrandbits(self.width)
+
+    def gate(self, master, pin, inputs):
+        expression = self.functions.get((function_of(master), pin))
+        if expression is None:
+            sys.exit(f"eco: no function for {master}/{pin}")
+        return eval(expression, {}, inputs) & self.mask
 
     def value(self, bit):
-        bit = self.netlist.resolve(bit)
-        if bit[0] == "const":
-            return self.mask if bit[1] else 0
-        net = bit[1]
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.values:
-                stack.pop()
-                continue
-            driver = self.netlist.driver.get(current)
-            if driver is None:
-                self.values[current] = 0
-                stack.pop()
-                continue
-            inst, pin = driver
-            if inst == "port":
-                self.values[current] = self.source(f"port:{pin}")
-                stack.pop()
-                continue
-            master, pins = self.netlist.instances[inst]
-            if SEQUENTIAL.match(master):
-                self.values[current] = self.source(f"seq:{inst}/{pin}")
-                stack.pop()
-                continue
-            inputs = {}
-            pending = False
-            for input_pin, source in pins.items():
-                if is_output(master, input_pin.split("[")[0]):
-                    continue
-                source = self.netlist.resolve(source)
-                if source[0] == "const":
-                    inputs[input_pin] = self.mask if source[1] else 0
-                elif source[1] in self.values:
-                    inputs[input_pin] = self.values[source[1]]
-                else:
-                    stack.append(source[1])
-                    pending = True
-            if pending:
-                continue
-            expression = self.functions.get((function_of(master), pin))
-            if expression is None:
-                sys.exit(f"eco: no function for {master}/{pin}")
-            self.values[current] = eval(expression, {}, inputs) & self.mask
-            stack.pop()
-        return self.values[net]
+        return evaluate(self.netlist, bit, self.values, self.source,
+                        lambda value: self.mask if value else 0, self.gate)
 
 
 def smt_of(expression, inputs):
@@ -309,50 +263,19 @@ def boundary_name(text):
 
 def smt_cone(netlist, functions, bit, prefix, lines, declared, memo):
     """Define a net's function over register outputs, ports and macro outputs."""
-    bit = netlist.resolve(bit)
-    if bit[0] == "const":
-        return "true" if bit[1] else "false"
-    stack = [bit[1]]
-    while stack:
-        net = stack[-1]
-        if net in memo:
-            stack.pop()
-            continue
-        driver = netlist.driver.get(net)
-        if driver is None:
-            memo[net] = "false"
-            stack.pop()
-            continue
-        inst, pin = driver
-        if inst == "port" or SEQUENTIAL.match(netlist.instances[inst][0]):
-            name = boundary_name(f"port:{pin}" if inst == "port" else f"seq:{inst}/{pin}")
-            if name not in declared:
-                declared.add(name)
-                lines.append(f"(declare-const {name} Bool)")
-            memo[net] = name
-            stack.pop()
-            continue
-        master, pins = netlist.instances[inst]
-        inputs = {}
-        pending = False
-        for input_pin, source in pins.items():
-            if is_output(master, input_pin.split("[")[0]):
-                continue
-            source = netlist.resolve(source)
-            if source[0] == "const":
-                inputs[input_pin] = "true" if source[1] else "false"
-            elif source[1] in memo:
-                inputs[input_pin] = memo[source[1]]
-            else:
-                stack.append(source[1])
-                pending = True
-        if pending:
-            continue
-        name = f"{prefix}{len(memo)}"
+    def boundary(text):
+        name = boundary_name(text)
+        if name not in declared:
+            declared.add(name)
+            lines.append(f"(declare-const {name} Bool)")
+        return name
+
+    def gate(master, pin, inputs):
+        name = f"{prefix}{len(lines)}"
         lines.append(f"(define-fun {name} () Bool {smt_of(functions[(function_of(master), pin)], inputs)})")
-        memo[net] = name
-        stack.pop()
-    return memo[bit[1]]
+        return name
+
+    return evaluate(netlist, bit, memo, boundary, lambda value: "true" if value else "false", gate)
 
 
 def proved_equal(base, patched, functions, base_net, patched_bit, work):
