@@ -200,7 +200,7 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
                        status_care, "STATUS packet");
          default: ;
        endcase
-@@ -934,10 +951,27 @@
+@@ -934,10 +951,31 @@
        send(pkt_start(mask, address));
      endtask
  
@@ -216,10 +216,14 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
 +      ring_checks++;
 +      text = $sformatf("%s: word bits 31:16 are %h, expected %h (%s)", what, word[31:16],
 +                       {15'h0, expected}, expected ? "two rings of four" : "one ring of eight");
-+      if (word[31:16] !== {15'h0, expected})
++      // error() prints only the first 25 errors, so print later misses here
++      if (word[31:16] !== {15'h0, expected}) begin
 +        error({"ring selection ", text});
-+      else
++        if (errors > 25)
++          note({"ring selection ERROR ", text});
++      end else begin
 +        note({"ring selection checked, ", text});
++      end
 +      if (two_rings != expected)
 +        error($sformatf("%s: the bench tracks %s in effect, the case expects %s", what,
 +                        two_rings ? "two rings" : "one ring", expected ? "two rings" : "one ring"));
@@ -228,7 +232,7 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
      // Record what the program stores, without a drain, once its START is taken
      function void mirror_program(bct_program code);
        foreach (code.result_value[i])
-@@ -1674,7 +1708,7 @@
+@@ -1674,7 +1712,7 @@
          running.begin_results();
          running.li(5, REG_BASE);
          running.op(rv_lw(6, 5, 4));
@@ -237,7 +241,7 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
        end
        running.drain_in_turn(c == 0, c == NUM_CORES - 1);
        running.op(rv_ecall());
-@@ -2536,7 +2570,7 @@
+@@ -2536,7 +2574,7 @@
      code.op(rv_lw(6, 5, 0));
      code.check(6, 4);
      code.op(rv_lw(6, 5, 4));
@@ -246,7 +250,7 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
      code.op(rv_lw(6, 5, 8));
      code.check(6, 32'(bench.beats_received));
      code.op(rv_lw(6, 5, 12));
-@@ -2940,6 +2974,7 @@
+@@ -2940,6 +2978,7 @@
      bench.wait_sent("error");
      bench.cycles(40);
      bench.status(8'h00, 8'h80, "STATUS with core 7 failed");
@@ -254,7 +258,7 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
  
      // Traffic on every port when the reset comes
      bench.phase("ring counter, feeder and drain running");
-@@ -2961,6 +2996,7 @@
+@@ -2961,6 +3000,7 @@
      bench.ready_percent = 100;
      bench.wait_results("drain after the reset");
      bench.status(8'h00, 8'h00, "STATUS after the reset");
@@ -262,7 +266,7 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
  
      // Queues disabled, IMEM and L1 kept
      plain = new("x28 to x31 are plain registers after reset, core 0", RESULTS_AT);
-@@ -3913,6 +3949,110 @@
+@@ -3913,6 +3953,285 @@
    endtask
  
    // ---------------------------------------------------------------------
@@ -369,11 +373,186 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
 +    core_status_ring(bench, 6, 0, "STATUS read after a reset in two rings, core 6");
 +  endtask
 +
++  // Malformed run, second part: TOPOLOGY headers that the decoder rejects,
++  // and valid ones whose argument bits 15:1 are set
++
++  // L1 beat of the DATA packets that end each hunt
++  localparam int RING_DATA_BEAT = 960;
++
++  // Ask for the other ring in a rejected header, end the hunt with a DATA
++  // packet, then STATUS must report the ring that was in effect
++  task automatic rejected_topology(bct_bench bench, int fault, int length, string what);
++    beat_q_t packet;
++    bit kept;
++    kept = bench.two_rings;
++    packet.push_back(header_with(PKT_TOPOLOGY, 0, length, 0, int'(!kept), fault));
++    repeat (length)
++      packet.push_back({64'h0, same_config(8'h0F)});
++    bench.note($sformatf("rejected header: %s, argument bit 0 is %0d under %s", what, !kept,
++                         kept ? "two rings" : "one ring"));
++    bench.send(packet);
++    bench.data_random(RING_DATA_BEAT, 1);
++    status_ring(bench, kept, {"STATUS after ", what});
++  endtask
++
++  task automatic rejected_topologies(bct_bench bench);
++    rejected_topology(bench, FAULT_SYNC, 1, "a TOPOLOGY with a bad sync word");
++    rejected_topology(bench, FAULT_CHECK, 1, "a TOPOLOGY with a bad check");
++    rejected_topology(bench, FAULT_ZERO_BITS, 1, "a TOPOLOGY with word 1 bits 7:4 not zero");
++    rejected_topology(bench, FAULT_NONE, 0, "a TOPOLOGY of length 0");
++    rejected_topology(bench, FAULT_NONE, 2, "a TOPOLOGY of length 2");
++  endtask
++
++  // Only argument bit 0 selects the ring
++  task automatic topology_argument(bct_bench bench, logic [15:0] argument, string what);
++    beat_q_t packet;
++    if (bench.two_rings == argument[0])
++      bench.error($sformatf("%s: %s is already in effect, so the case changes nothing", what,
++                            argument[0] ? "two rings" : "one ring"));
++    packet = pkt_topology(argument[0], '0);
++    packet[0] = pkt_header(PKT_TOPOLOGY, 0, 1, 0, argument);
++    bench.note($sformatf("TOPOLOGY with argument %h", argument));
++    bench.planned_rings = argument[0];
++    bench.send(packet);
++    status_ring(bench, argument[0], what);
++  endtask
++
++  task automatic test_topology_arguments(bct_bench bench);
++    bench.valid_percent = 100;
++    bench.ready_percent = 100;
++
++    bench.phase("rejected TOPOLOGY headers for two rings under one ring");
++    status_ring(bench, 0, "STATUS under one ring before the rejected headers");
++    rejected_topologies(bench);
++
++    bench.phase("rejected TOPOLOGY headers for one ring under two rings");
++    bench.topology(1, '0);
++    status_ring(bench, 1, "STATUS under two rings before the rejected headers");
++    rejected_topologies(bench);
++
++    bench.phase("TOPOLOGY arguments with bits 15:1 set");
++    topology_argument(bench, 16'hFFFE, "STATUS after a TOPOLOGY with argument FFFE under two rings");
++    topology_argument(bench, 16'hFFFF, "STATUS after a TOPOLOGY with argument FFFF under one ring");
++  endtask
++
++  // Reset run, third part: resets that cut a change to two rings, and a
++  // STATUS beat held at the result port when a reset starts
++
++  // The decoder takes the payload two edges after the sample port and the
++  // ring changes two edges after that. The top regions enter reset three
++  // edges after rst_ni is first sampled low, so offsets 0 and 1 put the
++  // queue links in reset before the change can land, and larger offsets
++  // just after it.
++  task automatic reset_behind_topology(bct_bench bench, int offset);
++    string what;
++    longint header_index;
++    longint payload_cycle;
++    int waited;
++
++    what = $sformatf("reset %0d edges after the TOPOLOGY payload is taken", offset);
++    bench.settle(what);
++    bench.phase(what);
++    if (bench.two_rings)
++      bench.error($sformatf("%s: two rings are already in effect, so the case changes nothing",
++                            what));
++    header_index = bench.beats_accepted;
++    bench.topology(1, COUNTER_QUEUES);
++
++    // Stop at the falling edge before the edge that takes the payload
++    waited = 0;
++    do begin
++      @(negedge bench.vif.clk_i);
++      waited++;
++      if (waited > 2000)
++        bench.fatal($sformatf("%s: the TOPOLOGY payload was not offered within 2000 cycles", what));
++    end while (bench.beats_accepted != header_index + 1 || bench.vif.smp_ready !== 1'b1);
++    payload_cycle = bench.cycle + 1;
++
++    // Hold rst_ni low for one edge
++    repeat (offset)
++      @(negedge bench.vif.clk_i);
++    bench.vif.rst_ni = 1'b0;
++    @(negedge bench.vif.clk_i);
++    bench.vif.rst_ni = 1'b1;
++    bench.wait_reset_over();
++
++    bench.note($sformatf("TOPOLOGY payload taken at cycle %0d, ring change due at cycle %0d, rst_ni first low at cycle %0d, top regions in reset from cycle %0d",
++                         bench.accept_cycle[header_index + 1], payload_cycle + 4,
++                         bench.reset_first_low, bench.reset_first_low + 3));
++    if (bench.accept_cycle[header_index + 1] != payload_cycle)
++      bench.error($sformatf("%s: the payload was taken at cycle %0d, not at cycle %0d", what,
++                            bench.accept_cycle[header_index + 1], payload_cycle));
++    if (bench.reset_first_low != payload_cycle + offset)
++      bench.error($sformatf("%s: rst_ni was first low at cycle %0d, not at cycle %0d", what,
++                            bench.reset_first_low, payload_cycle + offset));
++    status_ring(bench, 0, {"STATUS after a ", what});
++  endtask
++
++  // The held beat must be lost and the next STATUS must report one ring
++  task automatic reset_under_held_status(bct_bench bench);
++    string what;
++    beat_t held;
++    longint received;
++    longint offered;
++    int waited;
++
++    what = "STATUS beat under two rings held at the result port through a reset";
++    bench.settle(what);
++    bench.phase(what);
++    bench.topology(1, COUNTER_QUEUES);
++    status_ring(bench, 1, "STATUS under two rings before the held beat");
++
++    // Offer the beat with res_ready_i low
++    bench.ready_percent = 0;
++    bench.expect_running = 8'h00;
++    bench.expect_errors = 8'h00;
++    received = bench.beats_received;
++    offered = bench.beats_accepted;
++    bench.send(pkt_status());
++    waited = 0;
++    do begin
++      @(negedge bench.vif.clk_i);
++      waited++;
++      if (waited > 200)
++        bench.fatal($sformatf("%s: res_valid_o did not rise within 200 cycles", what));
++    end while (bench.beats_accepted == offered || bench.vif.res_valid !== 1'b1);
++    bench.cycles(bench.random_range(2, 8));
++    @(negedge bench.vif.clk_i);
++    held = bench.vif.res_data;
++    if (bench.vif.res_valid !== 1'b1 || bench.beats_received != received)
++      bench.error($sformatf("%s: the beat did not stay at the port with res_ready_i low", what));
++    bench.check_ring_bit(held[31:0], 1, "STATUS beat held at the result port");
++
++    bench.reset_pulse(bench.random_range(1, 8));
++    bench.wait_reset_over();
++    bench.ready_percent = 100;
++    bench.cycles(20);
++    @(negedge bench.vif.clk_i);
++    bench.note($sformatf("after the reset: res_valid_o %b, %0d result beats moved since the held beat was offered",
++                         bench.vif.res_valid, bench.beats_received - received));
++    if (bench.beats_received != received)
++      bench.error($sformatf("%s: %0d result beats moved through the reset, the last %h, the held beat %h",
++                            what, bench.beats_received - received, bench.last_result, held));
++
++    status_ring(bench, 0, "STATUS after a reset that cut a held STATUS beat");
++    bench.note($sformatf("first beat after the reset %h, held beat %h", bench.last_result, held));
++    if (bench.last_result === held)
++      bench.error($sformatf("%s: the first beat after the reset is the held beat %h", what, held));
++  endtask
++
++  task automatic test_reset_topology(bct_bench bench);
++    bench.valid_percent = 100;
++    bench.ready_percent = 100;
++    for (int offset = 0; offset <= 5; offset++)
++      reset_behind_topology(bench, offset);
++    reset_under_held_status(bench);
++  endtask
++
 +  // ---------------------------------------------------------------------
    // Test selection
  
    // Wait until every core has halted cleanly before the next part of a run
-@@ -3931,6 +4071,8 @@
+@@ -3931,6 +4250,8 @@
          test_queues(bench);
          next_part(bench, "reader and link on one queue");
          test_reader_link(bench);
@@ -382,16 +561,24 @@ diff -ruN a/tb/bct_tb_pkg.sv b/tb/bct_tb_pkg.sv
        end
        "streams":      test_streams(bench);
        "banks": begin
-@@ -3943,7 +4085,11 @@
+@@ -3943,8 +4264,18 @@
          next_part(bench, "halt on error");
          test_abort(bench);
        end
 -      "reset":        test_reset(bench);
+-      "malformed":    test_malformed(bench);
 +      "reset": begin
 +        test_reset(bench);
 +        next_part(bench, "ring selection through a reset");
 +        test_reset_rings(bench);
++        next_part(bench, "resets around a change of ring");
++        test_reset_topology(bench);
 +      end
-       "malformed":    test_malformed(bench);
++      "malformed": begin
++        test_malformed(bench);
++        next_part(bench, "ring selection and TOPOLOGY arguments");
++        test_topology_arguments(bench);
++      end
        "workload":     test_workload(bench);
        "random":       test_random(bench);
+       default: bench.fatal($sformatf("no test named %s", bench.test_name));
