@@ -129,7 +129,8 @@ IMEM takes one word a cycle.
 
 The TOPOLOGY argument bit 0 selects the ring: 0 makes one ring of eight
 (0 to 7 and back to 0), 1 makes two rings of four (0 to 3 and back to 0, 4 to 7
-and back to 4). Its payload byte *c* (bits 8 *c* + 7 : 8 *c*) configures core
+and back to 4). Argument bits 15:1 are ignored, and a rejected TOPOLOGY
+header changes nothing. Its payload byte *c* (bits 8 *c* + 7 : 8 *c*) configures core
 *c*: bits 3:0 enable queues 0 to 3, and bits 7:4 enable forwarding on queues 0
 to 3. Payload byte 8 + *c*, bits 3:0, close the inbound links of core *c*'s
 queues 0 to 3: a closed queue issues no credits to its link, so its stream

@@ -272,7 +272,7 @@ the ring in effect (argument bit 0 of a TOPOLOGY header, taken with the
 packet's payload beat, cleared by a reset) and expects it in bit 16 of every
 STATUS beat and of every core's STATUS read, the running-mask read of the
 ``instructions`` run and the register read of the ``streams`` run included.
-Two runs gain a part:
+Three runs gain a part:
 
 =============  =================================================================
 Run            New checks of bit 16
@@ -287,16 +287,29 @@ Run            New checks of bit 16
                the feeder and the drain busy, then a reset of the cluster alone
                30 cycles after the START (the bench stops if either stream is
                idle then), a STATUS offered in the first open cycle after it,
-               and a core's read after it, each expecting 0.
+               and a core's read after it, each expecting 0. A reset whose
+               first low edge falls 0 to 5 edges after the sample port takes a
+               TOPOLOGY payload that selects two rings, each followed by a
+               STATUS that must report 0. A two-ring STATUS beat held at the
+               result port (``res_ready_i`` low) through a reset, which must be
+               lost, and the next STATUS, which must report 0.
+``malformed``  Five rejected TOPOLOGY headers (bad sync word, bad check, nonzero
+               zero field, length 0, length 2) with argument bit 0 = 1 under
+               one ring, and five with bit 0 = 0 under two rings, each with its
+               payload, a DATA packet and a STATUS that must show the ring
+               unchanged. TOPOLOGY arguments 0xFFFE and 0xFFFF, which must give
+               one ring and two rings.
 =============  =================================================================
 
 Each check prints the bits 31:16 that it compared and the ring it expected,
-and the run prints how many ring checks it made. On the 1.3 RTL the patched
-bench fails in ``queues``, ``held`` and ``reset`` (34 errors, each a
-difference in bit 16 alone), and on a copy of the 1.3 RTL with bit 16 held
-at 1 every check that expects 0 fails, so each new check was seen to fail
-once. ``make check-eco-bench-base`` repeats the first on 1.3's netlists
-(guide Own checks).
+and the run prints how many ring checks it made (36 in all). On the 1.3 RTL
+the first form of the patched bench failed in ``queues``, ``held`` and
+``reset`` (34 errors, each a difference in bit 16 alone). On copies of the
+patched RTL with bit 16 held at 1, and at 0, every new check that expects
+the other value fails, so each was seen to fail once. The check that the
+held beat is lost was seen to fail on a copy of the bench that lets the beat
+move before the reset. ``make check-eco-bench-base`` runs the patched bench
+on 1.3's netlists (guide Own checks).
 
 A weakness of the locked bench was seen while the new reset case was
 written: the existing mid-traffic reset of the ``reset`` run (30 to 200
