@@ -13,6 +13,20 @@ bct_cluster,setup_slack_ns,0.06642
 bct_cluster,synth_cells,33356
 bct_cluster,timed_endpoints,49702
 bct_cluster,wire_length_um,720832
+bct_cluster_eco,bench_cmacs_per_cycle,5.42
+bct_cluster_eco,bench_cycles,3022
+bct_cluster_eco,cell_area_um2,7479.03
+bct_cluster_eco,core_area_um2,90642.8
+bct_cluster_eco,die_area_um2,91259.9
+bct_cluster_eco,excepted_endpoints,0
+bct_cluster_eco,exceptions,1
+bct_cluster_eco,hold_slack_ns,0.010093
+bct_cluster_eco,period_ns,1.25
+bct_cluster_eco,power_mw,118.206
+bct_cluster_eco,setup_slack_ns,0.06642
+bct_cluster_eco,synth_cells,33192
+bct_cluster_eco,timed_endpoints,49702
+bct_cluster_eco,wire_length_um,721657
 bct_complex,bench_cmacs_per_cycle,5.42
 bct_complex,bench_cycles,3022
 bct_complex,cell_area_um2,3292.66
