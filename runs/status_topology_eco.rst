@@ -145,7 +145,85 @@ the patched netlist's.
 Results
 -------
 
-(to be completed from the recorded run)
+The stage added 28 cells (the 11 gates of the cones, 13 buffers of far
+base nets and 4 repair buffers of the new nets), removed the 6 gates that
+the cones left without a load, and took out 96 fillers under the new cells
+and put 19 into the sites of the swept gates. No base cell moved or changed
+its master, fillers included. The new paths met timing with room (setup
+at least +246 ps at SS, hold at least +66 ps at FF, on the stage's
+extraction), and no slew, load or fanout limit failed, so the repair found
+nothing more to do. Every base net that the cones read kept a setup slack of
+at least +104 ps.
+
+The stage destroyed and routed again the wires of 52 nets: the 11 new nets
+of the cones, the 13 tap nets, the nets of the repair buffers, the 19 base
+nets that gained a load or a tap, and the 5 old register inputs. Sign-off's
+``nets_rerouted`` counts 79, because the detailed router also ripped up and
+laid again some neighbours of the new wires; none of them is a clock or scan
+net, and the clock tree is unchanged by ``[frozen]``.
+
+The recorded run of the ECO's configuration (``make eco-signoff
+SIGNOFF_RECORD=--record``) on this layout::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 6 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        6 of 6 items passed      (cells_added 28, at most 36)
+    SIGNOFF PASS bct_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``[frozen]`` figures: ``cells_added`` 28, ``cells_removed`` 6,
+``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 79. Its
+``except`` lists exactly the six removed gates, and the ``listed`` item
+confirms that each name matches a change.
+
+The top before and after, both from sign-off runs on their final layouts
+(1.3: the recorded run of the base top; ECO: the recorded run above):
+
+==============================  ===============  ===============
+Figure                          1.3              ECO'd top
+==============================  ===============  ===============
+Setup, ``func``, SS             +66.4 ps         +66.4 ps
+Setup, ``func``, FF             +422.2 ps        +422.1 ps
+Hold, ``func``, SS              +30.6 ps         +30.6 ps
+Hold, ``func`` and ``shift``,   +10.1 ps         +10.1 ps
+FF
+Setup, ``shift``, SS            +6,393.5 ps      +6,392.7 ps
+Clock skew (sign-off)           26.7 ps          26.7 ps
+Port skew (sign-off)            11.1 ps          11.1 ps
+Hold cells                      2,736            2,736
+Cells placed                    46,451           46,473
+Cell area                       7,477.1 um2      7,479.0 um2
+Wire length                     720,832 um       721,657 um
+Power on the workload           118.20 mW        118.21 mW
+Static drop, VDD and VSS        1.26%, 1.15%     1.26%, 1.15%
+DRC violations                  0                0
+Mutants (all, control)          96.7%, 100%      96.7%, 100%
+==============================  ===============  ===============
+
+The own checks on the ECO'd top, in the release run of 1.4, are in the run
+record *Release 1.4*.
+
+What failed and what was not run
+--------------------------------
+
+* The first ECO was functionally wrong on three skid entries and stretched
+  base nets (section Attempts); sign-off's equivalence check and the review
+  caught it, and it was not kept.
+* The own equivalence run compares the ECO'd netlist with 1.3's routed
+  netlist, which sign-off's ``rtl`` and ``equiv`` checks prove equal to 1.3's
+  RTL, rather than with 1.3's RTL itself: run on the whole top against a
+  reference of the RTL with its registers free, the checker gave no answer
+  in 504 s (tools README, section ECO equivalence).
+* A STATUS packet sent ahead of a TOPOLOGY packet while the drain serves
+  earlier descriptors is specified but not run in the bench, whose model
+  predicts beats in stream order (design review, row R46).
+* The patched bench was run on 1.3's RTL and netlists only to see it fail,
+  and the locked bench was not run on the ECO'd top, whose bit 16 it does
+  not expect.
+
 Hold cells of the base top (reading)
 ------------------------------------
 
