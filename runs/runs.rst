@@ -433,6 +433,25 @@ reports and the causes.
      - 3,293 um2, 7,477 um2; 5.05 mW and 118.2 mW; top drop 1.26%; skew
        check PASS
      - *Release 1.3*
+   * - ``5a67d50``
+     - ECO'd top, ECO stage and sign-off without the patched bench (FAIL:
+       equiv, rtl on three skid entries; bench)
+     - +66.4 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 7,479 um2; 23 cells added, 6 removed
+     - *Status topology ECO* (attempts)
+   * - ``17211a5``
+     - ECO'd top, recorded sign-off of the ECO's configuration (PASS)
+     - +66.4 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0 router markers
+     - 7,479 um2; 28 cells added, 6 removed, 79 nets rerouted; 118.2 mW
+     - *Status topology ECO*
 
 Outline
 -------
@@ -448,7 +467,9 @@ Level             Die (width x height)   Die area        Core area
 ``bct_cluster``   285.714 x 319.410 um   91,259.9 um2    90,642.8 um2
 ================  =====================  ==============  =============
 
-Other records: *Clock tree budgets* (the split of the skew budgets between
+Other records: *Status topology ECO* (the functional ECO of release 1.4,
+and the reading of where the base top's hold cells sit, with the generated
+table ``hold_cells_1_3.rst``), *Clock tree budgets* (the split of the skew budgets between
 the levels, the reading of both trees, with the generated tables
 ``clock_tree_tables.rst`` and ``clock_tree_tables_1_2.rst``, and the SRAM
 grid), *Floorplan re-fit* (the outlines of release 1.2 and the
