@@ -43,7 +43,9 @@ def check_level(name, build, signoff, corners, spef_corners):
         faults.append(f"{name} has no sign-off report {report}; {TARGETS[name]['signoff']} writes it")
         return faults, None
     run = json.loads(report.read_text())
-    judged = [sha for path, sha in run.get("inputs", {}).items() if Path(path).name == "6_final.def"]
+    # An ECO's run also reads its start layout, so take the DEF of this build
+    judged = [sha for path, sha in run.get("inputs", {}).items()
+              if Path(path).name == "6_final.def" and Path(path).parent.name == build.name]
     if len(judged) != 1:
         faults.append(f"{name}: the sign-off run in {signoff} did not read one final DEF")
     elif (build / "6_final.def").is_file() and judged[0] != digest(build / "6_final.def"):

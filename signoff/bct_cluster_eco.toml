@@ -2,8 +2,12 @@ include = "signoff/bct_cluster.limits.toml"
 name = "bct_cluster_eco"
 design = "designs/bct_cluster_eco.json"
 
-# Flat extraction and timing of 60,000 cells and 32 macros take their time
-patience = 3
+# Flat extraction and timing of 60,000 cells and 32 macros take their time.
+# make signoff runs this beside the base top's sign-off, and there the RTL
+# check once ran out of time, fell back to another reading of the design and
+# left the SRAMs' clock gates unpaired, where it passed alone on the same
+# layout: the ECO's run gets twice the base top's time.
+patience = 6
 
 # The partition's views, as the partition flow writes them. Before they
 # exist, an early check gives the outline abstract that the top flow draws
