@@ -155,6 +155,15 @@ extraction), and no slew, load or fanout limit failed, so the repair found
 nothing more to do. Every base net that the cones read kept a setup slack of
 at least +104 ps.
 
+``make eco-pictures`` draws the ECO'd top with the added cells and their
+nets marked, over the whole die (``bct_cluster_eco.png``) and around the
+cells (``bct_cluster_eco_cells.png``). The cones sit beside the drain's skid
+entries and the cluster registers in the middle column, and the ring
+selection's new net runs north to the queue links.
+
+.. image:: bct_cluster_eco.png
+   :width: 320
+
 The stage destroyed and routed again the wires of 52 nets: the 11 new nets
 of the cones, the 13 tap nets, the nets of the repair buffers, the 19 base
 nets that gained a load or a tap, and the 5 old register inputs. Sign-off's
