@@ -55,7 +55,13 @@ The patched copy is synthesized as the base top is. Its netlist differs from
 1.3's in structure almost everywhere (33,224 against 33,388 cells), so the
 difference is found by function: an equivalence run of the two netlists with
 registers paired by name (``tools/eco_equivalence.sh``) lists the register
-inputs that differ. It found exactly five, which the change names:
+inputs that differ. The checker stops once it has found differences and can
+leave other points undecided (it marks its list cut short), so the run then
+cuts both netlists at the listed registers' data inputs, each joined to a new
+input of the same name in both (``flow/eco/cut_points.py``), and compares
+again; only a pass of the cut pair makes the list whole, and points found on
+the way join it. It found exactly five, which the change names, and the cut
+pair passed in the second round:
 
 ::
 
@@ -64,6 +70,9 @@ inputs that differ. It found exactly five, which the change names:
     eco equivalence: differs at u_drain.entry_word_q[2][0][16]$_DFFE_PP_:data
     eco equivalence: differs at u_drain.entry_word_q[3][0][16]$_DFFE_PP_:data
     eco equivalence: differs at u_ctrl.reg_rdata_o[16]$_DFFE_PP_:data
+    eco equivalence: this round's list is cut short; the cut netlists are compared again
+    eco equivalence: round 2 verdict EQUIVALENT (exit 0): ...
+    eco equivalence: the netlists cut at the 5 listed points are equal
 
 ``flow/eco/netlist_diff.py`` then copies the patched netlist's cone of each
 of these inputs into the layout, walking back from the register until it
