@@ -35,7 +35,9 @@ From release 1.4 the checks judge the ECO'd top (run record *Status topology
 ECO*), with the patched RTL of the ECO's copy for the reset check. Two checks
 of the ECO join them. ``check-eco-points`` compares the ECO'd top's routed
 netlist with 1.3's, registers paired by name, and passes only when they
-differ at exactly the five register inputs that the change names
+differ at exactly the five register inputs that the change names, and the
+two netlists cut at the points found compare equal, so that the list is
+whole
 (``eco/status_topology.points``). Its damaged twin also drives bit 17 of a
 skid entry from the new cone. ``check-eco-bench-base`` runs the patched bench
 on 1.3's synthesized and routed netlists in the sign-off command's gate
@@ -226,27 +228,34 @@ the VDD at every partition node in a copy of the top's file by 30 mV.
 Results
 -------
 
-The checks last ran at the end of the release run, ``make signoff`` in a
-clean checkout of commit ``49cca71`` (the run record *Release 1.3*).
+The checks last ran at the end of the release run of 1.4's candidate,
+``make signoff`` in a clean checkout of commit ``f37c104`` (the run record
+*Release 1.4*; the sign-off command failed both tops there on its RTL check
+alone), on the ECO'd top. Where a figure moved, 1.3's stands beside it in parentheses.
 
 ==================  ===============================================
 Check               Result
 ==================  ===============================================
 check-vt            pass: partition 3.5% SLVT, top 1.8%
 check-x-reset       pass: 0 of 107 signals unknown after edge 4
-                    (98 unknown at edge 0)
+                    (98 unknown at edge 0), patched RTL
 check-scan-shift    pass: partition 2 chains (1,959 and 1,960
                     flops), top 16 chains (2,628 to 2,630 flops), no
                     bit wrong
 check-flat-timing   pass: ``func`` SS setup +24.1 ps, hold +26.7 ps;
-                    FF setup +419.2 ps, hold +10.3 ps; ``shift`` hold
-                    the same
+                    FF setup +419.9 ps (+419.2), hold +10.4 ps (+10.3);
+                    ``shift`` hold the same
 check-skew          pass: SS sinks 54.5 ps, boundary 17.7 ps, SRAM
-                    22.8 ps, ports 7.6 ps; FF 40.5, 16.0, 19.0 and
-                    5.2 ps
+                    22.8 ps, ports 7.6 ps; FF 40.6 (40.5), 16.0, 19.0
+                    and 5.2 ps
 check-ir            pass: VDD 0.19% + 0.33% = 0.52%, VSS 0.19% +
                     0.31% = 0.50% of 0.70 V; top 1.26% and 1.15%
-cluster-scan-check  pass: 16 of 16 chains match their record
+check-eco-points    pass: the ECO'd netlist differs from 1.3's at
+                    exactly the 5 named register inputs
+check-eco-bench-    pass: the patched bench fails in 32 runs on 1.3's
+base                netlists, every error on bit 16 alone
+cluster-scan-check  pass: 16 of 16 chains match their record, on the
+                    base top and on the ECO'd top (``eco-scan-check``)
 mutant-proofs       pass: 2 of 2 mutants proved equal to the design
 ==================  ===============================================
 
@@ -277,6 +286,11 @@ check-clock-share-bad    the partition's boundary registers held to a share
                          of 1 ps: the report stops on 7.4 ps at SS
 cluster-scan-check-bad   two top flops of chain 0 swapped in the record:
                          chain 0 differs
+check-eco-points-bad     the ECO'd netlist with bit 17 of skid entry 0
+                         also driven from the new cone: an unnamed point
+                         differs
+check-eco-bench-base-    a log whose first compare also differs in bit 17:
+bad                      the error is not on bit 16 alone
 mutant-proofs-bad        a count bit and a topology clear that do change the
                          outputs: both differences found
 =======================  =====================================================

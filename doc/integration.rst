@@ -17,10 +17,13 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of both levels into ``build/handoff/``, one
-folder for each level, and writes ``build/handoff/MANIFEST`` beside them. It
-needs each level's final layout and views (``make complex-views`` and ``make
-cluster-views``) and a whole sign-off run of each level on that layout (``make
-complex-signoff`` and ``make cluster-signoff``). If an input is missing, or if a
+folder for each level, and writes ``build/handoff/MANIFEST`` beside them. From
+release 1.4 the top that is handed off is the ECO'd top (``bct_cluster`` with
+the status topology ECO, run record *Status topology ECO*), built on the
+routed top of release 1.3, and the manifest names the ECO and that base
+commit. It needs each level's final layout and views (``make complex-views``
+and ``make eco-views``) and a whole sign-off run of each level on that layout
+(``make complex-signoff`` and ``make eco-signoff``). If an input is missing, or if a
 sign-off run judged another layout than the one that is built, the target fails
 and names the input and the target that writes it.
 
@@ -142,9 +145,10 @@ each level against its share, and ``make check-ir`` judges the partition's drop
 on top of the top's drop at the partitions against the 3%. The two shares take
 all of the 3%, so none of it is left to the chip. Deliver the nominal supply at
 the bumps, and keep the drop of the package and of the chip's own bump
-connections within the chip's budget. In the release run of release 1.3
-(commit ``49cca71``) the worst drop was 0.19% of VDD in the partition and
-1.26% of VDD (1.15% of VSS) in the top, on the workload's power. The top's
+connections within the chip's budget. In the release run of release 1.4's candidate
+(commit ``f37c104``, the ECO'd top) the worst drop was 0.19% of VDD in the
+partition and 1.26% of VDD (1.15% of VSS) in the top, on the workload's
+power, as in release 1.3. The top's
 worst drop lies at the bank SRAMs' supply pins. The chip must provide the
 bump array of 28 um, 10 x 11 bumps, which stands a bump column over the
 bank columns B and C: with the array of 35 um of releases 1.0 and 1.1 the
@@ -152,8 +156,8 @@ VSS drop at bank 7 is 2.22%, over the top's 2.0%, because the top's M9
 straps miss the VSS pin ends of bank columns B and D on this outline
 (floorplan guide, section Power grid).
 
-A cluster draws 117.8 mW on the bench workload at the typical corner:
-4.98 mW for each partition, 49.2 mW for the top's own cells and
+A cluster draws 118.2 mW on the bench workload at the typical corner
+(release 1.4): 5.05 mW for each partition, 49.0 mW for the top's own cells and
 SRAMs by their Liberty, and 1.2 mW for each of the 24 SRAMs as the limits
 count them. Most
 registers are clock gated, so the draw follows the workload, and an idle
@@ -304,23 +308,34 @@ runs of both levels.
 State of sign-off
 -----------------
 
-Release 1.3 is commit ``49cca71``. Its release run, a clean-checkout ``make
-signoff`` with the sign-off command's release bars, is described in the run
-record *Release 1.3*, and every figure in this section comes from it. It
-keeps the ports, the function and the outlines of release 1.2 (commit
-``d0944b6``; 1.1 is ``a3613c8`` and 1.0 ``9536901``): the cluster is
-285.714 x 319.410 um, and its bump array is 10 x 11 at 28 um. It splits the
-clock skew budgets between the partition's tree and the top's (run record
-*Clock tree budgets*).
+The latest release is 1.3 (commit ``49cca71``). Release 1.4 is built but
+not signed off: the release run of its candidate, commit ``f37c104``, a
+clean-checkout ``make signoff`` with the sign-off command's release bars,
+failed the sign-off command's RTL check on both tops (run record *Release
+1.4*), and every figure in this section comes from that run. The candidate
+is release 1.3 (commit ``49cca71``; 1.2 is ``d0944b6``, 1.1 ``a3613c8`` and
+1.0 ``9536901``) with the status topology ECO on its routed top (run record
+*Status topology ECO*): bit 16 of STATUS beat word 0 and of the STATUS
+register (0x4004) gives the ring selection that the queue links use, 1 for
+two rings of four and 0 for one ring of eight, and reads 0 after a reset.
+Release 1.3 returns 0 there whatever the ring. The ECO keeps the ports, pin
+order, outline, placement and clock tree of 1.3, so the pin map, the clock
+figures and the port windows of this guide hold for both. The cluster is
+285.714 x 319.410 um, and its bump array is 10 x 11 at 28 um.
 
 ================================  ===========================================
 Item                              State in the release run
 ================================  ===========================================
 Partition ``bct_complex``         signed off: SIGNOFF PASS
-Top ``bct_cluster``               signed off: SIGNOFF PASS
+Base top ``bct_cluster`` (1.3)    SIGNOFF FAIL on the RTL check alone (its
+                                  layout passed it in 1.3's release run)
+ECO'd top ``bct_cluster``         SIGNOFF FAIL on the RTL check alone
+                                  (configuration ``bct_cluster_eco``);
+                                  handed off with that verdict in the
+                                  manifest
 Setup at SS                       partition +32.0 ps, top +66.4 ps
 Hold at FF                        partition +11.7 ps, top +10.1 ps
-Flat timing across both levels    setup +24.1 ps (SS), hold +10.3 ps (FF)
+Flat timing across both levels    setup +24.1 ps (SS), hold +10.4 ps (FF)
 Skew of SRAMs to their drivers    22.8 ps at SS, 19.0 ps at FF, about the
                                   bank SRAMs' planned lead
 Skew at partition boundaries      17.7 ps at SS, 16.0 ps at FF

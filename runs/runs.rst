@@ -452,6 +452,47 @@ reports and the causes.
      - 0 router markers
      - 7,479 um2; 28 cells added, 6 removed, 79 nets rerouted; 118.2 mW
      - *Status topology ECO*
+   * - ``17211a5``, clean checkout
+     - all three levels, first release run (PASS, PASS, FAIL: the ECO's
+       rtl, SRAM clock gates unpaired on a time-out); hand-off stopped
+     - partition +32.0 ps, ECO'd top +66.4 ps
+     - 0
+     - +11.7 ps, +10.1 ps
+     - 0
+     - 0 router markers
+     - own checks on the ECO'd top all PASS
+     - *Release 1.4*
+   * - ``8f3941a``, clean checkout, replacement machine
+     - partition signed off (PASS); ECO points step stopped (the list of
+       points cut short)
+     - partition +32.0 ps
+     - 0
+     - +11.7 ps
+     - 0
+     - --
+     - base DEFs byte-identical to 1.3's
+     - *Release 1.4*
+   * - ``069813c``, clean checkout
+     - partition PASS; both tops FAIL on rtl alone, signed off side by side
+       (SRAM clock gates unpaired on a time-out)
+     - partition +32.0 ps
+     - 0
+     - +11.7 ps
+     - 0
+     - --
+     - ECO'd DEF byte-identical to the recorded run's
+     - *Release 1.4*
+   * - ``f37c104``, clean checkout
+     - all three levels, release run, tops one after the other (PASS; FAIL
+       and FAIL on rtl alone, SRAM clock gate copies unpaired)
+     - partition +32.0 ps, top +66.4 ps, ECO'd top +66.4 ps
+     - 0
+     - +11.7 ps, +10.1 ps, +10.1 ps
+     - 0
+     - 0 router markers
+     - base DEFs byte-identical to 1.3's, ECO'd DEF to the recorded run's;
+       every own check PASS
+     - *Release 1.4*
 
 Outline
 -------

@@ -221,8 +221,11 @@ DRC violations                  0                0
 Mutants (all, control)          96.7%, 100%      96.7%, 100%
 ==============================  ===============  ===============
 
-The own checks on the ECO'd top, in the release run of 1.4, are in the run
-record *Release 1.4*.
+The own checks on the ECO'd top, in the release run of 1.4's candidate,
+are in the run record *Release 1.4*. In that run, on this same layout, the
+sign-off command's RTL check failed the ECO'd top, and the base top, by
+leaving the SRAMs' clock gate copies unpaired (run record *Release 1.4*);
+every other check passed with the figures above.
 
 What failed and what was not run
 --------------------------------
