@@ -66,7 +66,7 @@ Port                   Dir  Width  Meaning
 ``cfg_valid_i``        in   1      configuration write
 ``cfg_addr_i``         in   4      0 QCFG, 1 START, others ignored
 ``cfg_data_i``         in   32     write data
-``sts_running_o``      out  1      core running, or results or queue pushes outstanding
+``sts_running_o``      out  1      core running, or its loads, divide or square-root results or request credits outstanding
 ``sts_error_o``        out  1      core halted on an error
 ``imem_req_o``         out  1      fetch read enable
 ``imem_addr_o``        out  8      fetch word address
@@ -134,7 +134,9 @@ Cluster registers (word loads and stores from a core):
 Address  Name         Access  Meaning
 =======  ===========  ======  ================================================
 0x4000   DRAIN        W       bits 9:0 first beat, bits 26:16 beat count; queues
-                              a drain descriptor (count 0 does nothing)
+                              a drain descriptor (count 0 does nothing, and a
+                              count above 1024 wraps at beat 1023); bits 15:10
+                              and 31:27 are ignored
 0x4000   DRAIN        R       free descriptor slots, 0 to 4
 0x4004   STATUS       R       bits 7:0 running mask, bits 15:8 error mask,
                               bit 16 ring selection (1 two rings of four,

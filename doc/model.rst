@@ -179,7 +179,8 @@ Behaviour the specification leaves open
 
 The model takes these rules where the specification is silent:
 
-* A stream reader on a disabled queue issues no loads.
+* A stream reader on a disabled queue issues no loads. The RTL may load up to
+  four words into the disabled queue, which the specification allows.
 * A CSR instruction writes its CSR unless it is ``csrrs`` or ``csrrc`` with
   x0 as source, or ``csrrsi`` or ``csrrci`` with zero, as in Zicsr. Reading an
   unlisted CSR is illegal as well. ``fsqrt`` with rs2 other than x0 is
@@ -219,7 +220,8 @@ trip of about eight cycles, delivers only the half word per cycle that the
 One pass of the loop handles two subcarriers: 32 ``cmac`` or ``cmul``, a
 ``fence`` between the two subcarriers, four result stores, a pointer update,
 a descriptor store, a descriptor update and a taken branch, which is 41
-instructions in 43 cycles. Every core runs the same program:
+instructions in 44 cycles in the RTL and 43 in the cycle model, which counts
+the taken branch one cycle short. Every core runs the same program:
 
 ===================  ========================================================
 Part                 Contents
@@ -391,8 +393,11 @@ result beats of the untimed model's replay       512, no mismatch
 The cycle model makes these assumptions:
 
 * Each core issues at most one instruction per cycle. A taken branch or jump
-  costs three cycles. The first instruction issues seven cycles after the
-  START header is accepted.
+  costs three cycles in all. The RTL loses three cycles against a branch
+  that is not taken, four in all, so its loop pass is 44 cycles against the
+  model's 43, and that cycle accounts for most of the gap between the
+  estimate (5.56) and the measured 5.42. The first instruction issues seven
+  cycles after the START header is accepted.
 * An ALU result is usable by the next instruction. A ``cmac``, ``cmul`` or
   multiply result is usable two cycles after issue, except as the accumulator
   of the next ``cmac``, which can issue in the following cycle.

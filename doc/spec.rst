@@ -133,10 +133,11 @@ and back to 4). Argument bits 15:1 are ignored, and a rejected TOPOLOGY
 header changes nothing. Its payload byte *c* (bits 8 *c* + 7 : 8 *c*) configures core
 *c*: bits 3:0 enable queues 0 to 3, and bits 7:4 enable forwarding on queues 0
 to 3. Payload byte 8 + *c*, bits 3:0, close the inbound links of core *c*'s
-queues 0 to 3: a closed queue issues no credits to its link, so its stream
-reader can use all four entries. A queue fed by its stream reader must be
-closed, because an open queue promises every free entry to its link, and its
-reader then waits until link words have used up those promises.
+queues 0 to 3, and its bits 7:4 are ignored. A closed queue issues no
+credits to its link, so its stream reader can use all four entries. A queue
+fed by its stream reader must be closed, because an open queue promises every
+free entry to its link, and its reader then waits until link words have used
+up those promises.
 
 STATUS sends one result beat. Word 0 holds the running mask (bits 7:0), the
 error mask (bits 15:8) and the ring selection (bit 16: 1 for two rings of
@@ -187,8 +188,10 @@ free. A DRAIN packet longer than 1024 beats is queued as several descriptors of 
 beats, each from the same first beat. The first rejected beat of the hunt that
 follows a reset is counted, so a reset in mid-packet adds one to the rejected
 count. The accepted count includes DATA headers, and a STATUS beat counts its
-own header. A STATUS beat samples its values when the drain reserves room for
-it.
+own header. A header is counted when the feeder takes it in, before it acts.
+A STATUS beat samples its values when the drain reserves room for it, so it
+can count headers taken in behind it, a held START among them, whose effects
+have not happened.
 
 The ring selection in bit 16 of a STATUS beat and of the STATUS register is
 the register that the queue links between the quads use (``two_rings_q`` in
@@ -246,12 +249,13 @@ Each core is an in-order, single-issue RV32IM pipeline with six stages: IF1
 (the PC register drives the IMEM address), IF2 (IMEM data into the
 instruction register), ID (decode, register read, scoreboard), EX1, EX2 and
 WB. Branches and jumps resolve in EX1, and a taken branch or jump costs three
-cycles. There is no branch prediction.
+cycles more than a branch that is not taken. There is no branch prediction.
 
 A halted core fetches nothing. A START releases it at the given IMEM word
 address (the PC is that address times four). The PC has 10 bits: jump targets
 use their bits 9:0, and a target whose bits 1:0 are not zero halts the core
-with an error. ``auipc``, ``jal`` and ``jalr`` use the 10-bit PC, zero-extended.
+with an error. ``auipc``, ``jal`` and ``jalr`` use the 10-bit PC, zero-extended,
+and the link is the next PC in 10 bits (a jump at 0x3FC links 0x000).
 
 Instruction set
 ~~~~~~~~~~~~~~~
@@ -419,6 +423,8 @@ advances by STRIDE with every load issued. Writing COUNT while a reader runs
 restarts it. COUNT has 32 bits.
 BASE and STRIDE reset to zero, and STRIDE reads back sign-extended. A
 halt clears every reader's count, and loads already issued still complete.
+A reader whose queue is disabled may load up to four words that are never
+read, so its COUNT and BASE are then free.
 
 Other CSRs: ``mhartid`` (0xF14) reads ``core_id_i``; ``mcycle`` (0xB00) and
 ``minstret`` (0xB02) count cycles and retired instructions since the core's
@@ -441,9 +447,9 @@ Range             Contents           Access
 ================  =================  ========================================
 
 A byte or half-word access to a cluster register halts the core with an error.
-A branch whose target has bit 1 set halts the core with an error, as a jump
-does. Registers keep their values across a START, and ``minstret`` read by the
-first instruction after a START is 0.
+A taken branch whose target has bit 1 set halts the core with an error, as a
+jump does. Registers keep their values across a START, and ``minstret`` read by
+the first instruction after a START is 0 and ``mcycle`` reads 3.
 
 Bank is address bits 5:2 and row is bits 13:6. With 8 banks, bank is bits 4:2
 and row bits 12:5, and bit 13 is ignored, so 0x2000 to 0x3FFF alias the lower
@@ -455,7 +461,9 @@ Cluster registers:
 Address  Name         Access  Meaning
 =======  ===========  ======  ================================================
 0x4000   DRAIN        W       bits 9:0 first beat, bits 26:16 beat count
-                              (1 to 1024; 0 does nothing); queues a descriptor
+                              (0 does nothing, and a count above 1024 drains
+                              that many beats, wrapping at beat 1023); queues
+                              a descriptor. Other bits are ignored.
 0x4000   DRAIN        R       free descriptor slots (0 to 4)
 0x4004   STATUS       R       running mask (7:0), error mask (15:8), ring
                               selection (16), as word 0 of a STATUS beat
@@ -557,8 +565,9 @@ waits in ID before a second one until the first result returns. The top holds
 one pending request per core and serves the quad round-robin. Results are
 binary32 with round to nearest even:
 
-* A subnormal input is read as zero of its sign. A result that would be
-  subnormal after rounding is zero of its sign.
+* A subnormal input is read as zero of its sign. A result whose magnitude,
+  rounded to 24 significant bits with an unbounded exponent, is below
+  2^-126 is zero of its sign.
 * x / 0 is an infinity with the XOR of the signs, for finite nonzero x.
   0 / 0, inf / inf, and the square root of a number below zero are NaN.
   sqrt(-0) is -0.
@@ -708,7 +717,9 @@ issued, and no request is granted.
 A reset of the cluster clears every core (halted, no error), the queues, the
 queue configuration (all queues disabled, one ring of eight), the decoder
 (hunting), the feeder, the drain and its descriptors, and the counters. It
-does not clear L1 or the IMEMs. A beat in flight on either stream is lost.
+does not clear L1 or the IMEMs. A beat in flight on either stream is lost,
+whole or in part: each L1 or IMEM word of such a beat is either written or
+left as it was.
 
 In mode ``shift`` (``scan_en_i`` high) the scan chains shift at 10 ns. Chain
 *k* enters at ``scan_in_i[k]`` through the scan-in register ``scan_in_q[k]``,
