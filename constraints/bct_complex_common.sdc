@@ -26,15 +26,19 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
-# Every port is registered inside the partition, and the top registers it
-# again beside the pin with only wire between, so the two halves of each
-# boundary path are alike: a register and half the wire on each side. Each
-# side gets half of the period less the setup uncertainty and the 25 ps of
-# skew allowed on single-hop boundary paths, rounded down to 10 ps: 590 ps
-# in func, 4960 ps in shift. The fetch ports face an IMEM macro instead of a
-# register (240 ps clock to output with its derate, 50 ps setup), which
-# still fits inside that half.
-set budget [expr {int(($period - 40 - 25) / 2 / 10) * 10}]
+# A boundary path runs from a register on one side of the pin to a register
+# or macro on the other. On links 0 to 1, 1 to 2, 2 to 3, 4 to 5, 5 to 6 and
+# 6 to 7 both ends are partitions with only wire between them, so each side
+# gets its share: half of the period less the setup uncertainty and the 25 ps
+# of skew allowed on single-hop boundary paths, rounded down to 10 ps, 590 ps
+# in func and 4960 ps in shift. The external delay is the rest of the period
+# less the uncertainty, 620 ps in func and 5000 ps in shift, so that the
+# timer holds this side of each port path to its share. Two shares, the wire
+# and the skew fit in the period less the uncertainty. The fetch ports face
+# an IMEM macro at the top (240 ps clock to output with its derate, 50 ps
+# setup), which fits in the other share.
+set share [expr {int(($period - 40 - 25) / 2 / 10) * 10}]
+set budget [expr {$period - 40 - $share}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max $budget $data_inputs

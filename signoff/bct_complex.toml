@@ -10,14 +10,16 @@ sdc = ["constraints/bct_complex_func.sdc"]
 name = "shift"
 sdc = ["constraints/bct_complex_shift.sdc"]
 
-# Port budgets: half of the period less setup uncertainty and boundary skew
-# on each side of a register-to-register boundary path, as the constraints
-# derive them
+# Port budgets: the external delay is the period less the setup uncertainty
+# less this side's share (half of the period less setup uncertainty and
+# boundary skew, rounded down to 10 ps), as the constraints derive it, so
+# that this side of each port path is held to 590 ps in func and 4960 ps in
+# shift
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.59]
-output_ns = [0.0, 0.59]
+input_ns = [0.0, 0.62]
+output_ns = [0.0, 0.62]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 against = "mean"
@@ -25,8 +27,8 @@ against = "mean"
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.96]
-output_ns = [0.0, 4.96]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 against = "mean"

@@ -8,7 +8,8 @@ source flow/common/open.tcl
 
 # Build the tree, with its skew bounded by the partition's share of the
 # boundary budget (specification, Clocks, reset and test)
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
 # Regroup the scan chains by clock leaf

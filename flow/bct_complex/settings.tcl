@@ -68,6 +68,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # registers within 10 ps of each other (specification, Clocks, reset and
 # test). The tree stage and the final stage fail above it.
 set clock_max_skew 10
+# Aim the tree at 25 ps slew on the register clock pins. At the libraries'
+# aim the tree sized the clock gates from x1 to x8 for their loads, the
+# gates' delays then differed by up to 10 ps, and the boundary registers
+# spread 12.5 ps at SS at the tree stage.
+set clock_max_slew 25
 set port_register_spread 10.0
 # and their mean within 3 ps of the middle of the range that its timing
 # view gives the top
