@@ -3,7 +3,6 @@
 include tools/tools.mk
 -include flow/bct_cluster.mk
 include flow/handoff.mk
-include flow/eco.mk
 include scripts/checks.mk
 include scripts/mutants.mk
 
@@ -226,26 +225,22 @@ test: tools-check
 # Protocol models, run outside CI
 -include model/model.mk
 
-# Every level to GDS from a clean checkout, the status topology ECO on the
-# routed top, the sign-off command on each, the hand-off views of the ECO'd
-# top, the own checks and the mutant proofs. A level's sign-off exits 0 only
-# at PASS or OPEN. The top's layout and views are built, from the
-# partition's views, while the partition is signed off; the base top and
-# then the ECO'd top are signed off after it, since each top's levels check
-# reads the partition's verdict. The two tops' runs go one after the other:
-# side by side, six threads each, the RTL check of both ran out of time and
-# left the SRAMs' clock gates unpaired on layouts that pass alone. The
-# hand-off takes the parasitics of the partition's and the ECO'd top's runs. Each step is a make of its own,
-# so that the next finds the views that the step before wrote.
-# SIGNOFF_RECORD=--record lets the runs write runs/signoff.csv, and
-# SIGNOFF_RECORD=--release applies the release bars, which compare the
+# Every level to GDS from a clean checkout, the sign-off command on each, the
+# hand-off views, the own checks and the mutant proofs. A level's sign-off
+# exits 0 only at PASS or OPEN. The top's layout and views are built, from
+# the partition's views, while the partition is signed off; the top is
+# signed off after it, since its levels check reads the partition's verdict.
+# The hand-off takes the parasitics of both levels' sign-off runs. Each step
+# is a make of its own, so that the next finds the views that the step
+# before wrote. SIGNOFF_RECORD=--record lets the runs write runs/signoff.csv,
+# and SIGNOFF_RECORD=--release applies the release bars, which compare the
 # figures with that record, so a release takes a recorded run of its own
 # first.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for target in complex-views "-k -j2 complex-signoff cluster-views" cluster-signoff eco-signoff \
-	    cluster-scan-check cluster-scan-check-bad eco-scan-check handoff handoff-sdc-bad checks checks-bad \
+	for target in complex-views "-k -j2 complex-signoff cluster-views" cluster-signoff \
+	    cluster-scan-check cluster-scan-check-bad handoff handoff-sdc-bad checks checks-bad \
 	    mutant-proofs mutant-proofs-bad; do \
 	    echo "signoff: $$target"; $(MAKE) --no-print-directory $$target || { status=1; echo "signoff: $$target FAILED"; }; \
 	done; exit $$status

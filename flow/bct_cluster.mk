@@ -3,7 +3,34 @@
 
 CL := build/bct_cluster
 CL_SETTINGS := flow/bct_cluster/settings.tcl
-CL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Patched copy of the RTL, bench and model
+# rtl/, tb/ and the model packages keep the frozen contents that the sign-off
+# lock holds. Later changes are patches, applied in order to a copy, and the
+# top is built and signed off from that copy.
+SRC := build/src
+PATCHES := patches/status_topology.patch patches/start_behind_error.patch
+FROZEN_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRC_COPIED := $(FROZEN_RTL) $(wildcard tb/*.sv tb/models/*.sv) model/bct_asm_pkg.sv model/bct_model_pkg.sv model/bct_kernels_pkg.sv
+$(SRC)/src.inputs: $(PATCHES) $(SRC_COPIED) FORCE
+	$(stamp)
+
+$(SRC)/applied: $(SRC)/src.inputs
+	@echo "make: patched copy"
+	@rm -rf $(SRC)/rtl $(SRC)/tb $(SRC)/model $@
+	@cp -r --parents $(SRC_COPIED) $(SRC)/
+	@for patch in $(PATCHES); do \
+	    patch -p1 --no-backup-if-mismatch -d $(SRC) < $$patch > $(SRC)/patch.log 2>&1 \
+	        || { cat $(SRC)/patch.log; echo "patches: $$patch does not apply"; exit 1; }; \
+	    echo "patches: $$patch changes $$(grep -c '^patching file' $(SRC)/patch.log) files"; \
+	done
+	@touch $@
+
+CL_RTL ?= $(addprefix $(SRC)/,$(FROZEN_RTL))
+$(CL_RTL): $(SRC)/applied ;
+
+.PHONY: src
+src: $(SRC)/applied
 CL_SDC := constraints/bct_cluster_func.sdc constraints/bct_cluster_shift.sdc constraints/bct_cluster_common.sdc
 # The top's settings read the partition's shares of the clock budgets from
 # the partition's settings

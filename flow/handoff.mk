@@ -6,13 +6,11 @@ HANDOFF_SPEF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # Built levels, and the sign-off runs whose extracted parasitics are handed
-# off. The top is the ECO'd top; HANDOFF_ECO= with the base top's folders
-# hands off the base.
+# off
 HANDOFF_COMPLEX_BUILD ?= build/bct_complex
-HANDOFF_CLUSTER_BUILD ?= build/bct_cluster_eco
+HANDOFF_CLUSTER_BUILD ?= build/bct_cluster
 HANDOFF_COMPLEX_SIGNOFF ?= build/signoff/bct_complex
-HANDOFF_CLUSTER_SIGNOFF ?= build/signoff/bct_cluster_eco
-HANDOFF_ECO ?= --eco bct_cluster "status topology ECO (eco/status_topology.patch)" $(ECO_BASE_COMMIT)
+HANDOFF_CLUSTER_SIGNOFF ?= build/signoff/bct_cluster
 
 # Copy a view unless the copy is already the same: $(call handoff_copy,SOURCE)
 define handoff_copy
@@ -98,7 +96,7 @@ handoff-inputs:
 handoff-complex: $(bct_complex_HANDOFF_VIEWS)
 handoff-cluster: $(bct_cluster_HANDOFF_VIEWS)
 handoff: $(bct_complex_HANDOFF_VIEWS) $(bct_cluster_HANDOFF_VIEWS)
-	@python3 scripts/handoff_manifest.py $(HANDOFF) bct_complex:$(HANDOFF_COMPLEX_SIGNOFF) bct_cluster:$(HANDOFF_CLUSTER_SIGNOFF) $(HANDOFF_ECO)
+	@python3 scripts/handoff_manifest.py $(HANDOFF) bct_complex:$(HANDOFF_COMPLEX_SIGNOFF) bct_cluster:$(HANDOFF_CLUSTER_SIGNOFF) --patches $(PATCHES)
 	@echo "handoff: $$(grep -c '^bct_' $(HANDOFF)/MANIFEST) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
 # The read-back check seen to fail: one damaged copy of the partition's

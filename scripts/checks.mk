@@ -3,19 +3,18 @@
 CHECKS := build/checks
 
 # Inputs: each level's final netlist, parasitics, routed layout and chain
-# description. The top is the ECO'd top of the release, with the patched
-# RTL; give the base top's files on the command line to check the base. The
-# checks fail on any that is missing; give interim files on the command line
-# to try a check before the flows reach the end.
+# description, and the top's design with the patched RTL. The checks fail on
+# any that is missing; give interim files on the command line to try a check
+# before the flows reach the end.
 CHECK_PARTITION_NETLIST ?= build/bct_complex/bct_complex.v
 CHECK_PARTITION_SPEF ?= build/bct_complex/bct_complex.spef
 CHECK_PARTITION_LEF ?= build/bct_complex/bct_complex.lef
 CHECK_PARTITION_CHAINS ?= build/bct_complex/scan_chains.txt
-CHECK_TOP_NETLIST ?= build/bct_cluster_eco/bct_cluster.v
-CHECK_TOP_SPEF ?= build/bct_cluster_eco/bct_cluster.spef
-CHECK_TOP_CHAINS ?= build/bct_cluster_eco/scan_chains.txt
-CHECK_DESIGN ?= designs/bct_cluster_eco.json
-CHECK_FEEDER ?= build/bct_cluster_eco/src/rtl/bct_feeder.sv
+CHECK_TOP_NETLIST ?= build/bct_cluster/bct_cluster.v
+CHECK_TOP_SPEF ?= build/bct_cluster/bct_cluster.spef
+CHECK_TOP_CHAINS ?= build/bct_cluster/scan_chains.txt
+CHECK_DESIGN ?= designs/bct_cluster.json
+CHECK_FEEDER ?= build/src/rtl/bct_feeder.sv
 
 # Interim top netlist, written from the last layout stage of the top
 CHECK_INTERIM_DEF ?= $(lastword $(sort $(wildcard build/bct_cluster/[3-6]_*.def)))
@@ -134,7 +133,7 @@ check-scan-shift-bad:
 
 # Static IR drop of both levels, from the sign-off runs' voltage files
 CHECK_PARTITION_IR ?= build/signoff/bct_complex/ir
-CHECK_TOP_IR ?= build/signoff/bct_cluster_eco/ir
+CHECK_TOP_IR ?= build/signoff/bct_cluster/ir
 .PHONY: check-ir check-ir-bad
 check-ir:
 	@tclsh scripts/check_ir.tcl $(CHECK_PARTITION_IR) $(CHECK_TOP_IR) $(CHECKS)/ir
@@ -174,84 +173,52 @@ check-clock-share-bad:
 # Every check, and every check seen to fail on its damaged input
 .PHONY: checks checks-bad
 checks:
-	@status=0; for check in vt x-reset scan-shift flat-timing skew ir eco-points eco-bench-base; do \
+	@status=0; for check in vt x-reset scan-shift flat-timing skew ir bench-unmended; do \
 	    $(MAKE) --no-print-directory check-$$check || status=1; done; exit $$status
 checks-bad:
-	@status=0; for check in vt x-reset scan-shift flat-timing skew skew-pending ir clock-share eco-points eco-bench-base; do \
+	@status=0; for check in vt x-reset scan-shift flat-timing skew skew-pending ir clock-share bench-unmended; do \
 	    $(MAKE) --no-print-directory check-$$check-bad || status=1; done; exit $$status
 
-# The ECO'd top's netlist against the base top's, registers paired by name:
-# it must differ exactly at the points that the ECO's change names, the
-# drain's skid entries in word 0 bit 16 and the STATUS read's bit 16. The
-# base netlist is the one that the base top's sign-off proves equal to its RTL.
-ECO_CHECK_BASE ?= build/bct_cluster/bct_cluster.v
-ECO_CHECK_NETLIST ?= build/bct_cluster_eco/bct_cluster.v
-ECO_CHECK_POINTS := eco/status_topology.points
-ECO_CHECK_RTL = $(CL_RTL)
-define eco_points_check
-	@mkdir -p $(2)
-	@status=0; THREADS=$(THREADS) tools/eco_equivalence.sh $(ECO_CHECK_BASE) $(1) $(2)/run $(ECO_CHECK_RTL) \
-	    > $(2)/run.log 2>&1 || status=$$?; grep "^eco equivalence" $(2)/run.log; \
-	    [ $$status -le 1 ] || { echo "eco points: FAIL, the equivalence run gave no answer"; exit 1; }; \
-	    touch $(2)/run/points.txt; sort $(2)/run/points.txt > $(2)/found.txt; sort $(ECO_CHECK_POINTS) > $(2)/named.txt; \
-	    if cmp -s $(2)/found.txt $(2)/named.txt; then \
-	        echo "eco points: PASS, the netlists differ at exactly the $$(wc -l < $(2)/named.txt) named points"; \
-	    else \
-	        comm -13 $(2)/named.txt $(2)/found.txt | sed 's/^/eco points: differs at an unnamed point /'; \
-	        comm -23 $(2)/named.txt $(2)/found.txt | sed 's/^/eco points: equal at a named point /'; \
-	        echo "eco points: FAIL"; exit 1; fi
-endef
-.PHONY: check-eco-points check-eco-points-bad
-check-eco-points:
-	$(call eco_points_check,$(ECO_CHECK_NETLIST),$(CHECKS)/eco_points)
+# The patched bench on the design without the decoder's START hold (the
+# frozen bct_cfg_decoder.sv, which no patch before it changes): it must fail
+# in the held run alone, and there only after the part that queues a START
+# behind a core's own failing START has begun
+UNMENDED := $(CHECKS)/bench_unmended
+UNMENDED_PART := phase START held behind a failing kernel
+.PHONY: check-bench-unmended check-bench-unmended-bad bench-unmended-judge
+check-bench-unmended: $(SRC)/applied
+	@mkdir -p $(UNMENDED)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    files = [("rtl/bct_cfg_decoder.sv" if name.endswith("/bct_cfg_decoder.sv") else name) for name in design["files"]]; \
+	    files != design["files"] or sys.exit("bench unmended: FAIL no bct_cfg_decoder.sv in " + sys.argv[1]); \
+	    design["files"] = files; json.dump(design, open(sys.argv[2], "w"), indent=2)' designs/bct_cluster.json $(UNMENDED)/design.json
+	@sed 's|^design = .*|design = "$(UNMENDED)/design.json"|' signoff/bct_cluster.toml > $(UNMENDED)/run.toml
+	@$(MAKE) --no-print-directory bench-unmended-judge UNMENDED_RUN=$(UNMENDED)
 
-# The damaged ECO also drives word 0 bit 17 of skid entry 0 from the new bit
-check-eco-points-bad:
-	@mkdir -p $(CHECKS)/damaged/eco_points
-	@[ -f $(ECO_CHECK_NETLIST) ] || { echo "eco points: FAIL missing input $(ECO_CHECK_NETLIST)"; exit 1; }
-	@net=$$(awk '/u_drain.entry_word_q\[0\]\[0\]\[16\]/ { inside = 1 } inside && /\.D\(/ { sub(/.*\.D\(/, ""); sub(/\).*/, ""); print; exit }' \
-	    $(ECO_CHECK_NETLIST)); [ -n "$$net" ] || { echo "eco points: the damaged copy is not damaged"; exit 1; }; \
-	    awk -v net="$$net" '/u_drain.entry_word_q\[0\]\[0\]\[17\]/ { inside = 1 } \
-	        inside && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(" net ")"); inside = 0; damaged = 1 } { print } \
-	        END { if (!damaged) exit 1 }' $(ECO_CHECK_NETLIST) > $(CHECKS)/damaged/eco_points/bct_cluster.v \
-	    || { echo "eco points: the damaged copy is not damaged"; exit 1; }
-	@$(MAKE) --no-print-directory check-eco-points ECO_CHECK_NETLIST=$(CHECKS)/damaged/eco_points/bct_cluster.v \
-	    CHECKS=$(CHECKS)/damaged > $(CHECKS)/damaged/eco_points.log 2>&1; status=$$?; \
-	    grep "eco points" $(CHECKS)/damaged/eco_points.log; \
-	    if [ $$status -eq 0 ]; then echo "eco points: the damaged copy passed"; exit 1; fi; \
-	    grep -q "^eco points: differs at an unnamed point u_drain.entry_word_q\[0\]\[0\]\[17\]" $(CHECKS)/damaged/eco_points.log \
-	    && echo "eco points: the damaged copy failed on bit 17, as it must"
+# The mended design in the same check: the bench passes there, so the check
+# must fail
+check-bench-unmended-bad: $(SRC)/applied
+	@mkdir -p $(CHECKS)/damaged/bench_unmended
+	@sed 's|^design = .*|design = "designs/bct_cluster.json"|' signoff/bct_cluster.toml > $(CHECKS)/damaged/bench_unmended/run.toml
+	@$(MAKE) --no-print-directory bench-unmended-judge UNMENDED_RUN=$(CHECKS)/damaged/bench_unmended \
+	    > $(CHECKS)/damaged/bench_unmended.log 2>&1; status=$$?; grep "FAIL" $(CHECKS)/damaged/bench_unmended.log | head -2; \
+	    if [ $$status -eq 0 ]; then echo "bench unmended: the mended design passed the check"; exit 1; fi; \
+	    grep -q "^bench unmended: FAIL the bench did not fail" $(CHECKS)/damaged/bench_unmended.log \
+	    && echo "bench unmended: the mended design failed the check, as it must"
 
-# The patched bench on 1.3's netlists, the synthesized one and the routed
-# one, in the sign-off command's gate simulation: it must fail, and every
-# error must be a difference in bit 16 alone
-ECO_BENCH_BASE := $(CHECKS)/eco_bench_base
-.PHONY: check-eco-bench-base check-eco-bench-base-bad
-check-eco-bench-base:
-	@mkdir -p $(ECO_BENCH_BASE)
-	@sed -e 's|^synth = .*|synth = "build/bct_cluster/1_synth.v"|' -e 's|^def = .*|def = "build/bct_cluster/6_final.def"|' \
-	    -e 's|^gds = .*|gds = "build/bct_cluster/6_final.gds"|' signoff/bct_cluster_eco.toml > $(ECO_BENCH_BASE)/base_netlists.toml
-	@grep -q '^synth = "build/bct_cluster/1_synth.v"' $(ECO_BENCH_BASE)/base_netlists.toml \
-	    && grep -q '^def = "build/bct_cluster/6_final.def"' $(ECO_BENCH_BASE)/base_netlists.toml \
-	    || { echo "bit16: FAIL the configuration does not name the base netlists"; exit 1; }
-	@signoff run -j $(SIGNOFF_THREADS) $(ECO_BENCH_BASE)/base_netlists.toml --only gatesim --out $(ECO_BENCH_BASE)/signoff \
-	    > $(ECO_BENCH_BASE)/signoff.log 2>&1; grep -h "gatesim" $(ECO_BENCH_BASE)/signoff.log | head -3
-	@grep -q "^FAIL  gatesim" $(ECO_BENCH_BASE)/signoff.log || { echo "bit16: FAIL the bench did not fail on 1.3's netlists"; exit 1; }
-	@logs=$$(find $(ECO_BENCH_BASE)/signoff -name "*.log" -path "*gatesim*" | xargs grep -l "BENCH \(PASS\|FAIL\)"); \
-	    [ -n "$$logs" ] || { echo "bit16: FAIL no run log of the gate simulation found"; exit 1; }; \
-	    python3 scripts/check_bit16_only.py $$logs | tail -4
-
-# The damaged log differs in bit 17 as well
-check-eco-bench-base-bad:
-	@mkdir -p $(CHECKS)/damaged/bit16
-	@log=$$(find $(ECO_BENCH_BASE)/signoff -name "*.log" -path "*gatesim*" | xargs grep -l "BENCH FAIL" | head -1); \
-	    [ -n "$$log" ] || { echo "bit16: FAIL missing input, run make check-eco-bench-base first"; exit 1; }; \
-	    sed -E '0,/(expected [0-9a-f]*)0001([0-9a-f]{4} \(care)/s//\10003\2/' $$log > $(CHECKS)/damaged/bit16/run.log; \
-	    ! cmp -s $$log $(CHECKS)/damaged/bit16/run.log || { echo "bit16: the damaged copy is not damaged"; exit 1; }
-	@python3 scripts/check_bit16_only.py $(CHECKS)/damaged/bit16/run.log > $(CHECKS)/damaged/bit16.log 2>&1; status=$$?; \
-	    grep "FAIL" $(CHECKS)/damaged/bit16.log | head -2 | cut -c1-160; \
-	    if [ $$status -eq 0 ]; then echo "bit16: the damaged copy passed"; exit 1; fi; \
-	    grep -q "differs beyond bit 16" $(CHECKS)/damaged/bit16.log && echo "bit16: the damaged copy failed on bit 17, as it must"
+# Run the bench of $(UNMENDED_RUN)/run.toml and judge its logs
+bench-unmended-judge:
+	@signoff run -j 4 $(UNMENDED_RUN)/run.toml --only bench --out $(UNMENDED_RUN)/signoff \
+	    > $(UNMENDED_RUN)/signoff.log 2>&1; grep -h "^[A-Z]*  *bench" $(UNMENDED_RUN)/signoff.log | head -3
+	@grep -q "^FAIL  bench" $(UNMENDED_RUN)/signoff.log || { echo "bench unmended: FAIL the bench did not fail"; exit 1; }
+	@logs=$$(grep -rl "^BENCH FAIL" $(UNMENDED_RUN)/signoff --include=*.log); \
+	    [ "$$(echo $$logs | wc -w)" -eq 1 ] || { echo "bench unmended: FAIL $$(echo $$logs | wc -w) run logs fail, not the held run's alone"; exit 1; }; \
+	    awk -v part="$(UNMENDED_PART)" 'index($$0, part) { inside = 1 } /ERROR/ && !inside { early++ } \
+	        /^BENCH FAIL test=held/ { held = 1 } /: MISMATCH$$/ { rounds++ } \
+	        END { printf "bench unmended: %d rounds mismatched, %d errors ahead of the part\n", rounds, early; \
+	              exit !(held && inside && rounds > 0 && !early) }' $$logs \
+	    || { echo "bench unmended: FAIL the failing log is not the held run failing in that part alone"; exit 1; }
+	@echo "bench unmended: PASS, the bench fails on the unmended decoder in the held run's part alone"
 
 # Where the base top's hold cells sit, by the path that each guards, with the
 # clock arrivals of those paths at FF (generated into runs/)

@@ -10,8 +10,7 @@ from pathlib import Path
 # The make target that writes each kind of input
 TARGETS = {
     "bct_complex": {"views": "make complex-views", "signoff": "make complex-signoff"},
-    "bct_cluster": {"views": "make eco-views (make cluster-views for the base top)",
-                    "signoff": "make eco-signoff (make cluster-signoff for the base top)"},
+    "bct_cluster": {"views": "make cluster-views", "signoff": "make cluster-signoff"},
 }
 
 

@@ -50,8 +50,8 @@ def main():
     parser = argparse.ArgumentParser(description="List the hand-off views with their sizes and sums")
     parser.add_argument("folder")
     parser.add_argument("levels", nargs="+", metavar="LEVEL:SIGNOFF")
-    parser.add_argument("--eco", nargs=3, metavar=("LEVEL", "NAME", "BASE_COMMIT"),
-                        help="a level built as an ECO: its name and the commit of the base that it starts from")
+    parser.add_argument("--patches", nargs="*", default=[],
+                        help="patches applied to the frozen RTL, bench and model before the build")
     args = parser.parse_args()
     folder = Path(args.folder)
 
@@ -94,9 +94,8 @@ def main():
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
     width = max(len(row[0]) for row in rows)
     lines = ["Lechwe-BCT hand-off views", "", f"commit    {commit}", f"tree      {state}", f"written   {written}", *verdicts]
-    if args.eco:
-        level, name, base = args.eco
-        lines.append(f"eco       {level}: {name}, on the routed {level} of commit {base}")
+    if args.patches:
+        lines.append(f"patches   {', '.join(args.patches)}")
     lines.append("")
     if changed:
         lines += [f"changed   {path}" for path in changed] + [""]

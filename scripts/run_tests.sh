@@ -29,14 +29,11 @@ flows() {
   step early-cluster make --no-print-directory ci-early-cluster
 }
 
-# The ECO's patched copy, whose bench runs beside the others: a patch that
-# no longer applies fails here
-eco() {
-  make --no-print-directory eco-src && signoff run -j 4 signoff/bct_cluster_eco.toml --only lock,design,bench --out build/signoff/ci.bct_cluster_eco
-}
-
 rm -f build/tests/*.status
-step signoff-eco eco &
+
+# Make the top's patched copy first, since the top's checks and flows read it:
+# a patch that no longer applies fails here
+step patched-copy make --no-print-directory src
 step signoff-cluster signoff run -j "$jobs" signoff/bct_cluster.toml --only "$checks" --out build/signoff/ci.bct_cluster &
 step signoff-complex signoff run -j "$jobs" signoff/bct_complex.toml --only "$checks" --out build/signoff/ci.bct_complex &
 flows &
@@ -45,7 +42,7 @@ wait
 # Show the verdicts and the failures
 passed=0
 failed=0
-for name in signoff-cluster signoff-complex signoff-eco flow-complex floorplan-cluster early-cluster; do
+for name in patched-copy signoff-cluster signoff-complex flow-complex floorplan-cluster early-cluster; do
   status=$(cat build/tests/$name.status 2>/dev/null || echo failed)
   if [ "$status" = passed ]; then
     passed=$((passed + 1))

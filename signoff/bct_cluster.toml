@@ -1,5 +1,5 @@
 include = "signoff/bct_cluster.limits.toml"
-design = "design.json"
+design = "designs/bct_cluster.json"
 
 # Flat extraction and timing of 60,000 cells and 32 macros take their time
 patience = 3
