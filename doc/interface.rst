@@ -64,7 +64,7 @@ Port                   Dir  Width  Meaning
 ``scan_out_o``         out  2      scan chain outputs (low in the RTL)
 ``core_id_i``          in   3      core number, tied at the top, read as ``mhartid``
 ``cfg_valid_i``        in   1      configuration write
-``cfg_addr_i``         in   4      0 QCFG, 1 START, others ignored
+``cfg_addr_i``         in   4      0 QCFG, 1 START, 2 HALT, others ignored
 ``cfg_data_i``         in   32     write data
 ``sts_running_o``      out  1      core running, or its loads, divide or square-root results or request credits outstanding
 ``sts_error_o``        out  1      core halted on an error
@@ -104,10 +104,13 @@ Address  Name    Fields
                  credit counts
 1        START   bits 7:0 IMEM word address; clears the error status and
                  starts the core
+2        HALT    no fields; halts a running core, and a halted core
+                 ignores it
 =======  ======  ===========================================================
 
 A write seen on ``cfg_valid_i`` in cycle *t* is registered at edge *t* + 1 and
-takes effect at edge *t* + 2. The decoder writes only to halted cores.
+takes effect at edge *t* + 2. The decoder writes QCFG and START only to
+halted cores, and HALT to every core after an error.
 
 Software-visible registers
 --------------------------
@@ -199,6 +202,11 @@ Where requests meet
    * - A topology, program or start packet while a targeted core runs
      - The packet is held, with ``smp_ready_o`` low, until its condition in
        the specification's Decoder section holds.
+   * - A START queued directly behind a START whose program fails
+     - The second START waits until the failed core has halted and the
+       error's HALT has gone out to every core. It then clears the error and
+       starts its cores, which run. A START that the decoder writes before
+       the error reaches it is halted again by that HALT.
    * - A STATUS packet right behind a TOPOLOGY packet on the sample stream
      - The STATUS beat reports the ring that the TOPOLOGY packet selected.
        The selection takes effect two edges after the edge at which the

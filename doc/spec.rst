@@ -169,8 +169,10 @@ packet takes effect as soon as its condition holds:
   over from the last kernel, or stranded by an error, are discarded, and
   every queue and slice then issues its credits afresh.
 * PROGRAM waits until every masked core is halted.
-* START waits until every masked core is halted. It clears their error status
-  and starts them.
+* START waits until every masked core is halted, and while the HALT of an
+  error that the decoder has seen is still to go out, so that it never
+  starts a core ahead of that HALT. It clears their error status and starts
+  them.
 * DRAIN and STATUS wait for a free slot in the drain's descriptor queue.
 
 DATA is never held, but its beats can wait for their bank writes like any
@@ -281,10 +283,13 @@ instruction. A core that receives HALT stops as if its instruction in ID were
 an ``ebreak``: the instruction in EX1 completes, the instruction in ID and
 every younger one have no effect, and an instruction that waits in ID for a
 queue word or an outbound slot is cancelled. Its stream readers' counts clear.
-Only the failing core's error bit is set. A halted core ignores HALT, and a
-core that the decoder starts in the cycle before a HALT is halted again. The
-neighbours of a failed core would otherwise wait for ever on its queues, and a
-held TOPOLOGY could never act.
+Only the failing core's error bit is set. A halted core ignores HALT. A START
+that the decoder takes after it has seen the error goes out after the HALT,
+so the cores that it starts run. A START that the decoder writes before the
+error reaches it (an error raised in the same cycle as an independent START)
+starts its cores, and the HALT then halts them again. The neighbours of a
+failed core would otherwise wait for ever on its queues, and a held TOPOLOGY
+could never act.
 
 Custom instructions use the custom-0 opcode ``0001011`` in the R-type format:
 
