@@ -40,7 +40,8 @@ puts "cts: [dict size $srams] SRAM clock pins taken off the clock"
 
 # The partitions' clock pins are balanced against the insertion delay of
 # their timing views
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew
 set_propagated_clock [all_clocks]
 
 # Give each bank SRAM a copy of its bank group's clock gate, beside the SRAM
@@ -270,8 +271,8 @@ foreach inst [$block getInsts] {
 # its timing view, which left partitions 20 ps off the registers on the far
 # side of their ports. A partition's registers lie at its pin's arrival plus
 # the view's insertion delay. An early partition gets a clock buffer of its
-# own, of the size that centres it best, and a late one tries the earlier
-# nets of the free tree within reach.
+# own, of the size and on the net that centre it best, and a late one tries
+# the earlier nets of the free tree within reach.
 # Each partition's offset at each corner from the middle of the top
 # registers beside it. A try is judged at both corners by the flat figure
 # that it leaves against them, with the partition's shares.
@@ -317,10 +318,40 @@ foreach inst [$block getInsts] {
     }
     set term [$inst findITerm clk_i]
     set best [list [$term getNet] $offsets "" [worst_offset $offsets]]
+    set via ""
 
-    # Early: a buffer of its own ahead of the pin, of the size that centres it
+    # Early: a later net of the free tree within reach, or a buffer of its own
+    # ahead of the pin, of the size, on the net and at the place that centre
+    # it. The smallest buffer at the pin adds more delay than a partition a
+    # few ps early lacks, so the buffer also tries the earlier nets within
+    # reach, nearest in arrival first, and the place beside the net's driver,
+    # where it carries the wire to the pin itself.
     if {$offset < 0} {
         set source [$term getNet]
+        set source_arrival [driver_arrival [net_driver $source]]
+        set later {}
+        set earlier {}
+        foreach candidate [subtree_nets [subtree_root $source]] {
+            set driver [net_driver $candidate]
+            if {$candidate eq $source || $driver eq ""} continue
+            if {![string match $::clock_buffer_pattern [[[$driver getInst] getMaster] getName]]} continue
+            if {[string match partition_clock_buffer_* [[$driver getInst] getName]]} continue
+            if {[distance [$driver getInst] $inst] > $partition_clock_reach} continue
+            set lead [expr {$source_arrival - [driver_arrival $driver]}]
+            if {$lead > 0} {
+                lappend earlier [list $candidate $lead]
+            } else {
+                lappend later [list $candidate [expr {abs(-$lead + $offset)}]]
+            }
+        }
+        foreach candidate [lrange [lsort -real -index 1 $later] 0 [expr {$sram_clock_tries - 1}]] {
+            move_input $term [lindex $candidate 0]
+            set tried [lindex [partition_offsets $inst] 0]
+            if {[worst_offset $tried] < [lindex $best 3]} {
+                set best [list [lindex $candidate 0] $tried "" [worst_offset $tried]]
+            }
+        }
+        move_input $term $source
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $partition_clock_buffers 0]] "partition_clock_buffer_[$inst getName]"]
         set net [odb::dbNet_create $block "partition_clock_[$inst getName]"]
         $net setSigType CLOCK
@@ -329,21 +360,45 @@ foreach inst [$block getInsts] {
         $buffer setLocation {*}[centre [$term getBBox]]
         $buffer setPlacementStatus PLACED
         move_input $term $net
-        foreach master $partition_clock_buffers {
-            $buffer swapMaster [[ord::get_db] findMaster $master]
-            estimate_parasitics -placement
-            set tried [lindex [partition_offsets $inst] 0]
-            if {[worst_offset $tried] < [lindex $best 3]} {
-                set best [list $net $tried $master [worst_offset $tried]]
+        set sources [list $source {*}[lmap candidate [lrange [lsort -real -index 1 $earlier] 0 [expr {$sram_clock_tries - 1}]] {
+            lindex $candidate 0
+        }]]
+        set best_source $source
+        set best_place at
+        foreach from $sources {
+            move_input [$buffer findITerm A] $from
+            foreach place {at beside} {
+                if {$place eq "at"} {
+                    $buffer setLocation {*}[centre [$term getBBox]]
+                } else {
+                    place_beside $buffer $from
+                }
+                foreach master $partition_clock_buffers {
+                    $buffer swapMaster [[ord::get_db] findMaster $master]
+                    estimate_parasitics -placement
+                    set tried [lindex [partition_offsets $inst] 0]
+                    if {[worst_offset $tried] < [lindex $best 3]} {
+                        set best [list $net $tried $master [worst_offset $tried]]
+                        set best_source $from
+                        set best_place $place
+                    }
+                }
             }
         }
         if {[lindex $best 2] eq ""} {
-            move_input $term $source
+            move_input $term [lindex $best 0]
             odb::dbInst_destroy $buffer
             odb::dbNet_destroy $net
         } else {
+            move_input [$buffer findITerm A] $best_source
+            if {$best_place eq "at"} {
+                $buffer setLocation {*}[centre [$term getBBox]]
+            } else {
+                place_beside $buffer $best_source
+            }
             $buffer swapMaster [[ord::get_db] findMaster [lindex $best 2]]
             estimate_parasitics -placement
+            set via " from [$best_source getName], [expr {$best_place eq "at" ? "at the pin" : "beside its driver"}]"
         }
     } else {
 
@@ -368,7 +423,7 @@ foreach inst [$block getInsts] {
     puts [format "cts: %s %s ps from the registers beside it at %s, now %s ps on %s%s, worst pair %.1f ps" [$inst getName] \
         [join [lmap value $offsets { format %+.1f $value }] /] [join $timing_corners /] \
         [join [lmap value [lindex $best 1] { format %+.1f $value }] /] [[lindex $best 0] getName] \
-        [expr {[lindex $best 2] eq "" ? "" : " through [lindex $best 2]"}] [lindex $best 3]]
+        [expr {[lindex $best 2] eq "" ? "" : " through [lindex $best 2]$via"}] [lindex $best 3]]
 }
 
 # Regroup the scan chains by clock leaf

@@ -81,6 +81,10 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 # The top's tree is bounded by the top's share of a boundary path, the
 # budget less the partition's shares (5 ps of spread and 3 ps of offset)
 set clock_max_skew 17
+# Aim the tree at 40 ps slew on the register clock pins. At the libraries'
+# aim the tree's largest slew at a register came to 51 ps, its skew to 21 ps
+# by its own report, and the registers beside the partitions spread 34 ps.
+set clock_max_slew 40
 # Skew budgets of the flat design, in ps (specification, Clocks, reset and
 # test), and the partition's shares of them, read from its own settings: its
 # boundary registers within a spread of port_register_spread, the middle of
