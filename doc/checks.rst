@@ -31,21 +31,17 @@ check-ir            1.0% in the partition, 2.0% at the top,      Tcl, on sign-of
                     3% together, for each rail                   voltage files
 ==================  ===========================================  ==========================
 
-From release 1.4 the checks judge the ECO'd top (run record *Status topology
-ECO*), with the patched RTL of the ECO's copy for the reset check. Two checks
-of the ECO join them. ``check-eco-points`` compares the ECO'd top's routed
-netlist with 1.3's, registers paired by name, and passes only when they
-differ at exactly the five register inputs that the change names, and the
-two netlists cut at the points found compare equal, so that the list is
-whole
-(``eco/status_topology.points``). Its damaged twin also drives bit 17 of a
-skid entry from the new cone. ``check-eco-bench-base`` runs the patched bench
-on 1.3's synthesized and routed netlists in the sign-off command's gate
-simulation, and passes only when the bench fails and every error is a
-difference in bit 16 alone (``scripts/check_bit16_only.py``). Its damaged
-twin gives the checker a log whose first compare also differs in bit 17.
+The top is built from the patched copy of the RTL (``build/src``), and the
+reset check reads that copy. One more check judges the START patch.
+``check-bench-unmended`` runs the patched bench in the sign-off command's
+bench check on the design with the frozen ``bct_cfg_decoder.sv``, which no
+patch before the START patch changes, and passes only when the bench fails
+in the ``held`` run alone, every error of that run lies in the part that
+queues a START behind a failing kernel, and that part reports mismatched
+rounds. Its damaged twin runs the same check on the mended design, where
+the bench passes, so the check must fail.
 
-``make checks`` runs all eight and ``make checks-bad`` runs their damaged twins.
+``make checks`` runs all seven and ``make checks-bad`` runs their damaged twins.
 Three more own checks sit beside them. The flows' clock reports
 (``flow/bct_complex/clock_report.tcl`` and
 ``flow/bct_cluster/clock_report.tcl``) judge each level's share of the
@@ -92,13 +88,12 @@ Variable                     Default                                      Used b
 ``CHECK_PARTITION_SPEF``     ``build/bct_complex/bct_complex.spef``       flat timing, skew
 ``CHECK_PARTITION_IR``       ``build/signoff/bct_complex/ir``             ir
 ``CHECK_PARTITION_CHAINS``   ``build/bct_complex/scan_chains.txt``        scan shift
-``CHECK_TOP_NETLIST``        ``build/bct_cluster_eco/bct_cluster.v``      flat timing, skew,
+``CHECK_TOP_NETLIST``        ``build/bct_cluster/bct_cluster.v``          flat timing, skew,
                                                                           vt, scan shift
-``CHECK_TOP_SPEF``           ``build/bct_cluster_eco/bct_cluster.spef``   flat timing, skew
-``CHECK_TOP_IR``             ``build/signoff/bct_cluster_eco/ir``         ir
-``CHECK_TOP_CHAINS``         ``build/bct_cluster_eco/scan_chains.txt``    scan shift
-``CHECK_DESIGN``             ``designs/bct_cluster_eco.json``             x-reset
-``ECO_CHECK_BASE``           ``build/bct_cluster/bct_cluster.v``          eco-points
+``CHECK_TOP_SPEF``           ``build/bct_cluster/bct_cluster.spef``       flat timing, skew
+``CHECK_TOP_IR``             ``build/signoff/bct_cluster/ir``             ir
+``CHECK_TOP_CHAINS``         ``build/bct_cluster/scan_chains.txt``        scan shift
+``CHECK_DESIGN``             ``designs/bct_cluster.json``                 x-reset
 ===========================  ===========================================  =====================
 
 Before a flow reaches its final stage, you can try a check on interim files by
@@ -228,39 +223,37 @@ the VDD at every partition node in a copy of the top's file by 30 mV.
 Results
 -------
 
-The checks last ran at the end of the release run of 1.4's candidate,
-``make signoff`` in a clean checkout of commit ``f37c104`` (the run record
-*Release 1.4*; the sign-off command failed both tops there on its RTL check
-alone), on the ECO'd top. Where a figure moved, 1.3's stands beside it in parentheses.
+The checks last ran on the final layouts of release 1.5, on which both
+levels' recorded sign-off runs passed (run record *START hold and port
+budgets*). Where a figure moved, 1.3's stands beside it in parentheses.
 
 ==================  ===============================================
 Check               Result
 ==================  ===============================================
-check-vt            pass: partition 3.5% SLVT, top 1.8%
+check-vt            pass: partition 8.6% SLVT (3.5%), top 3.7% (1.8%)
 check-x-reset       pass: 0 of 107 signals unknown after edge 4
                     (98 unknown at edge 0), patched RTL
 check-scan-shift    pass: partition 2 chains (1,959 and 1,960
                     flops), top 16 chains (2,628 to 2,630 flops), no
                     bit wrong
-check-flat-timing   pass: ``func`` SS setup +24.1 ps, hold +26.7 ps;
-                    FF setup +419.9 ps (+419.2), hold +10.4 ps (+10.3);
-                    ``shift`` hold the same
-check-skew          pass: SS sinks 54.5 ps, boundary 17.7 ps, SRAM
-                    22.8 ps, ports 7.6 ps; FF 40.6 (40.5), 16.0, 19.0
-                    and 5.2 ps
-check-ir            pass: VDD 0.19% + 0.33% = 0.52%, VSS 0.19% +
-                    0.31% = 0.50% of 0.70 V; top 1.26% and 1.15%
-check-eco-points    pass: the ECO'd netlist differs from 1.3's at
-                    exactly the 5 named register inputs
-check-eco-bench-    pass: the patched bench fails in 32 runs on 1.3's
-base                netlists, every error on bit 16 alone
-cluster-scan-check  pass: 16 of 16 chains match their record, on the
-                    base top and on the ECO'd top (``eco-scan-check``)
+check-flat-timing   pass: ``func`` SS setup +45.8 ps (+24.1), hold
+                    +32.2 ps (+26.7); FF setup +412.6 ps (+419.9),
+                    hold +8.3 ps (+10.4); ``shift`` hold the same
+check-skew          pass: SS sinks 64.5 ps (54.5), boundary 18.1 ps
+                    (17.7), SRAM 20.3 ps (22.8), ports 5.3 ps (7.6);
+                    FF 39.4 (40.6), 21.1 (16.0), 16.9 (19.0) and 4.8
+                    (5.2) ps
+check-ir            pass: VDD 0.18% + 0.32% = 0.50%, VSS 0.23% +
+                    0.30% = 0.53% of 0.70 V; top 1.26% and 1.15%
+check-bench-        pass: the patched bench fails on the frozen
+unmended            decoder in the held run alone, 24 rounds
+                    mismatched, no error ahead of the new part
+cluster-scan-check  pass: 16 of 16 chains match their record
 mutant-proofs       pass: 2 of 2 mutants proved equal to the design
 ==================  ===============================================
 
 Every skew budget is met with no listed miss, the SRAM budget at SS with
-2.2 ps to spare and the boundary budget with 7.3 ps. The split of the
+4.7 ps to spare and the boundary budget at FF with 3.9 ps. The split of the
 budgets between the levels, and the flows' own reports of it, are in the
 specification (section Clocks, reset and test) and the run record *Clock
 tree budgets*.
@@ -270,27 +263,24 @@ Each damaged twin failed for its expected reason:
 =======================  =====================================================
 Target                   Damage and result
 =======================  =====================================================
-check-vt-bad             every RVT cell of the partition named SLVT: 69.2%
+check-vt-bad             every RVT cell of the partition named SLVT: 65.4%
 check-x-reset-bad        the feeder's held flag never reset: ``smp_ready_o``
                          unknown after reset
-check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,172 of
+check-scan-shift-bad     one flop's scan input tied low: chain 0 has 1,045 of
                          2,217 bits wrong
 check-flat-timing-bad    the partition's SPEF at ten times its capacitance:
-                         ``func`` SS setup -2,172.4 ps
-check-skew-bad           the same SPEF: SS sinks 468.9 ps
+                         ``func`` SS setup -2,446.5 ps
+check-skew-bad           the same SPEF: SS sinks 507.8 ps
 check-skew-pending-bad   a pending row for a budget that passes, and one keyed
                          with colons: each fails the check
 check-ir-bad             the top's VDD at the partitions lowered by 30 mV:
-                         both levels 4.81%
+                         both levels 4.79%
 check-clock-share-bad    the partition's boundary registers held to a share
-                         of 1 ps: the report stops on 7.4 ps at SS
+                         of 1 ps: the report stops on 8.7 ps at SS
 cluster-scan-check-bad   two top flops of chain 0 swapped in the record:
                          chain 0 differs
-check-eco-points-bad     the ECO'd netlist with bit 17 of skid entry 0
-                         also driven from the new cone: an unnamed point
-                         differs
-check-eco-bench-base-    a log whose first compare also differs in bit 17:
-bad                      the error is not on bit 16 alone
+check-bench-unmended-    the check run on the mended design, where the
+bad                      bench passes: the check fails
 mutant-proofs-bad        a count bit and a topology clear that do change the
                          outputs: both differences found
 =======================  =====================================================

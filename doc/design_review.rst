@@ -30,7 +30,12 @@ topology ECO*), through a STATUS packet directly behind a TOPOLOGY packet, a
 core's STATUS read in the cycle the ring changes, a reset in mid-packet with
 a STATUS read in the first cycle after it, the new wire from the queue links
 to the drain and the cluster registers at SS and FF, scan shift with the new
-cells, and what the ``[frozen]`` table lets change: rows R44 to R50.
+cells, and what the ``[frozen]`` table lets change: rows R44 to R50. That
+ECO was not released. Release 1.5 lays the top out anew from the patched
+RTL, so rows R44, R45, R48 and R49, which cover the ECO stage, hold for
+1.4's candidate alone, and the bench rows still apply. Two faults that
+verification found in release 1.3 are listed the same way, with the
+change of release 1.5 that mends each: rows R51 and R52.
 
 .. list-table::
    :header-rows: 1
@@ -546,3 +551,30 @@ cells, and what the ``[frozen]`` table lets change: rows R44 to R50.
      - The bench gains these cases (verification guide, section Release 1.4
        bench).
      - Bench runs ``malformed`` and ``reset``.
+   * - R51
+     - A host queues the next kernel's START (mask {c}, word 128) directly
+       behind the START of core *c* (word 0), whose program fails after 0
+       to 11 instructions. The decoder saw the error in cycle *t*, set the
+       HALT pending at edge *t* + 1, and in cycle *t* + 1 the held START's
+       condition held, so the START went out ahead of the HALT, which then
+       halted the new program without an error. No marker was stored and
+       STATUS showed no error, in 24 of 24 rounds.
+     - high
+     - START also waits while an error's HALT is pending or an error is
+       seen in the same cycle (specification, Decoder and Cores; patch
+       ``patches/start_behind_error.patch``).
+     - Bench run ``held``, third part (24 rounds); ``make
+       check-bench-unmended`` sees it fail on the frozen decoder.
+   * - R52
+     - The partition's constraints used its share of a boundary path (590
+       ps in func, 4,960 ps in shift) as the external delay of every port,
+       which left 620 ps to the partition's own side. On a direct link
+       between two partitions two such sides and the wire need 1,240 ps
+       against 1,185 ps, so a partition could pass its own sign-off and
+       fail only at the top.
+     - medium
+     - The external delay is the period less the uncertainty less the
+       share (620 and 5,000 ps), which holds each side to its share; the
+       sign-off configuration's port entries match.
+     - Partition sign-off (port budgets, slack) on the layout of release
+       1.5; top sign-off and ``make check-flat-timing`` on the real paths.

@@ -423,8 +423,11 @@ Clock tree
 ----------
 
 The tree stage takes the 24 SRAM clock pins off the clock, builds one tree
-for ``core_clk`` with its skew bounded at the top's share of 17 ps, and then
-gives each SRAM a clock of its own. A bank SRAM gets a copy of its bank
+for ``core_clk`` with its skew bounded at the top's share of 17 ps and its
+slew aimed at 40 ps on the register clock pins, and then gives each SRAM a
+clock of its own. At the libraries' own slew aim the tree of release 1.5's
+netlist came out with 21 ps of skew by the tree builder's report and
+stopped the stage. A bank SRAM gets a copy of its bank
 group's clock gate, placed at the SRAM's clock pin, with the group gate's
 enable and test enable and its clock taken from the free tree. An IMEM gets
 a clock buffer on the free tree. Each SRAM's gate or buffer then tries the
@@ -447,10 +450,14 @@ layer values alone, the routed registers of release 1.2 came 15 to 47 ps
 earlier than the tree stage had estimated, by as much as 31 ps more in one
 gated subtree than in another, and the tree was balanced against those
 errors. The partitions' clock pins are balanced against the insertion delay
-of their timing views, about 246 ps at SS and 141 ps at FF, and each
-partition then gets a clock buffer of its own, in one of nine sizes, or an
-earlier net of the free tree, whichever leaves the smallest flat figure
-against the top registers beside it at both corners.
+of their timing views, about 252 ps at SS and 146 ps at FF. A partition
+more than 5 ps off the top registers beside it then moves to whichever
+choice leaves the smallest flat figure against them at both corners. A
+late one tries the earlier nets of the free tree within 90 um. An early
+one tries the later nets within reach, and a clock buffer of its own in
+one of nine sizes, fed from its net or an earlier one within reach and
+placed at its pin or beside that net's driver, since the smallest buffer
+at the pin adds about 14 ps.
 
 The 314 clock gates that synthesis adds are nodes of the tree like the
 RTL's gates, and their registers are balanced with the rest by the tree
@@ -474,22 +481,22 @@ a partition within 23 ps of its registers by the same measure and gains at
 least 1 ps (see Routing).
 
 The final stage's figures, midway between early and late, in the layout of
-release 1.3:
+release 1.5:
 
 =========================================  ==========  ==========  ======
 Figure                                     SS          FF          Budget
 =========================================  ==========  ==========  ======
-Top registers                              458-480 ps  270-292 ps
-Every sink of the flat design (spread)     57.7 ps     40.5 ps     100 ps
-Port registers, off their mean             7.6 ps      5.2 ps      30 ps
-Boundary pairs, with the partition shares  22.9 ps     21.7 ps     25 ps
-SRAMs, with their launching registers      22.8 ps     19.0 ps     25 ps
+Top registers                              465-493 ps  278-298 ps
+Every sink of the flat design (spread)     64.5 ps     39.4 ps     100 ps
+Port registers, off their mean             5.3 ps      4.8 ps      30 ps
+Boundary pairs, with the partition shares  24.7 ps     22.9 ps     25 ps
+SRAMs, with their launching registers      24.7 ps     20.7 ps     25 ps
 =========================================  ==========  ==========  ======
 
 The own skew check (``make check-skew``) measures the flat design with the
-partition's own netlist and parasitics instead: 17.7 ps and 16.0 ps on the
-boundary pairs, 22.8 ps and 19.0 ps at the SRAMs, 7.6 ps and 5.2 ps at the
-port registers and 54.5 ps and 40.5 ps over every sink, at SS and FF.
+partition's own netlist and parasitics instead: 18.1 ps and 21.1 ps on the
+boundary pairs, 20.3 ps and 16.9 ps at the SRAMs, 5.3 ps and 4.8 ps at the
+port registers and 64.5 ps and 39.4 ps over every sink, at SS and FF.
 
 Routing
 -------
@@ -515,16 +522,16 @@ so the final stage only checks that ``check_antennas`` finds nothing.
 =====================  ==========  ==========  ==========  ========  =======
 Stage                  Setup SS    Hold FF     Overflow    Markers   Cells
 =====================  ==========  ==========  ==========  ========  =======
-Scan                   +113.0 ps   --          --          --        44,150
-Clock tree             +44.8 ps    +5.5 ps     --          --        44,283
-Global route           +47.1 ps    +10.0 ps    0           --        45,595
-Detailed route         --          --          --          0         45,595
-Final, extracted       +59.7 ps    +10.4 ps    --          0         45,872
+Scan                   +75.5 ps    --          --          --        44,062
+Clock tree             +46.8 ps    +5.2 ps     --          --        44,149
+Global route           +125.3 ps   +10.0 ps    0           --        46,386
+Detailed route         --          --          --          0         46,386
+Final, extracted       +126.4 ps   +10.3 ps    --          0         46,217
 =====================  ==========  ==========  ==========  ========  =======
 
-The figures are those of the release 1.3 layout. Setup and hold are flow
+The figures are those of the release 1.5 layout. Setup and hold are flow
 figures with both corners loaded, and the scan stage is timed on an ideal
-clock. Cells exclude taps and fillers. The global route left 757 gcell
+clock. Cells exclude taps and fillers. The global route left 693 gcell
 edges above their adjusted capacity, all with free tracks. In release 1.0
 the detailed route left 20 markers in the supply grid, on M8 beside the east
 edge of bank column B, where the grid lengthened the M8 landing of an SRAM

@@ -17,13 +17,12 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of both levels into ``build/handoff/``, one
-folder for each level, and writes ``build/handoff/MANIFEST`` beside them. From
-release 1.4 the top that is handed off is the ECO'd top (``bct_cluster`` with
-the status topology ECO, run record *Status topology ECO*), built on the
-routed top of release 1.3, and the manifest names the ECO and that base
-commit. It needs each level's final layout and views (``make complex-views``
-and ``make eco-views``) and a whole sign-off run of each level on that layout
-(``make complex-signoff`` and ``make eco-signoff``). If an input is missing, or if a
+folder for each level, and writes ``build/handoff/MANIFEST`` beside them. The
+top is built from the patched copy of the frozen RTL, and the manifest names
+the patches applied (``patches/``). It needs each level's final layout and
+views (``make complex-views`` and ``make cluster-views``) and a whole sign-off
+run of each level on that layout (``make complex-signoff`` and ``make
+cluster-signoff``). If an input is missing, or if a
 sign-off run judged another layout than the one that is built, the target fails
 and names the input and the target that writes it.
 
@@ -63,6 +62,15 @@ derive every port budget from the period, and they count the budgets from the
 mean clock arrival at the level's registers, which the sign-off command's
 arrival script measures on the built tree. They therefore run only where that
 script is installed, so give the hand-off SDC, not these files, to your tools.
+
+The partition's ports are budgeted for a path between two partitions with
+only wire between them (the direct queue links). Each side's share is half
+of the period less the setup uncertainty and the 25 ps of boundary skew,
+rounded down to 10 ps: 590 ps in ``func`` and 4,960 ps in ``shift``. The
+partition's SDC sets the external delay of every port to the rest of the
+period less the uncertainty (620 ps and 5,000 ps), so that its own side of
+each port path is held to its share and two partitions on a link fit the
+period.
 
 The hand-off SDC of each level and mode is written from them on the final
 layout, in a session with SS and FF loaded and sign-off's parasitics read.
@@ -145,10 +153,9 @@ each level against its share, and ``make check-ir`` judges the partition's drop
 on top of the top's drop at the partitions against the 3%. The two shares take
 all of the 3%, so none of it is left to the chip. Deliver the nominal supply at
 the bumps, and keep the drop of the package and of the chip's own bump
-connections within the chip's budget. In the release run of release 1.4's candidate
-(commit ``f37c104``, the ECO'd top) the worst drop was 0.19% of VDD in the
-partition and 1.26% of VDD (1.15% of VSS) in the top, on the workload's
-power, as in release 1.3. The top's
+connections within the chip's budget. In the recorded runs of release 1.5
+the worst drop was 0.18% of VDD (0.23% of VSS) in the partition and 1.26%
+of VDD (1.15% of VSS) in the top, on the workload's power. The top's
 worst drop lies at the bank SRAMs' supply pins. The chip must provide the
 bump array of 28 um, 10 x 11 bumps, which stands a bump column over the
 bank columns B and C: with the array of 35 um of releases 1.0 and 1.1 the
@@ -156,10 +163,10 @@ VSS drop at bank 7 is 2.22%, over the top's 2.0%, because the top's M9
 straps miss the VSS pin ends of bank columns B and D on this outline
 (floorplan guide, section Power grid).
 
-A cluster draws 118.2 mW on the bench workload at the typical corner
-(release 1.4): 5.05 mW for each partition, 49.0 mW for the top's own cells and
-SRAMs by their Liberty, and 1.2 mW for each of the 24 SRAMs as the limits
-count them. Most
+A cluster draws 118.4 mW on the bench workload at the typical corner
+(release 1.5): 5.04 mW for each partition, 49.3 mW for the top's own cells
+and SRAMs by their Liberty, and 1.2 mW for each of the 24 SRAMs as the
+limits count them. Most
 registers are clock gated, so the draw follows the workload, and an idle
 cluster with its cores halted draws far less.
 
@@ -299,8 +306,8 @@ Throughput
 ~~~~~~~~~~
 
 The beamforming workload of the reference model, with the feeder at full rate
-and two sample buffers, sustains 5.42 complex MACs a cycle in the release run
-(commit ``d0944b6``), against the goal of 5.0. The bench run ``workload``
+and two sample buffers, sustains 5.42 complex MACs a cycle in the recorded
+runs of release 1.5, as in every release since 1.2, against the goal of 5.0. The bench run ``workload``
 (``+test=workload``) measures it over its window and prints ``FIGURE
 cmacs_per_cycle``, which sign-off records as ``bench_cmacs_per_cycle`` in the
 runs of both levels.
@@ -308,43 +315,45 @@ runs of both levels.
 State of sign-off
 -----------------
 
-The latest release is 1.3 (commit ``49cca71``). Release 1.4 is built but
-not signed off: the release run of its candidate, commit ``f37c104``, a
-clean-checkout ``make signoff`` with the sign-off command's release bars,
-failed the sign-off command's RTL check on both tops (run record *Release
-1.4*), and every figure in this section comes from that run. The candidate
-is release 1.3 (commit ``49cca71``; 1.2 is ``d0944b6``, 1.1 ``a3613c8`` and
-1.0 ``9536901``) with the status topology ECO on its routed top (run record
-*Status topology ECO*): bit 16 of STATUS beat word 0 and of the STATUS
-register (0x4004) gives the ring selection that the queue links use, 1 for
-two rings of four and 0 for one ring of eight, and reads 0 after a reset.
-Release 1.3 returns 0 there whatever the ring. The ECO keeps the ports, pin
-order, outline, placement and clock tree of 1.3, so the pin map, the clock
-figures and the port windows of this guide hold for both. The cluster is
-285.714 x 319.410 um, and its bump array is 10 x 11 at 28 um.
+Release 1.5 is release 1.3 (commit ``49cca71``; 1.2 is ``d0944b6``, 1.1
+``a3613c8`` and 1.0 ``9536901``) with three changes, each laid out anew at
+both levels (run record *START hold and port budgets*):
+
+* a START held behind a kernel that fails waits until that error's HALT
+  has gone out, and then starts its cores (specification, Decoder);
+* bit 16 of STATUS beat word 0 and of the STATUS register (0x4004) gives
+  the ring selection that the queue links use, 1 for two rings of four and
+  0 for one ring of eight, and reads 0 after a reset (release 1.3 returns 0
+  there whatever the ring);
+* the partition's port budgets hold its own side of every port path to its
+  share (section Constraints).
+
+Release 1.4's candidate, which added bit 16 as an ECO on 1.3's routed top,
+was never signed off. The ports, the pin order and the outlines are 1.3's.
+The cluster is 285.714 x 319.410 um, and its bump array is 10 x 11 at 28
+um. The figures below come from the recorded sign-off runs of release 1.5's
+layouts and from the own checks on them.
 
 ================================  ===========================================
-Item                              State in the release run
+Item                              State
 ================================  ===========================================
-Partition ``bct_complex``         signed off: SIGNOFF PASS
-Base top ``bct_cluster`` (1.3)    SIGNOFF FAIL on the RTL check alone (its
-                                  layout passed it in 1.3's release run)
-ECO'd top ``bct_cluster``         SIGNOFF FAIL on the RTL check alone
-                                  (configuration ``bct_cluster_eco``);
-                                  handed off with that verdict in the
-                                  manifest
-Setup at SS                       partition +32.0 ps, top +66.4 ps
-Hold at FF                        partition +11.7 ps, top +10.1 ps
-Flat timing across both levels    setup +24.1 ps (SS), hold +10.4 ps (FF)
-Skew of SRAMs to their drivers    22.8 ps at SS, 19.0 ps at FF, about the
+Partition ``bct_complex``         SIGNOFF PASS
+Top ``bct_cluster``               SIGNOFF PASS
+Setup at SS                       partition +57.2 ps, top +132.6 ps
+Hold at FF                        partition +11.2 ps, top +9.5 ps
+Flat timing across both levels    setup +45.8 ps (SS), hold +8.3 ps (FF)
+Skew of SRAMs to their drivers    20.3 ps at SS, 16.9 ps at FF, about the
                                   bank SRAMs' planned lead
-Skew at partition boundaries      17.7 ps at SS, 16.0 ps at FF
-Static drop                       partition 0.19%, top 1.26% of the supply
-Power on the workload             partition 5.05 mW, cluster 118.2 mW
+Skew at partition boundaries      18.1 ps at SS, 21.1 ps at FF
+Static drop                       partition 0.18% (VDD) and 0.23% (VSS),
+                                  top 1.26% and 1.15% of the supply
+Power on the workload             partition 5.04 mW, cluster 118.4 mW
 Workload                          5.42 complex MACs a cycle
 ================================  ===========================================
 
 Figures that rest on the SRAM's typical-only view are estimates: the SRAM
 paths, the power and the drop. Every skew budget of the own check is met,
-the SRAM budget with 2.2 ps to spare at SS, so measure the skew again if
-you rebuild the top (run record *Clock tree budgets*).
+the boundary budget with 3.9 ps to spare at FF, and the top's final stage
+judged the boundary and the SRAM budgets 0.3 ps inside its stop at SS, so
+measure the skew again if you rebuild the top (run records *Clock tree
+budgets* and *START hold and port budgets*).

@@ -150,8 +150,8 @@ Address  Name         Access  Meaning
 
 The sample stream's packet formats are given in the specification's Packets
 section. Word 0 of a STATUS beat holds the same bits as the STATUS register.
-Bit 16 comes from release 1.4 (status topology ECO). Release 1.3 returns 0 in
-bit 16 of both, whatever the ring.
+Bit 16 comes from release 1.5. Releases 1.3 and earlier return 0 in bit 16
+of both, whatever the ring.
 
 Where requests meet
 -------------------

@@ -132,11 +132,11 @@ The model has no notion of time, so your tests must keep to these rules:
   is decoded, including that header. Leave the sample stream idle until the
   status beat arrives.
 * The model in ``model/`` is release 1.3's, whose STATUS beat and STATUS read
-  give 0 in bit 16. Release 1.4's model is that model with the model part of
-  the status topology patch (``eco/status_topology.patch``), which puts the
-  model's ring selection (``two_rings``, set when a TOPOLOGY packet acts and
-  cleared by ``reset()``) in bit 16 of both, as the specification's Packets
-  section gives it.
+  give 0 in bit 16. The model of release 1.5 is that model with the model
+  part of the status topology patch (``patches/status_topology.patch``),
+  which puts the model's ring selection (``two_rings``, set when a TOPOLOGY
+  packet acts and cleared by ``reset()``) in bit 16 of both, as the
+  specification's Packets section gives it.
 * ``mcycle`` reads the retired instruction count, and DRAIN reads four free
   slots.
 * Cores run round-robin, one instruction each, and stream readers load only

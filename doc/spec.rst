@@ -143,8 +143,8 @@ STATUS sends one result beat. Word 0 holds the running mask (bits 7:0), the
 error mask (bits 15:8) and the ring selection (bit 16: 1 for two rings of
 four, 0 for one ring of eight), word 1 the count of rejected headers, word 2
 the count of accepted headers, and word 3 the constant ``32'h5354_4154``.
-Bits 31:17 of word 0 are 0. Bit 16 was added in release 1.4 by the status
-topology ECO; release 1.3 returns 0 there whatever the ring. Both counts
+Bits 31:17 of word 0 are 0. Bit 16 was added in release 1.5, and releases
+1.3 and earlier return 0 there whatever the ring. Both counts
 saturate at ``32'hFFFF_FFFF`` and clear at reset. The beat is sent in order
 with the drain descriptors, after every beat described before it.
 
@@ -661,8 +661,12 @@ the top's to its share of 17 ps. The partition's shares follow from what its
 tree builds on the outline of release 1.2: with the limit at 10 ps, the
 1,001 boundary registers spread over 7.4 ps at SS and 6.7 ps at FF on the
 routed partition, with the middle of their range 2.1 ps and 0.5 ps ahead of
-the middle of the view's range (run record *Clock tree budgets*). The top's clock plan aims each SRAM and
-partition 2 ps inside its budget.
+the middle of the view's range (run record *Clock tree budgets*). In
+release 1.5 the partition's tree is also aimed at 25 ps slew on its register
+clock pins, and its boundary registers spread over 8.7 ps and 8.4 ps with
+their middle +2.6 ps and -0.6 ps from the view's (run record *START hold
+and port budgets*). The top's clock plan aims each SRAM and partition 2 ps
+inside its budget.
 
 From the clock tree stage on, both levels estimate wires from the kit's
 extraction rules, so that the estimates foretell the extraction. With the

@@ -86,7 +86,8 @@ Runs
 ----
 
 All twelve runs together take a few seconds of simulation. The ``queues``,
-``banks`` and ``held`` runs have a second part in the same simulation. It
+``banks`` and ``held`` runs have a second part in the same simulation, and
+the patched bench gives ``held`` a third (section Patched bench). Each part
 starts once a STATUS poll shows every core halted with no error bit set.
 
 .. list-table::
@@ -228,7 +229,11 @@ starts once a STATUS poll shows every core halted with no error bit set.
        queues, slices and outbound slots. A TOPOLOGY sent right behind that
        START must be taken, and the next ring of eight must see none of the
        old words.
-     - R5, R21
+
+       In the patched bench's third part, a START queued right behind a
+       kernel that fails must start its cores once the error's HALT has
+       gone out (section Patched bench).
+     - R5, R21, R51
    * - ``reset``
      - A reset of one cycle and one of two to eight cycles, at times that the
        seed picks, in mid-traffic (running cores, the feeder at full rate, a
@@ -262,12 +267,15 @@ The counterexamples of the Protocol models guide (section Counterexamples) are
 replayed as named above. B2 needs ``NUM_BANKS`` = 8, and the bench builds the
 cluster only with its default of 16 banks, so it is not replayed.
 
-Release 1.4 bench
------------------
+Patched bench
+-------------
 
-The bench of release 1.4 is the locked bench with the bench part of the
-status topology patch applied (run record *Status topology ECO*), so it runs
-only on the ECO's patched copy (``build/bct_cluster_eco/src``). It tracks
+The top is built and signed off from a patched copy of the frozen RTL,
+bench and model (``build/src``, ``make src``), with the patches in
+``patches/`` applied in order. The bench of that copy is the locked bench
+with the bench parts of both patches.
+
+The status topology patch makes the bench track
 the ring in effect (argument bit 0 of a TOPOLOGY header, taken with the
 packet's payload beat, cleared by a reset) and expects it in bit 16 of every
 STATUS beat and of every core's STATUS read, the running-mask read of the
@@ -308,8 +316,31 @@ the first form of the patched bench failed in ``queues``, ``held`` and
 patched RTL with bit 16 held at 1, and at 0, every new check that expects
 the other value fails, so each was seen to fail once. The check that the
 held beat is lost was seen to fail on a copy of the bench that lets the beat
-move before the reset. ``make check-eco-bench-base`` runs the patched bench
-on 1.3's netlists (guide Own checks).
+move before the reset.
+
+The START patch adds a third part to the ``held`` run. In each of 24 rounds
+core *c* (the round modulo 8) runs *k* ``addi`` (the round modulo 12) and
+then an illegal word, and a START of *c* at IMEM word 128 follows the
+START of *c* at word 0 directly on the stream. From round 12 the second
+START also names other cores, which are halted at that time (one round
+names all eight). Every core of the second START runs a program at word
+128 that stores a marker of the round at byte 0x400 + 4 *c* and halts with
+``ecall``. The bench fills the eight marker words before each round,
+expects the marker in every masked core's word and the fill in the others,
+and checks the error bits of the STATUS beat that ends the round and the
+whole STATUS word after the last round. Each round prints a line, and the
+part prints how many rounds failed. On the design without the decoder's
+START hold (the frozen decoder) the part fails in all 24 rounds, each on a
+marker word that kept its fill, and nothing else in the bench fails; that
+design also reports every core halted with no error, so the marker words
+alone tell the two apart. ``make check-bench-unmended`` runs that case
+(guide Own checks). The part adds about 3,000 cycles to the run.
+
+The part does not cover an error with loads, divides or credits
+outstanding, two cores that fail together, a packet between the two
+STARTs, or a second START that leaves the failing core out. Its bench
+drains the markers after the STATUS polls show every core halted, and the
+store of the marker reaches L1 about 60 cycles before that drain.
 
 A weakness of the locked bench was seen while the new reset case was
 written: the existing mid-traffic reset of the ``reset`` run (30 to 200

@@ -493,6 +493,54 @@ reports and the causes.
      - base DEFs byte-identical to 1.3's, ECO'd DEF to the recorded run's;
        every own check PASS
      - *Release 1.4*
+   * - ``a882c2b`` with the port budgets uncommitted
+     - partition, tree stage (stopped: boundary registers 12.5 ps against
+       10 ps at SS)
+     - +45.6 ps (tree stage)
+     - 0
+     - +7.7 ps
+     - --
+     - --
+     - --
+     - *START hold and port budgets*
+   * - ``a882c2b`` with the port budgets and the partition's slew aim
+       uncommitted
+     - partition, GDS and recorded sign-off (PASS)
+     - +57.2 ps
+     - 0
+     - +11.2 ps
+     - 0
+     - 0 router markers
+     - 3,287 um2; 5.04 mW
+     - *START hold and port budgets*
+   * - ``04f69f2`` and interim forms of its tree stage
+     - top, tree stage (stopped three times: 26.2, 26.9 and 27.8 ps on a
+       boundary at SS)
+     - +64.8 ps (tree stage)
+     - 0
+     - +5.7 ps
+     - --
+     - --
+     - --
+     - *START hold and port budgets*
+   * - ``04f69f2``, tree stage judged only at the final stage
+     - top, final stage (stopped: 44.2 ps on a boundary at SS)
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - not kept
+     - *START hold and port budgets*
+   * - ``6f69119``
+     - top, GDS and recorded sign-off (PASS)
+     - +132.6 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 router markers
+     - 7,581 um2; 118.4 mW; 3,732 hold cells; every own check PASS
+     - *START hold and port budgets*
 
 Outline
 -------
@@ -508,9 +556,11 @@ Level             Die (width x height)   Die area        Core area
 ``bct_cluster``   285.714 x 319.410 um   91,259.9 um2    90,642.8 um2
 ================  =====================  ==============  =============
 
-Other records: *Status topology ECO* (the functional ECO of release 1.4,
-and the reading of where the base top's hold cells sit, with the generated
-table ``hold_cells_1_3.rst``), *Clock tree budgets* (the split of the skew budgets between
+Other records: *START hold and port budgets* (release 1.5: the decoder's
+START hold, the partition's port budgets and the clock trees that the new
+layouts needed), *Status topology ECO* (the functional ECO of release 1.4's
+candidate, which was not released, and the reading of where 1.3's top's
+hold cells sit, with the generated table ``hold_cells_1_3.rst``), *Clock tree budgets* (the split of the skew budgets between
 the levels, the reading of both trees, with the generated tables
 ``clock_tree_tables.rst`` and ``clock_tree_tables_1_2.rst``, and the SRAM
 grid), *Floorplan re-fit* (the outlines of release 1.2 and the

@@ -14,56 +14,63 @@ macros.
 
 ## State
 
-The latest release is 1.3 (commit `49cca71`; 1.2 is `d0944b6`, 1.1
-`a3613c8` and 1.0 `9536901`). Release 1.4 is built but not signed off: its
-release run, of commit `f37c104`, failed. Commit `f37c104` is release 1.3
-with the status topology ECO, which adds the ring selection (bit 16) to the
-STATUS beat and the STATUS cluster register as a functional ECO on the
-routed top of 1.3. The RTL, bench and model stay at 1.3's contents; the
-change is the patch `eco/status_topology.patch`, which make applies to a
-copy, and the ECO is a scripted stage on 1.3's routed top (`flow/eco/`)
-with a sign-off configuration of its own (`signoff/bct_cluster_eco.toml`).
-In a fresh clone of `f37c104` with an empty build folder, `make signoff
-SIGNOFF_RECORD=--release` rebuilt both base levels to GDS (their DEFs
-byte-identical to 1.3's), applied the ECO (its DEF byte-identical to the
-one on which the ECO's configuration passed in a recorded run), ran the
-sign-off command with its release bars on the partition, the base top and
-the ECO'd top, built the hand-off from the ECO'd top and ran every own check
-on it. The partition ended **SIGNOFF PASS**. Both tops ended **SIGNOFF
-FAIL** on the sign-off command's RTL check alone, with every other check
-passed: the check left the SRAMs' sixteen clock gate copies unpaired on
-layouts that passed it before (see Open). Every own check passed on the ECO'd top, the skew check with no listed
-miss, and each damaged twin failed on its damage. One project target
-stays missed: the top holds 2,736 hold cells against 2,500, as in 1.3. The
-run records *Release 1.4* and *Status topology ECO* give the report lines,
-the duration and the ECO.
+Release 1.5 is being signed off. It is release 1.3 (commit `49cca71`; 1.2
+is `d0944b6`, 1.1 `a3613c8` and 1.0 `9536901`) with three changes, each
+laid out anew at both levels:
 
-Every figure below comes from the release run of `f37c104`, on the ECO'd
-top where the figure is the top's. Where a figure moved, 1.3's stands beside it
-in parentheses.
+- A START held behind a kernel that fails now waits until that error's
+  HALT has gone out, and then clears the error and starts its cores. In
+  1.3 the START went out one cycle ahead of the HALT, which stopped the new
+  program at once and left no error bit (review row R51).
+- The partition's port budgets hold its own side of every port path to its
+  590 ps share (4,960 ps in shift): the external delay is now 620 ps (5,000
+  ps), where 1.3 used the share itself and left 620 ps to each side of a
+  direct link between partitions (review row R52).
+- Bit 16 of STATUS beat word 0 and of the STATUS register (0x4004) gives the
+  ring selection of the queue links (1 two rings of four, 0 one ring of
+  eight, 0 after reset). Release 1.4's candidate added it as an ECO on 1.3's
+  routed top and was never signed off; 1.5 carries the same change.
 
-| Target (specification) | Measured in the release run of `f37c104` (release 1.3) | Run |
+`rtl/`, `tb/` and the model packages keep the frozen contents that the
+sign-off lock holds. The changes are the patches in `patches/`, which make
+applies in order to a copy (`make src`), and the top is synthesized, laid
+out and signed off from that copy. The run record *START hold and port
+budgets* gives the causes, the tests and the flow changes that the new
+layouts needed (the partition's tree aims at 25 ps slew, the top's at 40
+ps, and an early partition's clock has a wider choice of nets and places).
+
+Both levels passed whole recorded sign-off runs (`--record`) on their
+final layouts: **SIGNOFF PASS** for the partition (27 checks passed) and
+the top (29 passed). Every own check passed, the skew check with no listed
+miss, and each damaged twin failed on its damage. One project target stays
+missed: the top holds 3,732 hold cells against 2,500 (1.3: 2,736).
+
+Every figure below comes from those recorded runs and the own checks on
+the same layouts. Where a figure moved, 1.3's stands beside it in
+parentheses.
+
+| Target (specification) | Measured on release 1.5's layouts (release 1.3) | Run |
 |---|---|---|
-| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +32.0 ps, top +66.4 ps worst setup slack | sign-off slack checks |
-| Hold at FF with 10 ps uncertainty | partition +11.7 ps, top +10.1 ps | sign-off slack checks |
-| Power on the workload: partition at most 6.0 mW, top at most 130 mW | partition 5.05 mW, top 118.2 mW with the eight partitions (estimate: SRAM power from Liberty and 1.2 mW each) | sign-off power checks and goals |
-| Top hold cells at most 2,500, and no more than 1.3's plus the cells that the ECO adds | **2,736, missed** (2,736); the ECO adds 28 cells, none a hold cell | final stage of the top's flow and of the ECO |
-| Cell area no larger than 1.0's (3,658.6 and 8,792.7 um2) | partition 3,292.7 um2, top 7,479.0 um2 (7,477.1) | sign-off goals |
-| ECO: `[frozen]` ports, pins, pin order, outline, placement and clock tree kept, `except` only removed or resized cells; cells added at most 36 | every item passes; `except` lists the 6 removed gates; 28 added, 0 resized, 0 moved, 79 nets rerouted | ECO sign-off frozen check and goals |
-| ECO: the change lands at the points that it names and nowhere else | the ECO'd netlist differs from 1.3's at exactly the 5 named register inputs; sign-off proves it equal to the patched netlist; **sign-off's RTL check failed** on the SRAM clock gate copies (Open) | own check `make check-eco-points`; ECO sign-off equiv and rtl |
-| STATUS bit 16 gives the ring in effect, 0 after reset | 36 ring checks of the patched bench pass on the patched RTL, the patched netlist and the ECO'd netlist; on 1.3's netlists the bench fails on bit 16 alone | ECO sign-off bench and gatesim; own check `make check-eco-bench-base` |
+| 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +57.2 ps (+32.0), top +132.6 ps (+66.4) worst setup slack | sign-off slack checks |
+| Hold at FF with 10 ps uncertainty | partition +11.2 ps (+11.7), top +9.5 ps (+10.1) | sign-off slack checks |
+| Port budgets: each side of a boundary path within half of the period less uncertainty and 25 ps of skew | partition ports at 620 ps external delay (5,000 ps in shift), its own side held to 590 ps (4,960 ps); 1.3 held it to 620 ps | sign-off port and slack checks of the partition |
+| START behind a kernel that fails starts its cores after the error's HALT | 24 of 24 rounds store their markers, no error bit; on the unmended decoder all 24 fail and nothing else does | bench run `held`, third part; own check `make check-bench-unmended` |
+| STATUS bit 16 gives the ring in effect, 0 after reset | 36 ring checks pass on the RTL and on the synthesized and final netlists | sign-off bench and gatesim |
+| Power on the workload: partition at most 6.0 mW, top at most 130 mW | partition 5.04 mW (5.05), top 118.4 mW (118.2) with the eight partitions (estimate: SRAM power from Liberty and 1.2 mW each) | sign-off power checks and goals |
+| Top hold cells at most 2,500 | **3,732, missed** (2,736) | final stage of the top's flow |
+| Cell area no larger than 1.0's (3,658.6 and 8,792.7 um2) | partition 3,287.2 um2 (3,292.7), top 7,581 um2 (7,477.1) | sign-off goals |
 | Beamforming workload at least 5.0 complex MACs a cycle, feeder at full rate | 5.42, two sample buffers, `smp_ready_o` high through the window (estimate 5.56) | bench run `workload`; sign-off goals |
 | Load path at most 6 cycles, bank grant in one cycle | exactly 6; one cycle | crossbar design, bench run `banks` |
-| Skew: port registers within 30 ps of their mean | 7.6 ps at SS, 5.2 ps at FF | own check `make check-skew`; sign-off clocks checks |
-| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and at SRAMs about their planned arrival | 54.5 ps; boundaries 17.7 ps at SS and 16.0 ps at FF; SRAMs 22.8 ps at SS and 19.0 ps at FF; no listed miss | own check `make check-skew` |
-| The skew budgets split between the levels (specification, Clocks, reset and test) | partition boundary registers 7.4 and 6.7 ps against 10 ps, view offset 2.1 and 0.5 ps against 3 ps; top 22.9 and 21.7 ps (boundary), 22.8 and 19.0 ps (SRAM) against 25 ps with the partition's shares | clock reports of the tree and final stages of both flows and of the ECO |
-| Flat timing across both levels | setup +24.1 ps at SS, hold +10.4 ps (+10.3) at FF, both modes | own check `make check-flat-timing` |
-| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.19%, top 1.26% of VDD and 1.15% of VSS | sign-off ir checks; own check `make check-ir` |
-| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15; 58.0%; signals M2 to M5 | floorplan check in CI, on the same layout stages |
+| Skew: port registers within 30 ps of their mean | 5.3 ps at SS (7.6), 4.8 ps at FF (5.2) | own check `make check-skew`; sign-off clocks checks |
+| Skew across the hierarchy 100 ps; 25 ps at single-hop boundaries and at SRAMs about their planned arrival | 64.5 ps (54.5); boundaries 18.1 ps at SS (17.7) and 21.1 ps at FF (16.0); SRAMs 20.3 ps at SS (22.8) and 16.9 ps at FF (19.0); no listed miss | own check `make check-skew` |
+| The skew budgets split between the levels (specification, Clocks, reset and test) | partition boundary registers 8.7 and 8.4 ps (7.4 and 6.7) against 10 ps, view offset +2.6 and -0.6 ps (2.1 and 0.5) against 3 ps; top 24.7 and 22.9 ps (22.9 and 21.7) on a boundary, 24.7 and 20.7 ps (22.8 and 19.0) at an SRAM, against 25 ps with the partition's shares | clock reports of the tree and final stages of both flows |
+| Flat timing across both levels | setup +45.8 ps at SS (+24.1), hold +8.3 ps at FF (+10.4), both modes | own check `make check-flat-timing` |
+| Static IR drop 3% per rail: 1.0% partition, 2.0% top | partition 0.18% of VDD and 0.23% of VSS (0.19%), top 1.26% and 1.15%; together 0.50% and 0.53% | sign-off ir checks; own check `make check-ir` |
+| Partition aspect 1:1 to 1.3:1, 58% starting utilization, M1 to M5 | 1.15; 58.0%; signals M2 to M5 | floorplan check in CI |
 | Channels between partitions at most 12 um; top signals M1 to M7, M8 and M9 power | 8.10 um; M2 to M7 signals | top floorplan check in CI |
 | Die area: partition at most 6,100 um2, top at most 97,500 um2; goals of 1.2 5,556 and 91,260 um2 | 5,555.9 um2 and 91,259.9 um2 | sign-off goals |
-| SLVT at most 25% of cells at each level | partition 3.5%, top 1.8% | own check `make check-vt` |
-| Cells: 26,000 estimated a partition, 18,000 at the top | partition 17,360, top 33,356 in 1.3's netlist and 33,192 in the patched netlist (limit 54,000) | synthesis, sign-off size checks |
+| SLVT at most 25% of cells at each level | partition 8.6% (3.5%), top 3.7% (1.8%) | own check `make check-vt` |
+| Cells: 26,000 estimated a partition, 18,000 at the top | partition 17,298 (17,360), top 33,291 (33,356) (limit 54,000) | synthesis, sign-off size checks |
 | Coverage 90% of lines and branches; mutants 85% and 70% | partition 99.7% and 99.3%, 96.7% and 100%; top 99.9% and 99.3%, 96.7% and 100% | sign-off coverage and mutant checks |
 
 The top's synthesis is nearly twice its estimate of 18,000 cells, and within
@@ -72,74 +79,61 @@ the crossbar (eight eight-entry request FIFOs, sixteen one-hot bank
 multiplexers and the response multiplexers) and the stream units. Nothing is
 padded and nothing was cut.
 
-RTL freeze: the RTL is frozen at commit `533cead`, the last commit that
-changes a file under `rtl/`; releases 1.1 to 1.4 change no file of `rtl/`,
-and 1.4's change stands in `eco/status_topology.patch`. Release 1.4 keeps
-the outlines of 1.2: partition 79.758 x 69.66 um, top 285.714 x 319.410 um.
+RTL freeze: `rtl/` is frozen at commit `533cead`, the last commit that
+changes a file under it, and holds release 1.3's RTL; later changes stand
+in `patches/`. Release 1.5 keeps the outlines of 1.2: partition 79.758 x
+69.66 um, top 285.714 x 319.410 um.
 
-Closed: the RTL at full size and frozen, the specification and its review
-table (R1 to R50), the reference model and the two protocol models, the
-testbench (twelve runs, all passing, held to the locked copy, and the
-patched bench of 1.4), the partition's sign-off, the hand-off views, the
-status topology ECO with its `[frozen]` table and goals, the clock skew budgets of the own check and their split between the
-levels, the partition's starting utilization, the power and area targets,
-IR drop, and the integration notes.
+Closed: the RTL at full size and frozen, with its patches, the
+specification and its review table (R1 to R52), the reference model and the
+two protocol models, the testbench (twelve runs, all passing, held to the
+locked copy, and the patched bench), both levels' sign-off on release 1.5's
+layouts, the hand-off views, the clock skew budgets of the own check and
+their split between the levels, the port budgets, the partition's starting
+utilization, the power and area targets, IR drop, and the integration
+notes.
 
-Open: sign-off of both tops, and with it release 1.4. In the release run
-of `f37c104` the sign-off command's RTL check failed on the base top and on
-the ECO'd top, on layouts byte-identical to ones on which it passed (1.3's
-release run; the ECO's recorded run): 3 of 10,726 registers undecided and
-16 of 3,272 SRAM inputs differing, every difference through the SRAMs'
-sixteen clock gate copies that the tree stage makes (`sram_gate_*`), which
-the check left unpaired. On the release machine it did so in every run, at
-patience 3 and 6, alone and side by side; on the earlier machine it passed
-on every top but once. Its cause inside the check is not known. Every
-other check of both tops passed. A further release run, or a pending row
-with a 'tool:' reason and an own proof of the gate copies standing in, is
-the next step; neither was made.
+Open: the top's hold cells, 3,732 against the target of 2,500 (1.3 had
+2,736). The new top needed more hold repair: 1,664 cells at the tree stage
+and 2,237 after global routing, where 1.3's flow, run again on this
+machine, put in 1,147 and 1,312. The ECO stage's two rounds took out 3,424
+cells and put in 3,255. The paths that the new cells guard were not read
+for this release. The
+grid fault that raised the VSS drop at the bank SRAMs in 1.2 (the M9 straps
+miss the VSS pin ends of bank columns B and D) is not fixed; the bump array
+of 28 um covers it, as in 1.2 and 1.3. The skew budgets are met with thin
+margins at the top's final stage (0.3 ps at SS on a boundary and at an
+SRAM), so a new partition view or top netlist can stop the top's flow.
 
-Also open: the top's hold cells, 2,736 against the target of 2,500, as in 1.3;
-the ECO adds none. The run record *Status topology ECO* tabulates where
-they sit (36% on partition outputs, 30% on scan shift hops, 20% on SRAM
-inputs, none needed at SS) and which terms of the hold check make them; no
-change to the base followed, since the base stays as it is. The grid fault
-that raised the VSS drop at the bank SRAMs in 1.2 was found (the M9 straps
-miss the VSS pin ends of bank columns B and D since the re-fit) and is not
-fixed: M5 straps over the SRAMs break the layer rule of the requirements,
-and the M9 offset set against the SRAMs gave a top that stopped at its
-final stage; the bump array of 28 um covers it, as in 1.2.
+## Release 1.5 (being signed off)
 
-## Release 1.4 (not signed off)
+- Run records: *START hold and port budgets* in `runs/`, with the figures
+  in `runs/signoff.csv` from the recorded runs of both levels' final
+  layouts.
+- What changed: the decoder holds a START while an error's HALT is due;
+  the partition's port budgets; bit 16 of the status word; the top is
+  built from the patched copy (`make src`) instead of an ECO on 1.3's top;
+  the partition's tree aims at 25 ps slew and the top's at 40 ps; an early
+  partition's clock tries later nets, earlier nets and two places for its
+  buffer; `make check-bench-unmended` runs the new bench part on the
+  unmended decoder; the ECO stage of 1.4's candidate and its checks are
+  gone.
+- Known limits: the top's hold cells and the SRAM grid fault above; the
+  thin skew margins at the top's final stage; the new bench part does not
+  cover an error with loads, divides or credits outstanding, two cores
+  failing together, a packet between the two STARTs or a START that leaves
+  the failing core out; the bench builds only the default of 16 banks, so
+  the 8-bank case of the new part is not run. A STATUS packet sent ahead of
+  a TOPOLOGY packet while the drain serves earlier descriptors is specified
+  but not run in the bench (review row R46). Everything under *Known
+  limits* of 1.3 below still holds.
 
-- Candidate commit: `f37c104`; its release run failed sign-off's RTL check
-  on both tops (Open). Run records: *Release 1.4* and *Status topology ECO*
-  in `runs/`, with the ECO's figures in `runs/signoff.csv` from its
-  recorded run, which the release run compared against; the base levels
-  compared against 1.3's record.
-- What changed: STATUS beat word 0 bit 16 and STATUS register (0x4004)
-  bit 16 give the ring selection that the queue links use (1 two rings of
-  four, 0 one ring of eight; 0 after a reset); 1.3 returned 0 there. The
-  change is an ECO: `rtl/`, `tb/` and the model packages keep 1.3's
-  contents, `eco/status_topology.patch` changes a copy under `build/`, and
-  `flow/eco/` finds the five register inputs that differ, copies their cones
-  into 1.3's routed top (each net that a cone stands on proved equal by a
-  solver), sweeps six dead gates, places 28 cells in fillers with no base
-  cell moved, and routes the touched nets again. `make signoff` builds and
-  signs off the ECO'd top after the base levels and hands it off; CI runs
-  the ECO configuration's lock, design and bench checks on the patched copy.
-  The base top's 2,736 hold cells are tabulated by the path that each guards
-  (`make hold-table`, run record *Status topology ECO*).
-- Known limits: the base holds no spare cells, so the ECO is all-layer.
-  A STATUS packet sent ahead of a TOPOLOGY packet while the drain serves
-  earlier descriptors is specified but not run in the bench (review row
-  R46). The own equivalence run compares the ECO'd netlist with 1.3's
-  routed netlist, which 1.3's release run proved equal to 1.3's RTL, and
-  not with 1.3's RTL directly (no answer for the whole top). Sign-off's RTL
-  check leaves the SRAMs' clock gate copies unpaired in some runs and fails
-  (Open); `make signoff` signs off the tops one after the other and the
-  ECO's configuration has twice the base top's patience, which did not
-  change that on the release machine (run record *Release 1.4*). Everything
-  under *Known limits* of 1.3 below still holds.
+## Release 1.4 (not released)
+
+- Candidate commit `f37c104`, the status topology ECO on 1.3's routed top.
+  Its release run failed the sign-off command's RTL check on both tops
+  (run record *Release 1.4*); release 1.5 carries its change on a new
+  layout (run record *Status topology ECO* for the ECO itself).
 
 ## Release 1.3
 
@@ -239,7 +233,8 @@ final stage; the bump array of 28 um covers it, as in 1.2.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL, one module per file, frozen at release 1.3 |
+| `patches/` | changes since the freeze, applied in order to a copy (`make src`) |
 | `tb/` | testbench (`bct_cluster_tb`) and simulation models of the SRAM and clock gate |
 | `model/` | reference model, instruction encoder, workload kernel, protocol models |
 | `constraints/` | SDC of each level and mode |
@@ -263,6 +258,7 @@ hand-off.
 
 ```
 make test                       # what CI runs; ends with "N passed, N failed"
+make src                        # the patched copy of the RTL, bench and model in build/src
 make complex-final              # partition to its final database
 make cluster-final              # top to its final database
 make complex-views              # partition GDS, LEF, SS/TT/FF Liberty, netlist, SPEF
