@@ -223,9 +223,9 @@ the VDD at every partition node in a copy of the top's file by 30 mV.
 Results
 -------
 
-The checks last ran on the final layouts of release 1.5, on which both
-levels' recorded sign-off runs passed (run record *START hold and port
-budgets*). Where a figure moved, 1.3's stands beside it in parentheses.
+The checks last ran at the end of the release run of 1.5, ``make signoff``
+in a clean checkout of commit ``8991b52`` (run record *Release 1.5*). Where
+a figure moved, 1.3's stands beside it in parentheses.
 
 ==================  ===============================================
 Check               Result

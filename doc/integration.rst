@@ -153,7 +153,7 @@ each level against its share, and ``make check-ir`` judges the partition's drop
 on top of the top's drop at the partitions against the 3%. The two shares take
 all of the 3%, so none of it is left to the chip. Deliver the nominal supply at
 the bumps, and keep the drop of the package and of the chip's own bump
-connections within the chip's budget. In the recorded runs of release 1.5
+connections within the chip's budget. In the release run of release 1.5
 the worst drop was 0.18% of VDD (0.23% of VSS) in the partition and 1.26%
 of VDD (1.15% of VSS) in the top, on the workload's power. The top's
 worst drop lies at the bank SRAMs' supply pins. The chip must provide the
@@ -306,8 +306,8 @@ Throughput
 ~~~~~~~~~~
 
 The beamforming workload of the reference model, with the feeder at full rate
-and two sample buffers, sustains 5.42 complex MACs a cycle in the recorded
-runs of release 1.5, as in every release since 1.2, against the goal of 5.0. The bench run ``workload``
+and two sample buffers, sustains 5.42 complex MACs a cycle in the release
+run of release 1.5, as in every release since 1.2, against the goal of 5.0. The bench run ``workload``
 (``+test=workload``) measures it over its window and prints ``FIGURE
 cmacs_per_cycle``, which sign-off records as ``bench_cmacs_per_cycle`` in the
 runs of both levels.
@@ -315,9 +315,11 @@ runs of both levels.
 State of sign-off
 -----------------
 
-Release 1.5 is release 1.3 (commit ``49cca71``; 1.2 is ``d0944b6``, 1.1
-``a3613c8`` and 1.0 ``9536901``) with three changes, each laid out anew at
-both levels (run record *START hold and port budgets*):
+The latest release is 1.5 (commit ``8991b52``), signed off in a release
+run of a clean checkout with the sign-off command's release bars (run
+record *Release 1.5*). It is release 1.3 (commit ``49cca71``; 1.2 is
+``d0944b6``, 1.1 ``a3613c8`` and 1.0 ``9536901``) with three changes, each
+laid out anew at both levels (run record *START hold and port budgets*):
 
 * a START held behind a kernel that fails waits until that error's HALT
   has gone out, and then starts its cores (specification, Decoder);
@@ -331,8 +333,8 @@ both levels (run record *START hold and port budgets*):
 Release 1.4's candidate, which added bit 16 as an ECO on 1.3's routed top,
 was never signed off. The ports, the pin order and the outlines are 1.3's.
 The cluster is 285.714 x 319.410 um, and its bump array is 10 x 11 at 28
-um. The figures below come from the recorded sign-off runs of release 1.5's
-layouts and from the own checks on them.
+um. The figures below come from the release run, whose layouts are
+byte-identical to those of the recorded runs.
 
 ================================  ===========================================
 Item                              State

@@ -541,6 +541,15 @@ reports and the causes.
      - 0 router markers
      - 7,581 um2; 118.4 mW; 3,732 hold cells; every own check PASS
      - *START hold and port budgets*
+   * - ``8991b52``, clean checkout
+     - both levels, release run (PASS, PASS)
+     - partition +57.2 ps, top +132.6 ps
+     - 0
+     - +11.2 ps, +9.5 ps
+     - 0
+     - 0 router markers
+     - DEFs byte-identical to the recorded runs'; every own check PASS
+     - *Release 1.5*
 
 Outline
 -------
@@ -556,7 +565,8 @@ Level             Die (width x height)   Die area        Core area
 ``bct_cluster``   285.714 x 319.410 um   91,259.9 um2    90,642.8 um2
 ================  =====================  ==============  =============
 
-Other records: *START hold and port budgets* (release 1.5: the decoder's
+Other records: *Release 1.5* (its release run), *START hold and port
+budgets* (release 1.5: the decoder's
 START hold, the partition's port budgets and the clock trees that the new
 layouts needed), *Status topology ECO* (the functional ECO of release 1.4's
 candidate, which was not released, and the reading of where 1.3's top's

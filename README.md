@@ -14,9 +14,9 @@ macros.
 
 ## State
 
-Release 1.5 is being signed off. It is release 1.3 (commit `49cca71`; 1.2
-is `d0944b6`, 1.1 `a3613c8` and 1.0 `9536901`) with three changes, each
-laid out anew at both levels:
+The latest release is 1.5, commit `8991b52`. It is release 1.3 (commit
+`49cca71`; 1.2 is `d0944b6`, 1.1 `a3613c8` and 1.0 `9536901`) with three
+changes, each laid out anew at both levels:
 
 - A START held behind a kernel that fails now waits until that error's
   HALT has gone out, and then clears the error and starts its cores. In
@@ -39,17 +39,22 @@ budgets* gives the causes, the tests and the flow changes that the new
 layouts needed (the partition's tree aims at 25 ps slew, the top's at 40
 ps, and an early partition's clock has a wider choice of nets and places).
 
-Both levels passed whole recorded sign-off runs (`--record`) on their
-final layouts: **SIGNOFF PASS** for the partition (27 checks passed) and
-the top (29 passed). Every own check passed, the skew check with no listed
-miss, and each damaged twin failed on its damage. One project target stays
-missed: the top holds 3,732 hold cells against 2,500 (1.3: 2,736).
+In a fresh clone of `8991b52` with an empty build folder, `make signoff
+SIGNOFF_RECORD=--release` made the patched copy, built both levels to GDS
+(their DEFs byte-identical to those of the recorded runs), ran the sign-off
+command with its release bars on each level, built the hand-off from a
+clean tree and ran every own check, in 67 minutes: **SIGNOFF PASS** for the
+partition (28 checks passed) and the top (30 passed), the record check of
+each within 2% of `runs/signoff.csv`. Every own check passed, the skew
+check with no listed miss, and each damaged twin failed on its damage. One
+project target stays missed: the top holds 3,732 hold cells against 2,500
+(1.3: 2,736). The run records *Release 1.5* and *START hold and port
+budgets* give the report lines and the causes.
 
-Every figure below comes from those recorded runs and the own checks on
-the same layouts. Where a figure moved, 1.3's stands beside it in
-parentheses.
+Every figure below comes from the release run of `8991b52`. Where a figure
+moved, 1.3's stands beside it in parentheses.
 
-| Target (specification) | Measured on release 1.5's layouts (release 1.3) | Run |
+| Target (specification) | Measured in the release run of `8991b52` (release 1.3) | Run |
 |---|---|---|
 | 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +57.2 ps (+32.0), top +132.6 ps (+66.4) worst setup slack | sign-off slack checks |
 | Hold at FF with 10 ps uncertainty | partition +11.2 ps (+11.7), top +9.5 ps (+10.1) | sign-off slack checks |
@@ -105,11 +110,12 @@ of 28 um covers it, as in 1.2 and 1.3. The skew budgets are met with thin
 margins at the top's final stage (0.3 ps at SS on a boundary and at an
 SRAM), so a new partition view or top netlist can stop the top's flow.
 
-## Release 1.5 (being signed off)
+## Release 1.5
 
-- Run records: *START hold and port budgets* in `runs/`, with the figures
-  in `runs/signoff.csv` from the recorded runs of both levels' final
-  layouts.
+- Release commit: `8991b52`. Run records: *Release 1.5* and *START hold and
+  port budgets* in `runs/`, with the figures in `runs/signoff.csv` from the
+  recorded runs of the release's layouts, which the release compared
+  against.
 - What changed: the decoder holds a START while an error's HALT is due;
   the partition's port budgets; bit 16 of the status word; the top is
   built from the patched copy (`make src`) instead of an ECO on 1.3's top;
