@@ -203,10 +203,12 @@ Where requests meet
      - The packet is held, with ``smp_ready_o`` low, until its condition in
        the specification's Decoder section holds.
    * - A START queued directly behind a START whose program fails
-     - The second START waits until the failed core has halted and the
-       error's HALT has gone out to every core. It then clears the error and
-       starts its cores, which run. A START that the decoder writes before
-       the error reaches it is halted again by that HALT.
+     - A START whose mask names the failed core waits until that core has
+       halted and the error's HALT has gone out, then clears the error and
+       starts its cores, which run. A START that leaves the failed core out
+       waits only for its own cores, so it can go out before the error
+       reaches the decoder, and the HALT then halts those of its cores that
+       still run.
    * - A STATUS packet right behind a TOPOLOGY packet on the sample stream
      - The STATUS beat reports the ring that the TOPOLOGY packet selected.
        The selection takes effect two edges after the edge at which the

@@ -286,10 +286,9 @@ queue word or an outbound slot is cancelled. Its stream readers' counts clear.
 Only the failing core's error bit is set. A halted core ignores HALT. A START
 that the decoder takes after it has seen the error goes out after the HALT,
 so the cores that it starts run. A START that the decoder writes before the
-error reaches it (an error raised in the same cycle as an independent START)
-starts its cores, and the HALT then halts them again. The neighbours of a
-failed core would otherwise wait for ever on its queues, and a held TOPOLOGY
-could never act.
+error reaches it starts its cores, and the HALT then halts those that still
+run. The neighbours of a failed core would otherwise wait for ever on its
+queues, and a held TOPOLOGY could never act.
 
 Custom instructions use the custom-0 opcode ``0001011`` in the R-type format:
 
