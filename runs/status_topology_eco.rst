@@ -5,7 +5,10 @@ This ECO was release 1.4's candidate and was never signed off (record
 *Release 1.4*). Release 1.5 carries the same patch on a top laid out anew
 from the patched RTL, and the ECO stage, its configuration and its checks
 named below are no longer in the flow (record *START hold and port
-budgets*). The paths below are those of commit ``f37c104``.
+budgets*). Their files stay in the tree as they were at commit ``f37c104``
+and run at that commit only; no Makefile target and no CI step reads them.
+The paths below are those of commit ``f37c104``, where the patch sat at
+``eco/status_topology.patch`` (now ``patches/status_topology.patch``).
 
 Release 1.4 adds the ring selection to the cluster's status word as a
 functional ECO on the routed top of release 1.3 (commit ``49cca71``). Host

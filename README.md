@@ -123,7 +123,7 @@ SRAM), so a new partition view or top netlist can stop the top's flow.
   partition's clock tries later nets, earlier nets and two places for its
   buffer; `make check-bench-unmended` runs the new bench part on the
   unmended decoder; the ECO stage of 1.4's candidate and its checks are
-  gone.
+  out of the build and CI (their files stay, see Release 1.4).
 - Known limits: the top's hold cells and the SRAM grid fault above; the
   thin skew margins at the top's final stage; the new bench part does not
   cover an error with loads, divides or credits outstanding, two cores
@@ -140,6 +140,14 @@ SRAM), so a new partition view or top netlist can stop the top's flow.
   Its release run failed the sign-off command's RTL check on both tops
   (run record *Release 1.4*); release 1.5 carries its change on a new
   layout (run record *Status topology ECO* for the ECO itself).
+- The ECO's scripts and configuration stay in the tree as they were at
+  `f37c104`, and run at that commit only: `flow/eco.mk`, `flow/eco/`
+  (`apply.tcl`, `cut_points.py`, `netlist_diff.py`, `picture.tcl`),
+  `tools/eco_equivalence.sh`, `signoff/bct_cluster_eco.toml`, `designs/bct_cluster_eco.json`,
+  `scripts/check_bit16_only.py` and `eco/status_topology.points`. No
+  Makefile target and no CI step reads them; at `f37c104` the patch that
+  they apply sat at `eco/status_topology.patch`, now
+  `patches/status_topology.patch`.
 
 ## Release 1.3
 
@@ -244,9 +252,10 @@ SRAM), so a new partition view or top netlist can stop the top's flow.
 | `tb/` | testbench (`bct_cluster_tb`) and simulation models of the SRAM and clock gate |
 | `model/` | reference model, instruction encoder, workload kernel, protocol models |
 | `constraints/` | SDC of each level and mode |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO stages |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and ECO stages; `flow/eco.mk` and `flow/eco/`, 1.4's status topology ECO, run at `f37c104` only |
+| `eco/` | the register points of 1.4's status topology ECO (run at `f37c104` only) |
 | `tools/` | everything that names a tool: synthesis script, tool commands, versions |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `signoff/` | sign-off configurations, the locked limits and the open items; `bct_cluster_eco.toml` is 1.4's ECO'd top, run at `f37c104` only |
 | `scripts/` | own checks, pin order and the test runner |
 | `doc/` | specification, interface guide, floorplan guide, integration notes, design review, verification, model, own checks |
 | `runs/` | run records, sign-off figures and layout pictures |
