@@ -321,8 +321,8 @@ record *Release 1.5*). It is release 1.3 (commit ``49cca71``; 1.2 is
 ``d0944b6``, 1.1 ``a3613c8`` and 1.0 ``9536901``) with three changes, each
 laid out anew at both levels (run record *START hold and port budgets*):
 
-* a START held behind a kernel that fails waits until that error's HALT
-  has gone out, and then starts its cores (specification, Decoder);
+* a START whose mask names a core that fails waits until that error's
+  HALT has gone out, and then starts its cores (specification, Decoder);
 * bit 16 of STATUS beat word 0 and of the STATUS register (0x4004) gives
   the ring selection that the queue links use, 1 for two rings of four and
   0 for one ring of eight, and reads 0 after a reset (release 1.3 returns 0

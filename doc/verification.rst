@@ -231,8 +231,8 @@ starts once a STATUS poll shows every core halted with no error bit set.
        old words.
 
        In the patched bench's third part, a START queued right behind a
-       kernel that fails must start its cores once the error's HALT has
-       gone out (section Patched bench).
+       kernel that fails, whose mask names the failed core, must start its
+       cores once the error's HALT has gone out (section Patched bench).
      - R5, R21, R51
    * - ``reset``
      - A reset of one cycle and one of two to eight cycles, at times that the

@@ -2,14 +2,14 @@ START hold and port budgets
 ===========================
 
 Release 1.5 mends two faults that verification found in release 1.3: a
-START held behind a kernel that fails could go out ahead of that error's
-HALT, and the partition's port budgets gave each side of a boundary path
-30 ps more than its share (review rows R51 and R52). It also carries the
-ring selection in bit 16 of the status word, which release 1.4's candidate
-had added as an ECO that was never signed off (record *Status topology
-ECO*). Since the budget change moves the partition's layout, and with it
-the top's, both levels are laid out anew. The top is built from the
-patched copy of the frozen RTL (``make src``), and no ECO stage remains.
+START whose mask names a core that fails could go out ahead of that error's
+HALT, and the partition's port budgets gave each side of a boundary path 30
+ps more than its share (review rows R51 and R52). It also carries the ring
+selection in bit 16 of the status word, which release 1.4's candidate had
+added as an ECO that was never signed off (record *Status topology ECO*).
+Since the budget change moves the partition's layout, and with it the
+top's, both levels are laid out anew. The top is built from the patched
+copy of the frozen RTL (``make src``), and no ECO stage remains.
 
 The START hold
 --------------

@@ -18,7 +18,7 @@ The latest release is 1.5, commit `8991b52`. It is release 1.3 (commit
 `49cca71`; 1.2 is `d0944b6`, 1.1 `a3613c8` and 1.0 `9536901`) with three
 changes, each laid out anew at both levels:
 
-- A START held behind a kernel that fails now waits until that error's
+- A START whose mask names a core that fails now waits until that error's
   HALT has gone out, and then clears the error and starts its cores. In
   1.3 the START went out one cycle ahead of the HALT, which stopped the new
   program at once and left no error bit (review row R51).
@@ -59,7 +59,7 @@ moved, 1.3's stands beside it in parentheses.
 | 800 MHz at SS, 0.63 V, 100 C with 5% OCV and 40 ps uncertainty | partition +57.2 ps (+32.0), top +132.6 ps (+66.4) worst setup slack | sign-off slack checks |
 | Hold at FF with 10 ps uncertainty | partition +11.2 ps (+11.7), top +9.5 ps (+10.1) | sign-off slack checks |
 | Port budgets: each side of a boundary path within half of the period less uncertainty and 25 ps of skew | partition ports at 620 ps external delay (5,000 ps in shift), its own side held to 590 ps (4,960 ps); 1.3 held it to 620 ps | sign-off port and slack checks of the partition |
-| START behind a kernel that fails starts its cores after the error's HALT | 24 of 24 rounds store their markers, no error bit; on the unmended decoder all 24 fail and nothing else does | bench run `held`, third part; own check `make check-bench-unmended` |
+| START naming a core that fails starts its cores after the error's HALT | 24 of 24 rounds store their markers, no error bit; on the unmended decoder all 24 fail and nothing else does | bench run `held`, third part; own check `make check-bench-unmended` |
 | STATUS bit 16 gives the ring in effect, 0 after reset | 36 ring checks pass on the RTL and on the synthesized and final netlists | sign-off bench and gatesim |
 | Power on the workload: partition at most 6.0 mW, top at most 130 mW | partition 5.04 mW (5.05), top 118.4 mW (118.2) with the eight partitions (estimate: SRAM power from Liberty and 1.2 mW each) | sign-off power checks and goals |
 | Top hold cells at most 2,500 | **3,732, missed** (2,736) | final stage of the top's flow |
